@@ -1,0 +1,440 @@
+Jointer-AFQ interface
+=====================
+
+This document gives everything that can be seen at the ports of ``afq_top`` and of its partition
+``afq_link``: the ports, the flit, header and acknowledgment layouts, the link protocol, the
+registers, the reset behaviour of each clock domain, and the outcome wherever two requests meet on
+one address or resource. The testbench and the reference model are written from it.
+
+Conventions
+-----------
+
+- ``core_clk`` runs at 909 ps. ``cfg_clk`` is ``core_clk`` divided by two outside the block, with
+  rising edges aligned. Every port is sampled and driven on the rising edge of its clock.
+- A cycle count between two ports counts rising edges of ``core_clk``. Edge 0 is the edge at which the
+  input register at the pins captures the stimulus. An output counted at edge *n* is the value that
+  the output register captures at edge *n* and shows until edge *n+1*.
+- Bit fields are written ``[msb:lsb]``. Multi-field buses are packed with field 0 in the low bits.
+- ``i`` is a lane or link number from 0 to 3. Lane *i* sits above link *i*.
+
+Top ports
+---------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  ======  ==========================================================
+Port               Dir    Width   Description
+=================  =====  ======  ==========================================================
+``core_clk``       in     1       core clock, 909 ps
+``cfg_clk``        in     1       register clock, 1818 ps, divided from ``core_clk``
+``core_rst_n``     in     1       core reset, active low, asynchronous assertion
+``cfg_rst_n``      in     1       register reset, active low, asynchronous assertion
+``scan_en``        in     1       scan shift enable, low in functional mode
+``scan_in``        in     20      chain inputs; ``[4i+3:4i]`` feed partition *i*, ``[18:16]``
+                                  the top's ``core_clk`` chains, ``[19]`` its ``cfg_clk`` chain
+``scan_out``       out    20      chain outputs, numbered as ``scan_in``
+=================  =====  ======  ==========================================================
+
+Scan chains are stitched after synthesis. In the RTL ``scan_in`` is unread and ``scan_out`` is
+driven low.
+
+Link ports (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  =====  ======  ==================================================
+Port                     Dir    Width   Description
+=======================  =====  ======  ==================================================
+``link<i>_tx_valid``     out    1       a flit is carried in this cycle
+``link<i>_tx_flit``      out    128     the flit; zero when not valid
+``link<i>_tx_hdr``       out    70      link header, every cycle
+``link<i>_tx_crc``       out    32      CRC-32 over header, valid and flit, every cycle
+``link<i>_rx_valid``     in     1       as ``tx``, from the link's far end
+``link<i>_rx_flit``      in     128
+``link<i>_rx_hdr``       in     70
+``link<i>_rx_crc``       in     32
+=======================  =====  ======  ==================================================
+
+Fabric ports (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  =====  ======  ================================================
+Port                       Dir    Width   Description
+=========================  =====  ======  ================================================
+``fab_req<i>_valid``       in     1       request lane *i* presents a flit
+``fab_req<i>_flit``        in     128     the flit
+``fab_req<i>_ready``       out    4       one ready per virtual channel
+``fab_rx<i>_valid``        out    1       a flit received on link *i*
+``fab_rx<i>_flit``         out    128     the flit
+``fab_rx<i>_credit``       in     4       one credit return per virtual channel
+=========================  =====  ======  ================================================
+
+AXI4-Lite (north edge, ``cfg_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave has the five channels of AXI4-Lite with a 12-bit address and 32-bit data: ``axil_awvalid``,
+``axil_awready``, ``axil_awaddr[11:0]``, ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``,
+``axil_wstrb[3:0]``, ``axil_bvalid``, ``axil_bready``, ``axil_bresp[1:0]``, ``axil_arvalid``,
+``axil_arready``, ``axil_araddr[11:0]``, ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]`` and
+``axil_rresp[1:0]``. There are no protection signals. Addresses are word addresses in bytes; the two
+low bits are ignored.
+
+Flit layout
+-----------
+
+A flit is 128 bits and self-contained.
+
+==========  ======  =========================================================
+Bits        Field   Meaning
+==========  ======  =========================================================
+``[1:0]``   kind    0 write, 1 atomic, 2 data, 3 transaction acknowledgment
+``[3:2]``   vc      virtual channel; must equal kind
+``[13:4]``  peer    peer number, 0 to 1023
+``[21:14]`` tag     see below
+``[127:22]`` body   depends on kind
+==========  ======  =========================================================
+
+The block routes by ``kind`` and never reads ``vc``. The fabric must set ``vc`` equal to ``kind``.
+
+Write tag
+~~~~~~~~~
+
+The block overwrites the tag of every write it accepts. ``tag[6:0]`` is the fence tracker entry that
+counts the write, and ``tag[7]`` is the reset epoch. Other kinds leave the block with the tag they
+came with.
+
+Atomic body
+~~~~~~~~~~~
+
+============  =========  ==================
+Bits          Field      Width
+============  =========  ==================
+``[25:22]``   opcode     4
+``[63:26]``   address    38
+``[127:64]``  operand    64
+============  =========  ==================
+
+The block does not interpret the opcode, address or operand.
+
+Acknowledgment body
+~~~~~~~~~~~~~~~~~~~
+
+A transaction-acknowledgment flit carries two slots. Each slot acknowledges one write and returns its
+tag unchanged.
+
+===========  ===================
+Bits         Field
+===========  ===================
+``[22]``     slot 0 valid
+``[30:23]``  slot 0 tag
+``[31]``     slot 1 valid
+``[39:32]``  slot 1 tag
+``[127:40]`` unused, ignored
+===========  ===================
+
+Link header and CRC
+-------------------
+
+Every cycle on a link carries a header and a CRC, whether or not a flit is valid.
+
+===========  ==========  =====================================================
+Bits         Field       Meaning
+===========  ==========  =====================================================
+``[9:0]``    seq         sequence number of this flit; when no flit is valid,
+                         the number the next new flit will carry
+``[19:10]``  ack         cumulative acknowledgment: the next sequence number
+                         the sender of this header expects to receive
+``[21:20]``  code        0 ACK, 1 NAK, 2 INIT, 3 READY
+``[33:22]``  limit0      cumulative credit limit of VC0
+``[45:34]``  limit1      of VC1
+``[57:46]``  limit2      of VC2
+``[69:58]``  limit3      of VC3
+===========  ==========  =====================================================
+
+The CRC uses the IEEE 802.3 polynomial ``0x04C11DB7`` over the 199-bit vector
+``{hdr[69:0], valid, flit[127:0]}``, taken from its most significant bit down, with the register
+preset to all ones, no reflection and no final inversion. A cycle whose CRC does not match is
+discarded whole, header included. Sequence numbers and acknowledgments count modulo 1024, credit
+limits modulo 4096.
+
+Link protocol
+-------------
+
+Each end of a link has a state: INIT, READY or UP. The code it sends follows its state.
+
+========  ==================  =======================================================
+State     Code sent           Moves on a good header
+========  ==================  =======================================================
+INIT      INIT                to READY on INIT or READY
+READY     READY               to UP on READY, ACK or NAK; INIT is ignored
+UP        ACK, or NAK once    to INIT on INIT (the far end has restarted); READY is
+          per gap             ignored
+========  ==================  =======================================================
+
+An end enters INIT when its core reset ends and when it receives INIT while UP. On entering INIT it
+clears its sequence number, acknowledgment, credit limits, credits spent and retransmit buffer, and
+loads the receive buffer sizes. No flit is sent or accepted outside UP. Because the channel keeps
+order, the READY state makes sure that no INIT sent before the far end left INIT can reach it once it
+is UP, so two ends never restart each other in a loop.
+
+Transmitter
+~~~~~~~~~~~
+
+- A new flit takes the next sequence number, is written into the retransmit buffer at index
+  ``seq[8:0]`` and spends one credit of its VC. At most 512 flits may be unacknowledged.
+- An acknowledgment field ``a`` in a good header from the far end frees every buffered flit up to
+  ``a-1``. An acknowledgment outside the window of unacknowledged flits is ignored.
+- A NAK rewinds the read pointer to its ``ack`` field, and the transmitter replays every buffered
+  flit from there in order. A replay timeout does the same from the oldest unacknowledged flit.
+  Replays spend no credit. New flits wait until the replay has sent its last flit.
+- The replay timer counts cycles while unacknowledged flits exist and the oldest of them has not
+  been acknowledged. It restarts on every advance of the acknowledgment and at every replay. Its
+  limit is the register ``REPLAY_TIMEOUT``; 0 turns it off.
+- The credit available on VC *v* is ``limit_v - spent_v`` modulo 4096, where ``limit_v`` is the
+  last limit received in a good header. A value of 2048 or more counts as zero.
+
+Receiver
+~~~~~~~~
+
+- A flit is accepted only with a good CRC, ``valid`` set, in UP, and with the expected sequence
+  number. The expected number then advances.
+- A flit whose number is ahead of the expected one (by 1 to 511) is a gap. The receiver sends a
+  NAK in the next header it sends and in no other, and sends no further NAK until it has accepted the
+  expected flit. A CRC error in UP is also a gap.
+- A flit whose number is behind the expected one (by 1 to 512) is a duplicate and is dropped
+  without a NAK.
+- Every header sent in UP carries the expected number as ``ack``.
+- The credit limit advertised for VC *v* is ``size_v`` plus every credit returned since the link
+  entered INIT, modulo 4096. ``size_v`` is the register ``RX_SIZE_VC<v>`` as it was when the link
+  last entered INIT. Data, write and atomic flits are passed to ``fab_rx<i>``, and their credits
+  come back on ``fab_rx<i>_credit``. Acknowledgment flits are consumed by the block, and their VC3
+  credit is returned at once.
+
+Request lanes
+-------------
+
+- ``fab_req<i>_ready[v]`` is registered. A lane may present a flit of kind *v* (``valid`` high)
+  only in a cycle in which ``ready[v]`` is high; the block accepts every flit so presented. A flit
+  presented without its ready is a protocol error of the fabric; the block ignores it.
+- A flit accepted by a lane never waits inside the block. Writes, data and acknowledgments are
+  given a link and a credit of their VC one cycle before the lane may present them. Any link may
+  carry them.
+- Writes are looked up in the fence tracker in the cycle they are accepted, tagged and counted.
+  ``ready[0]`` is low on every lane while the tracker has fewer than four free entries, or while an
+  entry's count together with the writes still in its pipeline could reach 4095 within one cycle of
+  issues.
+- Atomics go into the hold queue. At most one lane has ``ready[1]`` high in a cycle, in rotating
+  order, and only while every one of the 16 queues has room for the atomics already accepted and
+  one more.
+- An atomic to peer *p* leaves on link ``p mod 4``, so atomics to one peer leave in the order in
+  which they were accepted.
+
+Ordering
+~~~~~~~~
+
+- An atomic to peer *p* is released only after every write to *p* accepted before it has been
+  acknowledged. Flits accepted in the same cycle on different lanes count in lane order, lane 0
+  first.
+- Writes among themselves, and a write accepted after an atomic, are unordered. An atomic may also
+  wait for writes to its peer accepted after it.
+- Atomics of one queue (one value of ``peer[3:0]``) are released in their order of acceptance.
+- Data and acknowledgment flits are unordered against everything.
+
+Fence tracker
+~~~~~~~~~~~~~
+
+The tracker holds ``FENCE_ENTRIES`` entries, each a peer and a 12-bit count of writes outstanding.
+A write to a peer with no entry takes a free entry. Two or more writes to one new peer in one cycle
+share one entry. An acknowledgment decrements the entry that its tag names. An acknowledgment is
+dropped and counted in ``DROPPED_ACKS`` when its epoch bit is not the current epoch or when it names
+an entry that is free. An entry becomes free when its count and the writes still in its pipeline are
+both zero. Up to eight acknowledgments (two on each link) and four writes meet on the tracker in one
+cycle; their order inside the cycle does not matter, because a count only moves by their sum.
+
+Hold queue
+~~~~~~~~~~
+
+The queue holds 1,024 atomics in 16 in-order queues of 64, selected by ``peer[3:0]``. The head of a
+queue is released once it is eligible and link ``peer mod 4`` has a VC1 credit. When several heads
+are eligible in one cycle, they are released one per cycle in rotating order. A run of eligible
+atomics in one queue is released at one per cycle.
+
+Fixed latencies
+---------------
+
+Both are measured without contention, as defined under Conventions.
+
+=============================================  ======  ================================
+Path                                           Cycles  Set-up
+=============================================  ======  ================================
+NAK at ``link<i>_rx`` to the first replayed    7       link *i* UP and idle, with
+flit at ``link<i>_tx``                                 unacknowledged flits
+Acknowledgment at any ``link<j>_rx`` to the    12      the atomic at the head of its
+released atomic at ``link<p mod 4>_tx``                queue, its peer's count at one,
+                                                       the link idle with credit
+=============================================  ======  ================================
+
+The 7 cycles of the first row: input register (0), CRC check in two stages with the NAK qualified
+(1, 2), read address presented to the retransmit buffer (3), read data registered (4), header and
+CRC (5, 6), transmit register (7). The 12 cycles of the second: input register and CRC (0 to 2), the
+tracker's input register (3), per-entry decode (4), count and zero flag (5), head eligibility and
+release arbitration (6), released word (7), link slice (8), partition input (9), header and CRC (10,
+11), transmit register (12).
+
+Registers
+---------
+
+Registers in the ``cfg_clk`` domain survive a core reset. Registers in the ``core_clk`` domain are
+cleared by a core reset and are reached through the ``cfg_clk`` domain. An access to a ``core_clk``
+register while the core is in reset completes with SLVERR (``2'b10``). An address with no register
+completes with DECERR (``2'b11``); a write there changes nothing and a read returns 0. Writes to
+read-only registers complete with OKAY and change nothing. ``wstrb`` selects the bytes written.
+
+=========  ===================  ======  ========  ========  ===============================================
+Address    Name                 Domain  Access    Reset     Fields
+=========  ===================  ======  ========  ========  ===============================================
+``0x000``  ``ID``               cfg     RO        0x4146_5101  block identifier
+``0x004``  ``SCRATCH``          cfg     RW        0         ``[31:0]``
+``0x010``  ``RX_SIZE_VC0``      cfg     RW        64        ``[9:0]`` receive buffer size of VC0, each link
+``0x014``  ``RX_SIZE_VC1``      cfg     RW        64        ``[9:0]``
+``0x018``  ``RX_SIZE_VC2``      cfg     RW        64        ``[9:0]``
+``0x01C``  ``RX_SIZE_VC3``      cfg     RW        64        ``[9:0]``
+``0x020``  ``EPOCH``            cfg     RO        0         ``[0]`` reset epoch, flips at each core reset
+``0x024``  ``CORE_RESETS``      cfg     RO        0         ``[15:0]`` core resets seen, saturating
+``0x028``  ``LOST_FLITS``       cfg     RO        0         ``[15:0]`` unacknowledged flits lost at core
+                                                            resets, all links, saturating
+``0x02C``  ``LOST_ENTRIES``     cfg     RO        0         ``[15:0]`` tracker entries in use lost
+``0x030``  ``LOST_ATOMICS``     cfg     RO        0         ``[15:0]`` hold-queue atomics lost
+``0x100``  ``REPLAY_TIMEOUT``   core    RW        256       ``[11:0]`` replay timeout in cycles, 0 off
+``0x104``  ``STATUS``           core    RO        0         ``[3:0]`` link *i* UP; ``[14:8]`` tracker
+                                                            entries in use; ``[26:16]`` atomics held
+``0x108``  ``DROPPED_ACKS``     core    RO        0         ``[15:0]`` saturating
+``0x110``  ``LINK<i>_CRC``      core    RO        0         at ``0x110 + 16i``: ``[15:0]`` CRC errors
+``0x114``  ``LINK<i>_NAKS``     core    RO        0         at ``0x114 + 16i``: ``[15:0]`` NAKs sent
+``0x118``  ``LINK<i>_REPLAYS``  core    RO        0         at ``0x118 + 16i``: ``[15:0]`` replays on NAK
+``0x11C``  ``LINK<i>_TIMEOUTS`` core    RO        0         at ``0x11C + 16i``: ``[15:0]`` replays on timeout
+=========  ===================  ======  ========  ========  ===============================================
+
+All counters saturate at their all-ones value.
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+- The slave serves one transaction at a time. It raises ``awready`` and ``wready`` together, in
+  the cycle after both ``awvalid`` and ``wvalid`` are high, and holds ``bvalid`` until ``bready``.
+  It raises ``arready`` in the cycle after ``arvalid`` and holds ``rvalid`` until ``rready``.
+- When a read and a write are both waiting, the read is served first, so it returns the value from
+  before the write.
+- A ``cfg_clk`` register reads back the value written by the last completed write. A ``core_clk``
+  register access takes a few more cycles but is otherwise the same.
+
+Reset behaviour
+---------------
+
+Each reset is synchronised in its own domain by two flip-flops and then distributed as a pipelined
+synchronous reset. Its effect therefore begins a few cycles after the port asserts and ends a few
+cycles after it deasserts; the clocks must run throughout.
+
+Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
+  - Every ``fab_req<i>_ready`` is low, ``fab_rx<i>_valid`` is low, every ``link<i>_tx_valid`` is
+    low, and received link flits are dropped. The AXI slave keeps serving ``cfg_clk`` registers and
+    answers ``core_clk`` registers with SLVERR.
+  - The tracker, the hold queue, the retransmit buffers and all link state are cleared.
+    ``CORE_RESETS`` counts the reset. ``LOST_FLITS``, ``LOST_ENTRIES`` and ``LOST_ATOMICS`` add what
+    was held when the reset began. ``EPOCH`` flips.
+  - After the reset ends every link starts with the INIT exchange. The core takes the epoch from
+    ``EPOCH`` when its reset ends and keeps it until the next core reset, so acknowledgments of
+    writes tagged before the reset are dropped.
+  - The far end of each link sees INIT and restarts too. Flits in flight on the link are lost.
+  - Integration rule: the fabric must have drained its receive buffers before ``core_rst_n`` is
+    released.
+
+Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
+  - The AXI slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and ``rvalid``
+    low. A transaction in progress is abandoned.
+  - The ``cfg_clk`` registers return to their reset values. The core keeps running with the epoch
+    and buffer sizes it had taken; the buffer sizes are next read when a link restarts.
+
+First cycle after a reset
+  - ``fab_req<i>_ready`` rises no earlier than the first cycle in which the core accepts flits. A
+    flit presented in that cycle is accepted and handled as in any other cycle.
+  - ``awready`` and ``arready`` rise no earlier than the first cycle in which the registers can
+    answer; an access presented then completes normally.
+
+Where requests meet
+-------------------
+
+================================================  ==========================================================
+Case                                              Outcome
+================================================  ==========================================================
+Several lanes in one cycle                        Counted in lane order, lane 0 first. Each lane gets its
+                                                  own link; the link a lane gets is free.
+Two lanes write one new peer in one cycle         Both take one new entry; its count rises by two.
+Writes and an atomic to one peer in one cycle     The atomic waits for the writes on lower lanes only;
+                                                  it may also wait for those on higher lanes.
+One entry decremented, reaching zero, and hit     The entry stays with its peer, because the new write is
+by a new write in adjacent or equal cycles        in its pipeline; it is never freed with a write pending.
+Entry freed and taken by another peer             Allowed once its count and pipeline are zero; a later
+                                                  acknowledgment naming it for the old peer cannot exist.
+Acknowledgment naming a free entry or the         Dropped and counted in ``DROPPED_ACKS``.
+other epoch
+Tracker full (fewer than four free entries)       ``ready[0]`` low on every lane. Acknowledgments still
+                                                  flow on VC3 and still free entries.
+Count near 4095                                   ``ready[0]`` low on every lane until acknowledgments
+                                                  bring it down. A count never wraps.
+One hold queue full                               ``ready[1]`` low on every lane. Writes, data and
+                                                  acknowledgments still flow.
+Enqueue and release want one SRAM bank            The release read wins; the enqueue waits in a register
+                                                  inside the queue and is never lost or reordered.
+Release and lanes want one link                   The release takes the link first; lanes get the others.
+Replay in progress and new flits                  New flits wait in the partition until the replay ends.
+NAK and timeout in one cycle                      One replay, counted as a NAK replay.
+AXI read and write in one cycle, one register     The read is served first and returns the old value.
+First cycle after each reset                      See Reset behaviour.
+================================================  ==========================================================
+
+Partition ``afq_link``
+----------------------
+
+The partition is placed four times as ``u_link0`` to ``u_link3``. Its ports are driven and read only
+by the top, and are listed here for integration and for its own sign-off.
+
+==========================  =====  =====  ==========================================================
+Port                        Dir    Width  Description
+==========================  =====  =====  ==========================================================
+``core_clk``                in     1
+``core_rst_n``              in     1      synchronous reset from the top's reset pipeline
+``scan_en``                 in     1
+``scan_in``                 in     4
+``scan_out``                out    4      driven low in the RTL
+``link_tx_valid``           out    1      to ``link<i>_tx_valid`` (south)
+``link_tx_flit``            out    128
+``link_tx_hdr``             out    70
+``link_tx_crc``             out    32
+``link_rx_valid``           in     1      from ``link<i>_rx_valid`` (south)
+``link_rx_flit``            in     128
+``link_rx_hdr``             in     70
+``link_rx_crc``             in     32
+``tx_in_valid``             in     1      new flit from the distributor's link slice (north)
+``tx_in_flit``              in     128
+``tx_credit``               out    16     credits available per VC, 4 bits each, saturating at 15
+``tx_replay_busy``          out    1      a replay is in progress or pending
+``rx_out_valid``            out    1      received data, write or atomic flit (north)
+``rx_out_flit``             out    128
+``rx_ack_valid``            out    2      acknowledgment slots of a received flit
+``rx_ack_tag``              out    16     slot 0 in ``[7:0]``, slot 1 in ``[15:8]``
+``rx_credit_return``        in     4      credits returned by the fabric, one per VC
+``cfg_rx_size``             in     40     ``RX_SIZE_VC<v>`` in ``[10v+9:10v]``
+``cfg_timeout``             in     12     ``REPLAY_TIMEOUT``
+``stat_link_up``            out    1      the link is UP
+``stat_unacked``            out    10     unacknowledged flits held
+``stat_crc_error``          out    1      one-cycle event
+``stat_nak_sent``           out    1      one-cycle event
+``stat_replay_nak``         out    1      one-cycle event, replay started by a NAK
+``stat_replay_timeout``     out    1      one-cycle event, replay started by the timer
+==========================  =====  =====  ==========================================================
+
+``tx_in_valid`` and ``tx_in_flit`` are registered at the north edge. The distributor sends a flit
+only while ``tx_credit`` for its VC, less its own grants in flight, is above zero and
+``tx_replay_busy`` is low. Flits already in flight when a replay starts are held in a queue of four
+inside the partition. ``rx_out_*``, ``rx_ack_*`` and the ``stat_*`` outputs are registered.

@@ -1,0 +1,196 @@
+Jointer-AFQ specification
+=========================
+
+Jointer-AFQ is the remote-atomic and fence sequencing queue of one endpoint of a GPU scale-up link,
+in ASAP7 at 1.1 GHz. It takes four request lanes from the on-chip fabric on its north edge, sprays
+them over four links on its south edge, holds remote atomics until every earlier write to the same
+peer has been acknowledged, and returns received flits to the fabric. Each link moves one 128-bit
+flit per cycle in each direction (141 Gb/s).
+
+The ports, formats, registers, protocol and ordering rules are in the interface document
+(``doc/interface.rst``). This document gives the structure, the clocking, the floorplan and the
+sizes and margins behind them. The memories are in ``doc/memories.rst`` and the protocol models in
+``doc/models.rst``.
+
+Structure
+---------
+
+The design has two levels.
+
+- ``afq_link`` is a hardened partition that handles one link. It is placed four times, as
+  ``u_link0`` to ``u_link3``. It holds the transmit path with the header and CRC-32 generator, the
+  go-back-N retransmit buffer of 512 flits, the credit counters of the four virtual channels, and
+  the receive path with the CRC check, the sequence check and the extraction of up to two
+  acknowledgments per flit.
+- ``afq_top`` holds the four partitions, the distributor, the fence tracker, the hold queue, the
+  AXI4-Lite register block and the reset synchronisers.
+
+=====================  =================================================================
+Module                 Contents
+=====================  =================================================================
+``afq_top``            top level, reset synchronisers and pipelines
+``afq_link``           one link: transmit, retransmit buffer, receive, link state
+``afq_distributor``    lane registers, lane-to-link allocator, link slices, receive slices
+``afq_fence_tracker``  ``FENCE_ENTRIES`` entries of peer and 12-bit count
+``afq_hold_queue``     1,024 atomics in 16 queues, four SRAM banks, head registers
+``afq_cfg_regs``       AXI4-Lite slave and the ``cfg_clk`` registers
+``afq_core_regs``      ``core_clk`` registers and event counters
+``afq_sram_bank``      256 words of 128 bits as two ``fakeram_256x64``
+``afq_clock_gate``     integrated clock gate with test enable
+``afq_sync``           two-flip-flop synchroniser
+``afq_reset_sync``     reset synchroniser
+=====================  =================================================================
+
+Data flow
+~~~~~~~~~
+
+A request flit enters a lane register at the north pins. One cycle earlier the distributor has
+reserved, for each lane, a link slot and a credit of each virtual channel on that link, and the
+lane's ready outputs say which virtual channels it may present. A write is looked up in the fence
+tracker in the cycle after the lane register, tagged with its entry and the reset epoch, and counted.
+A write, data or acknowledgment flit then enters the link slice register above its partition, and the
+partition's input register one cycle later. An atomic is written into the hold queue instead.
+
+The partition adds the sequence number, the header and the CRC in two stages and drives the south
+pins from its output register. It writes every new flit into its retransmit buffer and reads the
+buffer only to replay. On the receive side it checks the CRC in two stages, checks the sequence
+number, and registers the received flit, its acknowledgment slots and its status at its north edge.
+Acknowledgments go to the tracker, the other flits to the fabric's receive ports.
+
+The fence tracker decrements counts by acknowledgment tag. The hold queue releases the head of a
+queue once its peer has no write outstanding that was accepted before it, on the link ``peer mod 4``.
+
+Pipelines
+~~~~~~~~~
+
+Both fixed latencies of the interface document follow from these tables. Cycle *n* names the edge at
+which the stage's register captures.
+
+NAK at a receive port to the first replayed flit at its transmit port (7 cycles, 8 allowed):
+
+=====  ==============================================================
+Cycle  Stage
+=====  ==============================================================
+0      receive input register at the south pins
+1      CRC check, first stage
+2      CRC check complete, NAK qualified
+3      read pointer set, retransmit buffer address captured
+4      read data through the bank select, registered
+5      header and CRC, first stage
+6      CRC, second stage
+7      transmit output register at the south pins
+=====  ==============================================================
+
+Acknowledgment at a receive port to the released atomic at a transmit port (12 cycles, 14 allowed):
+
+=====  ==============================================================
+Cycle  Stage
+=====  ==============================================================
+0      receive input register
+1, 2   CRC check; acknowledgment slots registered at the north edge
+3      tracker input register
+4      acknowledgments decoded into per-entry deltas
+5      counts added, zero flags registered
+6      head eligibility and release arbitration
+7      released word registered
+8      link slice register above the partition
+9      partition input register
+10     header and CRC, first stage
+11     CRC, second stage
+12     transmit output register
+=====  ==============================================================
+
+The SRAM read is off the second path, because each queue's head word waits in a register.
+
+Clocks and resets
+-----------------
+
+============  ========  ========================================================================
+Clock         Period    Source
+============  ========  ========================================================================
+``core_clk``  909 ps    north edge, centre; feeds the top and all four partitions
+``cfg_clk``   1818 ps   north edge, centre; ``core_clk`` divided by two outside the block,
+                        rising edges aligned; a generated clock of ``core_clk`` at its port in
+                        the functional constraints, so paths between the two are timed as
+                        synchronous
+============  ========  ========================================================================
+
+In the shift mode each clock is its own 10 ns clock at its port, because as a generated clock of a
+10 ns ``core_clk`` the register clock would run at 50 MHz.
+
+Each reset is synchronised by two flip-flops in its own domain and then distributed as a pipelined
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset. The partitions receive
+the core reset from the top's pipeline. The register domain learns of a core reset through a
+synchroniser of the raw ``core_rst_n``, and samples the occupancies that it adds to the loss
+counters before the core's distributed reset clears them.
+
+Every flip-flop is a scan flip-flop. Chains never mix clocks. Each partition has four chains, and
+the top has three on ``core_clk`` and one on ``cfg_clk``. Clock gates are integrated clock-gating
+cells behind ``afq_clock_gate``, with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The four partitions sit in a row along the south edge in link order,
+with channels of 12 um at most, each with its link pins on its own south edge. The band above them
+holds the top logic. The fabric lanes sit on the north edge above the partition of the same number,
+with the AXI4-Lite port and the clocks in the middle. The tracker sits in the centre of the band,
+between links 1 and 2, where its eight acknowledgment sources are nearest. The hold queue's eight
+macros stand in the band as four mirrored pairs with their pins facing a shared channel. The lanes'
+512 bits run east and west in the band on horizontal layers and drop to each link slice.
+
+In each partition one retransmit bank (two macros stacked, 84 um) stands on the east edge and one on
+the west edge, mirrored so that their pins face the logic between them. Keep-outs at the macro pins
+leave room for hold buffers.
+
+Partitions route on M1 to M6. Their signal pins are on M5 on the north and south edges; M6 is
+horizontal, so its pins could only sit on the east and west edges, which face the narrow channels.
+Their supply straps are on M5 and M6, with supply pins on M6. The top routes on M1 to M7 and carries
+supply on M8 and M9. One third of the M7 tracks is kept free over the whole die for the chip's
+buses, as evenly spaced obstruction bands. The partitions' M6 straps are pitched to line up with the
+top's M8 straps, so the via stacks through M7 land outside the reserved bands.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+=========================  =====  ======================================================
+Edge                       Pins   Contents
+=========================  =====  ======================================================
+top, south                 1848   four links, 462 each (valid, flit, header, CRC, both ways)
+top, north                 1216   four request lanes (133 each), four receive ports (133
+                                  each), AXI4-Lite (107), clocks, resets, scan (45)
+partition, south           462    its link, on M5
+partition, north           375    link slice input, credits, receive outputs, acknowledgment
+                                  slots, configuration, status, clock, reset, scan, on M5
+=========================  =====  ======================================================
+
+A partition's south edge of about 100 um holds about 2,000 M5 tracks at the 48 nm pitch, so its
+462 pins use fewer than one track in four.
+
+Sizes
+~~~~~
+
+The sizes below are derived from the first synthesis of each level (``runs/``). Utilization is
+taken at the floorplan: the synthesized netlist with scan flip-flops, plus the macros, fill 53% of
+a partition's core. The routed figure is reported beside it, because taps, hold buffers and repair
+add 8 to 24% of cell area after the floorplan.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit is 3% of the supply per rail, shared between the levels because their drops
+add: 1% inside a partition and 2% at the top. Each SRAM counts 3 mW; the 24 macros add 72 mW.
+The top feeds its grid from M9 bump straps; a partition is fed through its M6 supply pins.
+
+Verification
+------------
+
+The reference model (``model/afq_ref_model.sv``) is written from the interface document and runs
+beside the design in the top-level testbench. It tracks the writes outstanding for each peer and the
+atomics held, decides when each atomic may leave, models the registers, and gives both fixed
+latencies cycle-exact. The testbench has a model of each link's far end, with its own go-back-N,
+CRC error injection and credit limits, and a model of the fabric. The partitions are tested where
+they stand, inside the top.
+
+The link protocol and the tracker and hold-queue pipeline were model-checked in Murphi before their
+RTL was written (``doc/models.rst``).
