@@ -47,11 +47,11 @@ Port                     Dir    Width   Description
 =======================  =====  ======  ==================================================
 ``link<i>_tx_valid``     out    1       a flit is carried in this cycle
 ``link<i>_tx_flit``      out    128     the flit; zero when not valid
-``link<i>_tx_hdr``       out    70      link header, every cycle
+``link<i>_tx_hdr``       out    76      link header, every cycle
 ``link<i>_tx_crc``       out    32      CRC-32 over header, valid and flit, every cycle
 ``link<i>_rx_valid``     in     1       as ``tx``, from the link's far end
 ``link<i>_rx_flit``      in     128
-``link<i>_rx_hdr``       in     70
+``link<i>_rx_hdr``       in     76
 ``link<i>_rx_crc``       in     32
 =======================  =====  ======  ==================================================
 
@@ -149,10 +149,12 @@ Bits         Field       Meaning
 ``[45:34]``  limit1      of VC1
 ``[57:46]``  limit2      of VC2
 ``[69:58]``  limit3      of VC3
+``[72:70]``  session     the sender's session number
+``[75:73]``  echo        the far end's session number as the sender last took it
 ===========  ==========  =====================================================
 
-The CRC uses the IEEE 802.3 polynomial ``0x04C11DB7`` over the 199-bit vector
-``{hdr[69:0], valid, flit[127:0]}``, taken from its most significant bit down, with the register
+The CRC uses the IEEE 802.3 polynomial ``0x04C11DB7`` over the 205-bit vector
+``{hdr[75:0], valid, flit[127:0]}``, taken from its most significant bit down, with the register
 preset to all ones, no reflection and no final inversion. A cycle whose CRC does not match is
 discarded whole, header included. Sequence numbers and acknowledgments count modulo 1024, credit
 limits modulo 4096.
@@ -160,22 +162,41 @@ limits modulo 4096.
 Link protocol
 -------------
 
-Each end of a link has a state: INIT, READY or UP. The code it sends follows its state.
+Each end of a link has a state: INIT, READY or UP. The code it sends follows its state. Each end
+also keeps its own session number and the far end's session number as it last took it (``seen``),
+and sends both in every header (``session`` and ``echo``). A session number is three bits: the
+core's reset epoch in bit 2, and in bits 1 and 0 a count that advances each time the link enters
+INIT. After a core reset the count starts from the number of core resets modulo 4, which the
+``cfg_clk`` domain keeps (``EPOCH[2:1]``). A new session therefore differs from the previous one,
+and from the ones before it unless four sessions pass without the far end taking any of them.
+``seen`` is cleared by a core reset and kept when the link restarts.
 
-========  ==================  =======================================================
-State     Code sent           Moves on a good header
-========  ==================  =======================================================
-INIT      INIT                to READY on INIT or READY
-READY     READY               to UP on READY, ACK or NAK; INIT is ignored
-UP        ACK, or NAK once    to INIT on INIT (the far end has restarted); READY is
-          per gap             ignored
-========  ==================  =======================================================
+========  =================  ==================================================================
+State     Code sent          Moves on a good header
+========  =================  ==================================================================
+INIT      INIT               on INIT or READY: takes its session as ``seen``, goes to READY
+READY     READY              on READY, ACK or NAK whose echo is the own session: takes its
+                             session as ``seen``, goes to UP; on INIT or READY with another
+                             session: takes it as ``seen``
+UP        ACK, or NAK once   on any header whose session is not ``seen``: the far end has
+          per gap            restarted, goes to INIT; headers of the session ``seen`` with the
+                             code INIT or READY are old and ignored
+========  =================  ==================================================================
 
-An end enters INIT when its core reset ends and when it receives INIT while UP. On entering INIT it
-clears its sequence number, acknowledgment, credit limits, credits spent and retransmit buffer, and
-loads the receive buffer sizes. No flit is sent or accepted outside UP. Because the channel keeps
-order, the READY state makes sure that no INIT sent before the far end left INIT can reach it once it
-is UP, so two ends never restart each other in a loop.
+An end enters INIT when its core reset ends and when it finds in UP that the far end has
+restarted. On entering INIT it clears its sequence number, acknowledgment, credit limits, credits
+spent and retransmit buffer, and takes the receive buffer sizes. No flit is sent outside UP, and a
+flit is accepted only in UP and not in the header that brings an end UP (it is recovered by the
+far end's replay, on a NAK for the next flit or on its timer). INIT and READY headers carry the
+advertised credit limits. From the fourth cycle of a core reset on, an end sends INIT headers of
+the session it will take, with a valid CRC; in the first three cycles the CRC may not match, and
+the far end discards those cycles.
+
+The rules were model-checked (``doc/models.rst``). Because the channel keeps order, the header
+that brings an end UP was sent after the far end had taken the end's current session, so no older
+header can follow it. An INIT still in flight from a session that an end has already taken is
+ignored, so two ends never restart each other in a loop, and no flit of an old session is accepted
+in a new one.
 
 Transmitter
 ~~~~~~~~~~~
@@ -191,7 +212,7 @@ Transmitter
   been acknowledged. It restarts on every advance of the acknowledgment and at every replay. Its
   limit is the register ``REPLAY_TIMEOUT``; 0 turns it off.
 - The credit available on VC *v* is ``limit_v - spent_v`` modulo 4096, where ``limit_v`` is the
-  last limit received in a good header. A value of 2048 or more counts as zero.
+  last limit received in a good header in UP, including the header that brings the end UP. A value of 2048 or more counts as zero.
 
 Receiver
 ~~~~~~~~
@@ -204,9 +225,10 @@ Receiver
 - A flit whose number is behind the expected one (by 1 to 512) is a duplicate and is dropped
   without a NAK.
 - Every header sent in UP carries the expected number as ``ack``.
-- The credit limit advertised for VC *v* is ``size_v`` plus every credit returned since the link
-  entered INIT, modulo 4096. ``size_v`` is the register ``RX_SIZE_VC<v>`` as it was when the link
-  last entered INIT. Data, write and atomic flits are passed to ``fab_rx<i>``, and their credits
+- The credit limit advertised for VC *v* is ``size_v`` less the flits of VC *v* still held by the
+  fabric when the link last entered INIT, plus every credit returned since, modulo 4096. ``size_v``
+  is the register ``RX_SIZE_VC<v>`` as it was when the link last entered INIT. Subtracting the held
+  flits keeps the far end within the buffer when the link restarts because the far end was reset. Data, write and atomic flits are passed to ``fab_rx<i>``, and their credits
   come back on ``fab_rx<i>_credit``. Acknowledgment flits are consumed by the block, and their VC3
   credit is returned at once.
 
@@ -299,7 +321,8 @@ Address    Name                 Domain  Access    Reset     Fields
 ``0x014``  ``RX_SIZE_VC1``      cfg     RW        64        ``[9:0]``
 ``0x018``  ``RX_SIZE_VC2``      cfg     RW        64        ``[9:0]``
 ``0x01C``  ``RX_SIZE_VC3``      cfg     RW        64        ``[9:0]``
-``0x020``  ``EPOCH``            cfg     RO        0         ``[0]`` reset epoch, flips at each core reset
+``0x020``  ``EPOCH``            cfg     RO        0         ``[0]`` reset epoch, flips at each core reset;
+                                                            ``[2:1]`` core resets modulo 4
 ``0x024``  ``CORE_RESETS``      cfg     RO        0         ``[15:0]`` core resets seen, saturating
 ``0x028``  ``LOST_FLITS``       cfg     RO        0         ``[15:0]`` unacknowledged flits lost at core
                                                             resets, all links, saturating
@@ -346,8 +369,8 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
     ``EPOCH`` when its reset ends and keeps it until the next core reset, so acknowledgments of
     writes tagged before the reset are dropped.
   - The far end of each link sees INIT and restarts too. Flits in flight on the link are lost.
-  - Integration rule: the fabric must have drained its receive buffers before ``core_rst_n`` is
-    released.
+  - Integration rules: ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, and the
+    fabric must have drained its receive buffers before ``core_rst_n`` is released.
 
 Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
   - The AXI slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and ``rvalid``
@@ -409,11 +432,11 @@ Port                        Dir    Width  Description
 ``scan_out``                out    4      driven low in the RTL
 ``link_tx_valid``           out    1      to ``link<i>_tx_valid`` (south)
 ``link_tx_flit``            out    128
-``link_tx_hdr``             out    70
+``link_tx_hdr``             out    76
 ``link_tx_crc``             out    32
 ``link_rx_valid``           in     1      from ``link<i>_rx_valid`` (south)
 ``link_rx_flit``            in     128
-``link_rx_hdr``             in     70
+``link_rx_hdr``             in     76
 ``link_rx_crc``             in     32
 ``tx_in_valid``             in     1      new flit from the distributor's link slice (north)
 ``tx_in_flit``              in     128
@@ -426,6 +449,7 @@ Port                        Dir    Width  Description
 ``rx_credit_return``        in     4      credits returned by the fabric, one per VC
 ``cfg_rx_size``             in     40     ``RX_SIZE_VC<v>`` in ``[10v+9:10v]``
 ``cfg_timeout``             in     12     ``REPLAY_TIMEOUT``
+``cfg_session``             in     3      the session the link takes when the core reset ends
 ``stat_link_up``            out    1      the link is UP
 ``stat_unacked``            out    10     unacknowledged flits held
 ``stat_crc_error``          out    1      one-cycle event

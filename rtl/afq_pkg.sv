@@ -22,13 +22,16 @@ package afq_pkg;
   localparam int ACK1_TAG_LSB = 32;
 
   // LINK HEADER
-  localparam int HDR_W = 70;
+  localparam int HDR_W = 76;
   localparam int SEQ_W = 10;
   localparam int HDR_SEQ_LSB = 0;
   localparam int HDR_ACK_LSB = 10;
   localparam int HDR_CODE_LSB = 20;
   localparam int HDR_LIMIT_LSB = 22;
   localparam int LIMIT_W = 12;
+  localparam int HDR_SESSION_LSB = 70;
+  localparam int HDR_ECHO_LSB = 73;
+  localparam int SESSION_W = 3;
 
   localparam logic [1:0] CODE_ACK = 2'd0;
   localparam logic [1:0] CODE_NAK = 2'd1;

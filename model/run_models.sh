@@ -1,0 +1,83 @@
+#!/bin/sh
+# Run from the repository root. Exits non-zero on any error, deadlock, time-out or unexpected pass.
+set -u
+
+OUT=build/model
+LIMIT=300
+THREADS=4
+mkdir -p "$OUT" || exit 1
+command -v rumur >/dev/null || { echo "rumur not found"; exit 1; }
+command -v cc >/dev/null || { echo "cc not found"; exit 1; }
+
+status=0
+
+# NAME SOURCE EXPECT [SED...]; EXPECT is pass or fail, every SED must change the source
+check() {
+    name=$1 source=$2 expect=$3
+    shift 3
+    cp "$source" "$OUT/$name.m" || { echo "$name: $source not found"; status=1; return; }
+    for edit in "$@"; do
+        sed "$edit" "$OUT/$name.m" > "$OUT/$name.tmp" || { status=1; return; }
+        if cmp -s "$OUT/$name.m" "$OUT/$name.tmp"; then
+            echo "$name: no match for $edit"
+            status=1
+            return
+        fi
+        mv "$OUT/$name.tmp" "$OUT/$name.m"
+    done
+
+    # Variants that must fail stop early, so they are not worth a full optimisation.
+    optimise=-O2
+    [ "$expect" = fail ] && optimise=-O1
+
+    rm -f "$OUT/$name" "$OUT/$name.log"
+    if ! rumur --threads $THREADS --deadlock-detection stuttering -o "$OUT/$name.c" "$OUT/$name.m" > "$OUT/$name.gen.log" 2>&1 \
+        || ! cc $optimise -mcx16 -o "$OUT/$name" "$OUT/$name.c" -lpthread > "$OUT/$name.cc.log" 2>&1; then
+        echo "$name: build failed"
+        status=1
+        return
+    fi
+
+    start=$(date +%s)
+    timeout $LIMIT "$OUT/$name" > "$OUT/$name.log" 2>&1
+    code=$?
+    seconds=$(( $(date +%s) - start ))
+    states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states,.*/\1/p' "$OUT/$name.log" | tail -1)
+
+    if [ $code -eq 124 ]; then
+        verdict="time-out"
+    elif grep -q "No error found" "$OUT/$name.log" && [ $code -eq 0 ]; then
+        verdict="pass"
+    elif grep -q "error(s) found" "$OUT/$name.log"; then
+        message=$(sed -n '/error trace for/{n;n;p;q}; /liveness property .* violated/{p;q}' "$OUT/$name.log")
+        verdict="fail: $(echo "$message" | sed 's/^[[:space:]]*//')"
+    else
+        verdict="crash (exit $code)"
+    fi
+    printf '%-28s %10s states %5s s  %s\n' "$name" "${states:-?}" "$seconds" "$verdict"
+
+    case "$expect:$verdict" in
+        pass:pass) ;;
+        fail:fail*) ;;
+        *) echo "$name: expected $expect"; status=1 ;;
+    esac
+}
+
+# MODELS
+check link model/link.m pass
+check link_one_reset_each model/link.m pass 's/RESETS: 3;/RESETS: 2;/' 's/RESETS_PER_END: 3;/RESETS_PER_END: 1;/'
+check link_keep_count model/link.m pass 's/KEEP_COUNT: false;/KEEP_COUNT: true; /'
+check pipeline model/pipeline.m pass
+
+# VARIANTS THAT MUST FAIL
+check link_clear_count model/link.m fail 's/CLEAR_COUNT: false;/CLEAR_COUNT: true; /'
+check link_count_wraps model/link.m fail 's/RESETS: 3;/RESETS: 4;/' 's/RESETS_PER_END: 3;/RESETS_PER_END: 4;/'
+check link_first_handshake model/link.m fail 's/FIRST_HANDSHAKE: false;/FIRST_HANDSHAKE: true; /'
+check link_three_code model/link.m fail 's/THREE_CODE: false;/THREE_CODE: true; /'
+check link_full_limit model/link.m fail 's/FULL_LIMIT: false;/FULL_LIMIT: true; /'
+check link_no_replay_timer model/link.m fail 's/NO_REPLAY_TIMER: false;/NO_REPLAY_TIMER: true; /'
+check pipeline_early_lookup model/pipeline.m fail 's/EARLY_LOOKUP: false;/EARLY_LOOKUP: true; /'
+check pipeline_free_ignores_pending model/pipeline.m fail 's/FREE_IGNORES_PENDING: false;/FREE_IGNORES_PENDING: true; /'
+check pipeline_ready_ignores_pending model/pipeline.m fail 's/READY_IGNORES_PENDING: false;/READY_IGNORES_PENDING: true; /'
+
+exit $status
