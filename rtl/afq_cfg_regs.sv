@@ -1,0 +1,332 @@
+// AXI4-Lite slave, register-clock registers and the core reset monitor.
+module afq_cfg_regs
+  import afq_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // AXI4-LITE
+  input  logic                   axil_awvalid,
+  output logic                   axil_awready,
+  input  logic [11:0]            axil_awaddr,
+  input  logic                   axil_wvalid,
+  output logic                   axil_wready,
+  input  logic [31:0]            axil_wdata,
+  input  logic [3:0]             axil_wstrb,
+  output logic                   axil_bvalid,
+  input  logic                   axil_bready,
+  output logic [1:0]             axil_bresp,
+  input  logic                   axil_arvalid,
+  output logic                   axil_arready,
+  input  logic [11:0]            axil_araddr,
+  output logic                   axil_rvalid,
+  input  logic                   axil_rready,
+  output logic [31:0]            axil_rdata,
+  output logic [1:0]             axil_rresp,
+
+  // BRIDGE
+  output logic                   bus_req,
+  output logic                   bus_write,
+  output logic [5:0]             bus_addr,
+  output logic [31:0]            bus_wdata,
+  output logic [3:0]             bus_wstrb,
+  input  logic                   bus_ack,
+  input  logic [31:0]            bus_rdata,
+  input  logic                   core_up,
+
+  // CORE RESET MONITOR
+  input  logic                   core_run,       // core_rst_n synchronised to this clock
+  input  logic [39:0]            unacked,
+  input  logic [6:0]             used_entries,
+  input  logic [10:0]            held_atomics,
+
+  // TO THE CORE
+  output logic                   epoch,
+  output logic [1:0]             session_base,   // advances at every core reset
+  output logic [4*RX_SIZE_W-1:0] rx_size
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  localparam logic [31:0] BLOCK_ID = 32'h4146_5101;
+
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_SCRATCH = 10'h001;
+  localparam logic [9:0] ADDR_RX_SIZE = 10'h004;         // to 0x007
+  localparam logic [9:0] ADDR_EPOCH = 10'h008;
+  localparam logic [9:0] ADDR_CORE_RESETS = 10'h009;
+  localparam logic [9:0] ADDR_LOST_FLITS = 10'h00A;
+  localparam logic [9:0] ADDR_LOST_ENTRIES = 10'h00B;
+  localparam logic [9:0] ADDR_LOST_ATOMICS = 10'h00C;
+
+  // REGISTERS
+  logic [31:0]                scratch;
+  logic [3:0][RX_SIZE_W-1:0]  rx_size_q;
+  logic [15:0]                core_resets;
+  logic [15:0]                lost_flits;
+  logic [15:0]                lost_entries;
+  logic [15:0]                lost_atomics;
+
+  assign rx_size = rx_size_q;
+
+  // ADDRESS DECODE
+  logic [9:0] word;
+  logic       unused_byte_address;
+  logic       core_space;
+  logic       core_hit;
+  logic       cfg_hit;
+
+  assign unused_byte_address = ^{axil_awaddr[1:0], axil_araddr[1:0]};
+
+  always_comb begin
+    core_space = word[9:6] == 4'h1;
+    core_hit = core_space && word[5:0] != 6'h03 && word[5:0] <= 6'h13;
+    cfg_hit = word == ADDR_ID || word == ADDR_SCRATCH || (word >= ADDR_RX_SIZE && word <= ADDR_LOST_ATOMICS);
+  end
+
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    case (word)
+      ADDR_ID:           read_word = BLOCK_ID;
+      ADDR_SCRATCH:      read_word = scratch;
+      ADDR_EPOCH:        read_word = {29'd0, session_base, epoch};
+      ADDR_CORE_RESETS:  read_word = {16'd0, core_resets};
+      ADDR_LOST_FLITS:   read_word = {16'd0, lost_flits};
+      ADDR_LOST_ENTRIES: read_word = {16'd0, lost_entries};
+      ADDR_LOST_ATOMICS: read_word = {16'd0, lost_atomics};
+      default: begin
+        if (word[9:2] == ADDR_RX_SIZE[9:2]) begin
+          read_word = 32'(rx_size_q[word[1:0]]);
+        end
+      end
+    endcase
+  end
+
+  // TRANSACTION STATE
+  typedef enum logic [2:0] {
+    IDLE,
+    READ_ACCEPT,
+    WRITE_ACCEPT,
+    CORE_ACCESS,
+    READ_RESPONSE,
+    WRITE_RESPONSE
+  } state_t;
+
+  state_t      state;
+  logic        writing;
+  logic [31:0] wdata;
+  logic [3:0]  wstrb;
+  logic        cfg_write;
+
+  assign cfg_write = state == WRITE_ACCEPT && cfg_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      axil_awready <= 1'b0;
+      axil_wready <= 1'b0;
+      axil_arready <= 1'b0;
+      axil_bvalid <= 1'b0;
+      axil_rvalid <= 1'b0;
+      bus_req <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (axil_arvalid) begin
+            state <= READ_ACCEPT;
+            axil_arready <= 1'b1;
+          end else if (axil_awvalid && axil_wvalid) begin
+            state <= WRITE_ACCEPT;
+            axil_awready <= 1'b1;
+            axil_wready <= 1'b1;
+          end
+        end
+
+        READ_ACCEPT: begin
+          axil_arready <= 1'b0;
+          if (core_hit && core_up) begin
+            state <= CORE_ACCESS;
+          end else begin
+            state <= READ_RESPONSE;
+            axil_rvalid <= 1'b1;
+          end
+        end
+
+        WRITE_ACCEPT: begin
+          axil_awready <= 1'b0;
+          axil_wready <= 1'b0;
+          if (core_hit && core_up) begin
+            state <= CORE_ACCESS;
+          end else begin
+            state <= WRITE_RESPONSE;
+            axil_bvalid <= 1'b1;
+          end
+        end
+
+        // A core reset during the access ends it with SLVERR, since no acknowledgment will come.
+        CORE_ACCESS: begin
+          if (bus_req && bus_ack) begin
+            bus_req <= 1'b0;
+            state <= writing ? WRITE_RESPONSE : READ_RESPONSE;
+            axil_bvalid <= writing;
+            axil_rvalid <= !writing;
+          end else if (!core_up) begin
+            bus_req <= 1'b0;
+            state <= writing ? WRITE_RESPONSE : READ_RESPONSE;
+            axil_bvalid <= writing;
+            axil_rvalid <= !writing;
+          end else if (!bus_ack) begin
+            bus_req <= 1'b1;
+          end
+        end
+
+        READ_RESPONSE: begin
+          if (axil_rready) begin
+            state <= IDLE;
+            axil_rvalid <= 1'b0;
+          end
+        end
+
+        WRITE_RESPONSE: begin
+          if (axil_bready) begin
+            state <= IDLE;
+            axil_bvalid <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // TRANSACTION DATA
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      if (axil_arvalid) begin
+        word <= axil_araddr[11:2];
+        writing <= 1'b0;
+      end else begin
+        word <= axil_awaddr[11:2];
+        writing <= 1'b1;
+      end
+      wdata <= axil_wdata;
+      wstrb <= axil_wstrb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      READ_ACCEPT: begin
+        if (core_hit) begin
+          axil_rdata <= '0;
+          axil_rresp <= RESP_SLVERR;
+        end else begin
+          axil_rdata <= read_word;
+          axil_rresp <= cfg_hit ? RESP_OKAY : RESP_DECERR;
+        end
+      end
+      WRITE_ACCEPT: begin
+        axil_bresp <= core_hit ? RESP_SLVERR : (cfg_hit ? RESP_OKAY : RESP_DECERR);
+      end
+      CORE_ACCESS: begin
+        if (bus_req && bus_ack) begin
+          axil_rdata <= bus_rdata;
+          axil_rresp <= RESP_OKAY;
+          axil_bresp <= RESP_OKAY;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign bus_write = writing;
+  assign bus_addr = word[5:0];
+  assign bus_wdata = wdata;
+  assign bus_wstrb = wstrb;
+
+  // CORE RESET MONITOR
+  // The occupancies are sampled at every edge. The sample that is added at the edge after
+  // core_run falls was taken at the edge where it fell, at most four core cycles after the
+  // core's own synchroniser saw the reset. The core's reset pipeline reaches its units one
+  // cycle later than that, so the sample still holds what was in use when the reset began.
+  logic        run_seen;
+  logic        reset_start;
+  logic [39:0] unacked_sample;
+  logic [6:0]  entries_sample;
+  logic [10:0] atomics_sample;
+  logic [11:0] flits_sample;
+  logic [16:0] flits_sum;
+  logic [16:0] entries_sum;
+  logic [16:0] atomics_sum;
+
+  always_ff @(posedge clk) begin
+    unacked_sample <= unacked;
+    entries_sample <= used_entries;
+    atomics_sample <= held_atomics;
+  end
+
+  assign reset_start = run_seen && !core_run;
+  assign flits_sample = 12'(unacked_sample[9:0]) + 12'(unacked_sample[19:10])
+                      + 12'(unacked_sample[29:20]) + 12'(unacked_sample[39:30]);
+  assign flits_sum = {1'b0, lost_flits} + 17'(flits_sample);
+  assign entries_sum = {1'b0, lost_entries} + 17'(entries_sample);
+  assign atomics_sum = {1'b0, lost_atomics} + 17'(atomics_sample);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_seen <= 1'b0;
+      epoch <= 1'b0;
+      session_base <= 2'd0;
+      core_resets <= '0;
+      lost_flits <= '0;
+      lost_entries <= '0;
+      lost_atomics <= '0;
+    end else begin
+      run_seen <= core_run;
+      if (reset_start) begin
+        epoch <= !epoch;
+        session_base <= session_base + 2'd1;
+        if (core_resets != 16'hFFFF) begin
+          core_resets <= core_resets + 16'd1;
+        end
+        lost_flits <= flits_sum[16] ? 16'hFFFF : flits_sum[15:0];
+        lost_entries <= entries_sum[16] ? 16'hFFFF : entries_sum[15:0];
+        lost_atomics <= atomics_sum[16] ? 16'hFFFF : atomics_sum[15:0];
+      end
+    end
+  end
+
+  // WRITABLE REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scratch <= '0;
+      for (int v = 0; v < 4; v++) begin
+        rx_size_q[v] <= RX_SIZE_RESET;
+      end
+    end else if (cfg_write) begin
+      if (word == ADDR_SCRATCH) begin
+        for (int b = 0; b < 4; b++) begin
+          if (wstrb[b]) begin
+            scratch[8*b +: 8] <= wdata[8*b +: 8];
+          end
+        end
+      end
+      if (word[9:2] == ADDR_RX_SIZE[9:2]) begin
+        if (wstrb[0]) begin
+          rx_size_q[word[1:0]][7:0] <= wdata[7:0];
+        end
+        if (wstrb[1]) begin
+          rx_size_q[word[1:0]][9:8] <= wdata[9:8];
+        end
+      end
+    end
+  end
+
+endmodule
