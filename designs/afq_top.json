@@ -1,0 +1,97 @@
+{
+  "top": "afq_top",
+  "files": [
+    "rtl/afq_pkg.sv",
+    "rtl/afq_link_crc_pkg.sv",
+    "rtl/afq_clock_gate.sv",
+    "rtl/afq_sram_bank.sv",
+    "rtl/afq_link_crc_fold.sv",
+    "rtl/afq_link_crc_join.sv",
+    "rtl/afq_link_queue.sv",
+    "rtl/afq_link_rx.sv",
+    "rtl/afq_link_tx.sv",
+    "rtl/afq_link.sv",
+    "rtl/afq_sync.sv",
+    "rtl/afq_reset_sync.sv",
+    "rtl/afq_cfg_regs.sv",
+    "rtl/afq_core_regs.sv",
+    "rtl/afq_distributor.sv",
+    "rtl/afq_fence_tracker.sv",
+    "rtl/afq_hold_queue.sv",
+    "rtl/afq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "afq_tb",
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/afq_tb_pkg.sv",
+      "model/afq_ref_model.sv",
+      "tb/afq_tb_scoreboard.sv",
+      "tb/afq_tb_far_end.sv",
+      "tb/afq_tb_fabric.sv",
+      "tb/afq_tb_axi.sv",
+      "tb/afq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=release_burst",
+      "+test=latency",
+      "+test=link_errors",
+      "+test=credit_one",
+      "+test=full",
+      "+test=saturate",
+      "+test=same_peer",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/afq_ref_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/afq_top.cfg.tcl",
+    "sdc": [
+      "constraints/afq_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_release_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,31 @@
+include = "signoff/afq_top.limits.toml"
+design = "designs/afq_top.json"
+
+[files]
+synth = "build/afq_top/1_synth.v"
+def = "build/afq_top/6_final.def"
+gds = "build/afq_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afq_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion at the ports; each is synchronised by two flip-flops in its own domain"
