@@ -1,0 +1,19 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode selects the scan inputs of every flip-flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] afq_link_ports.sdc]
+
+# SCAN
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
