@@ -77,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/afq_ref_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "afq_link"
   ],
   "platform": "asap7",
   "flow": {

@@ -29,3 +29,17 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion at the ports; each is synchronised by two flip-flops in its own domain"
+
+# The partitions as hardened blocks, by the abstract written from the placed partition
+[[macro]]
+name = "afq_link"
+lef = "build/afq_link/afq_link.lef"
+lib = "build/afq_link/afq_link_slow.lib"
+
+# Every other port, scan included, keeps at least the 400 ps of the partitions' north side
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,67 @@
+DESIGNS ?= designs
+STAMP = scripts/stamp.py
+, := ,
+
+.DELETE_ON_ERROR:
+.PRECIOUS: build/%/synth.inputs.sha
+.PHONY: synth-link synth-top eq-link ci model bench bench-poppy sram-list FORCE
+
+synth-link: build/afq_link/1_synth.v
+synth-top: build/afq_top/1_synth.v
+eq-link: build/afq_link/eq/pass
+
+FORCE:
+
+# The partition's placed netlist is the one proved, and its timing view stands in for it at the top.
+LINK_LAST_NETLIST = build/afq_link/3_place.v
+SYNTH_TOP_LIBS ?= build/afq_link/afq_link_slow.lib
+
+# PROTOCOL MODELS, BENCH AND MEMORIES
+# The Murphi models run outside CI (Debian package rumur).
+model:
+	sh model/run_models.sh
+
+bench:
+	sh tests/run_bench.sh
+
+sram-list:
+	$(PYTHON) scripts/sram_list.py --csv build/sram/sram_list.csv --rst doc/generated/sram_list.rst
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+# The steps run in order and the first failure ends the run. The top is placed by place-top,
+# outside CI; its constraints are judged early on its synthesized netlist.
+SIGNOFF ?= signoff
+CI_NETLISTS = build/afq_link/1_synth.v build/afq_link/3_place.v build/afq_top/1_synth.v
+
+define ci_step
+step "$(1)" $(2);
+endef
+
+ci:
+	@passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; start=$$(date +%s); echo "== $$name"; \
+	  if "$$@"; then \
+	    passed=$$((passed + 1)); echo "== $$name: passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "== $$name: FAILED after $$(( $$(date +%s) - start )) s"; \
+	    echo "$$passed passed, $$failed failed"; exit 1; \
+	  fi; \
+	}; \
+	$(call ci_step,lock,$(SIGNOFF) lock) \
+	$(call ci_step,afq_link design bench mutants,$(SIGNOFF) run signoff/afq_link.toml --only lock$(,)design$(,)bench$(,)mutants) \
+	$(call ci_step,afq_top design bench mutants,$(SIGNOFF) run signoff/afq_top.toml --only lock$(,)design$(,)bench$(,)mutants) \
+	$(call ci_step,afq_link placement,$(MAKE) --no-print-directory place-link) \
+	$(call ci_step,afq_link equivalence,$(MAKE) --no-print-directory eq-link) \
+	$(call ci_step,afq_link early sign-off,$(SIGNOFF) run signoff/afq_link.toml --early build/afq_link/3_place.def) \
+	$(call ci_step,afq_top synthesis,$(MAKE) --no-print-directory synth-top) \
+	$(call ci_step,afq_top early sign-off,$(SIGNOFF) run signoff/afq_top.toml --early build/afq_top/1_synth.v) \
+	$(call ci_step,afq_link floorplan check,$(PYTHON) scripts/check_floorplan.py --level afq_link \
+	  --floorplan build/afq_link/2_2_scan_swap.def --placed build/afq_link/3_place.def \
+	  --settings flow/afq_link.cfg.tcl --limits signoff/afq_link.limits.toml) \
+	$(call ci_step,withdrawn SRAM check,$(PYTHON) scripts/check_withdrawn.py $(CI_NETLISTS)) \
+	$(foreach test,$(CHECK_TESTS),$(call ci_step,$(test),$(MAKE) --no-print-directory $(test))) \
+	echo "$$passed passed, $$failed failed"

@@ -1,0 +1,75 @@
+# DESIGN
+set top afq_top
+set level_kind top
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/1_synth.v"}]
+set sdc_files [expr {[info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : "constraints/afq_top_func.sdc"}]
+set partition_master afq_link
+set extra_lefs [list $ram_lef build/afq_link/afq_link.lef]
+set extra_libs [list $ram_lib build/afq_link/afq_link_slow.lib]
+
+# FLOORPLAN
+# The die is twice as wide as tall and as wide as the row of partitions.
+set die_aspect 2.0
+set core_margin {4.32 4.32 4.32 4.32} ;# bottom top left right
+set partition_pattern u_link*
+set partition_channel 10.8
+set partition_channel_max 12.0 ;# widened to this where the die leaves room
+set band_utilisation 0.55
+set band_rows_min 14.0 ;# shorter rows beside a macro get no tap
+set core_utilisation 0.0 ;# sized by the partitions, not by utilisation
+set utilisation_tolerance 1.0
+
+# Hold queue banks as mirrored pairs with their pins facing a shared channel
+set macro_pairs {*u_hq_bank0* *u_hq_bank1* *u_hq_bank2* *u_hq_bank3*}
+set pair_channel 10.8
+set macro_halo 1.08
+set hold_strip_density 50
+
+# Link pins below their partition, lanes above it, AXI, clocks and test in the middle
+set pin_layer M5
+set centre_pin_span 60.0
+set pin_edges {
+  link0_* south u_link0  link1_* south u_link1  link2_* south u_link2  link3_* south u_link3
+  fab_req0_* north u_link0  fab_rx0_* north u_link0
+  fab_req1_* north u_link1  fab_rx1_* north u_link1
+  fab_req2_* north u_link2  fab_rx2_* north u_link2
+  fab_req3_* north u_link3  fab_rx3_* north u_link3
+  * north centre
+}
+set pin_corner_space 2.0
+set pin_length 0.5
+
+# ROUTING
+# A third of the M7 tracks is kept for the chip's buses, in even bands.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set m7_band_period 10.816 ;# 169 M7 tracks, so that every band starts on a track
+set m7_reserved_share [expr {1.0 / 3}]
+
+# POWER
+set rail_layers {M1 M2}
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 pitch 10.8}
+set strap_m7 {width 0.544 spacing 1.216}
+set m7_strap_offset 0.5 ;# left of each reserved band
+set strap_m8 {width 0.96}
+set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.7}
+set supply_pin_layer M9
+set placed_origin_y 0.0
+
+# PLACEMENT
+set tap_distance 20
+set place_density 0.60
+set setup_target -45
+
+# SCAN
+set scan_chains {
+  {clock core_clk in scan_in[16] out scan_out[16]}
+  {clock core_clk in scan_in[17] out scan_out[17]}
+  {clock core_clk in scan_in[18] out scan_out[18]}
+  {clock cfg_clk in scan_in[19] out scan_out[19]}
+}
+set scan_enable scan_en
+set scan_enable_fanout 16
+set scan_buffer_master BUFx4_ASAP7_75t_R
+set synchroniser_patterns {*sync*}

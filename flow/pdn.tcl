@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/2_2_scan_swap.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_bottom [um [$core yMin]]
+
+proc lattice_offset {width pitch} {
+  # Offset from the core's lower edge that puts the first strap's centre on the lattice
+  set offset [expr {$::supply_phase - $::placed_origin_y - $::core_bottom - $width / 2}]
+  return [format %.3f [expr {fmod($offset + 100 * $pitch, $pitch)}]]
+}
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
+}
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] \
+  -spacing [dict get $strap_m5 spacing] -pitch [dict get $strap_m5 pitch] \
+  -offset [dict get $strap_m5 offset]
+set width [dict get $strap_m6 width]
+add_pdn_stripe -grid core -layer M6 -width $width -pitch [dict get $strap_m6 pitch] \
+  -spacing [expr {$supply_pair_offset - $width}] -offset [lattice_offset $width [dict get $strap_m6 pitch]]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+if {$level_kind eq "top"} {
+  # M7 straps run between the reserved bands; M8 follows the lattice, M9 takes the bumps
+  add_pdn_stripe -grid core -layer M7 -width [dict get $strap_m7 width] \
+    -spacing [dict get $strap_m7 spacing] -pitch $m7_band_period -offset $m7_strap_offset
+  set width [dict get $strap_m8 width]
+  add_pdn_stripe -grid core -layer M8 -width $width -pitch $supply_pitch \
+    -spacing [expr {$supply_pair_offset - $width}] -offset [lattice_offset $width $supply_pitch]
+  add_pdn_stripe -grid core -layer M9 -width [dict get $strap_m9 width] \
+    -spacing [dict get $strap_m9 spacing] -pitch [dict get $strap_m9 pitch] \
+    -offset [dict get $strap_m9 offset]
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Partitions are joined from the M7 straps onto their M6 supply pins
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}
+
+# MACRO GRID
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_master \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
+
+stage_checkpoint 2_3_pdn
