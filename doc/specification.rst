@@ -156,16 +156,16 @@ Pins per edge
 =========================  =====  ======================================================
 Edge                       Pins   Contents
 =========================  =====  ======================================================
-top, south                 1848   four links, 462 each (valid, flit, header, CRC, both ways)
+top, south                 1896   four links, 474 each (valid, flit, header, CRC, both ways)
 top, north                 1216   four request lanes (133 each), four receive ports (133
                                   each), AXI4-Lite (107), clocks, resets, scan (45)
-partition, south           462    its link, on M5
-partition, north           375    link slice input, credits, receive outputs, acknowledgment
+partition, south           474    its link, on M5
+partition, north           377    link slice input, credits, receive outputs, acknowledgment
                                   slots, configuration, status, clock, reset, scan, on M5
 =========================  =====  ======================================================
 
 A partition's south edge of about 100 um holds about 2,000 M5 tracks at the 48 nm pitch, so its
-462 pins use fewer than one track in four.
+474 pins use fewer than one track in four.
 
 Sizes
 ~~~~~

@@ -165,11 +165,13 @@ module afq_link_rx
   // far-away source off the header paths. Its count starts from the count of core resets, so
   // that two quick core resets never give the far end a session it has already taken.
   logic [SESSION_W-1:0] session_q;
+  logic                 own_epoch;
   logic [1:0]           init_count;
 
   always_ff @(posedge clk) begin
     session_q <= cfg_session;
     if (!rst_n) begin
+      own_epoch <= session_q[SESSION_W-1];
       init_count <= session_q[1:0];
       seen_session <= '0;
     end else begin
@@ -182,7 +184,7 @@ module afq_link_rx
     end
   end
 
-  assign own_session = {session_q[SESSION_W-1], init_count};
+  assign own_session = {own_epoch, init_count};
 
   assign link_up = state_up;
   assign link_ready = state_ready;
