@@ -31,13 +31,13 @@ module afq_fence_tracker #(
   logic [N-1:0] valid_q;
   logic [9:0] peer_q [N];
   logic [11:0] count_q [N];
-  logic signed [4:0] delta_q [N];  // decoded increments less acks
+  logic [3:0] delta_q [N];          // decoded increments less acks, plus 8
   logic [N-1:0] issued_q;           // entry named in the issue register
 
   // ALLOCATION POOL
-  logic [EW-1:0] pool_q [4];        // free entries set aside, in order of use
-  logic [2:0] pool_count_q;
-  logic [N-1:0] reserved_q;
+  // Slot i belongs to lane i, so a lane's new entry is known before the lookup ends.
+  logic [EW-1:0] pool_q [4];
+  logic [3:0] pool_valid_q;
 
   // ISSUE AND ACK REGISTERS
   logic [3:0] issue_valid_q;
@@ -72,25 +72,34 @@ module afq_fence_tracker #(
     return onehot;
   endfunction
 
-  // Inclusive prefix of "at least one" and "at least two" set bits, in log steps.
-  function automatic logic [2*N-1:0] prefix_two(input logic [N-1:0] bits);
-    logic [N-1:0] one;
-    logic [N-1:0] two;
-    logic [N-1:0] one_next;
-    logic [N-1:0] two_next;
-    one = bits;
-    two = '0;
-    for (int span = 1; span < N; span = span * 2) begin
-      one_next = one;
-      two_next = two;
-      for (int e = span; e < N; e++) begin
-        one_next[e] = one[e] | one[e-span];
-        two_next[e] = two[e] | two[e-span] | (one[e] & one[e-span]);
-      end
-      one = one_next;
-      two = two_next;
+  // Lowest two set bits, merged pairwise in a tree.
+  typedef struct packed {
+    logic has_one;
+    logic has_two;
+    logic [EW-1:0] first;
+    logic [EW-1:0] second;
+  } lowest_t;
+
+  localparam int SPAN = 1 << $clog2(N);
+
+  function automatic lowest_t lowest_two(input logic [N-1:0] bits);
+    lowest_t node [SPAN];
+    lowest_t low;
+    lowest_t high;
+    for (int e = 0; e < SPAN; e++) begin
+      node[e] = '{has_one: e < N && bits[e % N], has_two: 1'b0, first: EW'(e), second: '0};
     end
-    return {two, one};
+    for (int width = SPAN / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        low = node[2*i];
+        high = node[2*i+1];
+        node[i].has_one = low.has_one || high.has_one;
+        node[i].has_two = low.has_two || high.has_two || (low.has_one && high.has_one);
+        node[i].first = low.has_one ? low.first : high.first;
+        node[i].second = low.has_two ? low.second : (low.has_one ? high.first : high.second);
+      end
+    end
+    return node[0];
   endfunction
 
   function automatic logic [N-1:0] reverse(input logic [N-1:0] bits);
@@ -102,16 +111,20 @@ module afq_fence_tracker #(
   endfunction
 
   // LANE LOOKUP
+  // The first valid lane of each peer gives up its pool slot whether or not the peer hits, so the
+  // pool never waits for the lookup. The room test keeps four free entries for every cycle of
+  // lookups it allows, so all slots are filled when lookups come, and an entry given up on a hit
+  // can be taken again in the next cycle.
   logic [9:0] lane_peer [4];
   logic [N-1:0] lane_match [4];
   logic [3:0] lane_hit;
   logic [3:0] lane_lead;
-  logic [1:0] lane_rank [4];
+  logic [3:0] lane_new;
   logic [1:0] lane_slot [4];
   logic [2:0] new_count;
-  logic [N-1:0] lane_alloc [4];
+  logic [N-1:0] pool_onehot [4];
   logic [N-1:0] alloc;
-  logic [N-1:0] issued_now;
+  logic [N-1:0] hit_now;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -122,45 +135,34 @@ module afq_fence_tracker #(
       lane_hit[i] = |lane_match[i];
     end
 
-    // first lane of each new peer takes the next pool slot
     for (int i = 0; i < 4; i++) begin
-      lane_lead[i] = lk_valid[i] && !lane_hit[i];
-      for (int k = 0; k < i; k++) begin
-        if (lk_valid[k] && lane_peer[k] == lane_peer[i]) begin
-          lane_lead[i] = 1'b0;
-        end
-      end
-    end
-    lane_rank[0] = 2'd0;
-    for (int i = 1; i < 4; i++) begin
-      lane_rank[i] = lane_rank[i-1] + {1'b0, lane_lead[i-1]};
-    end
-    new_count = {2'b0, lane_lead[0]} + {2'b0, lane_lead[1]} + {2'b0, lane_lead[2]} + {2'b0, lane_lead[3]};
-
-    // later lanes of a new peer share the first lane's slot
-    for (int i = 0; i < 4; i++) begin
-      lane_slot[i] = lane_rank[i];
+      lane_lead[i] = lk_valid[i];
+      lane_slot[i] = 2'(i);
       for (int k = i - 1; k >= 0; k--) begin
         if (lk_valid[k] && lane_peer[k] == lane_peer[i]) begin
-          lane_slot[i] = lane_rank[k];
+          lane_lead[i] = 1'b0;
+          lane_slot[i] = 2'(k);
         end
       end
+      lane_new[i] = lane_lead[i] && !lane_hit[i];
     end
+    new_count = {2'b0, lane_new[0]} + {2'b0, lane_new[1]} + {2'b0, lane_new[2]} + {2'b0, lane_new[3]};
 
     for (int i = 0; i < 4; i++) begin
       lk_entry[EW*i +: EW] = lane_hit[i] ? encode(lane_match[i]) : pool_q[lane_slot[i]];
     end
 
     alloc = '0;
-    issued_now = '0;
+    hit_now = '0;
     for (int i = 0; i < 4; i++) begin
-      lane_alloc[i] = lane_lead[i] ? decode(pool_q[lane_rank[i]]) : '0;
-      alloc = alloc | lane_alloc[i];
+      pool_onehot[i] = pool_valid_q[i] ? decode(pool_q[i]) : '0;
+      if (lane_new[i]) begin
+        alloc = alloc | pool_onehot[i];
+      end
       if (lk_valid[i]) begin
-        issued_now = issued_now | lane_match[i];
+        hit_now = hit_now | lane_match[i];
       end
     end
-    issued_now = issued_now | alloc;
   end
 
   // HOLD-QUEUE LOOKUP
@@ -177,106 +179,93 @@ module afq_fence_tracker #(
 
   // POOL REFILL
   // The two lowest and two highest free entries outside the pool are distinct whenever four exist,
-  // so the pool refills by up to four each cycle from registered state only.
+  // so every slot emptied in a cycle is refilled at its end from registered state only.
+  logic [N-1:0] pooled;
   logic [N-1:0] spare;
-  logic [2*N-1:0] low_prefix;
-  logic [2*N-1:0] high_prefix;
-  logic [N-1:0] low_first;
-  logic [N-1:0] low_second;
-  logic [N-1:0] high_first;
-  logic [N-1:0] high_second;
+  lowest_t low_spare;
+  lowest_t high_spare;
   logic [EW-1:0] source [4];
   logic [2:0] source_count;
-  logic [2:0] kept;
+  logic [3:0] refill;
+  logic [2:0] refill_rank [4];
   logic [EW-1:0] pool_next [4];
-  logic [2:0] pool_count_next;
-  logic [N-1:0] reserved_next;
-  logic [2:0] source_used;
-  logic [N-1:0] pool_onehot [4];
+  logic [3:0] pool_valid_next;
+  logic unused_high_flags;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      pool_onehot[p] = decode(pool_q[p]);
-    end
-    spare = ~valid_q & ~reserved_q;
-    low_prefix = prefix_two(spare);
-    high_prefix = prefix_two(reverse(spare));
-    for (int e = 0; e < N; e++) begin
-      low_first[e] = spare[e] && (e == 0 || !low_prefix[e-1]);
-      low_second[e] = spare[e] && e != 0 && low_prefix[e-1] && !low_prefix[N+e-1];
-      high_first[N-1-e] = spare[N-1-e] && (e == 0 || !high_prefix[e-1]);
-      high_second[N-1-e] = spare[N-1-e] && e != 0 && high_prefix[e-1] && !high_prefix[N+e-1];
-    end
-    source[0] = encode(low_first);
-    source[1] = encode(low_second);
-    source[2] = encode(high_first);
-    source[3] = encode(high_second);
-    if (|(low_second & high_second) || |(low_second & high_first) || |(low_first & high_first)) begin
-      source_count = (|(low_first & high_first)) ? 3'd1
-                   : (|(low_second & high_first)) ? 3'd2
-                   : 3'd3;
+    pooled = pool_onehot[0] | pool_onehot[1] | pool_onehot[2] | pool_onehot[3];
+    spare = ~valid_q & ~pooled;
+    low_spare = lowest_two(spare);
+    high_spare = lowest_two(reverse(spare));
+    source[0] = low_spare.first;
+    source[1] = low_spare.second;
+    source[2] = EW'(N - 1) - high_spare.first;
+    source[3] = EW'(N - 1) - high_spare.second;
+    unused_high_flags = high_spare.has_one ^ high_spare.has_two;
+    if (!low_spare.has_one) begin
+      source_count = 3'd0;
+    end else if (!low_spare.has_two) begin
+      source_count = 3'd1;
+    end else if (source[1] == source[2]) begin
+      source_count = 3'd2;
+    end else if (source[1] == source[3]) begin
+      source_count = 3'd3;
     end else begin
-      source_count = (|low_first) ? ((|low_second) ? 3'd4 : 3'd1) : 3'd0;
+      source_count = 3'd4;
     end
 
-    kept = pool_count_q - new_count;
+    // emptied slots take the sources in slot order
+    refill = lane_lead | ~pool_valid_q;
     for (int p = 0; p < 4; p++) begin
-      if (3'(p) < kept) begin
-        pool_next[p] = pool_q[2'(3'(p) + new_count)];
+      refill_rank[p] = '0;
+      for (int k = 0; k < p; k++) begin
+        refill_rank[p] = refill_rank[p] + {2'b0, refill[k]};
+      end
+      if (refill[p]) begin
+        pool_next[p] = source[refill_rank[p][1:0]];
+        pool_valid_next[p] = refill_rank[p] < source_count;
       end else begin
-        pool_next[p] = source[2'(3'(p) - kept)];
+        pool_next[p] = pool_q[p];
+        pool_valid_next[p] = 1'b1;
       end
     end
-    pool_count_next = ({1'b0, kept} + {1'b0, source_count} > 4'd4) ? 3'd4 : kept + source_count;
-
-    // reserved mask from one-hots, to keep encoders off this path
-    source_used = 3'd4 - kept;
-    if (source_count < source_used) begin
-      source_used = source_count;
-    end
-    reserved_next = reserved_q;
-    for (int p = 0; p < 4; p++) begin
-      if (3'(p) < new_count) begin
-        reserved_next = reserved_next & ~pool_onehot[p];
-      end
-    end
-    if (source_used > 3'd0) reserved_next = reserved_next | low_first;
-    if (source_used > 3'd1) reserved_next = reserved_next | low_second;
-    if (source_used > 3'd2) reserved_next = reserved_next | high_first;
-    if (source_used > 3'd3) reserved_next = reserved_next | high_second;
   end
 
   // ACK DECODE
+  // Increments and acks form one count, biased by 8. An ack to a free entry is dropped but still
+  // reaches this count. Such an entry has no increment in flight, so the clamp at zero absorbs it.
+  logic [7:0] ack_ok;
   logic [7:0] ack_taken;
   logic [3:0] dropped_now;
-  logic signed [4:0] delta_next [N];
+  logic [N-1:0] ack_onehot [8];
+  logic [3:0] delta_next [N];
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      ack_taken[s] = ack_valid_q[s] && (ack_tag_q[s][7] == epoch) && (|(valid_q & decode(ack_tag_q[s][6:0])));
+      ack_ok[s] = ack_valid_q[s] && (ack_tag_q[s][7] == epoch);
+      ack_onehot[s] = decode(ack_tag_q[s][6:0]);
+      ack_taken[s] = ack_ok[s] && (|(valid_q & ack_onehot[s]));
     end
     dropped_now = '0;
     for (int s = 0; s < 8; s++) begin
       dropped_now = dropped_now + {3'b0, ack_valid_q[s] && !ack_taken[s]};
     end
     for (int e = 0; e < N; e++) begin
-      logic [2:0] up;
-      logic [3:0] down;
-      up = '0;
-      down = '0;
+      delta_next[e] = '0;
       for (int i = 0; i < 4; i++) begin
-        up = up + {2'b0, issue_valid_q[i] && int'(issue_entry_q[i]) == e};
+        delta_next[e] = delta_next[e] + {3'b0, issue_valid_q[i] && int'(issue_entry_q[i]) == e};
       end
       for (int s = 0; s < 8; s++) begin
-        down = down + {3'b0, ack_taken[s] && int'(ack_tag_q[s][6:0]) == e};
+        delta_next[e] = delta_next[e] + {3'b0, !(ack_ok[s] && ack_onehot[s][e])};
       end
-      delta_next[e] = $signed({2'b0, up}) - $signed({1'b0, down});
     end
   end
 
   // COUNT UPDATE
+  // The zero test adds the delta to the four low bits only, so it stays off the count's carry chain.
   logic signed [12:0] count_sum [N];
   logic [11:0] count_next [N];
+  logic [N-1:0] sum_empty;
   logic [N-1:0] free_now;
   logic [N-1:0] valid_next;
   logic near_any;
@@ -284,14 +273,17 @@ module afq_fence_tracker #(
   always_comb begin
     near_any = 1'b0;
     for (int e = 0; e < N; e++) begin
-      count_sum[e] = $signed({1'b0, count_q[e]}) + 13'(delta_q[e]);
+      logic signed [5:0] low_sum;
+      count_sum[e] = $signed({1'b0, count_q[e]}) + $signed({9'b0, delta_q[e]}) - 13'sd8;
       // An ack beyond the count is a far-end fault, so the count stops at zero.
       if (!valid_q[e] || count_sum[e] < 0) begin
         count_next[e] = '0;
       end else begin
         count_next[e] = count_sum[e][11:0];
       end
-      free_now[e] = valid_q[e] && count_next[e] == '0 && !issued_q[e] && !issued_now[e];
+      low_sum = $signed({2'b0, count_q[e][3:0]}) + $signed({2'b0, delta_q[e]}) - 6'sd8;
+      sum_empty[e] = count_q[e][11:4] == '0 && low_sum <= 0;
+      free_now[e] = valid_q[e] && sum_empty[e] && !issued_q[e] && !hit_now[e];
       if (valid_q[e] && count_q[e] >= NEAR_LEVEL) begin
         near_any = 1'b1;
       end
@@ -301,10 +293,12 @@ module afq_fence_tracker #(
 
   // OCCUPANCY AND ROOM
   // Freed entries reach the used count two cycles late, which only makes the room test stricter.
+  // The margin left after the lookups of earlier cycles is formed from registers, so this cycle's
+  // new entries meet it in one comparison.
   logic [6:0] freed_sum;
   logic [6:0] used_next;
-  logic [7:0] free_next;
-  logic [7:0] room_needed;
+  logic signed [9:0] room_margin;
+  logic room_next;
 
   always_comb begin
     freed_sum = '0;
@@ -312,8 +306,9 @@ module afq_fence_tracker #(
       freed_sum = freed_sum + {6'b0, freed_q[e]};
     end
     used_next = used_q + {4'b0, new_count} - freed_count_q;
-    free_next = 8'(N) - {1'b0, used_next};
-    room_needed = 8'd4 + (room_q ? 8'd4 : 8'd0) + (room_prev_q ? 8'd4 : 8'd0);
+    room_margin = 10'(N) - $signed({3'b0, used_q}) + $signed({3'b0, freed_count_q}) - 10'sd4
+                - (room_q ? 10'sd4 : 10'sd0) - (room_prev_q ? 10'sd4 : 10'sd0);
+    room_next = room_margin >= $signed({7'b0, new_count}) && !near_any;
   end
 
   // REGISTERS
@@ -321,8 +316,7 @@ module afq_fence_tracker #(
     if (!rst_n) begin
       valid_q <= '0;
       issued_q <= '0;
-      reserved_q <= '0;
-      pool_count_q <= '0;
+      pool_valid_q <= '0;
       issue_valid_q <= '0;
       ack_valid_q <= '0;
       freed_q <= '0;
@@ -334,19 +328,18 @@ module afq_fence_tracker #(
       dropped_acks <= '0;
       for (int e = 0; e < N; e++) begin
         count_q[e] <= '0;
-        delta_q[e] <= '0;
+        delta_q[e] <= 4'd8;
       end
     end else begin
       valid_q <= valid_next;
-      issued_q <= issued_now;
-      reserved_q <= reserved_next;
-      pool_count_q <= pool_count_next;
+      issued_q <= hit_now | alloc;
+      pool_valid_q <= pool_valid_next;
       issue_valid_q <= lk_valid;
       ack_valid_q <= ack_valid;
       freed_q <= free_now;
       freed_count_q <= freed_sum;
       used_q <= used_next;
-      room_q <= (free_next >= room_needed) && !near_any;
+      room_q <= room_next;
       room_prev_q <= room_q;
       entry_zero <= ~valid_next;
       dropped_acks <= dropped_now;
@@ -357,6 +350,8 @@ module afq_fence_tracker #(
     end
   end
 
+  // Each pool entry takes its lane's peer in every cycle. The entry is free until the lane allocates
+  // it, so the write enable waits for no lookup.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       pool_q[p] <= pool_next[p];
@@ -369,7 +364,7 @@ module afq_fence_tracker #(
     end
     for (int e = 0; e < N; e++) begin
       for (int i = 0; i < 4; i++) begin
-        if (lane_alloc[i][e]) begin
+        if (pool_onehot[i][e]) begin
           peer_q[e] <= lane_peer[i];
         end
       end
@@ -381,11 +376,11 @@ module afq_fence_tracker #(
 
   // CHECKS
   for (genvar e = 0; e < N; e++) begin : g_check
-    count_never_wraps: assert property (@(posedge clk) disable iff (!rst_n)
+    count_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(valid_q[e] && count_sum[e] > 13'sd4095));
   end
 
-  pool_covers_new_peers: assert property (@(posedge clk) disable iff (!rst_n)
-    new_count <= pool_count_q);
+  pool_covers_new_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (lane_new & ~pool_valid_q) == '0);
 
 endmodule

@@ -29,7 +29,7 @@ module afq_hold_queue #(
   logic [6:0] count_q [Q];
   logic [5:0] head_q [Q];
   logic [2:0] unwritten_q [Q];      // youngest atoms still in the write staging
-  logic [3:0] meta_valid_q [Q];     // peer[9:4] known, indexed by slot[1:0]
+  logic [3:0] meta_valid_q [Q];     // peer[9:4] known, indexed from the head
   logic [5:0] meta_peer_q [Q][4];
 
   // Lookup state of the head and of the atom behind it
@@ -45,6 +45,13 @@ module afq_hold_queue #(
   logic [Q-1:0] word_valid_q;
   logic [127:0] head_word_q [Q];
 
+  // REQUESTS
+  // Each queue's read requests are formed a cycle ahead from its next state, with the release of
+  // its head chosen last, so the bank ports start from registers.
+  logic [Q-1:0] word_request_q;
+  logic [Q-1:0] meta_request_q;
+  logic [1:0] meta_offset_q [Q];
+
   // WRITE STAGING
   logic [3:0] stage_queue_q [STAGING];
   logic [5:0] stage_slot_q [STAGING];
@@ -57,6 +64,7 @@ module afq_hold_queue #(
   logic word_land_q;
   logic [3:0] word_land_queue_q;
   logic [1:0] word_land_bank_q;
+  logic [127:0] word_read_data;     // the word read at the last edge, whether it lands or leaves
   logic meta_land_q;
   logic [3:0] meta_land_queue_q;
   logic [1:0] meta_land_bank_q;
@@ -64,11 +72,14 @@ module afq_hold_queue #(
 
   // GRANT AND RELEASE
   logic grant_q;
-  logic [3:0] grant_queue_q;
+  logic [Q-1:0] grant_onehot_q;
+  logic grant_word_q;               // the granted queue has its new head word to read
+  logic grant_meta_q;               // and a peer to read
   logic grant_bypass_q;
-  logic [1:0] grant_bank_q;
   logic [3:0] rotate_q;
   logic [3:0] lookup_rotate_q;
+  logic [Q-1:0] head_lookup_q;      // lookups chosen at the last edge
+  logic [Q-1:0] next_lookup_q;
   logic rel_valid_q;
   logic [3:0] rel_queue_q;
   logic room_q;
@@ -89,6 +100,17 @@ module afq_hold_queue #(
     upper = request & ~((Q'(1) << start) - Q'(1));
     pool = (|upper) ? upper : request;
     return pool & (~pool + Q'(1));
+  endfunction
+
+  // The same choice with both searches side by side, for the release arbiter.
+  function automatic logic [Q-1:0] first_from_fast(input logic [Q-1:0] request, input logic [3:0] start);
+    logic [Q-1:0] upper;
+    logic [Q-1:0] upper_first;
+    logic [Q-1:0] any_first;
+    upper = request & ~((Q'(1) << start) - Q'(1));
+    upper_first = upper & (~upper + Q'(1));
+    any_first = request & (~request + Q'(1));
+    return (|upper) ? upper_first : any_first;
   endfunction
 
   function automatic logic [3:0] encode(input logic [Q-1:0] onehot);
@@ -116,32 +138,36 @@ module afq_hold_queue #(
   // WORD READS
   // The queue granted at the last edge reads its new head first, so a run releases one per cycle.
   // Other reads take a candidate chosen a cycle ahead, which keeps arbiters off the bank address path.
-  logic [3:0] word_candidate_q;
-  logic [3:0] meta_candidate_q;
+  logic [Q-1:0] word_candidate_q;
+  logic [Q-1:0] meta_candidate_q;
   logic [Q-1:0] present;
   logic [Q-1:0] landing;
-  logic [Q-1:0] word_request;
   logic [Q-1:0] word_issue;
   logic word_read;
   logic [3:0] word_queue;
   logic [1:0] word_bank;
+  logic [3:0] word_row;
 
   always_comb begin
     for (int q = 0; q < Q; q++) begin
       present[q] = count_q[q] != '0;
       landing[q] = word_land_q && word_land_queue_q == 4'(q);
-      word_request[q] = present[q] && !word_valid_q[q] && !landing[q]
-                        && ({4'b0, unwritten_q[q]} < count_q[q]);
     end
-    word_issue = '0;
-    if (grant_q && word_request[grant_queue_q]) begin
-      word_issue[grant_queue_q] = 1'b1;
-    end else if (word_request[word_candidate_q]) begin
-      word_issue[word_candidate_q] = 1'b1;
+    if (grant_word_q) begin
+      word_issue = grant_onehot_q;
+    end else begin
+      word_issue = word_candidate_q & word_request_q;
     end
     word_read = |word_issue;
     word_queue = encode(word_issue);
-    word_bank = head_q[word_queue][1:0];
+    word_bank = '0;
+    word_row = '0;
+    for (int q = 0; q < Q; q++) begin
+      if (word_issue[q]) begin
+        word_bank = word_bank | head_q[q][1:0];
+        word_row = word_row | head_q[q][5:2];
+      end
+    end
   end
 
   // HEAD ELIGIBILITY AND RELEASE ARBITRATION
@@ -160,15 +186,13 @@ module afq_hold_queue #(
       pickable[q] = present[q] && head_ready[q] && rel_link_ok[q[1:0]]
                     && (word_valid_q[q] || landing[q] || word_issue[q]);
     end
-    pick = first_from(pickable, rotate_q);
+    pick = first_from_fast(pickable, rotate_q);
     pick_queue = encode(pick);
-    rel_pick_valid = |pick;
+    rel_pick_valid = |pickable;
     rel_pick_link = pick_queue[1:0];
   end
 
   // META READS
-  logic [Q-1:0] meta_request;
-  logic [1:0] meta_offset [Q];
   logic [Q-1:0] meta_choice;
   logic meta_read;
   logic [3:0] meta_queue;
@@ -176,27 +200,18 @@ module afq_hold_queue #(
   logic [1:0] meta_bank;
 
   always_comb begin
-    for (int q = 0; q < Q; q++) begin
-      meta_request[q] = 1'b0;
-      meta_offset[q] = 2'd1;
-      for (int k = 3; k >= 1; k--) begin
-        logic [1:0] index;
-        index = head_q[q][1:0] + 2'(k);
-        if (7'(k) + {4'b0, unwritten_q[q]} < count_q[q] && !meta_valid_q[q][index]
-            && !(meta_land_q && meta_land_queue_q == 4'(q) && meta_land_index_q == index)) begin
-          meta_request[q] = 1'b1;
-          meta_offset[q] = 2'(k);
-        end
-      end
-    end
-    meta_choice = '0;
-    if (grant_q && meta_request[grant_queue_q]) begin
-      meta_choice[grant_queue_q] = 1'b1;
-    end else if (meta_request[meta_candidate_q]) begin
-      meta_choice[meta_candidate_q] = 1'b1;
+    if (grant_meta_q) begin
+      meta_choice = grant_onehot_q;
+    end else begin
+      meta_choice = meta_candidate_q & meta_request_q;
     end
     meta_queue = encode(meta_choice);
-    meta_slot = head_q[meta_queue] + {4'b0, meta_offset[meta_queue]};
+    meta_slot = '0;
+    for (int q = 0; q < Q; q++) begin
+      if (meta_choice[q]) begin
+        meta_slot = meta_slot | (head_q[q] + {4'b0, meta_offset_q[q]});
+      end
+    end
     meta_bank = meta_slot[1:0];
     // Staged writes must drain, so an optional read gives way to them once two are waiting.
     meta_read = (|meta_choice) && !(word_read && meta_bank == word_bank)
@@ -218,7 +233,7 @@ module afq_hold_queue #(
       bank_addr[b] = {stage_queue_q[stage_read_q], stage_slot_q[stage_read_q][5:2]};
       if (word_read && word_bank == 2'(b)) begin
         bank_ce[b] = 1'b1;
-        bank_addr[b] = {word_queue, head_q[word_queue][5:2]};
+        bank_addr[b] = {word_queue, word_row};
       end else if (meta_read && meta_bank == 2'(b)) begin
         bank_ce[b] = 1'b1;
         bank_addr[b] = {meta_queue, meta_slot[5:2]};
@@ -228,6 +243,9 @@ module afq_hold_queue #(
       end
     end
   end
+
+  // One word read per cycle, so a landing and a bypass to the release register never meet.
+  assign word_read_data = bank_rdata[word_land_bank_q];
 
   afq_sram_bank u_hq_bank0 (
     .clk(clk),
@@ -266,30 +284,25 @@ module afq_hold_queue #(
   );
 
   // HEAD LOOKUPS
-  // Port 0 serves heads and port 1 the atom behind a head, so a run needs one lookup a cycle.
-  logic [Q-1:0] head_request;
-  logic [Q-1:0] next_request;
-  logic [Q-1:0] head_lookup;
-  logic [Q-1:0] next_lookup;
-  logic [3:0] head_lookup_queue;
-  logic [3:0] next_lookup_queue;
+  // Port 0 serves heads and port 1 the atom behind a head, so a run needs one lookup a cycle. Both
+  // are chosen at the last edge, so the tracker sees registered requests.
+  logic [5:0] head_peer;
+  logic [5:0] next_peer;
 
   always_comb begin
+    head_peer = '0;
+    next_peer = '0;
     for (int q = 0; q < Q; q++) begin
-      head_request[q] = present[q] && meta_valid_q[q][head_q[q][1:0]] && !head_done_q[q];
-      next_request[q] = count_q[q] >= 7'd2 && meta_valid_q[q][head_q[q][1:0] + 2'd1] && !next_done_q[q];
+      if (head_lookup_q[q]) begin
+        head_peer = head_peer | meta_peer_q[q][0];
+      end
+      if (next_lookup_q[q]) begin
+        next_peer = next_peer | meta_peer_q[q][1];
+      end
     end
-    head_lookup = first_from(head_request, lookup_rotate_q);
-    if (grant_q && next_request[grant_queue_q]) begin
-      next_lookup = Q'(1) << grant_queue_q;
-    end else begin
-      next_lookup = first_from(next_request, lookup_rotate_q);
-    end
-    head_lookup_queue = encode(head_lookup);
-    next_lookup_queue = encode(next_lookup);
-    hq_lk_valid = {|next_lookup, |head_lookup};
-    hq_lk_peer[9:0] = {meta_peer_q[head_lookup_queue][head_q[head_lookup_queue][1:0]], head_lookup_queue};
-    hq_lk_peer[19:10] = {meta_peer_q[next_lookup_queue][head_q[next_lookup_queue][1:0] + 2'd1], next_lookup_queue};
+    hq_lk_valid = {|next_lookup_q, |head_lookup_q};
+    hq_lk_peer[9:0] = {head_peer, encode(head_lookup_q)};
+    hq_lk_peer[19:10] = {next_peer, encode(next_lookup_q)};
   end
 
   // ENQUEUE
@@ -301,35 +314,182 @@ module afq_hold_queue #(
   always_comb begin
     enq_queue = enq_flit[7:4];
     enq_slot = head_q[enq_queue] + count_q[enq_queue][5:0];
-    enq_bypass = enq_valid && count_q[enq_queue] == '0;
+    enq_bypass = '0;
+    for (int q = 0; q < Q; q++) begin
+      enq_bypass = enq_bypass | (enq_valid && enq_queue == 4'(q) && count_q[q] == '0);
+    end
     enq_stage = enq_valid && !enq_bypass;
   end
 
   // NEXT STATE
-  logic [6:0] count_next [Q];
+  // Values ending in _kept hold when the head stays, those ending in _moved when it is released.
+  // The enqueue arrives late, so its share of each value is added last.
   logic [2:0] stage_count_next;
-  logic [7:0] room_limit;
+  logic [Q-1:0] enq_here;
+  logic [Q-1:0] room_kept;
+  logic [Q-1:0] room_moved;
   logic room_next;
   logic [Q-1:0] word_load;
   logic [127:0] word_data [Q];
+  logic [3:0] meta_valid_next [Q];
+  logic [5:0] meta_peer_next [Q][4];
+  logic [Q-1:0] word_request_kept;
+  logic [Q-1:0] word_request_moved;
+  logic [Q-1:0] meta_request_kept;
+  logic [Q-1:0] meta_request_moved;
+  logic [1:0] meta_offset_kept [Q];
+  logic [1:0] meta_offset_moved [Q];
+  logic [Q-1:0] head_request_stay;  // lookup requests of heads that stay, before the enqueue
+  logic [Q-1:0] head_request_new;   // the enqueue into an empty queue
+  logic [Q-1:0] head_request_moved;
+  logic [Q-1:0] next_request_stay;
+  logic [Q-1:0] next_request_new;
+  logic [Q-1:0] next_request_moved;
+  logic [Q-1:0] head_lookup_next;
+  logic [Q-1:0] next_lookup_next;
+  logic [3:0] lookup_rotate_next;
+  logic [Q-1:0] head_first;
+  logic [Q-1:0] head_ahead;
+  logic [Q-1:0] next_first;
+  logic [Q-1:0] next_second;
+  logic [Q-1:0] next_first_ahead;
+  logic [Q-1:0] next_second_ahead;
+  logic [Q-1:0] next_entering;
+  logic [Q-1:0] word_candidate_next;
+  logic [Q-1:0] meta_candidate_next;
+  logic [7:0] room_limit;
+
+  // queues met before the first requester, from the start of the rotation
+  function automatic logic [Q-1:0] ahead_of(input logic [Q-1:0] first, input logic [3:0] start);
+    logic [Q-1:0] from_start;
+    from_start = ~((Q'(1) << start) - Q'(1));
+    if (first == '0) begin
+      return '1;
+    end else if (|(first & from_start)) begin
+      return from_start & (first - Q'(1));
+    end else begin
+      return from_start | (first - Q'(1));
+    end
+  endfunction
 
   always_comb begin
     room_limit = 8'd63 - {7'b0, room_q} - {7'b0, room_prev_q};
-    room_next = 1'b1;
-    for (int q = 0; q < Q; q++) begin
-      count_next[q] = count_q[q] + {6'b0, enq_valid && enq_queue == 4'(q)} - {6'b0, pick[q]};
-      if ({1'b0, count_next[q]} > room_limit) begin
-        room_next = 1'b0;
-      end
-    end
     stage_count_next = stage_count_q + {2'b0, enq_stage} - {2'b0, stage_write};
-    if ({5'b0, stage_count_next} > 8'(STAGING - 1) - {7'b0, room_q} - {7'b0, room_prev_q}) begin
-      room_next = 1'b0;
-    end
 
     for (int q = 0; q < Q; q++) begin
-      word_load[q] = (enq_bypass && enq_queue == 4'(q)) || landing[q];
-      word_data[q] = landing[q] ? bank_rdata[word_land_bank_q] : enq_flit;
+      logic [6:0] stored;               // atoms already in their bank
+      logic [6:0] need;
+      logic bypass_here;
+      logic write_here;
+      logic [5:0] readable_at_least;    // bit m: at least m+1 readable after this cycle's writes
+      logic [3:0] known;                // meta_valid_next, from the head
+      logic [3:0] landing_at;           // meta read landing, from the head
+      logic [1:0] land_place;
+
+      enq_here[q] = enq_valid && enq_queue == 4'(q);
+      bypass_here = enq_here[q] && count_q[q] == '0;
+      write_here = stage_write && stage_queue_q[stage_read_q] == 4'(q);
+      stored = count_q[q] - {4'b0, unwritten_q[q]};
+      for (int m = 0; m < 6; m++) begin
+        need = 7'(m + 1);
+        readable_at_least[m] = stored >= need || ((bypass_here || write_here) && stored >= need - 7'd1);
+      end
+
+      // room, judged on the count after this cycle's release
+      room_kept[q] = enq_here[q] ? {1'b0, count_q[q]} < room_limit : {1'b0, count_q[q]} <= room_limit;
+      room_moved[q] = enq_here[q] ? {1'b0, count_q[q]} <= room_limit : {1'b0, count_q[q]} <= room_limit + 8'd1;
+
+      // peers known ahead of the head, shifted down when the head is released
+      meta_valid_next[q] = meta_valid_q[q];
+      meta_peer_next[q] = meta_peer_q[q];
+      land_place = meta_land_index_q - head_q[q][1:0];
+      if (meta_land_q && meta_land_queue_q == 4'(q)) begin
+        meta_valid_next[q][land_place] = 1'b1;
+        meta_peer_next[q][land_place] = bank_rdata[meta_land_bank_q][13:8];
+      end
+      if (landing[q]) begin
+        meta_valid_next[q][0] = 1'b1;
+        meta_peer_next[q][0] = word_read_data[13:8];
+      end
+      head_request_stay[q] = count_q[q] != '0 && meta_valid_next[q][0] && !head_done_q[q] && !head_lookup_q[q];
+      next_request_stay[q] = count_q[q] >= 7'd2 && meta_valid_next[q][1] && !next_done_q[q] && !next_lookup_q[q];
+      head_request_new[q] = enq_here[q] && count_q[q] == '0 && !head_done_q[q] && !head_lookup_q[q];
+      next_request_new[q] = enq_here[q] && count_q[q] == 7'd1 && !next_done_q[q] && !next_lookup_q[q];
+      head_request_moved[q] = !next_done_q[q] && !next_lookup_q[q]
+                              && ((count_q[q] >= 7'd2 && meta_valid_next[q][1]) || (enq_here[q] && count_q[q] == 7'd1));
+      next_request_moved[q] = (count_q[q] >= 7'd3 && meta_valid_next[q][2]) || (enq_here[q] && count_q[q] == 7'd2);
+      if (enq_here[q] && count_q[q] < 7'd4) begin
+        meta_valid_next[q][count_q[q][1:0]] = 1'b1;
+        meta_peer_next[q][count_q[q][1:0]] = enq_flit[13:8];
+      end
+      known = meta_valid_next[q];
+      for (int k = 0; k < 4; k++) begin
+        landing_at[k] = meta_read && meta_choice[q] && meta_offset_q[q] == 2'(k);
+      end
+
+      word_load[q] = bypass_here || landing[q];
+      word_data[q] = landing[q] ? word_read_data : enq_flit;
+
+      // head word still to be read
+      word_request_kept[q] = readable_at_least[0] && !word_valid_q[q] && !word_load[q] && !word_issue[q];
+      word_request_moved[q] = readable_at_least[1];
+
+      // nearest atom ahead of the head whose peer is still to be read
+      meta_request_kept[q] = 1'b0;
+      meta_offset_kept[q] = 2'd1;
+      meta_request_moved[q] = 1'b0;
+      meta_offset_moved[q] = 2'd1;
+      for (int k = 3; k >= 1; k--) begin
+        if (readable_at_least[k] && !known[k] && !landing_at[k]) begin
+          meta_request_kept[q] = 1'b1;
+          meta_offset_kept[q] = 2'(k);
+        end
+        if (readable_at_least[k+1] && (k == 3 || (!known[(k+1)%4] && !landing_at[(k+1)%4]))) begin
+          meta_request_moved[q] = 1'b1;
+          meta_offset_moved[q] = 2'(k);
+        end
+      end
+    end
+
+    room_next = (&(room_kept | (pick & room_moved)))
+                && {5'b0, stage_count_next} <= 8'(STAGING - 1) - {7'b0, room_q} - {7'b0, room_prev_q};
+
+    // Lookups for the next cycle are chosen among the heads that stay, and a head that the enqueue
+    // or the release brings is put in last at its place in the rotation.
+    lookup_rotate_next = (|head_lookup_q) ? encode(head_lookup_q) + 4'd1 : lookup_rotate_q;
+    head_first = first_from(head_request_stay, lookup_rotate_next);
+    head_ahead = ahead_of(head_first, lookup_rotate_next);
+    if (|(head_request_new & head_ahead)) begin
+      head_first = head_request_new;
+      head_ahead = ahead_of(head_request_new, lookup_rotate_next);
+    end
+    if (|(pick & head_request_moved & head_ahead)) begin
+      head_lookup_next = pick;
+    end else begin
+      head_lookup_next = head_first;
+    end
+
+    next_first = first_from(next_request_stay, lookup_rotate_next);
+    next_second = first_from(next_request_stay & ~next_first, lookup_rotate_next);
+    next_first_ahead = ahead_of(next_first, lookup_rotate_next);
+    next_second_ahead = ahead_of(next_second, lookup_rotate_next);
+    next_entering = next_request_new & ~pick;
+    if (|(pick & next_request_moved)) begin
+      next_lookup_next = pick;
+    end else if (|(pick & next_first)) begin
+      next_lookup_next = (|(next_entering & next_second_ahead)) ? next_entering : next_second;
+    end else begin
+      next_lookup_next = (|(next_entering & next_first_ahead)) ? next_entering : next_first;
+    end
+
+    // With no other request, queue 0 stands as candidate.
+    word_candidate_next = first_from(word_request_q & ~word_issue, rotate_q);
+    if (word_candidate_next == '0) begin
+      word_candidate_next = Q'(1);
+    end
+    meta_candidate_next = first_from(meta_request_q & ~meta_choice, rotate_q);
+    if (meta_candidate_next == '0) begin
+      meta_candidate_next = Q'(1);
     end
   end
 
@@ -340,6 +500,7 @@ module afq_hold_queue #(
         head_q[q] <= '0;
         unwritten_q[q] <= '0;
         meta_valid_q[q] <= '0;
+        meta_offset_q[q] <= 2'd1;
       end
       head_done_q <= '0;
       head_hit_q <= '0;
@@ -348,12 +509,19 @@ module afq_hold_queue #(
       next_hit_q <= '0;
       next_clear_q <= '0;
       word_valid_q <= '0;
+      word_request_q <= '0;
+      meta_request_q <= '0;
+      head_lookup_q <= '0;
+      next_lookup_q <= '0;
       stage_read_q <= '0;
       stage_write_q <= '0;
       stage_count_q <= '0;
       word_land_q <= 1'b0;
       meta_land_q <= 1'b0;
       grant_q <= 1'b0;
+      grant_onehot_q <= '0;
+      grant_word_q <= 1'b0;
+      grant_meta_q <= 1'b0;
       rotate_q <= '0;
       lookup_rotate_q <= '0;
       word_candidate_q <= '0;
@@ -383,13 +551,13 @@ module afq_hold_queue #(
         next_entry = next_entry_q[q];
         next_clear = next_clear_q[q] || (next_done_q[q] && (!next_hit_q[q] || next_zero[q]));
 
-        if (head_lookup[q]) begin
+        if (head_lookup_q[q]) begin
           head_done = 1'b1;
           head_hit = hq_lk_hit[0];
           head_entry = hq_lk_entry[6:0];
           head_clear = 1'b0;
         end
-        if (next_lookup[q]) begin
+        if (next_lookup_q[q]) begin
           next_done = 1'b1;
           next_hit = hq_lk_hit[1];
           next_entry = hq_lk_entry[13:7];
@@ -404,6 +572,9 @@ module afq_hold_queue #(
           next_done_q[q] <= 1'b0;
           next_hit_q[q] <= 1'b0;
           next_clear_q[q] <= 1'b0;
+          word_request_q[q] <= word_request_moved[q];
+          meta_request_q[q] <= meta_request_moved[q];
+          meta_offset_q[q] <= meta_offset_moved[q];
         end else begin
           head_done_q[q] <= head_done;
           head_hit_q[q] <= head_hit;
@@ -413,28 +584,20 @@ module afq_hold_queue #(
           next_hit_q[q] <= next_hit;
           next_entry_q[q] <= next_entry;
           next_clear_q[q] <= next_clear;
+          word_request_q[q] <= word_request_kept[q];
+          meta_request_q[q] <= meta_request_kept[q];
+          meta_offset_q[q] <= meta_offset_kept[q];
         end
 
-        count_q[q] <= count_next[q];
+        count_q[q] <= count_q[q] + {6'b0, enq_here[q]} - {6'b0, pick[q]};
         head_q[q] <= head_q[q] + {5'b0, pick[q]};
-        unwritten_q[q] <= unwritten_q[q] + {2'b0, enq_stage && enq_queue == 4'(q)}
+        unwritten_q[q] <= unwritten_q[q] + {2'b0, enq_here[q] && count_q[q] != '0}
                           - {2'b0, stage_write && stage_queue_q[stage_read_q] == 4'(q)};
 
-        // peers known ahead of the head
-        if (enq_valid && enq_queue == 4'(q) && count_q[q] < 7'd4) begin
-          meta_valid_q[q][enq_slot[1:0]] <= 1'b1;
-          meta_peer_q[q][enq_slot[1:0]] <= enq_flit[13:8];
-        end
-        if (meta_land_q && meta_land_queue_q == 4'(q)) begin
-          meta_valid_q[q][meta_land_index_q] <= 1'b1;
-          meta_peer_q[q][meta_land_index_q] <= bank_rdata[meta_land_bank_q][13:8];
-        end
-        if (landing[q]) begin
-          meta_valid_q[q][head_q[q][1:0]] <= 1'b1;
-          meta_peer_q[q][head_q[q][1:0]] <= bank_rdata[word_land_bank_q][13:8];
-        end
         if (pick[q]) begin
-          meta_valid_q[q][head_q[q][1:0]] <= 1'b0;
+          meta_valid_q[q] <= {1'b0, meta_valid_next[q][3:1]};
+        end else begin
+          meta_valid_q[q] <= meta_valid_next[q];
         end
 
         if (pick[q]) begin
@@ -444,27 +607,31 @@ module afq_hold_queue #(
         end
       end
 
+      head_lookup_q <= head_lookup_next;
+      next_lookup_q <= next_lookup_next;
+      lookup_rotate_q <= lookup_rotate_next;
+
       stage_read_q <= stage_read_q + {1'b0, stage_write};
       stage_write_q <= stage_write_q + {1'b0, enq_stage};
       stage_count_q <= stage_count_next;
 
       // A head read in the cycle of its own grant goes straight to the release register.
-      word_land_q <= word_read && !pick[word_queue];
+      word_land_q <= word_read && !(|(pick & word_issue));
       meta_land_q <= meta_read;
 
-      grant_q <= |pick;
-      if (|pick) begin
+      grant_q <= |pickable;
+      grant_onehot_q <= pick;
+      grant_word_q <= |(pick & word_request_moved);
+      grant_meta_q <= |(pick & meta_request_moved);
+      if (|pickable) begin
         rotate_q <= pick_queue + 4'd1;
       end
-      if (|head_lookup) begin
-        lookup_rotate_q <= head_lookup_queue + 4'd1;
-      end
-      word_candidate_q <= encode(first_from(word_request & ~word_issue, rotate_q));
-      meta_candidate_q <= encode(first_from(meta_request & ~meta_choice, rotate_q));
+      word_candidate_q <= word_candidate_next;
+      meta_candidate_q <= meta_candidate_next;
       rel_valid_q <= grant_q;
       room_q <= room_next;
       room_prev_q <= room_q;
-      held_q <= held_q + {10'b0, enq_valid} - {10'b0, |pick};
+      held_q <= held_q + {10'b0, enq_valid} - {10'b0, |pickable};
     end
   end
 
@@ -474,10 +641,15 @@ module afq_hold_queue #(
     meta_land_queue_q <= meta_queue;
     meta_land_bank_q <= meta_bank;
     meta_land_index_q <= meta_slot[1:0];
-    grant_queue_q <= pick_queue;
-    grant_bypass_q <= word_issue[pick_queue];
-    grant_bank_q <= head_q[pick_queue][1:0];
-    rel_queue_q <= grant_queue_q;
+    grant_bypass_q <= |(pick & word_issue);
+    rel_queue_q <= encode(grant_onehot_q);
+    for (int q = 0; q < Q; q++) begin
+      if (pick[q]) begin
+        meta_peer_q[q] <= '{meta_peer_next[q][1], meta_peer_next[q][2], meta_peer_next[q][3], meta_peer_next[q][3]};
+      end else begin
+        meta_peer_q[q] <= meta_peer_next[q];
+      end
+    end
     if (enq_stage) begin
       stage_queue_q[stage_write_q] <= enq_queue;
       stage_slot_q[stage_write_q] <= enq_slot;
@@ -523,7 +695,20 @@ module afq_hold_queue #(
     assign stage_data_q[s] = data_q;
   end
 
+  logic [127:0] rel_next;
   logic rel_gclk;
+
+  always_comb begin
+    rel_next = '0;
+    for (int q = 0; q < Q; q++) begin
+      if (grant_onehot_q[q]) begin
+        rel_next = rel_next | head_word_q[q];
+      end
+    end
+    if (grant_bypass_q) begin
+      rel_next = word_read_data;
+    end
+  end
 
   afq_clock_gate u_cg_rel (
     .clk(clk),
@@ -533,7 +718,7 @@ module afq_hold_queue #(
   );
 
   always_ff @(posedge rel_gclk) begin
-    rel_flit <= grant_bypass_q ? bank_rdata[grant_bank_q] : head_word_q[grant_queue_q];
+    rel_flit <= rel_next;
   end
 
   assign rel_valid = rel_valid_q;
@@ -541,16 +726,16 @@ module afq_hold_queue #(
   assign held_atomics = held_q;
 
   // CHECKS
-  released_from_its_queue: assert property (@(posedge clk) disable iff (!rst_n)
+  released_from_its_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rel_valid_q |-> rel_flit[7:4] == rel_queue_q);
 
-  staging_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  staging_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(enq_stage && stage_count_q == 3'(STAGING) && !stage_write));
 
-  queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(enq_valid && count_q[enq_queue] == 7'd64));
 
-  staged_slot_never_read: assert property (@(posedge clk) disable iff (!rst_n)
+  staged_slot_never_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(word_read && {4'b0, unwritten_q[word_queue]} >= count_q[word_queue]));
 
 endmodule
