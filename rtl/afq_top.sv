@@ -2,7 +2,7 @@
 module afq_top
   import afq_pkg::*;
 #(
-  parameter int FENCE_ENTRIES = 64
+  parameter int FENCE_ENTRIES = 48
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
