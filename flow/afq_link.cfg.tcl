@@ -19,7 +19,7 @@ set macro_stacks {
   west {pattern *retx_bank0* orient MY}
   east {pattern *retx_bank1* orient R0}
 }
-set pin_band 23.0 ;# rows above and below the stacks for the pin registers
+set pin_band 12.0 ;# rows above and below the stacks for the pin registers
 set min_logic_width 12.0 ;# between the hold strips of the two stacks
 set macro_halo 1.08 ;# rows cut around each macro
 
