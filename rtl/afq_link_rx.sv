@@ -208,7 +208,10 @@ module afq_link_rx
     end
   end
 
-  assign nak_hint = state_up && chk_hdr[HDR_CODE_LSB +: 2] == CODE_NAK;
+  // The hint is taken from the pin register on, before the CRC check, so that tx_replay_busy
+  // is high in the cycle before the replay first holds back a new flit. A false hint, such as
+  // a NAK with a bad CRC, only withholds grants for two cycles.
+  assign nak_hint = state_up && (pin_hdr[HDR_CODE_LSB +: 2] == CODE_NAK || chk_hdr[HDR_CODE_LSB +: 2] == CODE_NAK);
 
   // REMOTE ACK AND LIMITS
   always_ff @(posedge clk) begin

@@ -359,9 +359,15 @@ module afq_link_tx
   end
 
   // STATUS
+  logic timer_near;
   logic busy_next;
 
-  assign busy_next = nak_hint || replay_slot || replay_start || read_active || addr_valid
+  // The timer is announced two cycles before it fires, for the same reason as the NAK hint.
+  // Below a limit of 3 the count says nothing, so any unacknowledged flit raises it then.
+  assign timer_near = !timeout_hit && timeout_q != '0 && (oldest != next_seq || issue)
+                      && ({1'b0, timer} + (TIMEOUT_W + 1)'(2) >= {1'b0, timeout_q});
+
+  assign busy_next = nak_hint || timer_near || replay_slot || replay_start || read_active || addr_valid
                      || push || queue_valid;
 
   always_ff @(posedge clk) begin
@@ -379,5 +385,10 @@ module afq_link_tx
       stat_unacked <= window;
     end
   end
+
+  // CHECKS
+  // The distributor can land four flits after tx_replay_busy rises, which the queue must hold.
+  input_flit_never_dropped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    in_valid && link_up |-> (issue && !queue_valid) || (push && (pop || queue_count < 3'd4)));
 
 endmodule
