@@ -188,9 +188,10 @@ restarted. On entering INIT it clears its sequence number, acknowledgment, credi
 spent and retransmit buffer, and takes the receive buffer sizes. No flit is sent outside UP, and a
 flit is accepted only in UP and not in the header that brings an end UP (it is recovered by the
 far end's replay, on a NAK for the next flit or on its timer). INIT and READY headers carry the
-advertised credit limits. From the fourth cycle of a core reset on, an end sends INIT headers of
-the session it will take, with a valid CRC; in the first three cycles the CRC may not match, and
-the far end discards those cycles.
+advertised credit limits. From the twelfth cycle after ``core_rst_n`` falls until its core reset
+ends, a link of this block sends INIT headers of the session it will take, with a valid CRC. In the
+cycles before, it may still send headers of its old state, or cycles whose CRC does not match, which
+the far end discards.
 
 The rules were model-checked (``doc/models.rst``). Because the channel keeps order, the header
 that brings an end UP was sent after the far end had taken the end's current session, so no older

@@ -1,0 +1,327 @@
+`timescale 1ns / 1ps
+
+// Index and field arguments are full integers of which only the low bits are read.
+/* verilator lint_off UNUSEDSIGNAL */
+
+package afq_ref_model;
+
+  // FIXED LATENCIES
+  localparam longint NAK_TO_REPLAY = 7;    // input register 0, CRC 1-2, buffer address 3, data 4, header 5-6, pins 7
+  localparam longint ACK_TO_RELEASE = 12;  // CRC 0-2, tracker 3-5, head 6, word 7, slice 8, partition 9, header 10-11, pins 12
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_SCRATCH = 12'h004;
+  localparam logic [11:0] ADDR_RX_SIZE0 = 12'h010;
+  localparam logic [11:0] ADDR_EPOCH = 12'h020;
+  localparam logic [11:0] ADDR_CORE_RESETS = 12'h024;
+  localparam logic [11:0] ADDR_LOST_FLITS = 12'h028;
+  localparam logic [11:0] ADDR_LOST_ENTRIES = 12'h02C;
+  localparam logic [11:0] ADDR_LOST_ATOMICS = 12'h030;
+  localparam logic [11:0] ADDR_REPLAY_TIMEOUT = 12'h100;
+  localparam logic [11:0] ADDR_STATUS = 12'h104;
+  localparam logic [11:0] ADDR_DROPPED_ACKS = 12'h108;
+  localparam logic [11:0] ADDR_LINK_CRC = 12'h110;
+  localparam logic [11:0] ADDR_LINK_NAKS = 12'h114;
+  localparam logic [11:0] ADDR_LINK_REPLAYS = 12'h118;
+  localparam logic [11:0] ADDR_LINK_TIMEOUTS = 12'h11C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4146_5101;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  typedef enum int {REG_NONE, REG_CFG_RO, REG_CFG_RW, REG_CORE_RO, REG_CORE_RW} reg_type_t;
+
+  // cfg registers
+  logic [31:0] scratch;
+  logic [9:0] rx_size[4];
+  logic epoch;
+  logic [1:0] reset_count;             // EPOCH[2:1], core resets modulo 4
+  logic [15:0] core_resets;
+  logic [15:0] lost_flits;
+  logic [15:0] lost_entries;
+  logic [15:0] lost_atomics;
+
+  // core registers and core state
+  logic [11:0] replay_timeout;
+  logic core_epoch;                    // epoch the core took when its reset ended
+  logic [2:0] core_session;            // session every link took when the core reset ended
+
+  // WRITES AND ATOMICS
+  typedef struct {
+    int peer;
+    longint accept_edge;
+    int lane;
+    int index;                         // position among the writes to its peer
+    bit acked;
+    longint ack_edge;
+    logic epoch;
+  } write_t;
+
+  typedef struct {
+    int peer;
+    longint accept_edge;
+    int lane;
+    int wait_count;                    // writes to its peer accepted before it
+  } atomic_t;
+
+  write_t writes[int unsigned];
+  int unsigned peer_writes[1024][$];   // write ids in acceptance order
+  int peer_first_unacked[1024];        // writes before this index are all acknowledged
+  longint peer_prefix_ack[1024][$];    // latest ack edge over the writes before each index
+  atomic_t atomics[int unsigned];
+  int unsigned queues[16][$];
+  int released_count;
+  longint released_edge[int unsigned];
+
+  function automatic string hex(int unsigned value);
+    return $sformatf("%08h", value);
+  endfunction
+
+  // RESETS
+  function automatic void cfg_reset();
+    scratch = '0;
+    for (int v = 0; v < 4; v++) rx_size[v] = 10'd64;
+    epoch = 1'b0;
+    reset_count = '0;
+    core_resets = '0;
+    lost_flits = '0;
+    lost_entries = '0;
+    lost_atomics = '0;
+  endfunction
+
+  function automatic int outstanding_peers();
+    int count;
+    count = 0;
+    for (int p = 0; p < 1024; p++) begin
+      if (peer_first_unacked[p] < peer_writes[p].size()) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int atomics_held();
+    return atomics.num();
+  endfunction
+
+  // called when the reset begins: loss counters take what the core held
+  function automatic void core_reset_begin(int flits_lost);
+    int entries;
+    int held;
+    entries = outstanding_peers();
+    held = atomics_held();
+    if (core_resets != 16'hFFFF) core_resets++;
+    lost_flits = (int'(lost_flits) + flits_lost > 65535) ? 16'hFFFF : lost_flits + 16'(flits_lost);
+    lost_entries = (int'(lost_entries) + entries > 65535) ? 16'hFFFF : lost_entries + 16'(entries);
+    lost_atomics = (int'(lost_atomics) + held > 65535) ? 16'hFFFF : lost_atomics + 16'(held);
+    epoch = ~epoch;
+    reset_count = reset_count + 2'd1;
+  endfunction
+
+  // session the links send from the fourth cycle of a core reset and take when it ends
+  function automatic logic [2:0] next_session();
+    return {epoch, reset_count};
+  endfunction
+
+  function automatic void core_reset_end();
+    writes.delete();
+    atomics.delete();
+    for (int p = 0; p < 1024; p++) begin
+      peer_writes[p].delete();
+      peer_prefix_ack[p].delete();
+      peer_first_unacked[p] = 0;
+    end
+    for (int q = 0; q < 16; q++) queues[q].delete();
+    replay_timeout = 12'd256;
+    core_epoch = epoch;
+    core_session = next_session();
+  endfunction
+
+  // REGISTER ACCESS
+  function automatic reg_type_t reg_type(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    case (word)
+      ADDR_ID, ADDR_EPOCH, ADDR_CORE_RESETS, ADDR_LOST_FLITS, ADDR_LOST_ENTRIES,
+      ADDR_LOST_ATOMICS: return REG_CFG_RO;
+      ADDR_SCRATCH, 12'h010, 12'h014, 12'h018, 12'h01C: return REG_CFG_RW;
+      ADDR_REPLAY_TIMEOUT: return REG_CORE_RW;
+      ADDR_STATUS, ADDR_DROPPED_ACKS: return REG_CORE_RO;
+      default: begin
+        if (word >= 12'h110 && word <= 12'h14C) return REG_CORE_RO;
+        return REG_NONE;
+      end
+    endcase
+  endfunction
+
+  function automatic logic [1:0] expected_response(logic [11:0] address, bit core_in_reset);
+    reg_type_t kind;
+    kind = reg_type(address);
+    if (kind == REG_NONE) return DECERR;
+    if ((kind == REG_CORE_RO || kind == REG_CORE_RW) && core_in_reset) return SLVERR;
+    return OKAY;
+  endfunction
+
+  // value a read must return; known is 0 where only the test can judge it
+  function automatic logic [31:0] read_value(logic [11:0] address, output bit known);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    known = 1'b1;
+    case (word)
+      ADDR_ID: return ID_VALUE;
+      ADDR_SCRATCH: return scratch;
+      12'h010, 12'h014, 12'h018, 12'h01C: return {22'd0, rx_size[word[3:2]]};
+      ADDR_EPOCH: return {29'd0, reset_count, epoch};
+      ADDR_CORE_RESETS: return {16'd0, core_resets};
+      ADDR_LOST_FLITS: return {16'd0, lost_flits};
+      ADDR_LOST_ENTRIES: return {16'd0, lost_entries};
+      ADDR_LOST_ATOMICS: return {16'd0, lost_atomics};
+      ADDR_REPLAY_TIMEOUT: return {20'd0, replay_timeout};
+      default: begin
+        known = (reg_type(address) == REG_NONE);
+        return '0;
+      end
+    endcase
+  endfunction
+
+  function automatic void write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                         bit core_in_reset);
+    logic [11:0] word;
+    logic [31:0] mask;
+    word = {address[11:2], 2'b00};
+    for (int b = 0; b < 4; b++) mask[8*b +: 8] = {8{strobe[b]}};
+    case (word)
+      ADDR_SCRATCH: scratch = (scratch & ~mask) | (data & mask);
+      12'h010, 12'h014, 12'h018, 12'h01C:
+        rx_size[word[3:2]] = (rx_size[word[3:2]] & ~mask[9:0]) | (data[9:0] & mask[9:0]);
+      ADDR_REPLAY_TIMEOUT:
+        if (!core_in_reset) replay_timeout = (replay_timeout & ~mask[11:0]) | (data[11:0] & mask[11:0]);
+      default: ;
+    endcase
+  endfunction
+
+  // FENCE ORDERING
+  // Lanes of one edge must be reported in lane order, lane 0 first.
+  function automatic void write_accepted(int unsigned id, int peer, longint edge_number, int lane);
+    write_t w;
+    w.peer = peer;
+    w.accept_edge = edge_number;
+    w.lane = lane;
+    w.index = peer_writes[peer].size();
+    w.acked = 1'b0;
+    w.ack_edge = 0;
+    w.epoch = core_epoch;
+    writes[id] = w;
+    peer_writes[peer].push_back(id);
+  endfunction
+
+  function automatic void atomic_accepted(int unsigned id, int peer, longint edge_number, int lane);
+    atomic_t a;
+    a.peer = peer;
+    a.accept_edge = edge_number;
+    a.lane = lane;
+    a.wait_count = peer_writes[peer].size();
+    atomics[id] = a;
+    queues[peer % 16].push_back(id);
+  endfunction
+
+  function automatic logic write_epoch(int unsigned id);
+    if (!writes.exists(id)) return core_epoch;
+    return writes[id].epoch;
+  endfunction
+
+  function automatic bit is_write(int unsigned id);
+    return writes.exists(id);
+  endfunction
+
+  function automatic void advance_prefix(int peer);
+    int index;
+    longint latest;
+    while (peer_first_unacked[peer] < peer_writes[peer].size()) begin
+      index = peer_first_unacked[peer];
+      if (!writes[peer_writes[peer][index]].acked) break;
+      latest = writes[peer_writes[peer][index]].ack_edge;
+      if (index > 0 && peer_prefix_ack[peer][index - 1] > latest) latest = peer_prefix_ack[peer][index - 1];
+      peer_prefix_ack[peer].push_back(latest);
+      peer_first_unacked[peer]++;
+    end
+  endfunction
+
+  // ack_edge is the edge at which the block's link input register first captures the slot
+  function automatic void ack_arrived(int unsigned id, longint ack_edge);
+    if (!writes.exists(id)) return;
+    if (writes[id].acked) return;
+    writes[id].acked = 1'b1;
+    writes[id].ack_edge = ack_edge;
+    advance_prefix(writes[id].peer);
+  endfunction
+
+  // earliest edge at which the atomic may show at its transmit port, or -1 while it must wait
+  function automatic longint earliest_release(int unsigned id);
+    atomic_t a;
+    longint earliest;
+    a = atomics[id];
+    if (peer_first_unacked[a.peer] < a.wait_count) return -1;
+    earliest = a.accept_edge + 1;
+    if (a.wait_count > 0 && peer_prefix_ack[a.peer][a.wait_count - 1] + ACK_TO_RELEASE > earliest)
+      earliest = peer_prefix_ack[a.peer][a.wait_count - 1] + ACK_TO_RELEASE;
+    return earliest;
+  endfunction
+
+  // returns an empty string when the release is allowed
+  function automatic string atomic_released(int unsigned id, int link, longint edge_number);
+    atomic_t a;
+    longint earliest;
+    int queue;
+    if (!atomics.exists(id)) return $sformatf("atomic %s released but not held", hex(id));
+    a = atomics[id];
+    queue = a.peer % 16;
+    if (link != a.peer % 4)
+      return $sformatf("atomic %s to peer %0d left on link %0d", hex(id), a.peer, link);
+    if (queues[queue].size() == 0 || queues[queue][0] != id)
+      return $sformatf("atomic %s to peer %0d left queue %0d out of order", hex(id), a.peer, queue);
+    earliest = earliest_release(id);
+    if (earliest < 0)
+      return $sformatf("atomic %s to peer %0d released with %0d earlier writes unacknowledged",
+                       hex(id), a.peer, a.wait_count - peer_first_unacked[a.peer]);
+    if (edge_number < earliest)
+      return $sformatf("atomic %s to peer %0d released at edge %0d, earliest allowed %0d",
+                       hex(id), a.peer, edge_number, earliest);
+    void'(queues[queue].pop_front());
+    atomics.delete(id);
+    released_edge[id] = edge_number;
+    released_count++;
+    return "";
+  endfunction
+
+  function automatic int queue_depth(int queue);
+    return queues[queue].size();
+  endfunction
+
+  function automatic int outstanding_writes(int peer);
+    return peer_writes[peer].size() - peer_first_unacked[peer];
+  endfunction
+
+  // LATENCY PREDICTIONS
+  function automatic longint predict_replay(longint nak_edge);
+    return nak_edge + NAK_TO_REPLAY;
+  endfunction
+
+  // edge at which a held atomic at the head of its queue leaves once its writes are acknowledged,
+  // with no contention
+  function automatic longint predict_release(int unsigned id);
+    atomic_t a;
+    if (!atomics.exists(id)) return -1;
+    a = atomics[id];
+    if (queues[a.peer % 16].size() == 0 || queues[a.peer % 16][0] != id) return -1;
+    return earliest_release(id);
+  endfunction
+
+  function automatic void start();
+    cfg_reset();
+    core_reset_end();
+    released_count = 0;
+  endfunction
+
+endpackage

@@ -1,0 +1,1278 @@
+`timescale 1ns / 1ps
+
+// Index and field arguments are full integers of which only the low bits are read.
+/* verilator lint_off UNUSEDSIGNAL */
+
+module afq_tb;
+
+  import afq_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  int period_ps;
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    period_ps = int'(period_ns * 1000.0);
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    // the half periods come from +period_ns at run time
+    /* verilator lint_off ZERODLY */
+    forever begin
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      cycle++;
+      #(real'(period_ps / 2) / 1000.0);
+      core_clk = 1'b0;
+    end
+    /* verilator lint_on ZERODLY */
+  end
+
+  // BLOCK
+  logic [19:0] scan_out;
+  logic [3:0] link_tx_valid;
+  flit_t link_tx_flit[4];
+  header_t link_tx_hdr[4];
+  logic [31:0] link_tx_crc[4];
+  logic [3:0] link_rx_valid;
+  flit_t link_rx_flit[4];
+  header_t link_rx_hdr[4];
+  logic [31:0] link_rx_crc[4];
+  logic [3:0] fab_req_valid;
+  flit_t fab_req_flit[4];
+  logic [3:0] fab_req_ready[4];
+  logic [3:0] fab_rx_valid;
+  flit_t fab_rx_flit[4];
+  logic [3:0] fab_rx_credit[4];
+  logic axil_awvalid;
+  logic axil_awready;
+  logic [11:0] axil_awaddr;
+  logic axil_wvalid;
+  logic axil_wready;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  logic axil_bvalid;
+  logic axil_bready;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid;
+  logic axil_arready;
+  logic [11:0] axil_araddr;
+  logic axil_rvalid;
+  logic axil_rready;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+
+  afq_top dut (
+    .core_clk          (core_clk),
+    .cfg_clk           (cfg_clk),
+    .core_rst_n        (core_rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .scan_en           (1'b0),
+    .scan_in           (20'd0),
+    .scan_out          (scan_out),
+    .link0_tx_valid    (link_tx_valid[0]),
+    .link0_tx_flit     (link_tx_flit[0]),
+    .link0_tx_hdr      (link_tx_hdr[0]),
+    .link0_tx_crc      (link_tx_crc[0]),
+    .link0_rx_valid    (link_rx_valid[0]),
+    .link0_rx_flit     (link_rx_flit[0]),
+    .link0_rx_hdr      (link_rx_hdr[0]),
+    .link0_rx_crc      (link_rx_crc[0]),
+    .link1_tx_valid    (link_tx_valid[1]),
+    .link1_tx_flit     (link_tx_flit[1]),
+    .link1_tx_hdr      (link_tx_hdr[1]),
+    .link1_tx_crc      (link_tx_crc[1]),
+    .link1_rx_valid    (link_rx_valid[1]),
+    .link1_rx_flit     (link_rx_flit[1]),
+    .link1_rx_hdr      (link_rx_hdr[1]),
+    .link1_rx_crc      (link_rx_crc[1]),
+    .link2_tx_valid    (link_tx_valid[2]),
+    .link2_tx_flit     (link_tx_flit[2]),
+    .link2_tx_hdr      (link_tx_hdr[2]),
+    .link2_tx_crc      (link_tx_crc[2]),
+    .link2_rx_valid    (link_rx_valid[2]),
+    .link2_rx_flit     (link_rx_flit[2]),
+    .link2_rx_hdr      (link_rx_hdr[2]),
+    .link2_rx_crc      (link_rx_crc[2]),
+    .link3_tx_valid    (link_tx_valid[3]),
+    .link3_tx_flit     (link_tx_flit[3]),
+    .link3_tx_hdr      (link_tx_hdr[3]),
+    .link3_tx_crc      (link_tx_crc[3]),
+    .link3_rx_valid    (link_rx_valid[3]),
+    .link3_rx_flit     (link_rx_flit[3]),
+    .link3_rx_hdr      (link_rx_hdr[3]),
+    .link3_rx_crc      (link_rx_crc[3]),
+    .fab_req0_valid    (fab_req_valid[0]),
+    .fab_req0_flit     (fab_req_flit[0]),
+    .fab_req0_ready    (fab_req_ready[0]),
+    .fab_rx0_valid     (fab_rx_valid[0]),
+    .fab_rx0_flit      (fab_rx_flit[0]),
+    .fab_rx0_credit    (fab_rx_credit[0]),
+    .fab_req1_valid    (fab_req_valid[1]),
+    .fab_req1_flit     (fab_req_flit[1]),
+    .fab_req1_ready    (fab_req_ready[1]),
+    .fab_rx1_valid     (fab_rx_valid[1]),
+    .fab_rx1_flit      (fab_rx_flit[1]),
+    .fab_rx1_credit    (fab_rx_credit[1]),
+    .fab_req2_valid    (fab_req_valid[2]),
+    .fab_req2_flit     (fab_req_flit[2]),
+    .fab_req2_ready    (fab_req_ready[2]),
+    .fab_rx2_valid     (fab_rx_valid[2]),
+    .fab_rx2_flit      (fab_rx_flit[2]),
+    .fab_rx2_credit    (fab_rx_credit[2]),
+    .fab_req3_valid    (fab_req_valid[3]),
+    .fab_req3_flit     (fab_req_flit[3]),
+    .fab_req3_ready    (fab_req_ready[3]),
+    .fab_rx3_valid     (fab_rx_valid[3]),
+    .fab_rx3_flit      (fab_rx_flit[3]),
+    .fab_rx3_credit    (fab_rx_credit[3]),
+    .axil_awvalid      (axil_awvalid),
+    .axil_awready      (axil_awready),
+    .axil_awaddr       (axil_awaddr),
+    .axil_wvalid       (axil_wvalid),
+    .axil_wready       (axil_wready),
+    .axil_wdata        (axil_wdata),
+    .axil_wstrb        (axil_wstrb),
+    .axil_bvalid       (axil_bvalid),
+    .axil_bready       (axil_bready),
+    .axil_bresp        (axil_bresp),
+    .axil_arvalid      (axil_arvalid),
+    .axil_arready      (axil_arready),
+    .axil_araddr       (axil_araddr),
+    .axil_rvalid       (axil_rvalid),
+    .axil_rready       (axil_rready),
+    .axil_rdata        (axil_rdata),
+    .axil_rresp        (axil_rresp)
+  );
+
+  // LINK FAR ENDS, FABRIC AND REGISTER MASTER
+  for (genvar i = 0; i < 4; i++) begin : gen_link
+    afq_tb_far_end #(.LINK(i)) u_far_end (
+      .clk       (core_clk),
+      .in_valid  (link_tx_valid[i]),
+      .in_flit   (link_tx_flit[i]),
+      .in_hdr    (link_tx_hdr[i]),
+      .in_crc    (link_tx_crc[i]),
+      .out_valid (link_rx_valid[i]),
+      .out_flit  (link_rx_flit[i]),
+      .out_hdr   (link_rx_hdr[i]),
+      .out_crc   (link_rx_crc[i])
+    );
+  end
+
+  afq_tb_fabric u_fabric (
+    .clk        (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_valid  (fab_req_valid),
+    .req_flit   (fab_req_flit),
+    .req_ready  (fab_req_ready),
+    .rx_valid   (fab_rx_valid),
+    .rx_flit    (fab_rx_flit),
+    .rx_credit  (fab_rx_credit)
+  );
+
+  afq_tb_axi u_axi (
+    .core_clk (core_clk),
+    .cfg_clk  (cfg_clk),
+    .awvalid  (axil_awvalid),
+    .awready  (axil_awready),
+    .awaddr   (axil_awaddr),
+    .wvalid   (axil_wvalid),
+    .wready   (axil_wready),
+    .wdata    (axil_wdata),
+    .wstrb    (axil_wstrb),
+    .bvalid   (axil_bvalid),
+    .bready   (axil_bready),
+    .bresp    (axil_bresp),
+    .arvalid  (axil_arvalid),
+    .arready  (axil_arready),
+    .araddr   (axil_araddr),
+    .rvalid   (axil_rvalid),
+    .rready   (axil_rready),
+    .rdata    (axil_rdata),
+    .rresp    (axil_rresp)
+  );
+
+  // CONTINUOUS CHECKS
+  string test_name;
+  longint watchdog_cycles = 12000;
+  longint core_reset_cycle = -1;       // cycle at which core_rst_n last fell, -1 when high
+  longint cfg_reset_cycle = -1;
+  bit started;                         // both resets released once
+  bit measuring;
+  longint tx_count[4];
+  longint rx_count[4];
+  longint max_outstanding_peer;
+  int watched_peer = -1;
+  logic [1:0] read_response;
+
+  always begin
+    int ready_atomic_lanes;
+
+    @(negedge core_clk);
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog: test %s still running", test_name));
+
+    if (started && scan_out !== 20'd0) fail($sformatf("scan_out is %h", scan_out));
+
+    // control outputs are known once both resets have been released
+    if (started && core_reset_cycle < 0 && cfg_reset_cycle < 0) begin
+      for (int i = 0; i < 4; i++) begin
+        if ($isunknown({link_tx_valid[i], fab_req_ready[i], fab_rx_valid[i]}))
+          fail($sformatf("lane or link %0d control output unknown", i));
+        if (link_tx_valid[i] === 1'b0 && link_tx_flit[i] !== '0)
+          fail($sformatf("link%0d_tx_flit not zero without valid", i));
+      end
+      if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
+        fail("AXI control output unknown");
+    end
+
+    ready_atomic_lanes = 0;
+    for (int i = 0; i < 4; i++) if (fab_req_ready[i][ATOMIC] === 1'b1) ready_atomic_lanes++;
+    if (ready_atomic_lanes > 1) fail($sformatf("%0d lanes have ready[1] high", ready_atomic_lanes));
+
+    // nothing moves while the core is in reset
+    if (core_reset_cycle >= 0 && cycle > core_reset_cycle + 8) begin
+      for (int i = 0; i < 4; i++) begin
+        if (fab_req_ready[i] !== 4'd0) fail($sformatf("fab_req%0d_ready is %b in core reset", i, fab_req_ready[i]));
+        if (fab_rx_valid[i] !== 1'b0) fail($sformatf("fab_rx%0d_valid is %b in core reset", i, fab_rx_valid[i]));
+        if (link_tx_valid[i] !== 1'b0) fail($sformatf("link%0d_tx_valid is %b in core reset", i, link_tx_valid[i]));
+      end
+    end
+
+    if (cfg_reset_cycle >= 0 && cycle > cfg_reset_cycle + 12) begin
+      if ({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 5'd0)
+        fail("AXI ready or response valid high in register reset");
+    end
+
+    if (measuring) begin
+      for (int i = 0; i < 4; i++) begin
+        tx_count[i] += (link_tx_valid[i] === 1'b1) ? 1 : 0;
+        rx_count[i] += (link_rx_valid[i] === 1'b1) ? 1 : 0;
+      end
+    end
+
+    // no fence count may wrap
+    if (watched_peer >= 0) begin
+      if (longint'(afq_ref_model::outstanding_writes(watched_peer)) > max_outstanding_peer)
+        max_outstanding_peer = longint'(afq_ref_model::outstanding_writes(watched_peer));
+      if (max_outstanding_peer > 4095)
+        fail($sformatf("peer %0d has %0d writes outstanding", watched_peer, max_outstanding_peer));
+    end
+  end
+
+  // HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic bit core_in_reset();
+    return core_reset_cycle >= 0;
+  endfunction
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    logic [1:0] expected;
+    expected = afq_ref_model::expected_response(address, core_in_reset());
+    u_axi.write(address, data, strobe, response);
+    if (response !== expected)
+      fail($sformatf("write to %03h answered %b, expected %b", address, response, expected));
+    if (response == afq_ref_model::OKAY) afq_ref_model::write_register(address, data, strobe, core_in_reset());
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    logic [1:0] expected;
+    expected = afq_ref_model::expected_response(address, core_in_reset());
+    u_axi.read(address, data, response);
+    if (response !== expected)
+      fail($sformatf("read of %03h answered %b, expected %b", address, response, expected));
+  endtask
+
+  // the data of an SLVERR read is not defined
+  task automatic reg_check(logic [11:0] address);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] response;
+    bit known;
+    reg_read(address, data, response);
+    expected = afq_ref_model::read_value(address, known);
+    if (response != afq_ref_model::SLVERR && known && data !== expected)
+      fail($sformatf("register %03h reads %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] response;  // checked inside reg_read
+    reg_read(address, data, response);
+    if (data !== expected) fail($sformatf("%s (%03h) reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  function automatic void defaults();
+    for (int i = 0; i < 4; i++) begin
+      for (int v = 0; v < 4; v++) far_size[i][v] = 64;
+      far_drain_min[i] = 2;
+      far_drain_max[i] = 6;
+      far_ack_delay[i] = 24;
+      far_hold_acks[i] = 1'b0;
+      far_ack_release[i] = 0;
+      far_lose_ack_pct[i] = 0;
+      far_send_pct[i] = 0;
+      far_kind_weight[i] = '{1, 1, 2};
+      far_tx_error_pct[i] = 0;
+      far_rx_error_pct[i] = 0;
+      far_lose_nak[i] = 0;
+      far_dup_pct[i] = 0;
+      far_deaf[i] = 1'b0;
+      far_timeout[i] = 300;
+      fab_send_pct[i] = 0;
+      fab_kind_weight[i] = '{3, 1, 3, 1};
+    end
+    fab_peer_low = 0;
+    fab_peer_count = 32;
+    fab_distinct_peers = 1'b0;
+    fab_atomic_queue = -1;
+    fab_credit_min = 2;
+    fab_credit_max = 6;
+    fab_rogue = 1'b0;
+    fab_ack_writes = 1'b1;
+  endfunction
+
+  function automatic bit links_up();
+    for (int i = 0; i < 4; i++) if (far_state[i] != 2 || far_restarts_allowed[i] != 0) return 1'b0;
+    for (int i = 0; i < 4; i++) if (fab_req_ready[i] === 4'd0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_links_up(string where);
+    int waited;
+    waited = 0;
+    while (!links_up()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 400) begin
+        for (int i = 0; i < 4; i++) begin
+          if (far_restarts_allowed[i] != 0)
+            fail($sformatf("%s: far end %0d did not restart after the core reset", where, i));
+        end
+        fail($sformatf("%s: links not up after %0d cycles", where, waited));
+      end
+    end
+  endtask
+
+  // CORE RESET; every far end must restart exactly once for each
+  function automatic void core_reset_assert();
+    core_rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    block_in_reset = 1'b1;
+    block_power_on = !started;
+    block_reset_start = cycle;
+    if (trace) $display("%0d: core_rst_n falls", cycle);
+    if (started) for (int i = 0; i < 4; i++) far_restarts_allowed[i]++;
+  endfunction
+
+  // integration rule: core_rst_n stays low for at least 8 core_clk cycles
+  function automatic void core_reset_release();
+    if (cycle - core_reset_cycle < 8)
+      fail($sformatf("core reset released after %0d cycles", cycle - core_reset_cycle));
+    if (trace) $display("%0d: core_rst_n rises", cycle);
+    core_rst_n = 1'b1;
+    core_reset_cycle = -1;
+    block_in_reset = 1'b0;
+    block_power_on = 1'b0;
+    block_reset_settled = cycle + 32;
+  endfunction
+
+  // after a core reset each link starts in session {epoch, core resets modulo 4}
+  function automatic void check_sessions(string where);
+    for (int i = 0; i < 4; i++) begin
+      if (block_session[i] !== afq_ref_model::core_session)
+        fail($sformatf("%s: link %0d is in session %0d, expected %0d", where, i, block_session[i],
+                       afq_ref_model::core_session));
+    end
+  endfunction
+
+  // both resets from power-on; sizes[v] < 0 keeps the register's reset value
+  task automatic bring_up(int size0 = -1, int size1 = -1, int size2 = -1, int size3 = -1);
+    logic [31:0] value;
+    logic [31:0] epoch_value;
+    int sizes[4];
+    sizes = '{size0, size1, size2, size3};
+    cfg_rst_n = 1'b0;
+    core_reset_assert();
+    afq_ref_model::start();
+    wait_cycles(12);
+    cfg_rst_n = 1'b1;
+    wait_cycles(16);
+    started = 1'b1;
+    for (int v = 0; v < 4; v++) if (sizes[v] >= 0) reg_write(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v), sizes[v]);
+    wait_cycles(4);
+    core_reset_release();
+    wait_links_up("bring-up");
+
+    // a core reset that began inside the register reset may or may not have been counted
+    reg_read(afq_ref_model::ADDR_EPOCH, epoch_value, read_response);
+    reg_read(afq_ref_model::ADDR_CORE_RESETS, value, read_response);
+    if (value > 1 || epoch_value !== {29'd0, value[1:0], value[0]})
+      fail($sformatf("after power-on CORE_RESETS is %0d with EPOCH %h", value, epoch_value));
+    afq_ref_model::epoch = epoch_value[0];
+    afq_ref_model::reset_count = epoch_value[2:1];
+    afq_ref_model::core_epoch = epoch_value[0];
+    afq_ref_model::core_session = afq_ref_model::next_session();
+    check_sessions("bring-up");
+    for (int i = 0; i < 4; i++) begin
+      if (block_unknown_in_reset[i] != 0)
+        $display("link %0d sent %0d unknown headers in the power-on reset", i, block_unknown_in_reset[i]);
+    end
+    afq_ref_model::core_resets = value[15:0];
+    reg_check(afq_ref_model::ADDR_LOST_FLITS);
+    reg_check(afq_ref_model::ADDR_LOST_ENTRIES);
+    reg_check(afq_ref_model::ADDR_LOST_ATOMICS);
+  endtask
+
+  function automatic void traffic_stop();
+    for (int i = 0; i < 4; i++) begin
+      fab_send_pct[i] = 0;
+      far_send_pct[i] = 0;
+      far_tx_error_pct[i] = 0;
+      far_rx_error_pct[i] = 0;
+      far_dup_pct[i] = 0;
+    end
+    fab_rogue = 1'b0;
+  endfunction
+
+  function automatic bit quiet();
+    if (afq_tb_scoreboard::outstanding() != 0) return 1'b0;
+    if (afq_ref_model::atomics_held() != 0) return 1'b0;
+    if (directed_atomic.size() != 0) return 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (directed_lane[i].size() != 0) return 1'b0;
+      if (far_pending_acks[i] != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // stop new traffic, let every acknowledgment go and wait until everything has left
+  task automatic drain(string where, int limit = 3000);
+    int waited;
+    logic [31:0] value;
+    traffic_stop();
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    waited = 0;
+    while (!quiet()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        reg_read(afq_ref_model::ADDR_STATUS, value, read_response);
+        $display("%s: STATUS %h with %0d peers outstanding in the model", where, value,
+                 afq_ref_model::outstanding_peers());
+        reg_read(afq_ref_model::ADDR_DROPPED_ACKS, value, read_response);
+        $display("%s: DROPPED_ACKS %0d", where, value);
+        afq_tb_scoreboard::check_drained(where);
+        fail($sformatf("%s: %0d atomics still held", where, afq_ref_model::atomics_held()));
+      end
+    end
+    wait_cycles(40);
+    afq_tb_scoreboard::check_drained(where);
+  endtask
+
+  task automatic finish();
+    $display("FIGURE cycles %0d", cycle);
+    $display("lane flits delivered: write %0d atomic %0d data %0d ack %0d; far-end flits delivered %0d",
+             afq_tb_scoreboard::delivered[0], afq_tb_scoreboard::delivered[1], afq_tb_scoreboard::delivered[2],
+             afq_tb_scoreboard::delivered[3], afq_tb_scoreboard::far_delivered);
+    for (int i = 0; i < 4; i++) begin
+      if (far_restarts_allowed[i] != 0) fail($sformatf("far end %0d did not restart after a core reset", i));
+      if (block_restarts_allowed[i] != 0) fail($sformatf("link %0d did not restart after its far end reset", i));
+    end
+    if (fail_count != 0) fail("failures were reported");
+    $display("BENCH PASS");
+    $finish(0);
+  endtask
+
+  function automatic void send_directed(int lane, flit_t flit, longint not_before);
+    directed_t item;
+    item.flit = flit;
+    item.not_before = not_before;
+    if (lane < 0) directed_atomic.push_back(item);
+    else directed_lane[lane].push_back(item);
+  endfunction
+
+  function automatic flit_t lane_flit(int kind, int peer);
+    return make_flit(kind, peer, 8'h00, new_lane_id(), {32'hA5A5_0000 | 32'(peer), 32'(cycle), 10'(kind)});
+  endfunction
+
+  task automatic wait_until_accepted(int unsigned id, string where);
+    int waited;
+    waited = 0;
+    while (!afq_tb_scoreboard::pending.exists(id)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 500) fail($sformatf("%s: flit %08h never accepted", where, id));
+    end
+  endtask
+
+  function automatic int total_pending_acks();
+    int count;
+    count = 0;
+    for (int i = 0; i < 4; i++) count += far_pending_acks[i];
+    return count;
+  endfunction
+
+  // core reset alone, with the model told what the block held when it began
+  task automatic core_reset_pulse(int length, int flits_lost);
+    core_reset_assert();
+    afq_ref_model::core_reset_begin(flits_lost);
+    wait_cycles(length);
+    void'(afq_tb_scoreboard::core_reset_done());
+    afq_ref_model::core_reset_end();
+    core_reset_release();
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint window;
+    real lowest;
+    real rate;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 100;
+      far_kind_weight[i] = '{1, 0, 2};
+      far_ack_delay[i] = 20;
+      fab_send_pct[i] = 100;
+      fab_kind_weight[i] = '{3, 0, 3, 1};
+    end
+    wait_cycles(300);
+    measuring = 1'b1;
+    window = 1500;
+    wait_cycles(int'(window));
+    measuring = 1'b0;
+    lowest = 2.0;
+    for (int i = 0; i < 4; i++) begin
+      rate = real'(tx_count[i]) / real'(window);
+      if (rate < lowest) lowest = rate;
+      rate = real'(rx_count[i]) / real'(window);
+      if (rate < lowest) lowest = rate;
+      $display("link %0d: %0d flits out, %0d flits in over %0d cycles", i, tx_count[i], rx_count[i], window);
+    end
+    $display("FIGURE link_flits_per_cycle %.3f", lowest);
+    drain("workload");
+  endtask
+
+  task automatic test_release_burst();
+    flit_t write_flit;
+    flit_t atomic_flit;
+    int count;
+    int holder;
+    longint first_edge;
+    longint last_edge;
+    int unsigned ids[$];
+    bring_up();
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+
+    // one write holds queue 5 behind it
+    write_flit = lane_flit(WRITE, 5);
+    send_directed(0, write_flit, cycle + 1);
+    wait_until_accepted(id_of(write_flit), "release_burst");
+    while (total_pending_acks() == 0) wait_cycles(1);
+    holder = 0;
+    for (int i = 0; i < 4; i++) if (far_pending_acks[i] != 0) holder = i;
+
+    count = 48;
+    for (int n = 0; n < count; n++) begin
+      atomic_flit = lane_flit(ATOMIC, 5 + 16 * (n % 8));
+      ids.push_back(id_of(atomic_flit));
+      send_directed(-1, atomic_flit, cycle + 1);
+    end
+    while (directed_atomic.size() != 0) wait_cycles(1);
+    wait_cycles(40);
+    if (afq_ref_model::queue_depth(5) != count)
+      fail($sformatf("queue 5 holds %0d atomics before the acknowledgment, expected %0d",
+                     afq_ref_model::queue_depth(5), count));
+
+    far_ack_release[holder] = 1;
+    while (afq_ref_model::queue_depth(5) != 0) wait_cycles(1);
+    first_edge = afq_ref_model::released_edge[ids[0]];
+    last_edge = afq_ref_model::released_edge[ids[count - 1]];
+    $display("%0d atomics of one queue left between edges %0d and %0d", count, first_edge, last_edge);
+    $display("FIGURE release_per_cycle %.3f", real'(count) / real'(last_edge - first_edge + 1));
+    drain("release_burst");
+  endtask
+
+  task automatic test_latency();
+    flit_t flit;
+    flit_t write_flit;
+    flit_t atomic_flit;
+    longint nak_edge;
+    longint measured;
+    longint predicted;
+    longint ack_edge;
+    int holder;
+    int unsigned write_id;
+    int unsigned atomic_id;
+    bring_up();
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 0);
+
+    // NAK to replay: link 0 holds three flits that its far end has not taken
+    far_deaf[0] = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      flit = lane_flit(ATOMIC, 4 * n);
+      send_directed(-1, flit, cycle + 1);
+    end
+    wait_cycles(60);
+    if (far_dut_unacked[0] != 3) fail($sformatf("link 0 holds %0d unacknowledged flits, expected 3", far_dut_unacked[0]));
+    far_replay_seen_cycle[0] = -1;
+    far_nak_drive_cycle[0] = -1;
+    far_force_nak[0] = 1'b1;
+    far_deaf[0] = 1'b0;
+    while (far_replay_seen_cycle[0] < 0 || far_nak_drive_cycle[0] < 0) begin
+      wait_cycles(1);
+      if (far_nak_drive_cycle[0] >= 0 && cycle > far_nak_drive_cycle[0] + 40) fail("no replay after the NAK");
+    end
+    nak_edge = far_nak_drive_cycle[0] + 1;
+    measured = far_replay_seen_cycle[0] - nak_edge;
+    predicted = afq_ref_model::predict_replay(nak_edge) - nak_edge;
+    $display("FIGURE nak_to_replay_cycles %0d", measured);
+    if (measured != predicted)
+      fail($sformatf("NAK to replay took %0d cycles, the model gives %0d", measured, predicted));
+    wait_cycles(40);
+
+    // acknowledgment to release: peer 6 has one write outstanding and an atomic waiting
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+    write_flit = lane_flit(WRITE, 6);
+    write_id = id_of(write_flit);
+    send_directed(1, write_flit, cycle + 1);
+    wait_until_accepted(write_id, "latency");
+    atomic_flit = lane_flit(ATOMIC, 6);
+    atomic_id = id_of(atomic_flit);
+    send_directed(-1, atomic_flit, cycle + 2);
+    wait_until_accepted(atomic_id, "latency");
+    while (total_pending_acks() == 0) wait_cycles(1);
+    wait_cycles(40);
+    if (afq_ref_model::released_edge.exists(atomic_id)) fail("atomic left before its write was acknowledged");
+    holder = 0;
+    for (int i = 0; i < 4; i++) if (far_pending_acks[i] != 0) holder = i;
+    far_ack_release[holder] = 1;
+    while (!afq_ref_model::writes[write_id].acked) wait_cycles(1);
+    ack_edge = afq_ref_model::writes[write_id].ack_edge;
+    predicted = afq_ref_model::predict_release(atomic_id);
+    if (predicted < 0) fail("the model does not hold the atomic at the head of its queue");
+    predicted -= ack_edge;
+    while (!afq_ref_model::released_edge.exists(atomic_id)) begin
+      wait_cycles(1);
+      if (cycle > ack_edge + 100) fail("atomic not released after its acknowledgment");
+    end
+    measured = afq_ref_model::released_edge[atomic_id] - ack_edge;
+    $display("acknowledgment on link %0d at edge %0d, atomic on link 2 at edge %0d", holder, ack_edge,
+             afq_ref_model::released_edge[atomic_id]);
+    $display("FIGURE ack_to_release_cycles %0d", measured);
+    if (measured != predicted)
+      fail($sformatf("acknowledgment to release took %0d cycles, the model gives %0d", measured, predicted));
+    drain("latency");
+  endtask
+
+  task automatic check_link_counters(string where, bit expect_timeout_on_2);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(afq_ref_model::ADDR_LINK_CRC + 12'(16 * i), value, read_response);
+      if (value !== 32'(far_crc_injected[i]))
+        fail($sformatf("%s: LINK%0d_CRC reads %0d, %0d corrupted cycles were sent", where, i, value,
+                       far_crc_injected[i]));
+      reg_read(afq_ref_model::ADDR_LINK_NAKS + 12'(16 * i), value, read_response);
+      if (value !== 32'(far_dut_naks[i]))
+        fail($sformatf("%s: LINK%0d_NAKS reads %0d, the far end saw %0d", where, i, value, far_dut_naks[i]));
+      if (far_dut_naks[i] > far_crc_injected[i])
+        fail($sformatf("%s: link %0d sent %0d NAKs for %0d corrupted cycles", where, i, far_dut_naks[i],
+                       far_crc_injected[i]));
+      reg_read(afq_ref_model::ADDR_LINK_REPLAYS + 12'(16 * i), value, read_response);
+      if (value > 32'(far_naks_sent[i]) || (far_naks_sent[i] > 4 && value == 0))
+        fail($sformatf("%s: LINK%0d_REPLAYS reads %0d for %0d NAKs delivered", where, i, value, far_naks_sent[i]));
+      reg_read(afq_ref_model::ADDR_LINK_TIMEOUTS + 12'(16 * i), value, read_response);
+      if (expect_timeout_on_2 && i == 2 && value == 0) fail($sformatf("%s: the lost NAK on link 2 left no timeout", where));
+      $display("link %0d: %0d corrupted cycles in, %0d NAKs out, %0d NAKs in (%0d lost), %0d timeouts", i,
+               far_crc_injected[i], far_dut_naks[i], far_naks_sent[i], far_naks_lost[i], value);
+    end
+  endtask
+
+  task automatic test_link_errors();
+    int naks_before[4];
+    bring_up();
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 40);
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 60;
+      fab_send_pct[i] = 70;
+      far_errors_after[i] = int'(cycle) + 20;
+      far_tx_error_pct[i] = 3;
+      far_rx_error_pct[i] = 2;
+      far_dup_pct[i] = 4;
+    end
+    wait_cycles(700);
+
+    // a lost NAK leaves link 2 to its replay timer
+    far_lose_nak[2] = 1;
+    far_tx_error_pct[2] = 0;
+    while (far_lose_nak[2] != 0) wait_cycles(1);
+    wait_cycles(400);
+
+    // duplicates alone must bring no NAK
+    for (int i = 0; i < 4; i++) begin
+      far_tx_error_pct[i] = 0;
+      far_rx_error_pct[i] = 0;
+    end
+    wait_cycles(60);
+    for (int i = 0; i < 4; i++) begin
+      naks_before[i] = far_dut_naks[i];
+      far_dup_pct[i] = 30;
+    end
+    wait_cycles(400);
+    for (int i = 0; i < 4; i++) begin
+      if (far_dut_naks[i] != naks_before[i])
+        fail($sformatf("link %0d sent %0d NAKs for duplicates", i, far_dut_naks[i] - naks_before[i]));
+    end
+    drain("link_errors");
+    check_link_counters("link_errors", 1'b1);
+  endtask
+
+  task automatic test_credit_one();
+    for (int i = 0; i < 4; i++) begin
+      for (int v = 0; v < 4; v++) far_size[i][v] = 1;
+      far_drain_min[i] = 1;
+      far_drain_max[i] = 8;
+    end
+    fab_credit_min = 1;
+    fab_credit_max = 8;
+    bring_up(1, 1, 1, 1);
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 100;
+      fab_send_pct[i] = 100;
+    end
+    fab_rogue = 1'b1;
+    wait_cycles(1500);
+    drain("credit_one");
+  endtask
+
+  task automatic test_full();
+    logic [31:0] status;
+    int accepted_before[4];
+    int entries;
+    int low_run;
+    flit_t write_flit;
+    flit_t atomic_flit;
+    int holder;
+    bring_up();
+
+    // tracker full: every write to a new peer, acknowledgments held
+    for (int i = 0; i < 4; i++) begin
+      far_hold_acks[i] = 1'b1;
+      far_send_pct[i] = 30;
+      far_kind_weight[i] = '{1, 0, 1};
+      fab_send_pct[i] = 100;
+      fab_kind_weight[i] = '{4, 0, 1, 1};
+    end
+    fab_peer_low = 0;
+    fab_peer_count = 1024;
+    fab_distinct_peers = 1'b1;
+    fab_rogue = 1'b1;
+    low_run = 0;
+    while (low_run < 100) begin
+      wait_cycles(1);
+      low_run = (fab_req_ready[0][WRITE] || fab_req_ready[1][WRITE] || fab_req_ready[2][WRITE] ||
+                 fab_req_ready[3][WRITE]) ? 0 : low_run + 1;
+      if (cycle > 3000) fail("ready[0] never fell with the tracker filling");
+    end
+    for (int i = 0; i < 4; i++) accepted_before[i] = fab_accepted[i][ACK] + fab_accepted[i][DATA];
+    wait_cycles(150);
+    for (int i = 0; i < 4; i++) begin
+      if (fab_accepted[i][ACK] + fab_accepted[i][DATA] == accepted_before[i])
+        fail($sformatf("lane %0d took no acknowledgment or data with the tracker full", i));
+    end
+    entries = afq_ref_model::outstanding_peers();
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    $display("tracker full with %0d entries in use, STATUS %h", entries, status);
+    if (int'(status[14:8]) != entries) fail($sformatf("STATUS shows %0d entries in use, expected %0d", status[14:8], entries));
+    if (entries < 45) fail($sformatf("ready[0] fell with only %0d entries in use", entries));
+    if (status[3:0] !== 4'hF) fail($sformatf("STATUS link bits %b", status[3:0]));
+
+    // acknowledgments free entries again
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    fab_distinct_peers = 1'b0;
+    fab_peer_count = 32;
+    for (int i = 0; i < 4; i++) accepted_before[i] = fab_accepted[i][WRITE];
+    wait_cycles(200);
+    if (fab_accepted[0][WRITE] + fab_accepted[1][WRITE] + fab_accepted[2][WRITE] + fab_accepted[3][WRITE] ==
+        accepted_before[0] + accepted_before[1] + accepted_before[2] + accepted_before[3])
+      fail("no write accepted after the tracker emptied");
+    drain("full, tracker");
+
+    // one hold queue full behind a write to peer 3
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+    write_flit = lane_flit(WRITE, 3);
+    send_directed(2, write_flit, cycle + 1);
+    wait_until_accepted(id_of(write_flit), "full");
+    atomic_flit = lane_flit(ATOMIC, 3);
+    send_directed(-1, atomic_flit, cycle + 1);
+    wait_until_accepted(id_of(atomic_flit), "full");
+    while (total_pending_acks() == 0) wait_cycles(1);
+    holder = 0;
+    for (int i = 0; i < 4; i++) if (far_pending_acks[i] != 0) holder = i;
+    for (int i = 0; i < 4; i++) begin
+      far_hold_acks[i] = (i == holder);
+      far_send_pct[i] = 30;
+      fab_send_pct[i] = 100;
+      fab_kind_weight[i] = '{1, 4, 1, 1};
+    end
+    fab_peer_low = 100;
+    fab_peer_count = 64;
+    fab_atomic_queue = 3;
+    low_run = 0;
+    while (low_run < 60) begin
+      wait_cycles(1);
+      low_run = (fab_req_ready[0][ATOMIC] || fab_req_ready[1][ATOMIC] || fab_req_ready[2][ATOMIC] ||
+                 fab_req_ready[3][ATOMIC]) ? 0 : low_run + 1;
+      if (afq_ref_model::queue_depth(3) > 64)
+        fail($sformatf("queue 3 holds %0d atomics", afq_ref_model::queue_depth(3)));
+    end
+    for (int i = 0; i < 4; i++) accepted_before[i] = fab_accepted[i][WRITE] + fab_accepted[i][ACK] + fab_accepted[i][DATA];
+    wait_cycles(100);
+    for (int i = 0; i < 4; i++) begin
+      if (fab_accepted[i][WRITE] + fab_accepted[i][ACK] + fab_accepted[i][DATA] == accepted_before[i])
+        fail($sformatf("lane %0d took nothing with one hold queue full", i));
+    end
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    $display("queue 3 full with %0d atomics, STATUS %h", afq_ref_model::queue_depth(3), status);
+    if (afq_ref_model::queue_depth(3) < 56) fail($sformatf("ready[1] fell with queue 3 at %0d", afq_ref_model::queue_depth(3)));
+    if (int'(status[26:16]) != afq_ref_model::atomics_held())
+      fail($sformatf("STATUS shows %0d atomics held, expected %0d", status[26:16], afq_ref_model::atomics_held()));
+    far_hold_acks[holder] = 1'b0;
+    drain("full, hold queue");
+  endtask
+
+  task automatic test_saturate();
+    logic [31:0] status;
+    int low_run;
+    flit_t atomic_flit;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      far_hold_acks[i] = 1'b1;
+      fab_send_pct[i] = 100;
+      fab_kind_weight[i] = '{1, 0, 0, 0};
+    end
+    fab_peer_low = 9;
+    fab_peer_count = 1;
+    watched_peer = 9;
+    wait_cycles(100);
+    atomic_flit = lane_flit(ATOMIC, 9);
+    send_directed(-1, atomic_flit, cycle + 1);
+    atomic_flit = lane_flit(ATOMIC, 25);
+    send_directed(-1, atomic_flit, cycle + 1);
+    low_run = 0;
+    while (low_run < 60) begin
+      wait_cycles(1);
+      low_run = (fab_req_ready[0][WRITE] || fab_req_ready[1][WRITE] || fab_req_ready[2][WRITE] ||
+                 fab_req_ready[3][WRITE]) ? 0 : low_run + 1;
+      if (cycle > 2400) fail("ready[0] never fell with one peer's count rising");
+    end
+    $display("peer 9 reached %0d writes outstanding", max_outstanding_peer);
+    if (max_outstanding_peer < 4080) fail($sformatf("ready[0] fell at %0d writes outstanding", max_outstanding_peer));
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    if (status[14:8] != 7'd1) fail($sformatf("STATUS shows %0d entries in use, expected 1", status[14:8]));
+    if (status[26:16] != 11'd2) fail($sformatf("STATUS shows %0d atomics held, expected 2", status[26:16]));
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    wait_cycles(200);
+    drain("saturate");
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    if (status[14:8] != 7'd0) fail($sformatf("STATUS shows %0d entries in use after draining", status[14:8]));
+  endtask
+
+  task automatic test_same_peer();
+    flit_t first_write;
+    int peer;
+    int holder;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      far_ack_delay[i] = 40;
+      far_send_pct[i] = 40;
+      fab_send_pct[i] = 30;
+      fab_kind_weight[i] = '{3, 1, 2, 1};
+    end
+    fab_peer_low = 0;
+    fab_peer_count = 96;
+
+    // writes and an atomic to one new peer in one cycle and in adjacent ones
+    for (int round = 0; round < 24; round++) begin
+      int spread;
+      spread = round % 3;
+      peer = 200 + 7 * round;
+      for (int lane = 0; lane < 4; lane++) send_directed(lane, lane_flit(WRITE, peer), cycle + 3);
+      send_directed(-1, lane_flit(ATOMIC, peer), cycle + 3 + longint'(spread));
+      send_directed(round % 4, lane_flit(WRITE, peer), cycle + 4);
+      send_directed(-1, lane_flit(ATOMIC, peer), cycle + 5);
+      wait_cycles(12 + round % 5);
+    end
+    drain("same_peer, one cycle");
+
+    // an acknowledgment that empties an entry and a new write to it, at every offset
+    for (int offset = -2; offset < 9; offset++) begin
+      peer = 600 + 3 * (offset + 2);
+      for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+      first_write = lane_flit(WRITE, peer);
+      send_directed(0, first_write, cycle + 1);
+      while (total_pending_acks() == 0) wait_cycles(1);
+      wait_cycles(20);
+      holder = 0;
+      for (int i = 0; i < 4; i++) if (far_pending_acks[i] != 0) holder = i;
+      far_ack_release[holder] = 1;
+      wait_cycles(1);
+      send_directed(offset & 3, lane_flit(WRITE, peer), cycle + 64'(2 + offset));
+      send_directed(-1, lane_flit(ATOMIC, peer), cycle + 64'(3 + offset));
+      send_directed((offset + 1) & 3, lane_flit(WRITE, peer + 1), cycle + 64'(2 + offset));
+      wait_cycles(60);
+      drain("same_peer, ack and hit");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    int flits_lost;
+    int inits_before[4];
+    int stale_slots;
+    int released;
+    bring_up(24, 9, 33, 5);
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 60;
+      far_kind_weight[i] = '{1, 1, 2};
+      far_ack_delay[i] = 30;
+      far_lose_ack_pct[i] = 4;
+      fab_send_pct[i] = 100;
+      fab_kind_weight[i] = '{3, 2, 3, 1};
+    end
+    fab_peer_count = 64;
+    wait_cycles(600);
+
+    // freeze what the core holds so that the loss counters can be predicted
+    for (int i = 0; i < 4; i++) begin
+      far_hold_acks[i] = 1'b1;
+      far_lose_ack_pct[i] = 0;
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) far_deaf[i] = 1'b1;
+    wait_cycles(10);
+    for (int i = 0; i < 4; i++) fab_send_pct[i] = 0;
+    wait_cycles(30);
+    flits_lost = 0;
+    for (int i = 0; i < 4; i++) begin
+      flits_lost += far_dut_unacked[i];
+      inits_before[i] = far_init_count[i];
+      far_stale_slots[i] = 0;
+    end
+    $display("core reset with %0d flits unacknowledged, %0d entries and %0d atomics held", flits_lost,
+             afq_ref_model::outstanding_peers(), afq_ref_model::atomics_held());
+
+    core_reset_assert();
+    afq_ref_model::core_reset_begin(flits_lost);
+    for (int i = 0; i < 4; i++) far_deaf[i] = 1'b0;
+    wait_cycles(10);
+    reg_expect(afq_ref_model::ADDR_RX_SIZE0 + 12'h4, 32'd9, "RX_SIZE_VC1 in core reset");
+    reg_check(afq_ref_model::ADDR_STATUS);
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+    wait_cycles(20);
+    void'(afq_tb_scoreboard::core_reset_done());
+    afq_ref_model::core_reset_end();
+    for (int i = 0; i < 4; i++) fab_send_pct[i] = 100;
+    core_reset_release();
+
+    // first access over AXI once the core answers
+    response = afq_ref_model::SLVERR;
+    while (response == afq_ref_model::SLVERR) begin
+      u_axi.read(afq_ref_model::ADDR_REPLAY_TIMEOUT, value, response);
+      if (cycle > core_reset_cycle + 2000) fail("core registers never answered after the core reset");
+    end
+    if (response !== afq_ref_model::OKAY || value !== 32'd256)
+      fail($sformatf("first REPLAY_TIMEOUT read after core reset: %b %h", response, value));
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 300);
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+
+    wait_links_up("core_reset");
+    if (u_fabric.first_ready_cycle < 0) fail("no ready after the core reset");
+    for (int i = 0; i < 4; i++) begin
+      if (far_init_count[i] != inits_before[i] + 1)
+        fail($sformatf("far end %0d restarted %0d times", i, far_init_count[i] - inits_before[i]));
+    end
+    check_sessions("core_reset");
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+    reg_check(afq_ref_model::ADDR_LOST_FLITS);
+    reg_check(afq_ref_model::ADDR_LOST_ENTRIES);
+    reg_check(afq_ref_model::ADDR_LOST_ATOMICS);
+    for (int v = 0; v < 4; v++) reg_check(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v));
+
+    // acknowledgments from before the reset are dropped
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    wait_cycles(400);
+    drain("core_reset");
+    stale_slots = 0;
+    for (int i = 0; i < 4; i++) stale_slots += far_stale_slots[i];
+    $display("%0d acknowledgment slots from before the reset sent after it", stale_slots);
+    if (stale_slots == 0) fail("no stale acknowledgment was sent after the reset");
+    reg_expect(afq_ref_model::ADDR_DROPPED_ACKS, 32'(stale_slots), "DROPPED_ACKS");
+    released = afq_ref_model::released_count;
+    $display("%0d atomics released in all", released);
+    for (int i = 0; i < 4; i++) begin
+      if (far_init_count[i] != inits_before[i] + 1)
+        fail($sformatf("far end %0d restarted %0d times in all", i, far_init_count[i] - inits_before[i]));
+    end
+    far_reset_phase(int'(seed % 4));
+  endtask
+
+  // The far end of one link resets alone while the block's fabric still holds flits of that link.
+  // Lane traffic is settled first, because the block loses whatever the far end has not taken.
+  task automatic far_reset_phase(int link);
+    int held[4];
+    int held_total;
+    int inits_before[4];
+    int changes_before[4];
+    int waited;
+    logic [31:0] status;
+    fab_credit_min = 150;
+    fab_credit_max = 250;
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 100;
+      far_kind_weight[i] = '{1, 1, 2};
+      fab_send_pct[i] = 60;
+      fab_kind_weight[i] = '{3, 1, 3, 1};
+    end
+    wait_cycles(300);
+
+    // lanes stop and all they sent is taken and acknowledged, the far ends keep sending
+    for (int i = 0; i < 4; i++) fab_send_pct[i] = 0;
+    waited = 0;
+    while (afq_tb_scoreboard::pending.num() != 0 || afq_ref_model::atomics_held() != 0 ||
+           directed_atomic.size() != 0 || total_pending_acks() != 0 || far_dut_unacked[link] != 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000) fail("far reset: lane traffic did not settle");
+    end
+
+    held_total = 0;
+    for (int v = 0; v < 4; v++) begin
+      held[v] = int'(fab_delivered[link][v] - fab_returned[link][v]);
+      held_total += held[v];
+    end
+    $display("far end %0d resets at cycle %0d with fab_rx%0d holding %0d/%0d/%0d flits of VC0/1/2", link, cycle,
+             link, held[0], held[1], held[2]);
+    if (held_total < 32) fail($sformatf("far reset: fab_rx%0d holds only %0d flits", link, held_total));
+    for (int i = 0; i < 4; i++) begin
+      inits_before[i] = far_init_count[i];
+      changes_before[i] = block_session_changes[i];
+    end
+    far_break_ready[link] = 1000;
+    far_reset_request[link] = 1'b1;
+    wait_cycles(2);
+    wait_links_up("far reset");
+    far_break_ready[link] = 0;
+    waited = 0;
+    while (block_restarts_allowed[link] != 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 200) fail($sformatf("far reset: link %0d did not restart", link));
+    end
+
+    // new traffic against the smaller limits, then a check that nothing restarted again
+    for (int i = 0; i < 4; i++) fab_send_pct[i] = 60;
+    wait_cycles(500);
+    for (int i = 0; i < 4; i++) begin
+      if (far_init_count[i] != inits_before[i] + ((i == link) ? 1 : 0))
+        fail($sformatf("far reset: far end %0d restarted %0d times", i, far_init_count[i] - inits_before[i]));
+      if (block_session_changes[i] != changes_before[i] + ((i == link) ? 1 : 0))
+        fail($sformatf("far reset: link %0d restarted %0d times", i, block_session_changes[i] - changes_before[i]));
+    end
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    if (status[3:0] !== 4'hF) fail($sformatf("far reset: STATUS link bits %b", status[3:0]));
+    fab_credit_min = 2;
+    fab_credit_max = 6;
+    drain("far reset");
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    bring_up(40, 20, 48, 12);
+
+    // one core reset first, so that the core's epoch differs from the register's reset value
+    core_reset_pulse(20, 0);
+    wait_links_up("cfg_reset");
+    check_sessions("cfg_reset");
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'h1234_5678);
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 60;
+      fab_send_pct[i] = 70;
+    end
+    wait_cycles(300);
+
+    cfg_rst_n = 1'b0;
+    cfg_reset_cycle = cycle;
+    afq_ref_model::cfg_reset();
+    wait_cycles(40);
+    cfg_rst_n = 1'b1;
+    cfg_reset_cycle = -1;
+
+    // first access: presented in the first cycle after the reset and held until taken
+    u_axi.read(afq_ref_model::ADDR_SCRATCH, value, response);
+    if (response !== afq_ref_model::OKAY || value !== 32'd0)
+      fail($sformatf("first SCRATCH read after register reset: %b %h", response, value));
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'hCAFE_0001);
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+    reg_check(afq_ref_model::ADDR_ID);
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+    reg_check(afq_ref_model::ADDR_LOST_FLITS);
+    for (int v = 0; v < 4; v++) reg_check(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v));
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+    wait_cycles(300);
+    drain("cfg_reset");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] read_data;
+    logic [1:0] pair_response;
+    logic [1:0] write_response;
+    logic [11:0] unmapped[$];
+    logic [11:0] read_only[$];
+    bring_up();
+    u_axi.strict = 1'b1;
+
+    // reset values
+    for (logic [11:0] address = 12'h000; address <= 12'h034; address += 12'h4) reg_check(address);
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+    reg_expect(afq_ref_model::ADDR_STATUS, 32'h0000_000F, "STATUS with links up and nothing held");
+    reg_expect(afq_ref_model::ADDR_DROPPED_ACKS, 32'd0, "DROPPED_ACKS");
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(afq_ref_model::ADDR_LINK_CRC + 12'(16 * i), 32'd0, "LINK_CRC");
+      reg_expect(afq_ref_model::ADDR_LINK_NAKS + 12'(16 * i), 32'd0, "LINK_NAKS");
+      reg_expect(afq_ref_model::ADDR_LINK_REPLAYS + 12'(16 * i), 32'd0, "LINK_REPLAYS");
+      reg_expect(afq_ref_model::ADDR_LINK_TIMEOUTS + 12'(16 * i), 32'd0, "LINK_TIMEOUTS");
+    end
+
+    // read-write registers, byte strobes and ignored address bits
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'hFFFF_FFFF);
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'h5A5A_A5A5);
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'h1122_3344, 4'b0101);
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+    reg_write(afq_ref_model::ADDR_SCRATCH | 12'h3, 32'hDEAD_BEEF, 4'b1000);
+    reg_check(afq_ref_model::ADDR_SCRATCH | 12'h1);
+    for (int v = 0; v < 4; v++) begin
+      reg_write(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v), 32'hFFFF_FFFF);
+      reg_check(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v));
+      reg_write(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v), 32'h0000_0155, 4'b0001);
+      reg_check(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v));
+      reg_write(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v), 32'd64);
+    end
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 32'h0000_0A00, 4'b0010);
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 32'd256);
+
+    // read-only registers take writes with OKAY and keep their value
+    read_only = '{12'h000, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h104, 12'h108, 12'h110, 12'h124,
+                  12'h138, 12'h14C};
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'hFFFF_FFFF);
+      if (read_only[i] < 12'h100) reg_check(read_only[i]);
+    end
+    reg_expect(afq_ref_model::ADDR_STATUS, 32'h0000_000F, "STATUS after a write");
+    reg_expect(afq_ref_model::ADDR_LINK_CRC + 12'h10, 32'd0, "LINK1_CRC after a write");
+
+    // addresses with no register
+    unmapped = '{12'h008, 12'h00C, 12'h034, 12'h0FC, 12'h10C, 12'h150, 12'h200, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+
+    // a read and a write to one register in one cycle: the read returns the old value
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'h0BAD_F00D);
+    u_axi.read_and_write(afq_ref_model::ADDR_SCRATCH, 32'h600D_CAFE, read_data, pair_response, write_response);
+    if (pair_response !== afq_ref_model::OKAY || write_response !== afq_ref_model::OKAY)
+      fail($sformatf("read and write in one cycle answered %b and %b", pair_response, write_response));
+    if (read_data !== 32'h0BAD_F00D) fail($sformatf("read beside a write returned %h, expected the old value", read_data));
+    afq_ref_model::write_register(afq_ref_model::ADDR_SCRATCH, 32'h600D_CAFE, 4'hF, 1'b0);
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+    u_axi.read_and_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 32'd77, read_data, pair_response, write_response);
+    if (read_data !== 32'd256) fail($sformatf("core register read beside a write returned %h", read_data));
+    afq_ref_model::write_register(afq_ref_model::ADDR_REPLAY_TIMEOUT, 32'd77, 4'hF, 1'b0);
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+
+    // a response held until it is taken
+    u_axi.bready_delay = 5;
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'h7777_0000);
+    u_axi.bready_delay = 0;
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+
+    // core registers answer SLVERR while the core is in reset
+    u_axi.strict = 1'b0;
+    core_reset_assert();
+    afq_ref_model::core_reset_begin(0);
+    wait_cycles(12);
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 32'd5);
+    reg_check(afq_ref_model::ADDR_STATUS);
+    reg_check(afq_ref_model::ADDR_LINK_NAKS);
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'h0000_BEEF);
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+    reg_check(afq_ref_model::ADDR_ID);
+    void'(afq_tb_scoreboard::core_reset_done());
+    afq_ref_model::core_reset_end();
+    core_reset_release();
+    wait_links_up("registers");
+    check_sessions("registers");
+    reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+    reg_check(afq_ref_model::ADDR_LOST_FLITS);
+    reg_check(afq_ref_model::ADDR_LOST_ENTRIES);
+    reg_check(afq_ref_model::ADDR_LOST_ATOMICS);
+    reg_expect(afq_ref_model::ADDR_STATUS, 32'h0000_000F, "STATUS after core reset");
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("trace_link=%d", trace_link)) trace_link = -1;
+    defaults();
+    afq_ref_model::start();
+    case (test_name)
+      "workload": test_workload();
+      "release_burst": test_release_burst();
+      "latency": test_latency();
+      "link_errors": test_link_errors();
+      "credit_one": test_credit_one();
+      "full": test_full();
+      "saturate": test_saturate();
+      "same_peer": test_same_peer();
+      "core_reset": test_core_reset();
+      "far_reset": begin
+        bring_up();
+        far_reset_phase(int'(seed % 4));
+      end
+      "cfg_reset": test_cfg_reset();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+#!/bin/sh
+# Build the top-level testbench once with Verilator and run every test.
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/tb
+mkdir -p "$build"
+cd "$root" || exit 1
+
+command -v verilator >/dev/null 2>&1 || { echo "verilator not found"; echo "0 passed, 1 failed"; exit 1; }
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module afq_tb -Mdir "$build/obj" \
+    -f tb/afq_tb.f > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+period_ns=${PERIOD_NS:-0.909}
+passed=0
+failed=0
+# SEEDS="1 2 3" runs every test once per seed
+for seed in ${SEEDS:-${SEED:-1}}; do
+  for test in workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
+              cfg_reset registers; do
+    log=$build/$test.$seed.log
+    timeout 300 "$build/obj/Vafq_tb" +test=$test +seed=$seed +period_ns=$period_ns > "$log" 2>&1
+    status=$?
+    # Verilator's own closing lines start with "- "
+    last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+      passed=$((passed + 1))
+      echo "PASS $test seed $seed $(grep '^FIGURE' "$log" | grep -v 'FIGURE cycles' | tr '\n' ' ')"
+    else
+      failed=$((failed + 1))
+      echo "FAIL $test seed $seed (exit $status): $(grep -m1 'BENCH FAIL' "$log" || echo "$last")"
+    fi
+  done
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
