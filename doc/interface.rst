@@ -190,8 +190,9 @@ flit is accepted only in UP and not in the header that brings an end UP (it is r
 far end's replay, on a NAK for the next flit or on its timer). INIT and READY headers carry the
 advertised credit limits. From the twelfth cycle after ``core_rst_n`` falls until its core reset
 ends, a link of this block sends INIT headers of the session it will take, with a valid CRC. In the
-cycles before, it may still send headers of its old state, or cycles whose CRC does not match, which
-the far end discards.
+cycles before, it may still send headers of its old state, INIT headers of its old session, or
+cycles whose CRC does not match. The far end discards the last and ignores the others, because an
+INIT of the session it has taken is an old header.
 
 The rules were model-checked (``doc/models.rst``). Because the channel keeps order, the header
 that brings an end UP was sent after the far end had taken the end's current session, so no older

@@ -325,6 +325,9 @@ module afq_tb;
       far_tx_error_pct[i] = 0;
       far_rx_error_pct[i] = 0;
       far_lose_nak[i] = 0;
+      far_drop_next[i] = 1'b0;
+      far_dropped_cycle[i] = -1;
+      far_dropped_again_cycle[i] = -1;
       far_dup_pct[i] = 0;
       far_deaf[i] = 1'b0;
       far_timeout[i] = 300;
@@ -613,6 +616,8 @@ module afq_tb;
     int holder;
     int unsigned write_id;
     int unsigned atomic_id;
+    int waited;
+    far_size[0][DATA] = 400;
     bring_up();
     reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 0);
 
@@ -671,6 +676,26 @@ module afq_tb;
     $display("FIGURE ack_to_release_cycles %0d", measured);
     if (measured != predicted)
       fail($sformatf("acknowledgment to release took %0d cycles, the model gives %0d", measured, predicted));
+
+    // replay of more than 256 flits, which fill both halves of the retransmit buffer
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    wait_cycles(60);
+    far_deaf[0] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      fab_kind_weight[i] = '{0, 0, 1, 0};
+      fab_send_pct[i] = 100;
+    end
+    waited = 0;
+    while (far_dut_unacked[0] < 300) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 1500) fail($sformatf("latency: link 0 holds only %0d unacknowledged flits", far_dut_unacked[0]));
+    end
+    for (int i = 0; i < 4; i++) fab_send_pct[i] = 0;
+    wait_cycles(20);
+    $display("link 0 replays %0d flits", far_dut_unacked[0]);
+    far_force_nak[0] = 1'b1;
+    far_deaf[0] = 1'b0;
     drain("latency");
   endtask
 
@@ -699,6 +724,10 @@ module afq_tb;
 
   task automatic test_link_errors();
     int naks_before[4];
+    logic [31:0] replays_before;
+    logic [31:0] timeouts_before;
+    logic [31:0] value;
+    int waited;
     bring_up();
     reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 40);
     for (int i = 0; i < 4; i++) begin
@@ -711,11 +740,36 @@ module afq_tb;
     end
     wait_cycles(700);
 
-    // a lost NAK leaves link 2 to its replay timer
-    far_lose_nak[2] = 1;
+    // a flit lost on link 2 whose NAK is lost too leaves the gap to the replay timer alone
     far_tx_error_pct[2] = 0;
-    while (far_lose_nak[2] != 0) wait_cycles(1);
-    wait_cycles(400);
+    far_rx_error_pct[2] = 0;
+    wait_cycles(120);
+    reg_read(afq_ref_model::ADDR_LINK_REPLAYS + 12'(32), replays_before, read_response);
+    reg_read(afq_ref_model::ADDR_LINK_TIMEOUTS + 12'(32), timeouts_before, read_response);
+    far_drop_next[2] = 1'b1;
+    waited = 0;
+    while (far_drop_next[2]) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 400) fail("link_errors: link 2 sent no flit to lose");
+    end
+    while (far_dropped_again_cycle[2] < 0) begin
+      wait_cycles(1);
+      if (cycle > far_dropped_cycle[2] + 40 + 60) fail("link_errors: the flit lost on link 2 was not replayed");
+    end
+    $display("link 2 lost flit %0d at cycle %0d and sent it again at cycle %0d", far_dropped_seq[2],
+             far_dropped_cycle[2], far_dropped_again_cycle[2]);
+    if (far_dropped_again_cycle[2] < far_dropped_cycle[2] + 36)
+      fail($sformatf("link_errors: link 2 replayed the lost flit after %0d cycles, before its timeout of 40",
+                     far_dropped_again_cycle[2] - far_dropped_cycle[2]));
+    wait_cycles(100);
+    reg_read(afq_ref_model::ADDR_LINK_REPLAYS + 12'(32), value, read_response);
+    if (value != replays_before)
+      fail($sformatf("link_errors: LINK2_REPLAYS moved from %0d to %0d with no NAK delivered", replays_before, value));
+    reg_read(afq_ref_model::ADDR_LINK_TIMEOUTS + 12'(32), value, read_response);
+    if (value != timeouts_before + 1)
+      fail($sformatf("link_errors: LINK2_TIMEOUTS moved from %0d to %0d for one lost NAK", timeouts_before, value));
+    wait_cycles(200);
 
     // duplicates alone must bring no NAK
     for (int i = 0; i < 4; i++) begin
@@ -750,7 +804,14 @@ module afq_tb;
       fab_send_pct[i] = 100;
     end
     fab_rogue = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(700);
+
+    // corrupted cycles with wrong limits must not lend credit
+    for (int i = 0; i < 4; i++) begin
+      far_errors_after[i] = int'(cycle);
+      far_tx_error_pct[i] = 4;
+    end
+    wait_cycles(800);
     drain("credit_one");
   endtask
 
@@ -941,6 +1002,7 @@ module afq_tb;
     int inits_before[4];
     int stale_slots;
     int released;
+    int slow_link;
     bring_up(24, 9, 33, 5);
     for (int i = 0; i < 4; i++) begin
       far_send_pct[i] = 60;
@@ -951,6 +1013,12 @@ module afq_tb;
       fab_kind_weight[i] = '{3, 2, 3, 1};
     end
     fab_peer_count = 64;
+
+    // One far end drains slowly and shrinks its VC1 buffer below what it holds at the restart, so its
+    // first VC1 limit is negative and must count as no credit.
+    slow_link = int'(seed % 4);
+    far_drain_min[slow_link] = 500;
+    far_drain_max[slow_link] = 600;
     wait_cycles(600);
 
     // freeze what the core holds so that the loss counters can be predicted
@@ -972,6 +1040,8 @@ module afq_tb;
     $display("core reset with %0d flits unacknowledged, %0d entries and %0d atomics held", flits_lost,
              afq_ref_model::outstanding_peers(), afq_ref_model::atomics_held());
 
+    far_size[slow_link][ATOMIC] = 1;
+    $display("far end %0d holds %0d VC1 flits against a new size of 1", slow_link, far_occupancy[slow_link][ATOMIC]);
     core_reset_assert();
     afq_ref_model::core_reset_begin(flits_lost);
     for (int i = 0; i < 4; i++) far_deaf[i] = 1'b0;
@@ -1009,6 +1079,9 @@ module afq_tb;
     reg_check(afq_ref_model::ADDR_LOST_ENTRIES);
     reg_check(afq_ref_model::ADDR_LOST_ATOMICS);
     for (int v = 0; v < 4; v++) reg_check(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v));
+    far_drain_min[slow_link] = 2;
+    far_drain_max[slow_link] = 6;
+    far_size[slow_link][ATOMIC] = 64;
 
     // acknowledgments from before the reset are dropped
     for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
@@ -1070,8 +1143,21 @@ module afq_tb;
       changes_before[i] = block_session_changes[i];
     end
     far_break_ready[link] = 1000;
+    far_mute_on_restart[link] = 1'b1;
     far_reset_request[link] = 1'b1;
-    wait_cycles(2);
+
+    // the link restarts and then hears no good cycle, so it must stay out of UP
+    waited = 0;
+    while (!far_mute[link]) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 200) fail($sformatf("far reset: link %0d did not restart", link));
+    end
+    wait_cycles(30);
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    if (status[3:0] !== (4'hF & ~(4'd1 << link)))
+      fail($sformatf("far reset: STATUS link bits %b while link %0d hears only bad cycles", status[3:0], link));
+    far_mute[link] = 1'b0;
     wait_links_up("far reset");
     far_break_ready[link] = 0;
     waited = 0;

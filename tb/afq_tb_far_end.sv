@@ -44,6 +44,7 @@ module afq_tb_far_end #(
   logic [1:0] restarts;                // session count, from resets on and up by one at each restart
   session_t seen;                      // the block's session as last taken
   bit block_session_known;
+  bit block_up_known;                  // the block sent ACK or NAK in the session it sends now
   longint reset_shown;                 // first cycle that shows the block's core reset, -1 outside it
   bit reset_init_due;                  // the twelfth cycle after the port fell has come
   bit reset_settled;                   // or 8 cycles have passed since the port fell
@@ -247,9 +248,22 @@ module afq_tb_far_end #(
     if (!block_session_known) begin
       block_session_known = 1'b1;
       block_session[LINK] = session;
+      block_up_known = header[21:20] == CODE_ACK || header[21:20] == CODE_NAK;
       return;
     end
-    if (session == block_session[LINK]) return;
+
+    // UP is left only for INIT of a new session
+    if (session == block_session[LINK]) begin
+      if (header[21:20] == CODE_ACK || header[21:20] == CODE_NAK) block_up_known = 1'b1;
+      else if (block_up_known && !block_in_reset)
+        fail($sformatf("link %0d sends code %0d in session %0d after it was UP in it", LINK, header[21:20], session));
+      return;
+    end
+    block_up_known = header[21:20] == CODE_ACK || header[21:20] == CODE_NAK;
+    if (far_mute_on_restart[LINK] && !block_in_reset) begin
+      far_mute_on_restart[LINK] = 1'b0;
+      far_mute[LINK] = 1'b1;
+    end
     if (!block_in_reset && cycle >= block_reset_settled) begin
       if (block_restarts_allowed[LINK] > 0 && session == {block_session[LINK][2], block_session[LINK][1:0] + 2'd1})
         block_restarts_allowed[LINK]--;
@@ -342,10 +356,26 @@ module afq_tb_far_end #(
     end
     far_dut_unacked[LINK] = int'(10'(dut_next - expected));
 
+    if (good && in_valid && far_dropped_cycle[LINK] >= 0 && far_dropped_again_cycle[LINK] < 0 &&
+        int'(header_seq) == far_dropped_seq[LINK])
+      far_dropped_again_cycle[LINK] = cycle;
+
     corrupted = 1'b0;
     if (state == UP && cycle >= longint'(far_errors_after[LINK]) && far_rx_error_pct[LINK] > 0) begin
       draw = pick(0, 99);
       if (draw < far_rx_error_pct[LINK]) corrupted = 1'b1;
+    end
+
+    // A flit taken as corrupted while no NAK is blocked brings one NAK, and only that NAK is lost, so the
+    // block has to find the gap with its replay timer.
+    if (far_drop_next[LINK] && state == UP && good && in_valid && !far_deaf[LINK] && !nak_blocked &&
+        (code == CODE_ACK || code == CODE_NAK) && header_session == seen && header_seq == expected) begin
+      far_drop_next[LINK] = 1'b0;
+      far_lose_nak[LINK] = 1;
+      far_dropped_seq[LINK] = int'(header_seq);
+      far_dropped_cycle[LINK] = cycle;
+      far_dropped_again_cycle[LINK] = -1;
+      corrupted = 1'b1;
     end
 
     if (good && !corrupted) begin
@@ -562,7 +592,10 @@ module afq_tb_far_end #(
     end
 
     // errors towards the block
-    if (state == UP && send_code == CODE_NAK) begin
+    if (far_mute[LINK]) begin
+      send_crc[11] = ~send_crc[11];
+      far_crc_injected[LINK]++;
+    end else if (state == UP && send_code == CODE_NAK) begin
       if (far_lose_nak[LINK] > 0) begin
         far_lose_nak[LINK]--;
         far_naks_lost[LINK]++;
@@ -574,7 +607,12 @@ module afq_tb_far_end #(
     end else if (state == UP && cycle >= longint'(far_errors_after[LINK]) && far_tx_error_pct[LINK] > 0) begin
       draw = pick(0, 99);
       if (draw < far_tx_error_pct[LINK]) begin
-        send_crc[7] = ~send_crc[7];
+        if (pick(0, 1) == 1) begin
+          for (int v = 0; v < 4; v++) send_header[22 + 12 * v +: 12] = send_header[22 + 12 * v +: 12] + 12'd16;
+          send_header[19:10] = send_header[19:10] + 10'd3;
+        end else begin
+          send_crc[7] = ~send_crc[7];
+        end
         far_crc_injected[LINK]++;
       end
     end
@@ -599,6 +637,7 @@ module afq_tb_far_end #(
                own_session(), seen);
     far_state[LINK] = state;
     far_pending_acks[LINK] = acks.size();
+    for (int v = 0; v < 4; v++) far_occupancy[LINK][v] = occupancy[v];
   end
 
 endmodule

@@ -39,6 +39,7 @@ package afq_tb_pkg;
   int far_tx_error_pct[4];
   int far_rx_error_pct[4];
   int far_lose_nak[4];                 // NAK headers still to be corrupted
+  bit far_drop_next[4];                // discard the next new block flit and lose the NAK it brings
   int far_dup_pct[4];                  // spontaneous replays, per mille of cycles
   bit far_deaf[4];                     // take no flit and send no NAK
   bit far_force_nak[4];
@@ -46,6 +47,8 @@ package afq_tb_pkg;
   int far_errors_after[4];             // cycle before which no error is injected
   bit far_reset_request[4];            // the far end's own core reset, taken at its next cycle
   int far_break_ready[4];              // READY headers still to be corrupted
+  bit far_mute_on_restart[4];          // corrupt every cycle once the block sends a new session
+  bit far_mute[4];
 
   // FAR-END OBSERVATIONS
   int far_state[4];                    // 0 INIT, 1 READY, 2 UP
@@ -54,11 +57,15 @@ package afq_tb_pkg;
   int far_dut_naks[4];                 // NAK headers the block sent
   int far_naks_sent[4];                // NAKs that reached the block
   int far_naks_lost[4];
+  int far_dropped_seq[4];              // the block flit discarded on far_drop_next
+  longint far_dropped_cycle[4];        // -1 until it is discarded
+  longint far_dropped_again_cycle[4];  // -1 until the block sends it again
   int far_rx_flits[4];
   int far_tx_flits[4];
   int far_tx_new[4];
   int far_stale_slots[4];              // acknowledgment slots of the other epoch sent
   int far_pending_acks[4];
+  int far_occupancy[4][4];             // own receive buffer per VC
   int far_dut_unacked[4];              // block flits not yet taken by this end
   longint far_nak_drive_cycle[4];
   longint far_replay_seen_cycle[4];

@@ -2,7 +2,7 @@
 # Build the top-level testbench once with Verilator and run every test.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${BENCH_BUILD:-$root/build/tb}
 mkdir -p "$build"
 cd "$root" || exit 1
 
