@@ -220,25 +220,43 @@ module afq_cfg_regs
     end
   end
 
+  // Responses are reset so that no response output is unknown after reset; the data needs none.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axil_rresp <= RESP_OKAY;
+      axil_bresp <= RESP_OKAY;
+    end else begin
+      case (state)
+        READ_ACCEPT: begin
+          if (core_hit) begin
+            axil_rresp <= RESP_SLVERR;
+          end else begin
+            axil_rresp <= cfg_hit ? RESP_OKAY : RESP_DECERR;
+          end
+        end
+        WRITE_ACCEPT: begin
+          axil_bresp <= core_hit ? RESP_SLVERR : (cfg_hit ? RESP_OKAY : RESP_DECERR);
+        end
+        CORE_ACCESS: begin
+          if (bus_req && bus_ack) begin
+            axil_rresp <= RESP_OKAY;
+            axil_bresp <= RESP_OKAY;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     case (state)
       READ_ACCEPT: begin
-        if (core_hit) begin
-          axil_rdata <= '0;
-          axil_rresp <= RESP_SLVERR;
-        end else begin
-          axil_rdata <= read_word;
-          axil_rresp <= cfg_hit ? RESP_OKAY : RESP_DECERR;
-        end
-      end
-      WRITE_ACCEPT: begin
-        axil_bresp <= core_hit ? RESP_SLVERR : (cfg_hit ? RESP_OKAY : RESP_DECERR);
+        axil_rdata <= core_hit ? '0 : read_word;
       end
       CORE_ACCESS: begin
         if (bus_req && bus_ack) begin
           axil_rdata <= bus_rdata;
-          axil_rresp <= RESP_OKAY;
-          axil_bresp <= RESP_OKAY;
         end
       end
       default: begin
