@@ -71,3 +71,20 @@ build/afq_link/eq/pass: build/afq_link/eq.inputs.sha
 	@cd $(EQ_LINK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved"; exit 1; fi
 	@touch $@
+
+# FOUR-STATE RUNS OF THE TESTBENCH
+# Every test of the bench, once, in the four-state simulator.
+POPPY ?= poppy
+BENCH_TESTS := workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
+  cfg_reset registers
+
+.PHONY: bench-poppy
+bench-poppy:
+	@mkdir -p build/poppy; passed=0; failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  timeout 900 $(POPPY) sim -f tb/afq_tb.f --top afq_tb --seed 1 --threads 4 +test=$$test +period_ns=0.909 \
+	    > build/poppy/$$test.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" build/poppy/$$test.log && ! grep -q "BENCH FAIL" build/poppy/$$test.log; then \
+	    passed=$$((passed + 1)); echo "PASS $$test"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$test (exit $$status)"; fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
