@@ -29,6 +29,7 @@ sram-list:
 
 include tools/tools.mk
 -include flow/flow.mk
+include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The steps run in order and the first failure ends the run. The top is placed by place-top,

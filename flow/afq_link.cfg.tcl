@@ -34,6 +34,7 @@ set pin_layer M5
 set pin_edges {link_* south all * north all}
 set pin_corner_space 2.0
 set pin_length 0.5
+set input_buffer_master BUFx2_ASAP7_75t_R ;# between each switching input and its logic
 
 # ROUTING
 # M1 holds only cell pins and rails; M6 carries supply straps and pins.
@@ -64,4 +65,31 @@ set scan_chains {
 set scan_enable scan_en
 set scan_enable_fanout 16
 set scan_buffer_master BUFx4_ASAP7_75t_R
+set scan_enable_port_buffer BUFx8_ASAP7_75t_R
 set synchroniser_patterns {*sync*}
+
+# CLOCK TREE
+# The tree is estimated on M5, the layer it is routed on, instead of the
+# platform's mean clock wire, which is nearly three times as resistive.
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_sink_slew 45
+set hold_margin 10
+
+# ROUTE
+# Share of each layer's tracks kept back from global routing for pin access and
+# detailed detours.
+set route_adjustments {M2-M6 0.25}
+# Detailed routing starts only from a global route that meets these, in ps.
+set route_setup_floor -9
+set route_hold_floor 0
+
+# FINISH
+# Plain fillers of each threshold close every row; decap cells laid after
+# routing can break spacing to the wires over them.
+set filler_masters {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -5,7 +5,8 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 FLOW_COMMON := flow/setup.tcl flow/flow.mk tools/pnr.mk
 
-.PHONY: place-link place-top check-link check-top image-link image-top abstract-link check-tests FORCE
+.PHONY: place-link place-top check-link check-top image-link image-top abstract-link check-tests FORCE \
+  route-link views-link signoff-link check-test-merge-gds
 FORCE:
 
 # Stamps are rewritten only when the hash of their inputs changes, so a stage
@@ -68,6 +69,75 @@ place-link: build/afq_link/3_place.odb build/afq_link/3_place.v build/afq_link/3
 place-top: build/afq_top/3_place.odb build/afq_top/3_place.png build/afq_top/check_floorplan.ok
 abstract-link: $(LINK_ABSTRACT)
 
+# CLOCK TREE, ROUTING AND FINISH OF THE PARTITION
+# Each stage reads the checkpoint of the one before. The constraints are read
+# again after the tree, so their content is an input of every stage.
+LINK_CONSTRAINTS := constraints/afq_link_func.sdc constraints/afq_link_ports.sdc constraints/afq_margins.sdc \
+  constraints/afq_port_drivers.sdc
+LINK_STAGE_COMMON := flow/setup.tcl flow/stages.tcl flow/checks.tcl flow/afq_link.cfg.tcl tools/pnr.mk $(PNR_HOOKS) \
+  $(LINK_CONSTRAINTS)
+LINK_PNR_ENV := NETLIST=$(LINK_NETLIST) SDC_FILES="$(LINK_SDC)"
+PLATFORM_ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+build/afq_link/cts.inputs.sha: build/afq_link/3_place.odb flow/cts.tcl $(LINK_STAGE_COMMON) FORCE
+	$(stamp)
+build/afq_link/4_cts.odb: build/afq_link/cts.inputs.sha
+	$(call run_pnr,afq_link,flow/cts.tcl,4_cts,$(LINK_PNR_ENV))
+
+build/afq_link/route.inputs.sha: build/afq_link/4_cts.odb flow/route.tcl $(LINK_STAGE_COMMON) FORCE
+	$(stamp)
+build/afq_link/5_route.odb: build/afq_link/route.inputs.sha
+	$(call run_pnr,afq_link,flow/route.tcl,5_route,$(LINK_PNR_ENV))
+
+build/afq_link/finish.inputs.sha: build/afq_link/5_route.odb flow/finish.tcl $(LINK_STAGE_COMMON) FORCE
+	$(stamp)
+build/afq_link/6_final.odb build/afq_link/6_final.def build/afq_link/6_final.v build/afq_link/6_final.spef &: \
+  build/afq_link/finish.inputs.sha
+	$(call run_pnr,afq_link,flow/finish.tcl,6_final,$(LINK_PNR_ENV))
+
+# The GDS is streamed by KLayout from the DEF, with the kit's cells as instances.
+# The memories have no layout and stay empty cells.
+LINK_GDS_LEFS := $(PLATFORM_ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_ASAP7)/lef/fakeram_256x64.lef
+LINK_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/afq_link/gds.inputs.sha: build/afq_link/6_final.def scripts/merge_gds.py FORCE
+	$(stamp)
+build/afq_link/6_final.gds: build/afq_link/gds.inputs.sha
+	$(PYTHON) scripts/merge_gds.py --def build/afq_link/6_final.def --tech $(PLATFORM_ASAP7)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LINK_GDS_LEFS)) $(addprefix --gds ,$(LINK_GDS_CELLS)) --black-box 'fakeram_.*' \
+	  -o $@.new > build/afq_link/6_final_gds.log 2>&1 || { tail -5 build/afq_link/6_final_gds.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+build/afq_link/6_final.png: build/afq_link/6_final.def flow/route_image.tcl
+	cd $(CURDIR) && LEVEL=afq_link BUILD_DIR=build/afq_link FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/route_image.tcl > build/afq_link/6_final_image.log 2>&1
+
+# HAND-OFF VIEWS
+# One session for each corner, from constraints without the port drivers. The
+# slow session also writes the abstract and copies the parasitics, which are
+# the same at every corner.
+LINK_VIEWS := build/afq_link/views
+build/afq_link/views.inputs.sha: build/afq_link/6_final.odb build/afq_link/6_final.spef flow/views.tcl \
+  $(LINK_STAGE_COMMON) FORCE
+	$(stamp)
+$(LINK_VIEWS)/afq_link_ss.lib $(LINK_VIEWS)/afq_link.lef $(LINK_VIEWS)/afq_link.spef &: build/afq_link/views.inputs.sha
+	$(call run_pnr,afq_link,flow/views.tcl,views_ss,$(LINK_PNR_ENV) CORNER=ss WRITE_LEF=1)
+$(LINK_VIEWS)/afq_link_%.lib: build/afq_link/views.inputs.sha
+	$(call run_pnr,afq_link,flow/views.tcl,views_$*,$(LINK_PNR_ENV) CORNER=$*)
+
+route-link: build/afq_link/6_final.gds build/afq_link/6_final.v build/afq_link/6_final.png
+views-link: $(addprefix $(LINK_VIEWS)/,afq_link.lef afq_link.spef afq_link_ss.lib afq_link_tt.lib afq_link_ff.lib)
+
+# SIGN-OFF
+# Only one whole sign-off may run on the machine at a time, so this waits for
+# any other whole run to end. The pattern keeps the waiting shell from finding
+# itself.
+signoff-link: route-link
+	@while pgrep -af "signoff ru[n]" | grep -v -e "--only" -e "--early" | grep -q .; do \
+	  echo "waiting for another whole sign-off to end"; sleep 60; done
+	$(SIGNOFF) run signoff/afq_link.toml
+
 # CHECK TESTS
 # Every own check must fail on its bad input in tests/cases, with the fault it is there for.
 CHECK_TEST_DIR := build/afq_link/check_tests
@@ -112,6 +182,16 @@ check-test-floorplan-top: build/afq_link/afq_link.lef FORCE
 	  --floorplan tests/cases/check_floorplan/bad_top.def --placed tests/cases/check_floorplan/bad_top.def \
 	  --limits signoff/afq_top.limits.toml --lef build/afq_link/afq_link.lef > $(CHECK_TEST_DIR)/floorplan_top.log 2>&1; status=$$?; \
 	  $(call expect_failure,floorplan check afq_top,$(CHECK_TEST_DIR)/floorplan_top.log,FAIL die .* is not 2:1)
+
+# The placed DEF holds cells of all three thresholds; with one library's layouts
+# the merge must refuse it.
+CHECK_TESTS += check-test-merge-gds
+check-test-merge-gds: build/afq_link/3_place.def FORCE
+	@mkdir -p $(CHECK_TEST_DIR)
+	@$(PYTHON) scripts/merge_gds.py --def build/afq_link/3_place.def --tech $(PLATFORM_ASAP7)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LINK_GDS_LEFS)) --gds $(firstword $(LINK_GDS_CELLS)) --black-box 'fakeram_.*' \
+	  -o $(CHECK_TEST_DIR)/merge_gds.gds > $(CHECK_TEST_DIR)/merge_gds.log 2>&1; status=$$?; \
+	  $(call expect_failure,GDS merge,$(CHECK_TEST_DIR)/merge_gds.log,no layout for)
 
 check-test-withdrawn: FORCE
 	@mkdir -p $(CHECK_TEST_DIR)

@@ -1,0 +1,17 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $build_dir/6_final.def
+
+# Fillers, taps, blockages and all wiring but the clock tree's are left out,
+# so that the cells show.
+save_image -width 400 \
+  -display_option {Nets/* false} \
+  -display_option {Nets/Clock true} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Blockages/* false} \
+  $build_dir/6_final.png
