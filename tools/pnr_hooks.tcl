@@ -1,0 +1,25 @@
+# Steps of flow/ that need laypnr's own commands or options. The stage scripts
+# call these procs by name; tools/pnr.mk names this file in PNR_HOOKS.
+
+# CLOCK TREE
+# Without a skew bound laypnr's tree builder spends skew on timing.
+proc build_clock_tree {buffer max_skew sink_slew} {
+  clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
+    -max_skew $max_skew -max_sink_slew $sink_slew
+}
+
+# REPAIR ON EXTRACTED WIRES
+# Rounds of repair, routing and extraction, each undone if it loses.
+proc repair_extracted {rules hold_margin bottom_layer top_layer} {
+  set_extraction_rules_file $rules
+  repair_routed_timing -hold_margin $hold_margin \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
+
+# ROUTE FAULTS
+# Markers of the router's checker, written to the report, and faults of the
+# wiring by metal alone (opens, dead ends, rings)
+proc route_faults {report} {
+  detailed_route -check_only -output_drc $report
+  return [expr {[marker_count $report] + [check_wiring]}]
+}
