@@ -375,12 +375,21 @@ module afq_fence_tracker #(
   assign used_entries = used_q;
 
   // CHECKS
+  // A simulation may start from any state, so the checks wait for the first reset.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar e = 0; e < N; e++) begin : g_check
-    count_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    count_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(valid_q[e] && count_sum[e] > 13'sd4095));
   end
 
-  pool_covers_new_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pool_covers_new_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (lane_new & ~pool_valid_q) == '0);
 
 endmodule

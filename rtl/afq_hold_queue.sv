@@ -726,16 +726,25 @@ module afq_hold_queue #(
   assign held_atomics = held_q;
 
   // CHECKS
-  released_from_its_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // A simulation may start from any state, so the checks wait for the first reset.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  released_from_its_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rel_valid_q |-> rel_flit[7:4] == rel_queue_q);
 
-  staging_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  staging_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(enq_stage && stage_count_q == 3'(STAGING) && !stage_write));
 
-  queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(enq_valid && count_q[enq_queue] == 7'd64));
 
-  staged_slot_never_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  staged_slot_never_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(word_read && {4'b0, unwritten_q[word_queue]} >= count_q[word_queue]));
 
 endmodule

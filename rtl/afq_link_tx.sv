@@ -387,8 +387,17 @@ module afq_link_tx
   end
 
   // CHECKS
+  // A simulation may start from any state, so the checks wait for the first reset.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The distributor can land four flits after tx_replay_busy rises, which the queue must hold.
-  input_flit_never_dropped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  input_flit_never_dropped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     in_valid && link_up |-> (issue && !queue_valid) || (push && (pop || queue_count < 3'd4)));
 
 endmodule
