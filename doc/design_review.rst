@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers with no part in it, who had only the
+requirements and the plan. Each finding below was worked as a concrete case, and the plan was fixed
+as stated. Rows R13 onwards are faults that we found later, in the protocol models, in the RTL or in
+reading the plan again. The last column names the testbench run (``+test=NAME`` of ``afq_tb``), the
+assertion or the flow check that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write and an atomic to one new peer in one cycle on two lanes: the atomic reaches the head
+       of its empty queue while the write's increment is still in the tracker pipeline, sees no entry
+       and leaves before the write is acknowledged.
+     - high
+     - A write is looked up, tagged and counted in the cycle after its lane accepts it. A head looks
+       its peer up no earlier than the cycle after the atomic was accepted.
+     - ``same_peer``; the bench's ordering check in every run; ``model/pipeline.m``
+   * - R2
+     - An acknowledgment brings an entry to zero while a new write to the same peer hits it; the
+       entry is freed with the write pending and its acknowledgment later hits another peer.
+     - high
+     - Each entry counts the increments between lookup and add, and is free only when the count and
+       those increments are both zero.
+     - ``same_peer``; ``model/pipeline.m``
+   * - R3
+     - A count at 4094 and two writes to its peer in one cycle both pass the saturation test, so the
+       count wraps to zero.
+     - high
+     - Saturation is judged on count, pending increments and one cycle of issues, and ``ready[0]``
+       falls on every lane.
+     - ``saturate``; the tracker's assertion that no count wraps
+   * - R4
+     - The allocator grants one remaining credit on several cycles before the partition's count
+       falls, and four flits overrun the peer's buffer.
+     - high
+     - The allocator subtracts its own grants in flight from the partitions' counts, and the
+       release is a requester of the same allocator.
+     - ``credit_one``; the far-end model's receive-buffer overflow assertion
+   * - R5
+     - Two endpoints with full trackers and stalled writes at the head of every lane; their
+       acknowledgments wait behind the writes and nothing frees.
+     - high
+     - A ready per virtual channel on each lane, acknowledgments on VC3, and a lane flit accepted
+       only when it can leave without waiting.
+     - ``full``
+   * - R6
+     - A run of atomics to one peer releases at most one every two cycles, because enqueue and
+       release share a bank and the next head is only in the SRAM.
+     - medium
+     - Slots spread over the four banks, and each queue's head held in a register refilled by
+       reading ahead.
+     - ``release_burst`` (``FIGURE release_per_cycle``, goal 1.0)
+   * - R7
+     - A core reset alone restarts the sequence at zero while the peer expects 700; the peer NAKs
+       forever, and stale acknowledgments hit entries of other peers.
+     - high
+     - INIT exchange after any reset, a reset epoch in every write tag kept in the ``cfg_clk``
+       domain, and loss counters there.
+     - ``core_reset``; ``model/link.m``
+   * - R8
+     - Credit settings in the core domain are cleared by the core reset they should survive.
+     - medium
+     - Credit is advertised as a cumulative limit from buffer sizes held in ``cfg_clk`` registers.
+     - ``core_reset`` with non-default ``RX_SIZE_VC<v>``
+   * - R9
+     - Partition signal pins on M6 can only sit on the east and west edges, facing 12 um channels.
+     - high
+     - Signal pins on M5 on the north and south edges; M6 for supply pins only.
+     - ``scripts/check_floorplan.py`` in CI (pin sides and layers)
+   * - R10
+     - Four partition macros at one side edge need 168 um against a 130 um core.
+     - medium
+     - One retransmit bank on each of the east and west edges, mirrored with pins inward.
+     - ``scripts/check_floorplan.py`` in CI (orientation, pin edge); the layout picture
+   * - R11
+     - The partition core had no room for the growth from taps, hold buffers and repair.
+     - medium
+     - Utilization of 53% is defined at the floorplan; the routed figure is reported beside it.
+     - ``scripts/check_floorplan.py`` in CI (utilization); the run records
+   * - R12
+     - In shift mode a generated ``cfg_clk`` would run at 50 MHz.
+     - medium
+     - Each clock is its own 10 ns clock at its port in shift mode.
+     - sign-off timing of ``afq_top`` in the ``shift`` mode
+   * - R13
+     - Link start-up on the code alone (INIT, READY, ACK): an end cannot tell a READY or ACK sent
+       before the far end's core reset from one sent after it, so one reset restarts the ends twice
+       and a flit of the old session can be accepted in the new one. Without READY, a second INIT in
+       flight restarts an end that the first brought up.
+     - high
+     - A session number and an echo in every header. An end goes up only on a header that echoes
+       its own session, and restarts only on a header of a session other than the one it took.
+     - ``model/link.m`` (variants ``FIRST_HANDSHAKE``, ``THREE_CODE`` must fail); ``core_reset``
+   * - R20
+     - With the session count cleared by every core reset, two core resets of one end within the
+       link's round trip bring back the session of before the first, and the far end can come up
+       in a stale session.
+     - high
+     - After a core reset the count starts from the number of core resets modulo 4, kept in the
+       ``cfg_clk`` domain; core resets last at least 8 cycles. Four resets of one end, none taken
+       by the far end, still repeat a session.
+     - ``model/link.m`` (``CLEAR_COUNT`` and ``link_count_wraps`` must fail)
+   * - R21
+     - A far end restarted by this end's core reset can still hold flits in its fabric; its
+       advertised limit would start at the full buffer size and this end would overrun it.
+     - medium
+     - The advertised limit starts at the size less the flits still held by the fabric.
+     - ``model/link.m`` (``FULL_LIMIT`` must fail); the far-end model's overflow assertion
+   * - R14
+     - A register reset alone clears the epoch and the buffer sizes while the core runs, so the
+       acknowledgments of writes in flight are dropped and the advertised limit falls.
+     - high
+     - The core takes the epoch when its own reset ends and holds it; a link takes the buffer sizes
+       when it enters INIT.
+     - ``cfg_reset``
+   * - R15
+     - The register domain could sample the occupancies for the loss counters after the core's
+       reset has cleared them.
+     - medium
+     - The core's reset pipeline is longer than the register domain's view of the raw reset.
+     - ``core_reset`` (loss counters checked against the bench's count)
+   * - R16
+     - The release and a lane flit can both be granted one link slice in the same cycle, because
+       the lanes' reservation is made one cycle ahead of the lane register.
+     - high
+     - Release arbitration is decided in the same cycle as the lanes' reservation, and the lanes
+       are kept off the release's link.
+     - ``release_burst``; ``latency``
+   * - R17
+     - A head holds its peer's entry index while the entry is freed and given to another peer, so
+       the atomic waits on unrelated writes.
+     - low
+     - Eligibility is sticky once the head has seen its entry at zero.
+     - ``same_peer``; ``model/pipeline.m``
+   * - R18
+     - A core reset of the link's far end alone loses the writes it had received; their counts
+       here never return to zero and atomics to those peers wait until this core is reset too.
+     - medium
+     - None in this block: recovery needs a core reset of this endpoint, which the chip's error
+       handling must issue. Stated in the integration notes.
+     - not covered
+   * - R19
+     - A one-bit epoch repeats after two core resets, and a register reset followed by a core reset
+       can repeat it after one; a very late acknowledgment could then hit a new entry.
+     - low
+     - None: acknowledgments older than one reset are not expected on a drained link.
+     - not covered

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack at the slow corner (SS, 0.63 V,
+100 C) with 5% derates, 10% on the SRAM and on the partition's placement view, 27 ps of
+uncertainty, scan flip-flops and clock gates in. Placement figures are before the clock tree, with
+ideal clocks and no routing, so hold, overflow and DRC columns stay empty until routing. Routed
+figures are from the sign-off run itself (hold at the fast corner, DRC markers judged). Cells is
+the count of synthesized cells (without macros). Each record below gives the cause and the
+fix.
+
+=========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
+Run                        RTL       Level      Stage       WNS ps   TNS ps    Hold    Overflow  DRC    Cells
+=========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
+first-synthesis            457147a   afq_link   synthesis   -34      n/a       n/a     n/a       n/a    10,064
+first-synthesis            457147a   afq_top    synthesis   -247     n/a       n/a     n/a       n/a    48,734
+first-placement            457147a   afq_link   placement   +77.8    0         n/a     n/a       n/a    10,064
+top-first-placement        5877fea   afq_top    placement   -49.6    -6,860    n/a     n/a       n/a    48,186
+queue-timing               a9be595   afq_top    synthesis   +5 est.  n/a       n/a     n/a       n/a    47,087
+fence-48                   3e0c5df   afq_top    synthesis   +1 est.  n/a       n/a     n/a       n/a    41,394
+pin-band-23                3e0c5df   afq_link   placement   +75.0    0         n/a     n/a       n/a    10,135
+pin-band-23                3e0c5df   afq_top    placement   +31.9    0         n/a     n/a       n/a    41,394
+pin-band-12                a73ca25   afq_link   placement   +86.6    0         n/a     n/a       n/a    10,135
+pin-band-12                a73ca25   afq_top    placement   +35.2    0         n/a     n/a       n/a    41,394
+link-route-1               0b9afd2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
+=========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
+
+The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
+that commit before it was committed; the synthesis of ``first-synthesis`` used the 70-bit header
+of the first interface.
+
+Records
+-------
+
+.. toctree::
+
+   first_synthesis
+   top_placement
+   pin_band
+   replay_busy
+   link_route
