@@ -170,10 +170,33 @@ A partition's south edge of about 100 um holds about 2,000 M5 tracks at the 48 n
 Sizes
 ~~~~~
 
-The sizes below are derived from the first synthesis of each level (``runs/``). Utilization is
-taken at the floorplan: the synthesized netlist with scan flip-flops, plus the macros, fill 53% of
-a partition's core. The routed figure is reported beside it, because taps, hold buffers and repair
-add 8 to 24% of cell area after the floorplan.
+The sizes are derived from the first synthesis of each level and the placed runs recorded in
+``runs/`` (run ``pin-band-12``). Utilization is taken at the floorplan: the synthesized netlist
+with scan flip-flops, plus the macros, fill 53% of a partition's core. The routed figure is
+reported beside it, because taps, buffers, the clock tree and repair add cell area after the
+floorplan.
+
+=================================  ========================  ==========================================
+Figure                             Value                     Derivation
+=================================  ========================  ==========================================
+Partition cells                    10,135 (2,965 flops)      synthesis
+Partition cell area with scan      1,859 um2                 synthesis, flops counted as scan flops
+Partition macro area               2,809 um2                 four 16.72 x 42.0 um macros
+Partition core                     80.0 x 110.2 um           (1,859 + 2,809) / 0.53 = 8,807 um2; height
+                                                             from the 84 um macro stack plus two 12 um
+                                                             pin bands
+Partition die                      84.0 x 114.5 um           core plus margins on the row grid
+Partition utilization              53.0% at the floorplan,   routed figure of run ``link-route-1``
+                                   56.7% routed
+Top cells                          41,394 (7,856 flops)      synthesis with 48 tracker entries
+Channels between partitions        10.8 um                   five 2.16 um grid steps; limit 12 um
+Band above the partitions          about 71 um               42 um macros plus rows above and below
+Top die                            401.76 x 200.88 um        partition height plus band, 2:1
+=================================  ========================  ==========================================
+
+The plan's first estimate was a partition of 3,400 um2 of cells in a core of about 90 x 130 um and a
+die of about 420 x 210 um. The synthesized partition holds about half those cells, so its core is
+smaller, and the top's outline follows from the partition's height, not from its width.
 
 Power and IR drop
 -----------------
