@@ -198,6 +198,27 @@ The plan's first estimate was a partition of 3,400 um2 of cells in a core of abo
 die of about 420 x 210 um. The synthesized partition holds about half those cells, so its core is
 smaller, and the top's outline follows from the partition's height, not from its width.
 
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's: link ports 409 ps, fabric lanes 455 ps, AXI4-Lite 727 ps
+on ``cfg_clk``, each counted from the mean clock arrival. A path between the partition and the top
+has 909 - 27 = 882 ps, shared between the two levels. The partition's budgets below are the time
+outside it; it keeps the rest from port to register.
+
+===================================================  =======  =======  ==============================
+Partition ports                                      Outside  Inside   Reason
+===================================================  =======  =======  ==============================
+``link_tx_*``, ``link_rx_*`` (south)                 439 ps   443 ps   the top's 409 ps plus 30 ps of
+                                                                       wire to the abutting top pins
+``tx_in_*``, ``rx_credit_return``, ``cfg_*``,        400 ps   482 ps   launched by top registers just
+``core_rst_n`` (north inputs)                                          above the partition
+``rx_out_*``, ``rx_ack_*``, ``stat_*`` (north)       400 ps   482 ps   captured by top registers just
+                                                                       above the partition
+``tx_credit``, ``tx_replay_busy``                    550 ps   332 ps   the distributor's allocator
+                                                                       computes on them in the cycle
+===================================================  =======  =======  ==============================
+
 Power and IR drop
 -----------------
 
