@@ -75,6 +75,7 @@ package afq_ref_model;
   int unsigned queues[16][$];
   int released_count;
   longint released_edge[int unsigned];
+  longint accepted_edge[int unsigned];  // every atomic, kept after its release
 
   function automatic string hex(int unsigned value);
     return $sformatf("%08h", value);
@@ -223,6 +224,7 @@ package afq_ref_model;
     a.lane = lane;
     a.wait_count = peer_writes[peer].size();
     atomics[id] = a;
+    accepted_edge[id] = edge_number;
     queues[peer % 16].push_back(id);
   endfunction
 

@@ -217,7 +217,8 @@ module afq_tb;
     @(negedge core_clk);
     if (cycle > watchdog_cycles) fail($sformatf("watchdog: test %s still running", test_name));
 
-    if (started && scan_out !== 20'd0) fail($sformatf("scan_out is %h", scan_out));
+    // scan_out is not checked: the RTL drives it low, but a netlist with stitched chains drives
+    // the last flip-flop of each chain there, also in functional mode.
 
     // control outputs are known once both resets have been released
     if (started && core_reset_cycle < 0 && cfg_reset_cycle < 0) begin
@@ -602,7 +603,123 @@ module afq_tb;
     last_edge = afq_ref_model::released_edge[ids[count - 1]];
     $display("%0d atomics of one queue left between edges %0d and %0d", count, first_edge, last_edge);
     $display("FIGURE release_per_cycle %.3f", real'(count) / real'(last_edge - first_edge + 1));
+    check_one_per_cycle(ids, "release_burst, one queue");
     drain("release_burst");
+    release_all_queues();
+    release_stream();
+  endtask
+
+  // the atomics given left at one per cycle, with no gap and no two in one cycle
+  task automatic check_one_per_cycle(int unsigned ids[$], string where);
+    longint edges[$];
+    foreach (ids[i]) begin
+      if (!afq_ref_model::released_edge.exists(ids[i])) fail($sformatf("%s: atomic %08h not released", where, ids[i]));
+      edges.push_back(afq_ref_model::released_edge[ids[i]]);
+    end
+    edges.sort();
+    for (int i = 1; i < edges.size(); i++) begin
+      if (edges[i] != edges[i - 1] + 1)
+        fail($sformatf("%s: releases at edges %0d and %0d, %0d of %0d atomics left", where, edges[i - 1], edges[i],
+                       i, edges.size()));
+    end
+  endtask
+
+  // Every queue holds a run behind a write to its head peer, with two atomics to a second peer whose
+  // write is acknowledged later. The second peer is read back from the queue's banks, so a wrong peer
+  // shows as an early release or a stall.
+  task automatic release_all_queues();
+    int head_acks[4];
+    int blocker_acks[4];
+    int order[10];
+    int unsigned first_ids[$];
+    int unsigned second_ids[$];
+    flit_t flit;
+    int waited;
+    order = '{0, 1, 2, 4, 5, 3, 6, 7, 3, 8};
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+    for (int q = 0; q < 16; q++) send_directed(q % 4, lane_flit(WRITE, q), cycle + 1);
+    waited = 0;
+    while (total_pending_acks() != 16) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("all queues: %0d of 16 head writes taken", total_pending_acks()));
+    end
+    for (int i = 0; i < 4; i++) head_acks[i] = far_pending_acks[i];
+    for (int q = 0; q < 16; q++) send_directed(q % 4, lane_flit(WRITE, q + 48), cycle + 1);
+    waited = 0;
+    while (total_pending_acks() != 32) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("all queues: %0d of 32 writes taken", total_pending_acks()));
+    end
+    for (int i = 0; i < 4; i++) blocker_acks[i] = far_pending_acks[i] - head_acks[i];
+    for (int n = 0; n < 10; n++) begin
+      for (int q = 0; q < 16; q++) begin
+        flit = lane_flit(ATOMIC, q + 16 * order[n]);
+        if (n < 5) first_ids.push_back(id_of(flit));
+        else second_ids.push_back(id_of(flit));
+        send_directed(-1, flit, cycle + 1);
+      end
+    end
+    while (directed_atomic.size() != 0) wait_cycles(1);
+    wait_cycles(40);
+    if (afq_ref_model::atomics_held() != 160 || afq_ref_model::released_count != 48)
+      fail($sformatf("all queues: %0d atomics held before any acknowledgment", afq_ref_model::atomics_held()));
+
+    // head peers acknowledged: five atomics leave each queue
+    for (int i = 0; i < 4; i++) far_ack_release[i] = head_acks[i];
+    wait_cycles(150);
+    for (int q = 0; q < 16; q++) begin
+      if (afq_ref_model::queue_depth(q) != 5)
+        fail($sformatf("all queues: queue %0d holds %0d atomics after its head peer was acknowledged", q,
+                       afq_ref_model::queue_depth(q)));
+    end
+    check_one_per_cycle(first_ids, "all queues, head peers");
+
+    // second peers acknowledged
+    for (int i = 0; i < 4; i++) far_ack_release[i] = blocker_acks[i];
+    wait_cycles(150);
+    if (afq_ref_model::atomics_held() != 0)
+      fail($sformatf("all queues: %0d atomics held after every write was acknowledged", afq_ref_model::atomics_held()));
+    check_one_per_cycle(second_ids, "all queues, second peers");
+    drain("release_burst, all queues");
+  endtask
+
+  task automatic check_stream(int unsigned ids[$]);
+    longint latency;
+    longint due;
+    longint released;
+    longint previous;
+    foreach (ids[i]) begin
+      if (!afq_ref_model::released_edge.exists(ids[i])) fail($sformatf("stream: atomic %08h not released", ids[i]));
+      released = afq_ref_model::released_edge[ids[i]];
+      if (i == 0) begin
+        latency = released - afq_ref_model::accepted_edge[ids[i]];
+      end else begin
+        due = afq_ref_model::accepted_edge[ids[i]] + latency;
+        if (previous + 1 > due) due = previous + 1;
+        if (released > due)
+          fail($sformatf("stream: atomic %0d of one queue left at edge %0d, due by %0d", i, released, due));
+      end
+      previous = released;
+    end
+  endtask
+
+  // Atomics with no write ahead of them, one accepted per cycle into one queue while it releases.
+  // The first shows how long the block needs, so each later one is due a cycle after the one before.
+  task automatic release_stream();
+    int unsigned ids[$];
+    flit_t flit;
+    for (int round = 0; round < 4; round++) begin
+      ids.delete();
+      for (int n = 0; n < 24; n++) begin
+        flit = lane_flit(ATOMIC, 9 + 4 * round + 16 * n);
+        ids.push_back(id_of(flit));
+        send_directed(-1, flit, cycle + 1);
+      end
+      while (directed_atomic.size() != 0) wait_cycles(1);
+      wait_cycles(60);
+      check_stream(ids);
+    end
+    drain("release_burst, stream");
   endtask
 
   task automatic test_latency();
