@@ -4,7 +4,7 @@ STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:
 .PRECIOUS: build/%/synth.inputs.sha
-.PHONY: synth-link synth-top eq-link ci model bench bench-poppy sram-list FORCE
+.PHONY: synth-link synth-top eq-link ci model bench bench-poppy sram-list signoff handoff FORCE
 
 synth-link: build/afq_link/1_synth.v
 synth-top: build/afq_top/1_synth.v
@@ -12,9 +12,10 @@ eq-link: build/afq_link/eq/pass
 
 FORCE:
 
-# The partition's placed netlist is the one proved, and its timing view stands in for it at the top.
+# The partition's placed netlist is the one proved. The routed partition's slow
+# view stands in for it when the top is synthesized.
 LINK_LAST_NETLIST = build/afq_link/3_place.v
-SYNTH_TOP_LIBS ?= build/afq_link/afq_link_slow.lib
+SYNTH_TOP_LIBS ?= build/afq_link/views/afq_link_ss.lib
 
 # PROTOCOL MODELS, BENCH AND MEMORIES
 # The Murphi models run outside CI (Debian package rumur).
@@ -53,8 +54,8 @@ ci:
 	  fi; \
 	}; \
 	$(call ci_step,lock,$(SIGNOFF) lock) \
-	$(call ci_step,afq_link design bench mutants,$(SIGNOFF) run signoff/afq_link.toml --only lock$(,)design$(,)bench$(,)mutants) \
-	$(call ci_step,afq_top design bench mutants,$(SIGNOFF) run signoff/afq_top.toml --only lock$(,)design$(,)bench$(,)mutants) \
+	$(call ci_step,afq_link design bench mutants coverage,$(SIGNOFF) run signoff/afq_link.toml --only lock$(,)design$(,)bench$(,)mutants$(,)coverage --out build/signoff/ci_link) \
+	$(call ci_step,afq_top design bench mutants coverage,$(SIGNOFF) run signoff/afq_top.toml --only lock$(,)design$(,)bench$(,)mutants$(,)coverage --out build/signoff/ci_top) \
 	$(call ci_step,afq_link placement,$(MAKE) --no-print-directory place-link) \
 	$(call ci_step,afq_link equivalence,$(MAKE) --no-print-directory eq-link) \
 	$(call ci_step,afq_link early sign-off,$(SIGNOFF) run signoff/afq_link.toml --early build/afq_link/3_place.def) \
@@ -66,3 +67,34 @@ ci:
 	$(call ci_step,withdrawn SRAM check,$(PYTHON) scripts/check_withdrawn.py $(CI_NETLISTS)) \
 	$(foreach test,$(CHECK_TESTS),$(call ci_step,$(test),$(MAKE) --no-print-directory $(test))) \
 	echo "$$passed passed, $$failed failed"
+
+# SIGN-OFF OF EVERY LEVEL
+# Rebuilds both levels from the RTL to GDS, runs the sign-off command on each, then the project's
+# own checks. Every step runs; the summary counts the failures, which are the next work.
+signoff:
+	@passed=0; failed=0; \
+	for step in "route-link views-link" signoff-link "route-top" signoff-top scan-sim-link scan-sim-top \
+	    xcheck flat-timing target-checks; do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step: FAILED"; fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# HAND-OFF VIEWS
+# The partition's views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF and
+# constraints; the top's GDS, netlist, SPEF and constraints.
+HANDOFF := build/handoff
+handoff: route-link views-link route-top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/afq_link $(HANDOFF)/afq_top
+	cp build/afq_link/6_final.gds $(HANDOFF)/afq_link/afq_link.gds
+	cp build/afq_link/6_final.v $(HANDOFF)/afq_link/afq_link.v
+	cp build/afq_link/views/afq_link.lef build/afq_link/views/afq_link.spef build/afq_link/views/afq_link_*.lib \
+	  $(HANDOFF)/afq_link/
+	$(PYTHON) scripts/flatten_sdc.py constraints/afq_link_func.sdc > $(HANDOFF)/afq_link/afq_link_func.sdc
+	$(PYTHON) scripts/flatten_sdc.py constraints/afq_link_shift.sdc > $(HANDOFF)/afq_link/afq_link_shift.sdc
+	cp build/afq_top/6_final.gds $(HANDOFF)/afq_top/afq_top.gds
+	cp build/afq_top/6_final.v $(HANDOFF)/afq_top/afq_top.v
+	cp build/afq_top/6_final.spef $(HANDOFF)/afq_top/afq_top.spef
+	$(PYTHON) scripts/flatten_sdc.py constraints/afq_top_func.sdc > $(HANDOFF)/afq_top/afq_top_func.sdc
+	$(PYTHON) scripts/flatten_sdc.py constraints/afq_top_shift.sdc > $(HANDOFF)/afq_top/afq_top_shift.sdc
+	@ls -R $(HANDOFF)
