@@ -21,8 +21,8 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),\
 # The partition is a hardened block at the top. Its timing view, where one is named in
 # SYNTH_TOP_LIBS, replaces the guessed times at its pins.
 SYNTH_TOP_LIBS ?=
-build/afq_top/synth.inputs.sha build/afq_top/1_synth.v: SYNTH_BLACKBOXES = afq_link
-build/afq_top/synth.inputs.sha build/afq_top/1_synth.v: SYNTH_EXTRA_LIBS = $(SYNTH_TOP_LIBS)
+build/afq_top/synth.inputs.sha build/afq_top/1_synth.v: private SYNTH_BLACKBOXES = afq_link
+build/afq_top/synth.inputs.sha build/afq_top/1_synth.v: private SYNTH_EXTRA_LIBS = $(SYNTH_TOP_LIBS)
 
 build/%/synth.inputs.sha: FORCE
 	@python3 $(STAMP) $@ $$(python3 scripts/design_files.py $* --designs $(DESIGNS)) \
