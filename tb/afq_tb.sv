@@ -1215,7 +1215,111 @@ module afq_tb;
       if (far_init_count[i] != inits_before[i] + 1)
         fail($sformatf("far end %0d restarted %0d times in all", i, far_init_count[i] - inits_before[i]));
     end
+    double_reset_phase();
     far_reset_phase(int'(seed % 4));
+  endtask
+
+  // Two core resets within the link's round trip. The second starts before any far end has taken the
+  // session of the first, so each far end restarts once from its old session straight into the newest.
+  task automatic double_reset_phase();
+    int flits_lost;
+    int inits_before[4];
+    bit up_between[4];
+    int restarts;
+    int waited;
+    bit all_up;
+
+    // Lanes are drained first: with two epoch flips a held acknowledgment would carry the current epoch.
+    for (int i = 0; i < 4; i++) begin
+      far_lose_ack_pct[i] = 0;
+      fab_send_pct[i] = 100;
+    end
+    wait_cycles(200);
+    drain("double reset, before");
+    for (int i = 0; i < 4; i++) far_send_pct[i] = 60;
+    wait_cycles(100);
+    for (int i = 0; i < 4; i++) far_deaf[i] = 1'b1;
+    wait_cycles(10);
+    flits_lost = 0;
+    for (int i = 0; i < 4; i++) begin
+      flits_lost += far_dut_unacked[i];
+      inits_before[i] = far_init_count[i];
+      up_between[i] = 1'b0;
+    end
+    $display("double core reset with %0d flits unacknowledged", flits_lost);
+
+    // first reset of the shortest length, second one 3 cycles after it ends
+    core_reset_assert();
+    afq_ref_model::core_reset_begin(flits_lost);
+    for (int i = 0; i < 4; i++) far_deaf[i] = 1'b0;
+    wait_cycles(8);
+    void'(afq_tb_scoreboard::core_reset_done());
+    afq_ref_model::core_reset_end();
+    core_reset_release();
+    wait_cycles(3);
+    for (int i = 0; i < 4; i++) begin
+      if (far_init_count[i] != inits_before[i] && far_state[i] != 0)
+        $display("far end %0d took the first new session before the second reset", i);
+    end
+    core_reset_assert();
+    afq_ref_model::core_reset_begin(0);
+
+    // a far end that came UP between the two may restart a second time
+    for (int i = 0; i < 4; i++) far_restarts_allowed[i] = 2 - (far_init_count[i] - inits_before[i]);
+    for (int c = 0; c < 16; c++) begin
+      wait_cycles(1);
+      for (int i = 0; i < 4; i++)
+        if (far_init_count[i] != inits_before[i] && far_state[i] == 2 && block_session[i] !== afq_ref_model::next_session())
+          up_between[i] = 1'b1;
+    end
+    void'(afq_tb_scoreboard::core_reset_done());
+    afq_ref_model::core_reset_end();
+    core_reset_release();
+
+    // every far end UP in the newest session
+    waited = 0;
+    all_up = 1'b0;
+    while (!all_up) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 400) fail("double reset: links not up in the newest session after 400 cycles");
+      all_up = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        if (far_init_count[i] != inits_before[i] && far_state[i] == 2 &&
+            block_session[i] !== afq_ref_model::core_session)
+          up_between[i] = 1'b1;
+        if (far_state[i] != 2 || block_session[i] !== afq_ref_model::core_session || fab_req_ready[i] === 4'd0)
+          all_up = 1'b0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      restarts = far_init_count[i] - inits_before[i];
+      if (restarts != 1 + int'(up_between[i]))
+        fail($sformatf("double reset: far end %0d restarted %0d times, %0d expected", i, restarts,
+                       1 + int'(up_between[i])));
+      if (far_restarts_allowed[i] != 1 - int'(up_between[i]))
+        fail($sformatf("double reset: far end %0d left %0d restarts unused", i, far_restarts_allowed[i]));
+      far_restarts_allowed[i] = 0;
+      if (up_between[i]) $display("far end %0d came up between the two resets", i);
+    end
+    check_sessions("double reset");
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+    reg_check(afq_ref_model::ADDR_LOST_FLITS);
+    reg_check(afq_ref_model::ADDR_LOST_ENTRIES);
+    reg_check(afq_ref_model::ADDR_LOST_ATOMICS);
+
+    // traffic in the newest session, then nothing may restart again
+    for (int i = 0; i < 4; i++) begin
+      inits_before[i] = far_init_count[i];
+      fab_send_pct[i] = 100;
+    end
+    wait_cycles(200);
+    drain("double reset");
+    for (int i = 0; i < 4; i++) begin
+      if (far_init_count[i] != inits_before[i])
+        fail($sformatf("double reset: far end %0d restarted again", i));
+    end
   endtask
 
   // The far end of one link resets alone while the block's fabric still holds flits of that link.

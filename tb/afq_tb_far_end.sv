@@ -255,7 +255,8 @@ module afq_tb_far_end #(
     // UP is left only for INIT of a new session
     if (session == block_session[LINK]) begin
       if (header[21:20] == CODE_ACK || header[21:20] == CODE_NAK) block_up_known = 1'b1;
-      else if (block_up_known && !block_in_reset)
+      // a reset shorter than 12 cycles may still be followed by INIT of the old session
+      else if (block_up_known && !block_in_reset && cycle >= block_reset_start + 12)
         fail($sformatf("link %0d sends code %0d in session %0d after it was UP in it", LINK, header[21:20], session));
       return;
     end
