@@ -340,6 +340,9 @@ module afq_tb_far_end #(
                code == CODE_INIT ? "INIT " : "READY", header_seq, header_ack, header_session, echo_of(in_hdr),
                in_valid ? $sformatf(" flit %08h kind %0d peer %0d", id_of(in_flit), kind_of(in_flit),
                                     peer_of(in_flit)) : "");
+    // Before the power-on reset has acted, the block's registers may hold any value, a valid CRC
+    // among them, so its headers are ignored until INIT of the first session is due.
+    if (block_power_on && !reset_init_due) good = 1'b0;
     if (good) begin
       watch_block_session(in_hdr);
       if (in_valid) begin
