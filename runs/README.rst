@@ -24,6 +24,7 @@ pin-band-12                a73ca25   afq_link   placement   +86.6    0         n
 pin-band-12                a73ca25   afq_top    placement   +35.2    0         n/a     n/a       n/a    41,394
 link-route-1               0b9afd2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
 link-route-2               dfd0bff   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
+link-route-3               871e8a2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
 =========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of

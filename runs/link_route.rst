@@ -108,3 +108,49 @@ power, ir and record failed only because their pending rows had nothing left und
 are removed and the figures recorded. The gate-level runs showed that the block's output registers
 can hold a header with a valid CRC before the power-on reset acts, and the far-end model took it.
 The far ends now ignore the block's headers until INIT of the first session is due.
+
+Third whole run: SIGNOFF PASS
+-----------------------------
+
+Run ``link-route-3``: ``make route-link views-link`` and ``signoff run signoff/afq_link.toml`` on a
+clean checkout of commit ``871e8a2``, with the locked limits beside it. Every check passes.
+
+.. code-block:: text
+
+   signoff 1.6d: afq_link (block, asap7); logs in build/signoff/afq_link
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  grid         7 of 7 items passed, 33 s
+   PASS  macros       7 of 7 items passed, 46 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    6 of 6 items passed, 52 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  parasitics   3 of 3 items passed, 88 s
+   PASS  electrical   19 of 19 items passed, 89 s
+   PASS  slack        36 of 36 items passed, 92 s
+   PASS  corners      11 of 11 items passed, 93 s
+   PASS  crossings    2 of 2 items passed, 110 s
+   PASS  routing      6 of 6 items passed, 146 s
+   PASS  lvs          7 of 7 items passed, 164 s
+   PASS  rtl          7 of 7 items passed, 248 s
+   PASS  exceptions   3 of 3 items passed, 306 s
+   PASS  clocks       10 of 10 items passed, 306 s
+   PASS  constrained  19 of 19 items passed, 306 s
+   PASS  sdc          20 of 20 items passed, 307 s
+   PASS  bench        14 of 14 items passed, 356 s
+   PASS  coverage     3 of 3 items passed, 387 s
+   PASS  gatesim      22 of 22 items passed, 390 s
+   PASS  power        3 of 3 items passed, 396 s
+   PASS  drc          3 of 3 items passed, 456 s
+   PASS  ir           2 of 2 items passed, 460 s
+   PASS  mutants      2 of 2 items passed, 493 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_link_flits_per_cycle=1 bench_cycles=1949 bench_release_per_cycle=1 bench_nak_to_replay_cycles=7 bench_ack_to_release_cycles=12 synth_cells=10131 die_area_um2=9612.9 core_area_um2=8809.9 cell_area_um2=2153.5 wire_length_um=1.0443e+05 power_mw=33.413 period_ns=0.909 setup_slack_ns=0.066457 hold_slack_ns=0.0076 timed_endpoints=13308 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS afq_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
