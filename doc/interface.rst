@@ -84,15 +84,15 @@ Flit layout
 
 A flit is 128 bits and self-contained.
 
-==========  ======  =========================================================
-Bits        Field   Meaning
-==========  ======  =========================================================
-``[1:0]``   kind    0 write, 1 atomic, 2 data, 3 transaction acknowledgment
-``[3:2]``   vc      virtual channel; must equal kind
-``[13:4]``  peer    peer number, 0 to 1023
-``[21:14]`` tag     see below
-``[127:22]`` body   depends on kind
-==========  ======  =========================================================
+============  ======  =========================================================
+Bits          Field   Meaning
+============  ======  =========================================================
+``[1:0]``     kind    0 write, 1 atomic, 2 data, 3 transaction acknowledgment
+``[3:2]``     vc      virtual channel; must equal kind
+``[13:4]``    peer    peer number, 0 to 1023
+``[21:14]``   tag     see below
+``[127:22]``  body    depends on kind
+============  ======  =========================================================
 
 The block routes by ``kind`` and never reads ``vc``. The fabric must set ``vc`` equal to ``kind``.
 
@@ -122,15 +122,15 @@ Acknowledgment body
 A transaction-acknowledgment flit carries two slots. Each slot acknowledges one write and returns its
 tag unchanged.
 
-===========  ===================
-Bits         Field
-===========  ===================
-``[22]``     slot 0 valid
-``[30:23]``  slot 0 tag
-``[31]``     slot 1 valid
-``[39:32]``  slot 1 tag
-``[127:40]`` unused, ignored
-===========  ===================
+============  ===================
+Bits          Field
+============  ===================
+``[22]``      slot 0 valid
+``[30:23]``   slot 0 tag
+``[31]``      slot 1 valid
+``[39:32]``   slot 1 tag
+``[127:40]``  unused, ignored
+============  ===================
 
 Link header and CRC
 -------------------
@@ -314,31 +314,31 @@ register while the core is in reset completes with SLVERR (``2'b10``). An addres
 completes with DECERR (``2'b11``); a write there changes nothing and a read returns 0. Writes to
 read-only registers complete with OKAY and change nothing. ``wstrb`` selects the bytes written.
 
-=========  ===================  ======  ========  ========  ===============================================
-Address    Name                 Domain  Access    Reset     Fields
-=========  ===================  ======  ========  ========  ===============================================
-``0x000``  ``ID``               cfg     RO        0x4146_5101  block identifier
-``0x004``  ``SCRATCH``          cfg     RW        0         ``[31:0]``
-``0x010``  ``RX_SIZE_VC0``      cfg     RW        64        ``[9:0]`` receive buffer size of VC0, each link
-``0x014``  ``RX_SIZE_VC1``      cfg     RW        64        ``[9:0]``
-``0x018``  ``RX_SIZE_VC2``      cfg     RW        64        ``[9:0]``
-``0x01C``  ``RX_SIZE_VC3``      cfg     RW        64        ``[9:0]``
-``0x020``  ``EPOCH``            cfg     RO        0         ``[0]`` reset epoch, flips at each core reset;
-                                                            ``[2:1]`` core resets modulo 4
-``0x024``  ``CORE_RESETS``      cfg     RO        0         ``[15:0]`` core resets seen, saturating
-``0x028``  ``LOST_FLITS``       cfg     RO        0         ``[15:0]`` unacknowledged flits lost at core
-                                                            resets, all links, saturating
-``0x02C``  ``LOST_ENTRIES``     cfg     RO        0         ``[15:0]`` tracker entries in use lost
-``0x030``  ``LOST_ATOMICS``     cfg     RO        0         ``[15:0]`` hold-queue atomics lost
-``0x100``  ``REPLAY_TIMEOUT``   core    RW        256       ``[11:0]`` replay timeout in cycles, 0 off
-``0x104``  ``STATUS``           core    RO        0         ``[3:0]`` link *i* UP; ``[14:8]`` tracker
-                                                            entries in use; ``[26:16]`` atomics held
-``0x108``  ``DROPPED_ACKS``     core    RO        0         ``[15:0]`` saturating
-``0x110``  ``LINK<i>_CRC``      core    RO        0         at ``0x110 + 16i``: ``[15:0]`` CRC errors
-``0x114``  ``LINK<i>_NAKS``     core    RO        0         at ``0x114 + 16i``: ``[15:0]`` NAKs sent
-``0x118``  ``LINK<i>_REPLAYS``  core    RO        0         at ``0x118 + 16i``: ``[15:0]`` replays on NAK
-``0x11C``  ``LINK<i>_TIMEOUTS`` core    RO        0         at ``0x11C + 16i``: ``[15:0]`` replays on timeout
-=========  ===================  ======  ========  ========  ===============================================
+=========  ====================  ======  ========  ===========  ===============================================
+Address    Name                  Domain  Access    Reset        Fields
+=========  ====================  ======  ========  ===========  ===============================================
+``0x000``  ``ID``                cfg     RO        0x4146_5101  block identifier
+``0x004``  ``SCRATCH``           cfg     RW        0            ``[31:0]``
+``0x010``  ``RX_SIZE_VC0``       cfg     RW        64           ``[9:0]`` receive buffer size of VC0, each link
+``0x014``  ``RX_SIZE_VC1``       cfg     RW        64           ``[9:0]``
+``0x018``  ``RX_SIZE_VC2``       cfg     RW        64           ``[9:0]``
+``0x01C``  ``RX_SIZE_VC3``       cfg     RW        64           ``[9:0]``
+``0x020``  ``EPOCH``             cfg     RO        0            ``[0]`` reset epoch, flips at each core reset;
+                                                                ``[2:1]`` core resets modulo 4
+``0x024``  ``CORE_RESETS``       cfg     RO        0            ``[15:0]`` core resets seen, saturating
+``0x028``  ``LOST_FLITS``        cfg     RO        0            ``[15:0]`` unacknowledged flits lost at core
+                                                                resets, all links, saturating
+``0x02C``  ``LOST_ENTRIES``      cfg     RO        0            ``[15:0]`` tracker entries in use lost
+``0x030``  ``LOST_ATOMICS``      cfg     RO        0            ``[15:0]`` hold-queue atomics lost
+``0x100``  ``REPLAY_TIMEOUT``    core    RW        256          ``[11:0]`` replay timeout in cycles, 0 off
+``0x104``  ``STATUS``            core    RO        0            ``[3:0]`` link *i* UP; ``[14:8]`` tracker
+                                                                entries in use; ``[26:16]`` atomics held
+``0x108``  ``DROPPED_ACKS``      core    RO        0            ``[15:0]`` saturating
+``0x110``  ``LINK<i>_CRC``       core    RO        0            at ``0x110 + 16i``: ``[15:0]`` CRC errors
+``0x114``  ``LINK<i>_NAKS``      core    RO        0            at ``0x114 + 16i``: ``[15:0]`` NAKs sent
+``0x118``  ``LINK<i>_REPLAYS``   core    RO        0            at ``0x118 + 16i``: ``[15:0]`` replays on NAK
+``0x11C``  ``LINK<i>_TIMEOUTS``  core    RO        0            at ``0x11C + 16i``: ``[15:0]`` replays on timeout
+=========  ====================  ======  ========  ===========  ===============================================
 
 All counters saturate at their all-ones value.
 

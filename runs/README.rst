@@ -37,10 +37,8 @@ of the first interface.
 Records
 -------
 
-.. toctree::
-
-   first_synthesis
-   top_placement
-   pin_band
-   replay_busy
-   link_route
+- ``first_synthesis.rst``: first synthesis and the tracker size
+- ``top_placement.rst``: first placement of the top
+- ``pin_band.rst``: partition pin bands and the top outline
+- ``replay_busy.rst``: lost flits at the start of a replay
+- ``link_route.rst``: whole sign-off runs of the routed partition
