@@ -23,3 +23,11 @@ proc route_faults {report} {
   detailed_route -check_only -output_drc $report
   return [expr {[marker_count $report] + [check_wiring]}]
 }
+
+# NOISE CURES
+# laypnr buffers nets into and over hardened blocks for crosstalk, which
+# sign-off does not time. At the top that took 16,000 buffers on global routes.
+# The setting is kept in the database for the later stages.
+proc skip_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
