@@ -12,9 +12,10 @@ eq-link: build/afq_link/eq/pass
 
 FORCE:
 
-# The partition's placed netlist is the one proved, and its timing view stands in for it at the top.
+# The partition's placed netlist is the one proved. The routed partition's slow
+# view stands in for it when the top is synthesized.
 LINK_LAST_NETLIST = build/afq_link/3_place.v
-SYNTH_TOP_LIBS ?= build/afq_link/afq_link_slow.lib
+SYNTH_TOP_LIBS ?= build/afq_link/views/afq_link_ss.lib
 
 # PROTOCOL MODELS, BENCH AND MEMORIES
 # The Murphi models run outside CI (Debian package rumur).

@@ -8,11 +8,6 @@ if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
 
 source [file join [file dirname [info script]] afq_margins.sdc]
 
-# The partitions are timed by one view, written from the placed partition at the slow corner and
-# with estimated wires, so their delays take twice the margin of the cells until each corner has its own.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */afq_link]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */afq_link]
-
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]

@@ -4,18 +4,28 @@ set level_kind top
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/1_synth.v"}]
 set sdc_files [expr {[info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : "constraints/afq_top_func.sdc"}]
 set partition_master afq_link
-set extra_lefs [list $ram_lef build/afq_link/afq_link.lef]
-set extra_libs [list $ram_lib build/afq_link/afq_link_slow.lib]
+
+# The partitions by the views of the routed partition, one Liberty file a corner
+set partition_views build/afq_link/views
+set extra_lefs [list $ram_lef $partition_views/afq_link.lef]
+set extra_libs [list $ram_lib $partition_views/afq_link_ss.lib]
+set corner_extra_libs {}
+foreach corner {ss tt ff} {
+  dict set corner_extra_libs $corner [list $ram_lib $partition_views/afq_link_$corner.lib]
+}
 
 # FLOORPLAN
-# The die is twice as wide as tall and as wide as the row of partitions.
+# The die is twice as wide as tall, and at least as wide as the row of partitions.
 set die_aspect 2.0
 set core_margin {4.32 4.32 4.32 4.32} ;# bottom top left right
 set partition_pattern u_link*
 set partition_channel 10.8
 set partition_channel_max 12.0 ;# widened to this where the die leaves room
 set band_utilisation 0.55
-set band_rows_min 14.0 ;# shorter rows beside a macro get no tap
+# The wires that cross the band pass below the memories, where only the
+# band's free height carries M2 and M4. Global routing overflowed over the
+# memories with 29 um of it, and needs about 48.
+set band_free_min 48.0
 set core_utilisation 0.0 ;# sized by the partitions, not by utilisation
 set utilisation_tolerance 1.0
 
@@ -72,4 +82,36 @@ set scan_chains {
 set scan_enable scan_en
 set scan_enable_fanout 16
 set scan_buffer_master BUFx4_ASAP7_75t_R
+set scan_enable_port_buffer BUFx8_ASAP7_75t_R
+set enable_tree_repair 1 ;# the tree spans the die, and its slew is mended after placement
 set synchroniser_patterns {*sync*}
+set input_buffer_master BUFx2_ASAP7_75t_R ;# between each switching port and its logic
+
+# CLOCK TREE
+# Both clocks are estimated on M5, like the partition's. The partitions' own
+# insertion, as their views give it, is balanced against the top's registers.
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_sink_slew 45
+set hold_margin 10
+set balanced_clocks {cfg_clk core_clk} ;# delayed at its port to the second's latency
+
+# ROUTE
+# Horizontal wires cross the band only beside the memories and the partitions,
+# which leave M2, M4 and M6 little room there, so less is kept back on the
+# upper layers.
+set route_adjustments {M2 0.15 M3 0.25 M4-M5 0.10 M6-M7 0.05}
+set route_overflow_limit 10 ;# gcell edges one track over, left to detailed routing
+# Buffers against crosstalk on the nets over the partitions serve no sign-off
+# limit and took 16,000 cells.
+set noise_cures 0
+set route_setup_floor -9
+set route_hold_floor 0
+
+# FINISH
+set filler_masters {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -14,7 +14,7 @@ CHECK_LINK_NETLIST ?= $(call latest,afq_link,v)
 CHECK_TOP_NETLIST ?= $(call latest,afq_top,v)
 CHECK_LINK_DEF ?= $(call latest,afq_link,def)
 CHECK_TOP_DEF ?= $(call latest,afq_top,def)
-CHECK_LINK_LEF ?= build/afq_link/afq_link.lef
+CHECK_LINK_LEF ?= build/afq_link/views/afq_link.lef
 
 # $(call check_log,NAME,COMMAND): runs COMMAND into build/checks/NAME.log, shows the log, keeps the status
 define check_log
@@ -67,7 +67,7 @@ xcheck: FORCE
 # the wires ideal. Clocks are propagated once the top's netlist is past placement.
 FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_RUNS := slow_func slow_shift fast_func fast_shift
-flat_default_spef = $(if $(filter %/6_final.v,$(2)),build/$(1)/views/$(1).spef,estimated)
+flat_default_spef = $(if $(filter %/6_final.v,$(2)),build/$(1)/6_final.spef,estimated)
 FLAT_LINK_SPEF ?= $(call flat_default_spef,afq_link,$(CHECK_LINK_NETLIST))
 FLAT_TOP_SPEF ?= $(call flat_default_spef,afq_top,$(CHECK_TOP_NETLIST))
 FLAT_CLOCK_TREE ?= $(if $(filter %/3_place.v,$(CHECK_TOP_NETLIST)),0,1)
@@ -89,7 +89,7 @@ failed=""; for run in $(FLAT_RUNS); do \
     CORNER=$$corner MODE=$$mode REPORT_DIR=$(FLAT_DIR) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE) \
     LINK_NETLIST=$(CHECK_LINK_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
     LINK_SPEF=$$(echo "$(1)" | sed "s/{corner}/$$corner/") TOP_SPEF=$$(echo "$(2)" | sed "s/{corner}/$$corner/")); \
-  if ! grep "^flat timing $$corner $$mode: PASS" $(FLAT_DIR)/$$run.log; then \
+  if ! grep -E "^flat timing $$corner $$mode: .*: PASS$$" $(FLAT_DIR)/$$run.log; then \
     failed="$$failed $$run"; grep -E "^flat timing|^Error" $(FLAT_DIR)/$$run.log || tail -3 $(FLAT_DIR)/$$run.log; \
   fi; \
 done; \

@@ -6,11 +6,25 @@ proc unconstrained_endpoints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock
   set text [sta::redirect_string_end]
+  # An input port that reaches nothing is listed once its delay counts from a
+  # reference pin on the built tree. It has no path to check and is passed.
   set faults {}
+  set unloaded 0
   foreach line [split [string trim $text] "\n"] {
-    if {[string trim $line] ne ""} {
-      lappend faults "timing: [string trim $line]"
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There are *" $name] || [regexp {^\[(INFO|WARNING) } $name]} {
+      continue
     }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+        ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      incr unloaded
+      continue
+    }
+    lappend faults "timing: $name"
+  }
+  if {$unloaded} {
+    puts "$unloaded input ports reach no cell and are no endpoints"
   }
   return $faults
 }

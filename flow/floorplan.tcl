@@ -129,12 +129,17 @@ if {$level_kind eq "partition"} {
   set partition_width [um [$partition getWidth]]
   set partition_height [um [$partition getHeight]]
   set count [llength $partitions]
-  set row_width [expr {$count * $partition_width + ($count - 1) * $partition_channel}]
+  # The partitions' origins stay on the block grid, so that the pins of every
+  # partition, not only the first, lie on the top's M5 tracks. The channel is
+  # rounded up to suit.
+  set partition_step [snap_up [expr {$partition_width + $partition_channel}] $block_grid]
+  set row_width [expr {($count - 1) * $partition_step + $partition_width}]
   # The band above the partitions must hold the top's cells at its utilisation
-  # and the hold-queue macros with rows for taps above and below them.
+  # and the hold-queue macros, with room below them for the wires that cross
+  # the band.
   set ram [$db findMaster $ram_master]
   set band_area [expr {$cell_area / $band_utilisation + $macro_area - $count * $partition_width * $partition_height}]
-  set band_min [expr {[um [$ram getHeight]] + 2 * $band_rows_min}]
+  set band_min [expr {[um [$ram getHeight]] + $band_free_min}]
   # The width steps by two grid steps so that the height stays on the grid at exactly 2:1.
   set width_step [expr {$die_aspect * $block_grid}]
   set die_width [snap_up [expr {$row_width + $margin_left + $margin_right}] $width_step]
@@ -148,8 +153,8 @@ if {$level_kind eq "partition"} {
     set die_width [expr {$die_width + $width_step}]
   }
   if {$die_width - $margin_left - $margin_right - $row_width > 2 * ($count - 1) * $partition_channel_max + 2 * $partition_channel} {
-    set partition_channel $partition_channel_max
-    set row_width [expr {$count * $partition_width + ($count - 1) * $partition_channel}]
+    set partition_step [snap_down [expr {$partition_width + $partition_channel_max}] $block_grid]
+    set row_width [expr {($count - 1) * $partition_step + $partition_width}]
   }
   set core_left $margin_left
   set core_right [expr {$die_width - $margin_right}]
@@ -170,7 +175,7 @@ if {$level_kind eq "partition"} {
     place_block $inst $x $partition_y R0
     $inst setPlacementStatus LOCKED
     dict set pin_ranges [$inst getName] [list $x [expr {$x + $partition_width}]]
-    set x [expr {$x + $partition_width + $partition_channel}]
+    set x [expr {$x + $partition_step}]
   }
   set band_bottom [expr {$partition_y + $partition_height}]
   set band_height [expr {$core_top - $band_bottom}]
@@ -179,15 +184,16 @@ if {$level_kind eq "partition"} {
           [expr {$band_height * $core_width}] $band_needed [expr {100 * $band_utilisation}]]
 
   # HOLD QUEUE MACROS
-  # Each bank is a mirrored pair whose pins face a shared channel; the pairs
-  # stand above the partitions, halfway up the band.
+  # Each bank is a mirrored pair whose pins face a shared channel. The pairs
+  # stand at the top of the band, so that the rows above the partitions, where
+  # their pins are and where the wires cross the band, stay in one piece.
   set pair 0
   foreach pattern $macro_pairs {
     lassign [instances_matching $pattern] right left
     set width [um [[$left getMaster] getWidth]]
     set height [um [[$left getMaster] getHeight]]
     set centre [expr {$margin_left + $core_width * (2 * $pair + 1) / (2.0 * [llength $macro_pairs])}]
-    set y [snap [expr {$band_bottom + ($band_height - $height) / 2}] $block_grid]
+    set y [snap_down [expr {$core_top - $height}] $block_grid]
     set x_left [snap [expr {$centre - $pair_channel / 2 - $width}] $block_grid]
     set x_right [expr {$x_left + $width + $pair_channel}]
     place_block $left $x_left $y MY
@@ -204,10 +210,12 @@ if {$level_kind eq "partition"} {
                                 [expr {$die_width / 2 + $centre_pin_span / 2}]]
 
   # M7 RESERVATION
-  # Evenly spaced bands of M7 obstruction over the whole die, one third of the tracks
+  # Evenly spaced bands of M7 obstruction over the whole die, one third of the tracks. A die that
+  # is no whole number of periods wide leaves a part period at its edges, so the bands are widened
+  # to hold a third of the whole die's tracks between them.
   set m7 [[$db getTech] findLayer M7]
   set band_count [expr {int(floor($die_width / $m7_band_period))}]
-  set band_width [expr {$m7_band_period * $m7_reserved_share}]
+  set band_width [snap_up [expr {$die_width * $m7_reserved_share / $band_count}] 0.064]
   set first [expr {($die_width - $band_count * $m7_band_period) / 2 + ($m7_band_period - $band_width) / 2}]
   for {set band 0} {$band < $band_count} {incr band} {
     set lx [snap [expr {$first + $band * $m7_band_period}] 0.064]

@@ -6,7 +6,7 @@ PYTHON ?= python3
 FLOW_COMMON := flow/setup.tcl flow/flow.mk tools/pnr.mk
 
 .PHONY: place-link place-top check-link check-top image-link image-top abstract-link check-tests FORCE \
-  route-link views-link signoff-link check-test-merge-gds
+  route-link views-link signoff-link route-top views-top signoff-top check-test-merge-gds
 FORCE:
 
 # Stamps are rewritten only when the hash of their inputs changes, so a stage
@@ -55,88 +55,132 @@ TOP_NETLIST ?= build/afq_top/1_synth.v
 TOP_SDC ?= constraints/afq_top_func.sdc
 LINK_ABSTRACT := build/afq_link/afq_link.lef build/afq_link/afq_link_slow.lib
 
-$(eval $(call level_rules,afq_link,$(LINK_NETLIST),$(LINK_SDC),))
-$(eval $(call level_rules,afq_top,$(TOP_NETLIST),$(TOP_SDC),$(LINK_ABSTRACT),--lef build/afq_link/afq_link.lef))
+# The top takes the partition by the views of the routed partition, and is
+# rebuilt from its floorplan when they change.
+LINK_VIEWS := build/afq_link/views
+LINK_TOP_VIEWS := $(addprefix $(LINK_VIEWS)/,afq_link.lef afq_link_ss.lib afq_link_tt.lib afq_link_ff.lib)
 
-# The partition's abstract, written from the placement as an estimate for the top
+$(eval $(call level_rules,afq_link,$(LINK_NETLIST),$(LINK_SDC),))
+$(eval $(call level_rules,afq_top,$(TOP_NETLIST),$(TOP_SDC),$(LINK_TOP_VIEWS),--lef $(LINK_VIEWS)/afq_link.lef))
+
+# The partition's abstract, written from the placement as an early estimate
 $(LINK_ABSTRACT) &: build/afq_link/3_place.odb flow/abstract.tcl flow/setup.tcl
 	$(call run_pnr,afq_link,flow/abstract.tcl,abstract,NETLIST=$(LINK_NETLIST) SDC_FILES="$(LINK_SDC)")
 
 # The top is synthesized against the partition's timing view
-build/afq_top/synth.inputs.sha: $(LINK_ABSTRACT)
+build/afq_top/synth.inputs.sha: $(SYNTH_TOP_LIBS)
 
 place-link: build/afq_link/3_place.odb build/afq_link/3_place.v build/afq_link/3_place.png build/afq_link/check_floorplan.ok
 place-top: build/afq_top/3_place.odb build/afq_top/3_place.png build/afq_top/check_floorplan.ok
 abstract-link: $(LINK_ABSTRACT)
 
-# CLOCK TREE, ROUTING AND FINISH OF THE PARTITION
+# CLOCK TREE, ROUTING AND FINISH
 # Each stage reads the checkpoint of the one before. The constraints are read
 # again after the tree, so their content is an input of every stage.
+# $(call route_rules,LEVEL,STAGE_INPUTS,ENVIRONMENT)
+define route_rules
+build/$(1)/cts.inputs.sha: build/$(1)/3_place.odb flow/cts.tcl $(2) FORCE
+	$$(stamp)
+build/$(1)/4_cts.odb: build/$(1)/cts.inputs.sha
+	$$(call run_pnr,$(1),flow/cts.tcl,4_cts,$(3))
+
+build/$(1)/route.inputs.sha: build/$(1)/4_cts.odb flow/route.tcl $(2) FORCE
+	$$(stamp)
+build/$(1)/5_route.odb: build/$(1)/route.inputs.sha
+	$$(call run_pnr,$(1),flow/route.tcl,5_route,$(3))
+
+build/$(1)/finish.inputs.sha: build/$(1)/5_route.odb flow/finish.tcl $(2) FORCE
+	$$(stamp)
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: \
+  build/$(1)/finish.inputs.sha
+	$$(call run_pnr,$(1),flow/finish.tcl,6_final,$(3))
+
+build/$(1)/6_final.png: build/$(1)/6_final.def flow/route_image.tcl
+	cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/route_image.tcl > build/$(1)/6_final_image.log 2>&1
+endef
+
 LINK_CONSTRAINTS := constraints/afq_link_func.sdc constraints/afq_link_ports.sdc constraints/afq_margins.sdc \
   constraints/afq_port_drivers.sdc
 LINK_STAGE_COMMON := flow/setup.tcl flow/stages.tcl flow/checks.tcl flow/afq_link.cfg.tcl tools/pnr.mk $(PNR_HOOKS) \
   $(LINK_CONSTRAINTS)
 LINK_PNR_ENV := NETLIST=$(LINK_NETLIST) SDC_FILES="$(LINK_SDC)"
+TOP_CONSTRAINTS := constraints/afq_top_func.sdc constraints/afq_top_ports.sdc constraints/afq_margins.sdc \
+  constraints/afq_port_drivers.sdc
+TOP_STAGE_COMMON := flow/setup.tcl flow/stages.tcl flow/checks.tcl flow/afq_top.cfg.tcl tools/pnr.mk $(PNR_HOOKS) \
+  $(TOP_CONSTRAINTS) $(LINK_TOP_VIEWS)
+TOP_PNR_ENV := NETLIST=$(TOP_NETLIST) SDC_FILES="$(TOP_SDC)"
 PLATFORM_ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-build/afq_link/cts.inputs.sha: build/afq_link/3_place.odb flow/cts.tcl $(LINK_STAGE_COMMON) FORCE
-	$(stamp)
-build/afq_link/4_cts.odb: build/afq_link/cts.inputs.sha
-	$(call run_pnr,afq_link,flow/cts.tcl,4_cts,$(LINK_PNR_ENV))
+$(eval $(call route_rules,afq_link,$(LINK_STAGE_COMMON),$(LINK_PNR_ENV)))
+$(eval $(call route_rules,afq_top,$(TOP_STAGE_COMMON),$(TOP_PNR_ENV)))
 
-build/afq_link/route.inputs.sha: build/afq_link/4_cts.odb flow/route.tcl $(LINK_STAGE_COMMON) FORCE
-	$(stamp)
-build/afq_link/5_route.odb: build/afq_link/route.inputs.sha
-	$(call run_pnr,afq_link,flow/route.tcl,5_route,$(LINK_PNR_ENV))
-
-build/afq_link/finish.inputs.sha: build/afq_link/5_route.odb flow/finish.tcl $(LINK_STAGE_COMMON) FORCE
-	$(stamp)
-build/afq_link/6_final.odb build/afq_link/6_final.def build/afq_link/6_final.v build/afq_link/6_final.spef &: \
-  build/afq_link/finish.inputs.sha
-	$(call run_pnr,afq_link,flow/finish.tcl,6_final,$(LINK_PNR_ENV))
-
+# GDS
 # The GDS is streamed by KLayout from the DEF, with the kit's cells as instances.
-# The memories have no layout and stay empty cells.
+# The memories have no layout and stay empty cells. At the top the partitions
+# come from the partition's own GDS.
 LINK_GDS_LEFS := $(PLATFORM_ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_ASAP7)/lef/fakeram_256x64.lef
 LINK_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_LEFS := $(LINK_GDS_LEFS) $(LINK_VIEWS)/afq_link.lef
+TOP_GDS_CELLS := build/afq_link/6_final.gds $(LINK_GDS_CELLS)
 
-build/afq_link/gds.inputs.sha: build/afq_link/6_final.def scripts/merge_gds.py FORCE
-	$(stamp)
-build/afq_link/6_final.gds: build/afq_link/gds.inputs.sha
-	$(PYTHON) scripts/merge_gds.py --def build/afq_link/6_final.def --tech $(PLATFORM_ASAP7)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(LINK_GDS_LEFS)) $(addprefix --gds ,$(LINK_GDS_CELLS)) --black-box 'fakeram_.*' \
-	  -o $@.new > build/afq_link/6_final_gds.log 2>&1 || { tail -5 build/afq_link/6_final_gds.log; rm -f $@.new; exit 1; }
-	mv $@.new $@
+# $(call gds_rules,LEVEL,LEFS,GDS)
+define gds_rules
+build/$(1)/gds.inputs.sha: build/$(1)/6_final.def scripts/merge_gds.py $(filter build/%,$(2) $(3)) FORCE
+	$$(stamp)
+build/$(1)/6_final.gds: build/$(1)/gds.inputs.sha
+	$(PYTHON) scripts/merge_gds.py --def build/$(1)/6_final.def --tech $(PLATFORM_ASAP7)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(2)) $(addprefix --gds ,$(3)) --black-box 'fakeram_.*' \
+	  -o $$@.new > build/$(1)/6_final_gds.log 2>&1 || { tail -5 build/$(1)/6_final_gds.log; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
 
-build/afq_link/6_final.png: build/afq_link/6_final.def flow/route_image.tcl
-	cd $(CURDIR) && LEVEL=afq_link BUILD_DIR=build/afq_link FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/route_image.tcl > build/afq_link/6_final_image.log 2>&1
+$(eval $(call gds_rules,afq_link,$(LINK_GDS_LEFS),$(LINK_GDS_CELLS)))
+$(eval $(call gds_rules,afq_top,$(TOP_GDS_LEFS),$(TOP_GDS_CELLS)))
 
 # HAND-OFF VIEWS
 # One session for each corner, from constraints without the port drivers. The
 # slow session also writes the abstract and copies the parasitics, which are
 # the same at every corner.
-LINK_VIEWS := build/afq_link/views
-build/afq_link/views.inputs.sha: build/afq_link/6_final.odb build/afq_link/6_final.spef flow/views.tcl \
-  $(LINK_STAGE_COMMON) FORCE
-	$(stamp)
-$(LINK_VIEWS)/afq_link_ss.lib $(LINK_VIEWS)/afq_link.lef $(LINK_VIEWS)/afq_link.spef &: build/afq_link/views.inputs.sha
-	$(call run_pnr,afq_link,flow/views.tcl,views_ss,$(LINK_PNR_ENV) CORNER=ss WRITE_LEF=1)
-$(LINK_VIEWS)/afq_link_%.lib: build/afq_link/views.inputs.sha
-	$(call run_pnr,afq_link,flow/views.tcl,views_$*,$(LINK_PNR_ENV) CORNER=$*)
+# $(call views_rules,LEVEL,STAGE_INPUTS,ENVIRONMENT)
+define views_rules
+build/$(1)/views.inputs.sha: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl $(2) FORCE
+	$$(stamp)
+build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1).lef build/$(1)/views/$(1).spef &: build/$(1)/views.inputs.sha
+	$$(call run_pnr,$(1),flow/views.tcl,views_ss,$(3) CORNER=ss WRITE_LEF=1)
+build/$(1)/views/$(1)_%.lib: build/$(1)/views.inputs.sha
+	$$(call run_pnr,$(1),flow/views.tcl,views_$$*,$(3) CORNER=$$*)
+endef
+
+$(eval $(call views_rules,afq_link,$(LINK_STAGE_COMMON),$(LINK_PNR_ENV)))
+$(eval $(call views_rules,afq_top,$(TOP_STAGE_COMMON),$(TOP_PNR_ENV)))
+TOP_VIEWS := $(addprefix build/afq_top/views/,afq_top.lef afq_top.spef afq_top_ss.lib afq_top_tt.lib afq_top_ff.lib)
 
 route-link: build/afq_link/6_final.gds build/afq_link/6_final.v build/afq_link/6_final.png
 views-link: $(addprefix $(LINK_VIEWS)/,afq_link.lef afq_link.spef afq_link_ss.lib afq_link_tt.lib afq_link_ff.lib)
+route-top: build/afq_top/6_final.gds build/afq_top/6_final.v build/afq_top/6_final.png
+views-top: $(TOP_VIEWS)
 
 # SIGN-OFF
 # Only one whole sign-off may run on the machine at a time, so this waits for
 # any other whole run to end. The pattern keeps the waiting shell from finding
 # itself.
+SIGNOFF_CORES ?= 8
+
+define wait_for_signoff
+@while pgrep -af "signoff ru[n]" | grep -v -e "--only" -e "--early" | grep -q .; do \
+  echo "waiting for another whole sign-off to end"; sleep 60; done
+endef
+
 signoff-link: route-link
-	@while pgrep -af "signoff ru[n]" | grep -v -e "--only" -e "--early" | grep -q .; do \
-	  echo "waiting for another whole sign-off to end"; sleep 60; done
-	$(SIGNOFF) run signoff/afq_link.toml
+	$(wait_for_signoff)
+	$(SIGNOFF) run signoff/afq_link.toml -j $(SIGNOFF_CORES)
+
+# The top reads the partition's views and GDS, which route-top has brought up to date.
+signoff-top: route-top $(LINK_TOP_VIEWS)
+	$(wait_for_signoff)
+	$(SIGNOFF) run signoff/afq_top.toml -j $(SIGNOFF_CORES)
 
 # CHECK TESTS
 # Every own check must fail on its bad input in tests/cases, with the fault it is there for.
@@ -176,11 +220,11 @@ check-test-floorplan-link: FORCE
 	  --limits signoff/afq_link.limits.toml > $(CHECK_TEST_DIR)/floorplan_link.log 2>&1; status=$$?; \
 	  $(call expect_failure,floorplan check afq_link,$(CHECK_TEST_DIR)/floorplan_link.log,FAIL chain scan_in\[0\] -> scan_out\[0\] is missing)
 
-check-test-floorplan-top: build/afq_link/afq_link.lef FORCE
+check-test-floorplan-top: $(LINK_VIEWS)/afq_link.lef FORCE
 	@mkdir -p $(CHECK_TEST_DIR)
 	@$(PYTHON) scripts/check_floorplan.py --level afq_top --settings flow/afq_top.cfg.tcl \
 	  --floorplan tests/cases/check_floorplan/bad_top.def --placed tests/cases/check_floorplan/bad_top.def \
-	  --limits signoff/afq_top.limits.toml --lef build/afq_link/afq_link.lef > $(CHECK_TEST_DIR)/floorplan_top.log 2>&1; status=$$?; \
+	  --limits signoff/afq_top.limits.toml --lef $(LINK_VIEWS)/afq_link.lef > $(CHECK_TEST_DIR)/floorplan_top.log 2>&1; status=$$?; \
 	  $(call expect_failure,floorplan check afq_top,$(CHECK_TEST_DIR)/floorplan_top.log,FAIL die .* is not 2:1)
 
 # The placed DEF holds cells of all three thresholds; with one library's layouts

@@ -6,7 +6,7 @@ foreach tag {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 if {$::env(LEVEL) eq "afq_top"} {
-  read_lef build/afq_link/afq_link.lef
+  read_lef build/afq_link/views/afq_link.lef
 }
 read_def $build_dir/3_place.def
 

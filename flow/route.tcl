@@ -7,18 +7,34 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists noise_cures] && !$noise_cures} {
+  skip_noise_cures
+}
 
 # GLOBAL ROUTE
-# The router stops with an error where overflow stays.
+# Overflow on more gcell edges than the level allows stops the run; a few
+# single tracks over are left to detailed routing.
+proc check_overflow {report limit} {
+  set overflow [expr {[file exists $report] ? [marker_count $report] : 0}]
+  puts "global route: $overflow gcell edges over capacity (at most $limit)"
+  if {$overflow > $limit} {
+    error "global route leaves $overflow gcell edges over capacity, see $report"
+  }
+}
+
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+set congestion_report $build_dir/5_1_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+check_overflow $congestion_report $overflow_limit
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_with_enable_tree
 repair_timing -setup
 
 # Shift paths get hold repair too, with the scan enable left free.
@@ -28,6 +44,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 check_placement
 global_route -end_incremental
+check_overflow $congestion_report $overflow_limit
 estimate_parasitics -global_routing
 stage_report 5_1_global_route
 

@@ -5,6 +5,9 @@ foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
+if {$::env(LEVEL) eq "afq_top"} {
+  read_lef build/afq_link/views/afq_link.lef
+}
 read_def $build_dir/6_final.def
 
 # Fillers, taps, blockages and all wiring but the clock tree's are left out,

@@ -21,7 +21,11 @@ proc corner_libs {corner} {
       lappend libs $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_$stamp
     }
   }
-  # The memory has a typical view only, which serves every corner.
+  # The memory has a typical view only, which serves every corner. A level
+  # with hardened blocks names their views for each corner.
+  if {[info exists ::corner_extra_libs]} {
+    return [concat $libs [dict get $::corner_extra_libs $corner]]
+  }
   return [concat $libs $::extra_libs]
 }
 
@@ -58,6 +62,47 @@ proc marker_count {file} {
   }
   close $in
   return $count
+}
+
+# SCAN ENABLE TREE
+# The enable tree is kept from the repairs, which would merge it back into a
+# few wide nets. Where the level asks for it, repair_design may mend the tree's
+# slew: its cells and nets are let go for that call and held again with the
+# buffers it added. The enable is left free meanwhile, or its nets count as
+# constant and keep their slew.
+proc enable_tree_cells {} {
+  set cells {}
+  set nets [list [[[ord::get_db_block] findBTerm $::scan_enable] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend cells [get_cells [$inst getName]]
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+proc repair_design_with_enable_tree {} {
+  if {![info exists ::enable_tree_repair] || !$::enable_tree_repair} {
+    repair_design
+    return
+  }
+  set cells [enable_tree_cells]
+  unset_dont_touch $cells
+  unset_dont_touch [get_nets -of_objects $cells]
+  unset_case_analysis [get_ports $::scan_enable]
+  repair_design
+  set_case_analysis 0 [get_ports $::scan_enable]
+  set cells [enable_tree_cells]
+  set_dont_touch $cells
+  set_dont_touch [get_nets -of_objects $cells]
 }
 
 # PORT BUFFERS
@@ -99,23 +144,31 @@ proc stage_report {name} {
       [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
       [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
   }
-  dict for {corner pins} [::clock_arrival::sinks core_clk] {
-    set times [dict values $pins]
-    puts $out [format "%s clock_latency_ps min %.1f mean %.1f max %.1f skew %.1f registers %d" $corner \
-      [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-      [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  foreach clock $clocks {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set times [dict values $pins]
+      puts $out [format "%s %s clock_latency_ps min %.1f mean %.1f max %.1f skew %.1f registers %d" $corner $clock \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
+    }
   }
 
+  # Clock pins of the memories (clk) and of the partitions (core_clk)
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    set pin [expr {[$inst findITerm clk] ne "NULL" ? "clk" : "core_clk"}]
     foreach scene [sta::scenes] {
       sta::redirect_string_begin
-      report_arrival -scene [$scene name] -digits 1 [$inst getName]/clk
-      regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} [sta::redirect_string_end] -> early late
-      puts $out "[$scene name] [$inst getName]/clk arrival_ps $early:$late"
+      report_arrival -scene [$scene name] -digits 1 [$inst getName]/$pin
+      set text [sta::redirect_string_end]
+      if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no core_clk arrival at [$inst getName]/$pin"
+      }
+      puts $out "[$scene name] [$inst getName]/$pin arrival_ps $early:$late"
     }
   }
   set core [$block getCoreArea]
