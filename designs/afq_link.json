@@ -60,7 +60,13 @@
       "+test=same_peer",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=replay_stream",
+      "+test=write_stream",
+      "+test=far_held",
+      "+test=lost_acks",
+      "+test=cfg_reset_epoch",
+      "+test=double_reset"
     ]
   },
   "spec": "doc/specification.rst",

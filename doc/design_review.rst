@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers with no part in it, who had only the
 requirements and the plan. Each finding below was worked as a concrete case, and the plan was fixed
 as stated. Rows R13 onwards are faults that we found later, in the protocol models, in the RTL or in
-reading the plan again. The last column names the testbench run (``+test=NAME`` of ``afq_tb``), the
+reading the plan again. Rows R22 to R27 came from a second review of the plan, each worked as a
+directed test on the design as it stood. The last column names the testbench run (``+test=NAME`` of ``afq_tb``), the
 assertion or the flow check that covers the row.
 
 .. list-table::
@@ -145,12 +146,59 @@ assertion or the flow check that covers the row.
      - A core reset of the link's far end alone loses the writes it had received; their counts
        here never return to zero and atomics to those peers wait until this core is reset too.
      - medium
-     - None in this block: recovery needs a core reset of this endpoint, which the chip's error
-       handling must issue. Stated in the integration notes.
-     - not covered
+     - First left to the chip's error handling; now the entries expire (R25).
+     - ``lost_acks``
    * - R19
      - A one-bit epoch repeats after two core resets, and a register reset followed by a core reset
        can repeat it after one; a very late acknowledgment could then hit a new entry.
      - low
-     - None: acknowledgments older than one reset are not expected on a drained link.
-     - not covered
+     - First judged unlikely on a drained link; now fixed by R26 and R27.
+     - ``cfg_reset_epoch``; ``double_reset``
+   * - R22
+     - All lanes stream when a NAK arrives. Flits already granted stand in the lane register, the
+       link slice and the partition's input when the replay starts, and each needs a retransmit
+       place and a transmit slot that the replay is using. With credit limits above 512 and slow
+       acknowledgments, unacknowledged flits could also overrun the retransmit buffer.
+     - high
+     - Already in the design: the partition raises its replay-busy flag from the NAK's header before
+       qualifying it, holds late flits in a queue of four, and bounds its exported credits by the
+       free retransmit places less the flits held.
+     - ``replay_stream``; the partition's assertion that no input flit is dropped
+   * - R23
+     - A steady stream of writes to a peer keeps its count above zero, so an atomic to that peer,
+       which may wait for later writes, is never released; the atomics behind it fill its queue and
+       ``ready[1]`` falls on every lane.
+     - high
+     - A head that has waited ``HEAD_WAIT`` cycles holds ``ready[0]`` low on every lane until it
+       leaves, so the count drains.
+     - ``write_stream``
+   * - R24
+     - The far end alone restarts with its buffers still full. If this end advertised the whole
+       buffer again, the far end could send into places that the fabric still holds.
+     - high
+     - Already in the design (R21): the advertised limit restarts at the size less the flits still
+       held, and their later returns bring it to the size exactly.
+     - ``far_held``; the fabric model's buffer assertion
+   * - R25
+     - A far end's core reset discards the acknowledgments in its retransmit buffer, so this end's
+       count for that peer never returns to zero and its atomics wait for ever (this was R18).
+     - high
+     - An entry without an acknowledgment for ``FENCE_TIMEOUT`` to twice that expires. The peer's
+       atomics that reach a head meanwhile are discarded and counted, writes are held, and the entry
+       is freed only after a quarantine and once its queue has let go of every atomic that it held.
+     - ``lost_acks``
+   * - R26
+     - A register reset alone returned the epoch and the buffer sizes to their reset values while
+       the core ran, so the next core reset could repeat the epoch in use and a link restart could
+       take sizes that the fabric had not set.
+     - high
+     - ``EPOCH``, ``CORE_RESETS``, ``RX_SIZE_VC<v>`` and ``ACK_LIFETIME`` are cleared by a register
+       reset only while the core is in reset too.
+     - ``cfg_reset_epoch``
+   * - R27
+     - Two core resets close together bring the one-bit epoch back, and an acknowledgment of a write
+       from before the first can hit the same entry index of a new write (this was R19).
+     - high
+     - After a core reset that follows the previous one within ``ACK_LIFETIME``, ``ready[0]`` stays
+       low until ``ACK_LIFETIME`` has passed since it began.
+     - ``double_reset``

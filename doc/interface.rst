@@ -244,9 +244,10 @@ Request lanes
   given a link and a credit of their VC one cycle before the lane may present them. Any link may
   carry them.
 - Writes are looked up in the fence tracker in the cycle they are accepted, tagged and counted.
-  ``ready[0]`` is low on every lane while the tracker has fewer than four free entries, or while an
+  ``ready[0]`` is low on every lane while the tracker has fewer than four free entries, while an
   entry's count together with the writes still in its pipeline could reach 4095 within one cycle of
-  issues.
+  issues, while a queue head has waited too long (Hold queue), while an entry has expired (Fence
+  tracker), and while writes of a repeated epoch must wait (Reset behaviour).
 - Atomics go into the hold queue. At most one lane has ``ready[1]`` high in a cycle, in rotating
   order, and only while every one of the 16 queues has room for the atomics already accepted and
   one more.
@@ -275,6 +276,22 @@ an entry that is free. An entry becomes free when its count and the writes still
 both zero. Up to eight acknowledgments (two on each link) and four writes meet on the tracker in one
 cycle; their order inside the cycle does not matter, because a count only moves by their sum.
 
+An entry whose acknowledgments stop expires, so that writes lost with a far end's retransmit buffer
+or in flight cannot hold its peer's atomics for ever. The tracker divides time into periods of
+``FENCE_TIMEOUT`` cycles. An entry with a count above zero expires at the end of the second period
+boundary that passes without an acknowledgment decrementing it, so between ``FENCE_TIMEOUT`` and
+twice that after its last acknowledgment (or after it was taken). ``FENCE_TIMEOUT`` at 0 turns
+expiry off. An expired entry keeps its peer and counts nothing. Acknowledgments naming it are
+dropped and counted in ``DROPPED_ACKS``, and ``EXPIRED_ENTRIES`` counts it. While any entry is
+expired, ``ready[0]`` is low on every lane, so no write is accepted and no entry is taken. The same
+hold starts eight cycles before a boundary at which an entry can expire, so that no write in the
+pipeline meets the entry as it expires; it ends at the boundary if an acknowledgment saved the entry.
+An expired entry becomes free once two more period boundaries have passed and its queue
+(``peer[3:0]``) has let go of every atomic that it held when the entry expired. With
+``FENCE_TIMEOUT`` at 0 an expired entry waits only for its queue. ``FENCE_TIMEOUT``
+must be longer than the longest time an acknowledgment can take, so that no late acknowledgment
+can reach the entry once it is free.
+
 Hold queue
 ~~~~~~~~~~
 
@@ -282,6 +299,16 @@ The queue holds 1,024 atomics in 16 in-order queues of 64, selected by ``peer[3:
 queue is released once it is eligible and link ``peer mod 4`` has a VC1 credit. When several heads
 are eligible in one cycle, they are released one per cycle in rotating order. A run of eligible
 atomics in one queue is released at one per cycle.
+
+An atomic may wait for writes accepted after it (Ordering), so a steady stream of writes to its peer
+could hold it for ever. Each queue counts the cycles for which its head has waited. Once a head has
+waited ``HEAD_WAIT`` cycles, ``ready[0]`` is low on every lane until that head has left its queue.
+Its peer's count then drains by the acknowledgments of writes already accepted, so the head leaves
+within the longest acknowledgment time. ``HEAD_WAIT`` at 0 turns the limit off.
+
+A head whose peer has an expired entry, and which was not already eligible, is not released but
+discarded, without a VC1 credit, and counted in ``DISCARDED_ATOMICS``. Its writes were lost, so the ordering rule cannot be met for it.
+Discards take the release slot in the same rotating order as releases.
 
 Fixed latencies
 ---------------
@@ -324,20 +351,31 @@ Address    Name                  Domain  Access    Reset        Fields
 ``0x018``  ``RX_SIZE_VC2``       cfg     RW        64           ``[9:0]``
 ``0x01C``  ``RX_SIZE_VC3``       cfg     RW        64           ``[9:0]``
 ``0x020``  ``EPOCH``             cfg     RO        0            ``[0]`` reset epoch, flips at each core reset;
-                                                                ``[2:1]`` core resets modulo 4
+                                                                ``[2:1]`` core resets modulo 4; ``[3]`` writes
+                                                                held after a close core reset
 ``0x024``  ``CORE_RESETS``       cfg     RO        0            ``[15:0]`` core resets seen, saturating
 ``0x028``  ``LOST_FLITS``        cfg     RO        0            ``[15:0]`` unacknowledged flits lost at core
                                                                 resets, all links, saturating
 ``0x02C``  ``LOST_ENTRIES``      cfg     RO        0            ``[15:0]`` tracker entries in use lost
 ``0x030``  ``LOST_ATOMICS``      cfg     RO        0            ``[15:0]`` hold-queue atomics lost
+``0x034``  ``ACK_LIFETIME``      cfg     RW        8192         ``[15:0]`` longest acknowledgment time, in
+                                                                ``cfg_clk`` cycles
 ``0x100``  ``REPLAY_TIMEOUT``    core    RW        256          ``[11:0]`` replay timeout in cycles, 0 off
 ``0x104``  ``STATUS``            core    RO        0            ``[3:0]`` link *i* UP; ``[14:8]`` tracker
-                                                                entries in use; ``[26:16]`` atomics held
+                                                                entries in use; ``[26:16]`` atomics held;
+                                                                ``[27]`` a head has waited ``HEAD_WAIT``;
+                                                                ``[28]`` an entry is expired
 ``0x108``  ``DROPPED_ACKS``      core    RO        0            ``[15:0]`` saturating
+``0x10C``  ``HEAD_WAIT``         core    RW        4096         ``[15:0]`` longest wait of a queue head before
+                                                                writes are held, in cycles, 0 off
 ``0x110``  ``LINK<i>_CRC``       core    RO        0            at ``0x110 + 16i``: ``[15:0]`` CRC errors
 ``0x114``  ``LINK<i>_NAKS``      core    RO        0            at ``0x114 + 16i``: ``[15:0]`` NAKs sent
 ``0x118``  ``LINK<i>_REPLAYS``   core    RO        0            at ``0x118 + 16i``: ``[15:0]`` replays on NAK
 ``0x11C``  ``LINK<i>_TIMEOUTS``  core    RO        0            at ``0x11C + 16i``: ``[15:0]`` replays on timeout
+``0x150``  ``FENCE_TIMEOUT``     core    RW        16384        ``[15:0]`` period of the tracker's expiry, in
+                                                                cycles, 0 off
+``0x154``  ``EXPIRED_ENTRIES``   core    RO        0            ``[15:0]`` tracker entries expired
+``0x158``  ``DISCARDED_ATOMICS`` core    RO        0            ``[15:0]`` atomics discarded at a queue head
 =========  ====================  ======  ========  ===========  ===============================================
 
 All counters saturate at their all-ones value.
@@ -370,6 +408,13 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
   - After the reset ends every link starts with the INIT exchange. The core takes the epoch from
     ``EPOCH`` when its reset ends and keeps it until the next core reset, so acknowledgments of
     writes tagged before the reset are dropped.
+  - The epoch is one bit, so two core resets bring it back. A core reset that begins less than
+    ``ACK_LIFETIME`` ``cfg_clk`` cycles after the previous one began holds ``ready[0]`` low on
+    every lane, once the reset has ended, until ``ACK_LIFETIME`` cycles have passed since it began
+    (``EPOCH[3]`` is set meanwhile). The first core reset after power-on never counts as close.
+    An acknowledgment of a write tagged before the earlier reset
+    has then arrived or been lost before a new write can carry the same epoch and entry. The time is
+    counted in the ``cfg_clk`` domain, which the core reset does not clear.
   - The far end of each link sees INIT and restarts too. Flits in flight on the link are lost.
   - Integration rules: ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, and the
     fabric must have drained its receive buffers before ``core_rst_n`` is released.
@@ -377,8 +422,12 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
 Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
   - The AXI slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and ``rvalid``
     low. A transaction in progress is abandoned.
-  - The ``cfg_clk`` registers return to their reset values. The core keeps running with the epoch
-    and buffer sizes it had taken; the buffer sizes are next read when a link restarts.
+  - ``SCRATCH`` and the loss counters return to their reset values. ``EPOCH``, ``CORE_RESETS``,
+    ``RX_SIZE_VC<v>``, ``ACK_LIFETIME`` and the count of time since the last core reset keep their
+    values, because the running core depends on them: the epoch and the session count must keep
+    advancing from the values in use, and a link takes the buffer sizes whenever it restarts. They
+    return to their reset values only when ``cfg_rst_n`` is low while the core is in reset too, as
+    at power-on; the count of time then reads as long past.
 
 First cycle after a reset
   - ``fab_req<i>_ready`` rises no earlier than the first cycle in which the core accepts flits. A
@@ -414,6 +463,15 @@ Enqueue and release want one SRAM bank            The release read wins; the enq
 Release and lanes want one link                   The release takes the link first; lanes get the others.
 Replay in progress and new flits                  New flits wait in the partition until the replay ends.
 NAK and timeout in one cycle                      One replay, counted as a NAK replay.
+A steady stream of writes to a held atomic's      Once its head has waited ``HEAD_WAIT`` cycles, ``ready[0]``
+peer                                              is low on every lane until the head has left.
+Acknowledgments of a peer's writes lost (far      The entry expires after ``FENCE_TIMEOUT`` to twice that;
+end's core reset, flits lost in flight)           the peer's atomics reaching a head meanwhile are
+                                                  discarded and counted.
+Two core resets within ``ACK_LIFETIME``           ``ready[0]`` stays low after the second until
+                                                  ``ACK_LIFETIME`` has passed since it began.
+Register reset while the core runs                ``EPOCH``, ``CORE_RESETS``, ``RX_SIZE_VC<v>`` and
+                                                  ``ACK_LIFETIME`` keep their values.
 AXI read and write in one cycle, one register     The read is served first and returns the old value.
 First cycle after each reset                      See Reset behaviour.
 ================================================  ==========================================================
@@ -442,7 +500,8 @@ Port                        Dir    Width  Description
 ``link_rx_crc``             in     32
 ``tx_in_valid``             in     1      new flit from the distributor's link slice (north)
 ``tx_in_flit``              in     128
-``tx_credit``               out    16     credits available per VC, 4 bits each, saturating at 15
+``tx_credit``               out    16     credits available per VC, 4 bits each, saturating at 15;
+                                          all zero while fewer than 16 retransmit places are free
 ``tx_replay_busy``          out    1      a replay is in progress or pending
 ``rx_out_valid``            out    1      received data, write or atomic flit (north)
 ``rx_out_flit``             out    128
@@ -462,5 +521,9 @@ Port                        Dir    Width  Description
 
 ``tx_in_valid`` and ``tx_in_flit`` are registered at the north edge. The distributor sends a flit
 only while ``tx_credit`` for its VC, less its own grants in flight, is above zero and
-``tx_replay_busy`` is low. Flits already in flight when a replay starts are held in a queue of four
-inside the partition. ``rx_out_*``, ``rx_ack_*`` and the ``stat_*`` outputs are registered.
+``tx_replay_busy`` is low. The partition raises ``tx_replay_busy`` from the NAK's header at its
+input, before the NAK is qualified, and two cycles before its replay timer fires. Flits already in
+flight when it rises (the lane register, the link slice and the partition's input) are held in a
+queue of four inside the partition, whose flits count as spent in ``tx_credit``. The free
+retransmit places, less the flits held, bound ``tx_credit`` too, so no more than 512 flits are ever
+unacknowledged, however large the far end's credit limits. ``rx_out_*``, ``rx_ack_*`` and the ``stat_*`` outputs are registered.

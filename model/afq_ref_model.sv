@@ -18,13 +18,26 @@ package afq_ref_model;
   localparam logic [11:0] ADDR_LOST_FLITS = 12'h028;
   localparam logic [11:0] ADDR_LOST_ENTRIES = 12'h02C;
   localparam logic [11:0] ADDR_LOST_ATOMICS = 12'h030;
+  localparam logic [11:0] ADDR_ACK_LIFETIME = 12'h034;
   localparam logic [11:0] ADDR_REPLAY_TIMEOUT = 12'h100;
   localparam logic [11:0] ADDR_STATUS = 12'h104;
   localparam logic [11:0] ADDR_DROPPED_ACKS = 12'h108;
+  localparam logic [11:0] ADDR_HEAD_WAIT = 12'h10C;
   localparam logic [11:0] ADDR_LINK_CRC = 12'h110;
   localparam logic [11:0] ADDR_LINK_NAKS = 12'h114;
   localparam logic [11:0] ADDR_LINK_REPLAYS = 12'h118;
   localparam logic [11:0] ADDR_LINK_TIMEOUTS = 12'h11C;
+  localparam logic [11:0] ADDR_FENCE_TIMEOUT = 12'h150;
+  localparam logic [11:0] ADDR_EXPIRED_ENTRIES = 12'h154;
+  localparam logic [11:0] ADDR_DISCARDED_ATOMICS = 12'h158;
+
+  localparam logic [15:0] ACK_LIFETIME_RESET = 16'd8192;
+  localparam logic [15:0] HEAD_WAIT_RESET = 16'd4096;
+  localparam logic [15:0] FENCE_TIMEOUT_RESET = 16'd16384;
+
+  // The core reset reaches the register clock through a synchroniser and the ready registers
+  // through the core's reset pipeline, so times counted in cfg_clk cycles are judged this loosely.
+  localparam longint HOLD_MARGIN_CFG = 24;
 
   localparam logic [31:0] ID_VALUE = 32'h4146_5101;
 
@@ -43,9 +56,17 @@ package afq_ref_model;
   logic [15:0] lost_flits;
   logic [15:0] lost_entries;
   logic [15:0] lost_atomics;
+  logic [15:0] ack_lifetime;
+  longint reset_start_cfg;             // cfg_clk cycle at which the last core reset began, -1 long past
+  longint write_hold_end_cfg;          // EPOCH[3] set until then after a close core reset, -1 none
+  bit judge_write_hold;                // a read of EPOCH compares bit 3 too
 
   // core registers and core state
   logic [11:0] replay_timeout;
+  logic [15:0] head_wait;
+  logic [15:0] fence_timeout;
+  logic [15:0] expired_entries;
+  logic [15:0] discarded_atomics;
   logic core_epoch;                    // epoch the core took when its reset ended
   logic [2:0] core_session;            // session every link took when the core reset ended
 
@@ -58,6 +79,8 @@ package afq_ref_model;
     bit acked;
     longint ack_edge;
     logic epoch;
+    bit lost;                          // its acknowledgment will never come
+    bit written_off;                   // its entry has expired and been freed
   } write_t;
 
   typedef struct {
@@ -65,6 +88,7 @@ package afq_ref_model;
     longint accept_edge;
     int lane;
     int wait_count;                    // writes to its peer accepted before it
+    bit doomed;                        // waits for a lost write, so it must be discarded
   } atomic_t;
 
   write_t writes[int unsigned];
@@ -76,21 +100,31 @@ package afq_ref_model;
   int released_count;
   longint released_edge[int unsigned];
   longint accepted_edge[int unsigned];  // every atomic, kept after its release
+  int unsigned discarded_ids[$];       // discards not yet taken by the scoreboard
 
   function automatic string hex(int unsigned value);
     return $sformatf("%08h", value);
   endfunction
 
+  function automatic logic [15:0] saturating_add(logic [15:0] count, int amount);
+    return (int'(count) + amount > 65535) ? 16'hFFFF : count + 16'(amount);
+  endfunction
+
   // RESETS
-  function automatic void cfg_reset();
+  // A register reset while the core runs keeps what the core depends on.
+  function automatic void cfg_reset(bit core_in_reset = 1'b1);
     scratch = '0;
+    lost_flits = '0;
+    lost_entries = '0;
+    lost_atomics = '0;
+    if (!core_in_reset) return;
     for (int v = 0; v < 4; v++) rx_size[v] = 10'd64;
     epoch = 1'b0;
     reset_count = '0;
     core_resets = '0;
-    lost_flits = '0;
-    lost_entries = '0;
-    lost_atomics = '0;
+    ack_lifetime = ACK_LIFETIME_RESET;
+    reset_start_cfg = -1;
+    write_hold_end_cfg = -1;
   endfunction
 
   function automatic int outstanding_peers();
@@ -106,18 +140,44 @@ package afq_ref_model;
     return atomics.num();
   endfunction
 
-  // called when the reset begins: loss counters take what the core held
-  function automatic void core_reset_begin(int flits_lost);
+  // called when the reset begins (edge_number: core_rst_n falls): loss counters take what the core held
+  function automatic void core_reset_begin(int flits_lost, longint edge_number);
     int entries;
     int held;
+    longint start_cfg;
     entries = outstanding_peers();
     held = atomics_held();
     if (core_resets != 16'hFFFF) core_resets++;
-    lost_flits = (int'(lost_flits) + flits_lost > 65535) ? 16'hFFFF : lost_flits + 16'(flits_lost);
-    lost_entries = (int'(lost_entries) + entries > 65535) ? 16'hFFFF : lost_entries + 16'(entries);
-    lost_atomics = (int'(lost_atomics) + held > 65535) ? 16'hFFFF : lost_atomics + 16'(held);
+    lost_flits = saturating_add(lost_flits, flits_lost);
+    lost_entries = saturating_add(lost_entries, entries);
+    lost_atomics = saturating_add(lost_atomics, held);
     epoch = ~epoch;
     reset_count = reset_count + 2'd1;
+
+    // a reset soon after the previous one holds writes until ACK_LIFETIME has passed since it began
+    start_cfg = edge_number / 2;
+    if (reset_start_cfg >= 0 && start_cfg - reset_start_cfg < longint'(ack_lifetime))
+      write_hold_end_cfg = start_cfg + longint'(ack_lifetime);
+    else
+      write_hold_end_cfg = -1;
+    reset_start_cfg = start_cfg;
+  endfunction
+
+  // core edge after which ready[0] is free of the hold of a close core reset, -1 without one
+  function automatic longint write_hold_end();
+    return (write_hold_end_cfg < 0) ? -1 : 2 * write_hold_end_cfg;
+  endfunction
+
+  // EPOCH[3] at a core edge; known is 0 close to the start and the end of the hold
+  function automatic bit write_hold_flag(longint edge_number, output bit known);
+    longint now_cfg;
+    now_cfg = edge_number / 2;
+    known = 1'b1;
+    if (write_hold_end_cfg < 0) return 1'b0;
+    if (now_cfg < reset_start_cfg + HOLD_MARGIN_CFG) known = 1'b0;
+    if (now_cfg > write_hold_end_cfg - HOLD_MARGIN_CFG && now_cfg < write_hold_end_cfg + HOLD_MARGIN_CFG)
+      known = 1'b0;
+    return now_cfg < write_hold_end_cfg;
   endfunction
 
   // session the links send from the fourth cycle of a core reset and take when it ends
@@ -134,21 +194,29 @@ package afq_ref_model;
       peer_first_unacked[p] = 0;
     end
     for (int q = 0; q < 16; q++) queues[q].delete();
+    discarded_ids.delete();
     replay_timeout = 12'd256;
+    head_wait = HEAD_WAIT_RESET;
+    fence_timeout = FENCE_TIMEOUT_RESET;
+    expired_entries = '0;
+    discarded_atomics = '0;
     core_epoch = epoch;
     core_session = next_session();
   endfunction
 
   // REGISTER ACCESS
+  // The two functions below stay out of line. Expanded at every register access, they made the
+  // bench's compiled model ten times larger.
   function automatic reg_type_t reg_type(logic [11:0] address);
+    /* verilator no_inline_task */
     logic [11:0] word;
     word = {address[11:2], 2'b00};
     case (word)
       ADDR_ID, ADDR_EPOCH, ADDR_CORE_RESETS, ADDR_LOST_FLITS, ADDR_LOST_ENTRIES,
       ADDR_LOST_ATOMICS: return REG_CFG_RO;
-      ADDR_SCRATCH, 12'h010, 12'h014, 12'h018, 12'h01C: return REG_CFG_RW;
-      ADDR_REPLAY_TIMEOUT: return REG_CORE_RW;
-      ADDR_STATUS, ADDR_DROPPED_ACKS: return REG_CORE_RO;
+      ADDR_SCRATCH, 12'h010, 12'h014, 12'h018, 12'h01C, ADDR_ACK_LIFETIME: return REG_CFG_RW;
+      ADDR_REPLAY_TIMEOUT, ADDR_HEAD_WAIT, ADDR_FENCE_TIMEOUT: return REG_CORE_RW;
+      ADDR_STATUS, ADDR_DROPPED_ACKS, ADDR_EXPIRED_ENTRIES, ADDR_DISCARDED_ATOMICS: return REG_CORE_RO;
       default: begin
         if (word >= 12'h110 && word <= 12'h14C) return REG_CORE_RO;
         return REG_NONE;
@@ -157,6 +225,7 @@ package afq_ref_model;
   endfunction
 
   function automatic logic [1:0] expected_response(logic [11:0] address, bit core_in_reset);
+    /* verilator no_inline_task */
     reg_type_t kind;
     kind = reg_type(address);
     if (kind == REG_NONE) return DECERR;
@@ -164,26 +233,44 @@ package afq_ref_model;
     return OKAY;
   endfunction
 
-  // value a read must return; known is 0 where only the test can judge it
-  function automatic logic [31:0] read_value(logic [11:0] address, output bit known);
+  // value a read at a core edge must return; known is 0 where only the test can judge it
+  function automatic logic [31:0] read_value(logic [11:0] address, output bit known, input longint edge_number = -1);
     logic [11:0] word;
+    bit hold;
+    bit hold_known;
     word = {address[11:2], 2'b00};
     known = 1'b1;
     case (word)
       ADDR_ID: return ID_VALUE;
       ADDR_SCRATCH: return scratch;
       12'h010, 12'h014, 12'h018, 12'h01C: return {22'd0, rx_size[word[3:2]]};
-      ADDR_EPOCH: return {29'd0, reset_count, epoch};
+      ADDR_EPOCH: begin
+        hold = write_hold_flag(edge_number, hold_known);
+        return {28'd0, hold, reset_count, epoch};
+      end
       ADDR_CORE_RESETS: return {16'd0, core_resets};
       ADDR_LOST_FLITS: return {16'd0, lost_flits};
       ADDR_LOST_ENTRIES: return {16'd0, lost_entries};
       ADDR_LOST_ATOMICS: return {16'd0, lost_atomics};
+      ADDR_ACK_LIFETIME: return {16'd0, ack_lifetime};
       ADDR_REPLAY_TIMEOUT: return {20'd0, replay_timeout};
+      ADDR_HEAD_WAIT: return {16'd0, head_wait};
+      ADDR_FENCE_TIMEOUT: return {16'd0, fence_timeout};
+      ADDR_EXPIRED_ENTRIES: return {16'd0, expired_entries};
+      ADDR_DISCARDED_ATOMICS: return {16'd0, discarded_atomics};
       default: begin
         known = (reg_type(address) == REG_NONE);
         return '0;
       end
     endcase
+  endfunction
+
+  // bits of a read that are compared: EPOCH[3] only where its time is clear and judged
+  function automatic logic [31:0] read_care(logic [11:0] address, longint edge_number);
+    bit hold_known;
+    if ({address[11:2], 2'b00} != ADDR_EPOCH) return '1;
+    void'(write_hold_flag(edge_number, hold_known));
+    return (judge_write_hold && hold_known) ? '1 : ~32'h8;
   endfunction
 
   function automatic void write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
@@ -196,8 +283,13 @@ package afq_ref_model;
       ADDR_SCRATCH: scratch = (scratch & ~mask) | (data & mask);
       12'h010, 12'h014, 12'h018, 12'h01C:
         rx_size[word[3:2]] = (rx_size[word[3:2]] & ~mask[9:0]) | (data[9:0] & mask[9:0]);
+      ADDR_ACK_LIFETIME: ack_lifetime = (ack_lifetime & ~mask[15:0]) | (data[15:0] & mask[15:0]);
       ADDR_REPLAY_TIMEOUT:
         if (!core_in_reset) replay_timeout = (replay_timeout & ~mask[11:0]) | (data[11:0] & mask[11:0]);
+      ADDR_HEAD_WAIT:
+        if (!core_in_reset) head_wait = (head_wait & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+      ADDR_FENCE_TIMEOUT:
+        if (!core_in_reset) fence_timeout = (fence_timeout & ~mask[15:0]) | (data[15:0] & mask[15:0]);
       default: ;
     endcase
   endfunction
@@ -213,6 +305,8 @@ package afq_ref_model;
     w.acked = 1'b0;
     w.ack_edge = 0;
     w.epoch = core_epoch;
+    w.lost = 1'b0;
+    w.written_off = 1'b0;
     writes[id] = w;
     peer_writes[peer].push_back(id);
   endfunction
@@ -223,6 +317,7 @@ package afq_ref_model;
     a.accept_edge = edge_number;
     a.lane = lane;
     a.wait_count = peer_writes[peer].size();
+    a.doomed = waits_for_lost(peer, a.wait_count);
     atomics[id] = a;
     accepted_edge[id] = edge_number;
     queues[peer % 16].push_back(id);
@@ -237,12 +332,20 @@ package afq_ref_model;
     return writes.exists(id);
   endfunction
 
+  function automatic bit waits_for_lost(int peer, int wait_count);
+    for (int index = peer_first_unacked[peer]; index < wait_count; index++) begin
+      if (writes[peer_writes[peer][index]].lost && !writes[peer_writes[peer][index]].written_off) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // a written-off write no longer holds later atomics
   function automatic void advance_prefix(int peer);
     int index;
     longint latest;
     while (peer_first_unacked[peer] < peer_writes[peer].size()) begin
       index = peer_first_unacked[peer];
-      if (!writes[peer_writes[peer][index]].acked) break;
+      if (!writes[peer_writes[peer][index]].acked && !writes[peer_writes[peer][index]].written_off) break;
       latest = writes[peer_writes[peer][index]].ack_edge;
       if (index > 0 && peer_prefix_ack[peer][index - 1] > latest) latest = peer_prefix_ack[peer][index - 1];
       peer_prefix_ack[peer].push_back(latest);
@@ -271,18 +374,83 @@ package afq_ref_model;
     return earliest;
   endfunction
 
-  // returns an empty string when the release is allowed
+  // LOST WRITES AND DISCARDS
+  // The acknowledgments of the peer's outstanding writes will never come. Atomics that wait for them
+  // must be discarded, never released.
+  function automatic void writes_lost(int peer);
+    for (int index = peer_first_unacked[peer]; index < peer_writes[peer].size(); index++) begin
+      if (!writes[peer_writes[peer][index]].acked) writes[peer_writes[peer][index]].lost = 1'b1;
+    end
+    foreach (atomics[id]) begin
+      if (atomics[id].peer == peer && waits_for_lost(peer, atomics[id].wait_count)) atomics[id].doomed = 1'b1;
+    end
+  endfunction
+
+  function automatic void entry_expired();
+    expired_entries = saturating_add(expired_entries, 1);
+  endfunction
+
+  // the expired entry has been freed: atomics accepted from now on do not wait for the lost writes
+  function automatic void writes_written_off(int peer);
+    for (int index = peer_first_unacked[peer]; index < peer_writes[peer].size(); index++) begin
+      if (writes[peer_writes[peer][index]].lost) writes[peer_writes[peer][index]].written_off = 1'b1;
+    end
+    advance_prefix(peer);
+  endfunction
+
+  function automatic void discard(int unsigned id);
+    int queue;
+    queue = atomics[id].peer % 16;
+    for (int i = 0; i < queues[queue].size(); i++) begin
+      if (queues[queue][i] == id) begin
+        queues[queue].delete(i);
+        break;
+      end
+    end
+    atomics.delete(id);
+    discarded_ids.push_back(id);
+    discarded_atomics = saturating_add(discarded_atomics, 1);
+  endfunction
+
+  function automatic int doomed_count(int peer);
+    int count;
+    count = 0;
+    foreach (atomics[id]) if (atomics[id].peer == peer && atomics[id].doomed) count++;
+    return count;
+  endfunction
+
+  // the block has counted every doomed atomic of the peer as discarded
+  function automatic void discard_doomed(int peer);
+    int unsigned doomed[$];
+    foreach (atomics[id]) if (atomics[id].peer == peer && atomics[id].doomed) doomed.push_back(id);
+    foreach (doomed[i]) discard(doomed[i]);
+  endfunction
+
+  // returns an empty string when the release is allowed; doomed atomics ahead in the queue are discarded
   function automatic string atomic_released(int unsigned id, int link, longint edge_number);
     atomic_t a;
     longint earliest;
     int queue;
+    int position;
     if (!atomics.exists(id)) return $sformatf("atomic %s released but not held", hex(id));
     a = atomics[id];
     queue = a.peer % 16;
     if (link != a.peer % 4)
       return $sformatf("atomic %s to peer %0d left on link %0d", hex(id), a.peer, link);
-    if (queues[queue].size() == 0 || queues[queue][0] != id)
+    if (a.doomed)
+      return $sformatf("atomic %s to peer %0d released although writes to its peer accepted before it were lost",
+                       hex(id), a.peer);
+    position = -1;
+    for (int i = 0; i < queues[queue].size(); i++) begin
+      if (queues[queue][i] == id) begin
+        position = i;
+        break;
+      end
+      if (!atomics[queues[queue][i]].doomed) break;
+    end
+    if (position < 0)
       return $sformatf("atomic %s to peer %0d left queue %0d out of order", hex(id), a.peer, queue);
+    for (int i = 0; i < position; i++) discard(queues[queue][0]);
     earliest = earliest_release(id);
     if (earliest < 0)
       return $sformatf("atomic %s to peer %0d released with %0d earlier writes unacknowledged",

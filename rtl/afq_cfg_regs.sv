@@ -43,6 +43,7 @@ module afq_cfg_regs
   // TO THE CORE
   output logic                   epoch,
   output logic [1:0]             session_base,   // advances at every core reset
+  output logic                   close_hold,     // EPOCH[3]
   output logic [4*RX_SIZE_W-1:0] rx_size
 );
 
@@ -60,6 +61,9 @@ module afq_cfg_regs
   localparam logic [9:0] ADDR_LOST_FLITS = 10'h00A;
   localparam logic [9:0] ADDR_LOST_ENTRIES = 10'h00B;
   localparam logic [9:0] ADDR_LOST_ATOMICS = 10'h00C;
+  localparam logic [9:0] ADDR_ACK_LIFETIME = 10'h00D;
+
+  localparam logic [15:0] ACK_LIFETIME_RESET = 16'd8192;
 
   // REGISTERS
   logic [31:0]                scratch;
@@ -68,8 +72,16 @@ module afq_cfg_regs
   logic [15:0]                lost_flits;
   logic [15:0]                lost_entries;
   logic [15:0]                lost_atomics;
+  logic [15:0]                ack_lifetime;
+  logic [15:0]                since_reset;    // cycles since the last core reset began, saturating
 
   assign rx_size = rx_size_q;
+
+  // The core depends on the epoch, the session count, the buffer sizes and the close reset timing,
+  // so those registers are reset only when the core is in reset too.
+  logic full_rst_n;
+
+  assign full_rst_n = rst_n || core_run;
 
   // ADDRESS DECODE
   logic [9:0] word;
@@ -82,8 +94,8 @@ module afq_cfg_regs
 
   always_comb begin
     core_space = word[9:6] == 4'h1;
-    core_hit = core_space && word[5:0] != 6'h03 && word[5:0] <= 6'h13;
-    cfg_hit = word == ADDR_ID || word == ADDR_SCRATCH || (word >= ADDR_RX_SIZE && word <= ADDR_LOST_ATOMICS);
+    core_hit = core_space && word[5:0] <= 6'h16;
+    cfg_hit = word == ADDR_ID || word == ADDR_SCRATCH || (word >= ADDR_RX_SIZE && word <= ADDR_ACK_LIFETIME);
   end
 
   logic [31:0] read_word;
@@ -93,11 +105,12 @@ module afq_cfg_regs
     case (word)
       ADDR_ID:           read_word = BLOCK_ID;
       ADDR_SCRATCH:      read_word = scratch;
-      ADDR_EPOCH:        read_word = {29'd0, session_base, epoch};
+      ADDR_EPOCH:        read_word = {28'd0, close_hold, session_base, epoch};
       ADDR_CORE_RESETS:  read_word = {16'd0, core_resets};
       ADDR_LOST_FLITS:   read_word = {16'd0, lost_flits};
       ADDR_LOST_ENTRIES: read_word = {16'd0, lost_entries};
       ADDR_LOST_ATOMICS: read_word = {16'd0, lost_atomics};
+      ADDR_ACK_LIFETIME: read_word = {16'd0, ack_lifetime};
       default: begin
         if (word[9:2] == ADDR_RX_SIZE[9:2]) begin
           read_word = 32'(rx_size_q[word[1:0]]);
@@ -300,23 +313,51 @@ module afq_cfg_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_seen <= 1'b0;
-      epoch <= 1'b0;
-      session_base <= 2'd0;
-      core_resets <= '0;
       lost_flits <= '0;
       lost_entries <= '0;
       lost_atomics <= '0;
     end else begin
       run_seen <= core_run;
       if (reset_start) begin
-        epoch <= !epoch;
-        session_base <= session_base + 2'd1;
-        if (core_resets != 16'hFFFF) begin
-          core_resets <= core_resets + 16'd1;
-        end
         lost_flits <= flits_sum[16] ? 16'hFFFF : flits_sum[15:0];
         lost_entries <= entries_sum[16] ? 16'hFFFF : entries_sum[15:0];
         lost_atomics <= atomics_sum[16] ? 16'hFFFF : atomics_sum[15:0];
+      end
+    end
+  end
+
+  // A register reset alone leaves run_seen low, so no core reset can begin here during it.
+  always_ff @(posedge clk) begin
+    if (!full_rst_n) begin
+      epoch <= 1'b0;
+      session_base <= 2'd0;
+      core_resets <= '0;
+    end else if (reset_start) begin
+      epoch <= !epoch;
+      session_base <= session_base + 2'd1;
+      if (core_resets != 16'hFFFF) begin
+        core_resets <= core_resets + 16'd1;
+      end
+    end
+  end
+
+  // CLOSE CORE RESETS
+  // since_reset reads d at the edge where a reset begins d cycles after the previous one. A full
+  // reset leaves it saturated, so the first core reset after it is never close.
+  always_ff @(posedge clk) begin
+    if (!full_rst_n) begin
+      since_reset <= 16'hFFFF;
+      close_hold <= 1'b0;
+    end else begin
+      if (reset_start) begin
+        since_reset <= 16'd1;
+      end else if (since_reset != 16'hFFFF) begin
+        since_reset <= since_reset + 16'd1;
+      end
+      if (reset_start) begin
+        close_hold <= since_reset < ack_lifetime;
+      end else if (since_reset >= ack_lifetime) begin
+        close_hold <= 1'b0;
       end
     end
   end
@@ -325,23 +366,37 @@ module afq_cfg_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scratch <= '0;
+    end else if (cfg_write && word == ADDR_SCRATCH) begin
+      for (int b = 0; b < 4; b++) begin
+        if (wstrb[b]) begin
+          scratch[8*b +: 8] <= wdata[8*b +: 8];
+        end
+      end
+    end
+  end
+
+  // A write still in progress when a register reset begins is abandoned here too.
+  always_ff @(posedge clk) begin
+    if (!full_rst_n) begin
       for (int v = 0; v < 4; v++) begin
         rx_size_q[v] <= RX_SIZE_RESET;
       end
-    end else if (cfg_write) begin
-      if (word == ADDR_SCRATCH) begin
-        for (int b = 0; b < 4; b++) begin
-          if (wstrb[b]) begin
-            scratch[8*b +: 8] <= wdata[8*b +: 8];
-          end
-        end
-      end
+      ack_lifetime <= ACK_LIFETIME_RESET;
+    end else if (cfg_write && rst_n) begin
       if (word[9:2] == ADDR_RX_SIZE[9:2]) begin
         if (wstrb[0]) begin
           rx_size_q[word[1:0]][7:0] <= wdata[7:0];
         end
         if (wstrb[1]) begin
           rx_size_q[word[1:0]][9:8] <= wdata[9:8];
+        end
+      end
+      if (word == ADDR_ACK_LIFETIME) begin
+        if (wstrb[0]) begin
+          ack_lifetime[7:0] <= wdata[7:0];
+        end
+        if (wstrb[1]) begin
+          ack_lifetime[15:8] <= wdata[15:8];
         end
       end
     end

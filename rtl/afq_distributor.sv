@@ -29,6 +29,7 @@ module afq_distributor
   output logic [39:0]   lk_peer,
   input  logic [27:0]   lk_entry,
   input  logic          wr_room,
+  input  logic          wr_hold,         // head wait, expiry or close core reset
 
   // HOLD QUEUE
   output logic          enq_valid,
@@ -182,6 +183,21 @@ module afq_distributor
     assign tx_in_flit[FLIT_W*j +: FLIT_W] = slice_flit;
   end
 
+  // WRITE HOLD
+  // The hold is registered here, so the ready path sees one more flip-flop and no logic of its sources.
+  logic hold_q;
+  logic write_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 1'b1;
+    end else begin
+      hold_q <= wr_hold;
+    end
+  end
+
+  assign write_room = wr_room && !hold_q;
+
   // CREDITS IN FLIGHT
   // A grant registered at edge e reaches the partition's input register at e+3, and the
   // partition counts it in tx_credit from e+4 on. Each link therefore has four grants that
@@ -219,7 +235,7 @@ module afq_distributor
           end
         end
       end
-      usable[j] = !tx_replay_busy[j] && ((available[j][0] && wr_room) || available[j][2] || available[j][3]);
+      usable[j] = !tx_replay_busy[j] && ((available[j][0] && write_room) || available[j][2] || available[j][3]);
     end
   end
 
@@ -289,7 +305,7 @@ module afq_distributor
       end
       {cand_link[c], cand_grant[c]} = allocate(free, rotate);
       for (int i = 0; i < 4; i++) begin
-        cand_ready[c][i][0] = cand_grant[c][i] && available[cand_link[c][i]][0] && wr_room;
+        cand_ready[c][i][0] = cand_grant[c][i] && available[cand_link[c][i]][0] && write_room;
         cand_ready[c][i][1] = rotate == 2'(i) && enq_room;
         cand_ready[c][i][2] = cand_grant[c][i] && available[cand_link[c][i]][2];
         cand_ready[c][i][3] = cand_grant[c][i] && available[cand_link[c][i]][3];

@@ -17,7 +17,14 @@ module afq_fence_tracker #(
   output logic [13:0] hq_lk_entry,
   output logic [FENCE_ENTRIES-1:0] entry_zero,
   output logic [6:0] used_entries,
-  output logic [3:0] dropped_acks
+  output logic [3:0] dropped_acks,
+  input  logic [15:0] fence_timeout,
+  input  logic [15:0] queue_owed,
+  output logic [FENCE_ENTRIES-1:0] entry_expired,
+  output logic [15:0] expire_queue,
+  output logic expired_any,
+  output logic expiry_hold,
+  output logic [5:0] expired_count
 );
 
   localparam int N = FENCE_ENTRIES;
@@ -27,12 +34,20 @@ module afq_fence_tracker #(
   // cycle's lookups, two cycles of lookups already allowed by the distributor and one more, 4 each.
   localparam logic [11:0] NEAR_LEVEL = 12'd4072;
 
+  // Writes are held from this many cycles before a period boundary at which an entry may expire. The
+  // hold stops the lanes' lookups four cycles after the window opens, so none meets an expired entry.
+  localparam logic [16:0] EXPIRY_LEAD = 17'd8;
+
   // ENTRY STATE
   logic [N-1:0] valid_q;
   logic [9:0] peer_q [N];
   logic [11:0] count_q [N];
   logic [3:0] delta_q [N];          // decoded increments less acks, plus 8
   logic [N-1:0] issued_q;           // entry named in the issue register
+  logic [N-1:0] counting_q;         // valid and not expired
+  logic [N-1:0] expired_q;
+  logic [1:0] age_q [N];            // period boundaries passed without an ack
+  logic [N-1:0] release_q;          // expired entry may be freed
 
   // ALLOCATION POOL
   // Slot i belongs to lane i, so a lane's new entry is known before the lookup ends.
@@ -244,7 +259,7 @@ module afq_fence_tracker #(
     for (int s = 0; s < 8; s++) begin
       ack_ok[s] = ack_valid_q[s] && (ack_tag_q[s][7] == epoch);
       ack_onehot[s] = decode(ack_tag_q[s][6:0]);
-      ack_taken[s] = ack_ok[s] && (|(valid_q & ack_onehot[s]));
+      ack_taken[s] = ack_ok[s] && (|(counting_q & ack_onehot[s]));
     end
     dropped_now = '0;
     for (int s = 0; s < 8; s++) begin
@@ -276,19 +291,96 @@ module afq_fence_tracker #(
       logic signed [5:0] low_sum;
       count_sum[e] = $signed({1'b0, count_q[e]}) + $signed({9'b0, delta_q[e]}) - 13'sd8;
       // An ack beyond the count is a far-end fault, so the count stops at zero.
-      if (!valid_q[e] || count_sum[e] < 0) begin
+      if (!counting_q[e] || count_sum[e] < 0) begin
         count_next[e] = '0;
       end else begin
         count_next[e] = count_sum[e][11:0];
       end
       low_sum = $signed({2'b0, count_q[e][3:0]}) + $signed({2'b0, delta_q[e]}) - 6'sd8;
       sum_empty[e] = count_q[e][11:4] == '0 && low_sum <= 0;
-      free_now[e] = valid_q[e] && sum_empty[e] && !issued_q[e] && !hit_now[e];
+      free_now[e] = valid_q[e] && ((counting_q[e] && sum_empty[e]) || release_q[e]) && !issued_q[e] && !hit_now[e];
       if (valid_q[e] && count_q[e] >= NEAR_LEVEL) begin
         near_any = 1'b1;
       end
     end
     valid_next = (valid_q & ~free_now) | alloc;
+  end
+
+  // PERIODS
+  // A period cut short by a smaller FENCE_TIMEOUT ends without a boundary, so every boundary is
+  // announced by the window before it.
+  logic [15:0] period_q;
+  logic boundary_q;
+  logic near_q;
+  logic period_on;
+  logic [15:0] period_last;
+  logic period_end;
+  logic near_now;
+
+  always_comb begin
+    period_on = fence_timeout != '0;
+    period_last = fence_timeout - 16'd1;
+    period_end = period_on && period_q >= period_last;
+    near_now = period_on && {1'b0, period_q} + EXPIRY_LEAD >= {1'b0, period_last};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_q <= '0;
+      boundary_q <= 1'b0;
+      near_q <= 1'b0;
+    end else begin
+      period_q <= (period_end || !period_on) ? '0 : period_q + 16'd1;
+      boundary_q <= period_on && period_q == period_last;
+      near_q <= near_now;
+    end
+  end
+
+  // EXPIRY
+  // Ages move at the registered boundary. An ack decoded in the same cycle keeps its entry alive.
+  // A counting entry has a count above zero or writes in its pipeline, or is freed in this cycle, so
+  // it needs no test of its count. An expired entry's age counts the boundaries towards its release,
+  // which waits for no boundary once FENCE_TIMEOUT is 0, so that no entry stays expired for ever.
+  logic [N-1:0] acked_now;
+  logic [N-1:0] expire_now;
+  logic [N-1:0] expired_next;
+  logic [N-1:0] at_risk;
+  logic [N-1:0] release_next;
+  logic [1:0] age_next [N];
+  logic [15:0] expire_queue_next;
+  logic [5:0] expired_sum;
+
+  always_comb begin
+    expire_queue_next = '0;
+    expired_sum = '0;
+    for (int e = 0; e < N; e++) begin
+      acked_now[e] = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        acked_now[e] = acked_now[e] | (ack_ok[s] && ack_onehot[s][e]);
+      end
+      expire_now[e] = boundary_q && counting_q[e] && age_q[e][0] && !acked_now[e];
+      at_risk[e] = counting_q[e] && age_q[e][0];
+
+      age_next[e] = age_q[e];
+      if (!valid_q[e]) begin
+        age_next[e] = '0;
+      end else if (expired_q[e]) begin
+        if (boundary_q && !age_q[e][1]) begin
+          age_next[e] = age_q[e] + 2'd1;
+        end
+      end else if (acked_now[e] || expire_now[e]) begin
+        age_next[e] = '0;
+      end else if (boundary_q) begin
+        age_next[e] = 2'd1;
+      end
+
+      expired_next[e] = (expired_q[e] && !free_now[e]) || expire_now[e];
+      release_next[e] = expired_q[e] && (age_q[e][1] || !period_on) && !queue_owed[peer_q[e][3:0]];
+      if (expire_now[e]) begin
+        expire_queue_next[peer_q[e][3:0]] = 1'b1;
+      end
+      expired_sum = expired_sum + {5'b0, expire_now[e]};
+    end
   end
 
   // OCCUPANCY AND ROOM
@@ -316,6 +408,13 @@ module afq_fence_tracker #(
     if (!rst_n) begin
       valid_q <= '0;
       issued_q <= '0;
+      counting_q <= '0;
+      expired_q <= '0;
+      release_q <= '0;
+      expire_queue <= '0;
+      expired_any <= 1'b0;
+      expiry_hold <= 1'b0;
+      expired_count <= '0;
       pool_valid_q <= '0;
       issue_valid_q <= '0;
       ack_valid_q <= '0;
@@ -329,10 +428,18 @@ module afq_fence_tracker #(
       for (int e = 0; e < N; e++) begin
         count_q[e] <= '0;
         delta_q[e] <= 4'd8;
+        age_q[e] <= '0;
       end
     end else begin
       valid_q <= valid_next;
       issued_q <= hit_now | alloc;
+      counting_q <= valid_next & ~expired_next;
+      expired_q <= expired_next;
+      release_q <= release_next;
+      expire_queue <= expire_queue_next;
+      expired_any <= |expired_next;
+      expiry_hold <= (|expired_next) || (near_q && (|at_risk));
+      expired_count <= expired_sum;
       pool_valid_q <= pool_valid_next;
       issue_valid_q <= lk_valid;
       ack_valid_q <= ack_valid;
@@ -346,6 +453,7 @@ module afq_fence_tracker #(
       for (int e = 0; e < N; e++) begin
         count_q[e] <= count_next[e];
         delta_q[e] <= delta_next[e];
+        age_q[e] <= age_next[e];
       end
     end
   end
@@ -372,6 +480,7 @@ module afq_fence_tracker #(
   end
 
   assign wr_room = room_q;
+  assign entry_expired = expired_q;
   assign used_entries = used_q;
 
   // CHECKS
@@ -388,6 +497,17 @@ module afq_fence_tracker #(
     count_never_wraps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(valid_q[e] && count_sum[e] > 13'sd4095));
   end
+
+  for (genvar e = 0; e < N; e++) begin : g_check_expiry
+    expired_entry_counts_nothing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      expired_q[e] && $past(expired_q[e]) |-> count_q[e] == '0);
+  end
+
+  expiry_and_free_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    (expire_now & free_now) == '0);
+
+  no_write_meets_expired_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    (hit_now & expired_q) == '0 && !((|alloc) && (|expired_q)));
 
   pool_covers_new_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (lane_new & ~pool_valid_q) == '0);

@@ -18,7 +18,13 @@ module afq_hold_queue #(
   output logic [1:0] rel_pick_link,
   output logic rel_valid,
   output logic [127:0] rel_flit,
-  output logic [10:0] held_atomics
+  output logic [10:0] held_atomics,
+  input  logic [15:0] head_wait,
+  input  logic [FENCE_ENTRIES-1:0] entry_expired,
+  input  logic [15:0] expire_queue,
+  output logic [15:0] queue_owed,
+  output logic head_overdue,
+  output logic discarded
 );
 
   localparam int Q = 16;
@@ -72,6 +78,7 @@ module afq_hold_queue #(
 
   // GRANT AND RELEASE
   logic grant_q;
+  logic grant_discard_q;
   logic [Q-1:0] grant_onehot_q;
   logic grant_word_q;               // the granted queue has its new head word to read
   logic grant_meta_q;               // and a peer to read
@@ -85,6 +92,11 @@ module afq_hold_queue #(
   logic room_q;
   logic room_prev_q;
   logic [10:0] held_q;
+
+  // HEAD WAIT AND EXPIRY
+  logic [15:0] waited_q [Q];        // cycles the head has waited, saturating
+  logic [6:0] owed_q [Q];           // atomics held at the last expiry of an entry of this queue
+  logic overdue_q;
 
   // BANKS
   logic [3:0] bank_ce;
@@ -171,24 +183,30 @@ module afq_hold_queue #(
   end
 
   // HEAD ELIGIBILITY AND RELEASE ARBITRATION
+  // A head still waiting on an entry that has expired is discarded in its release slot. A head
+  // already cleared is released, because its entry may since have been freed and taken again.
   logic [Q-1:0] head_ready;
+  logic [Q-1:0] head_discard;
   logic [Q-1:0] pickable;
   logic [Q-1:0] pick;
   logic [3:0] pick_queue;
   logic [Q-1:0] head_zero;
   logic [Q-1:0] next_zero;
+  logic [Q-1:0] head_expired;
 
   always_comb begin
     for (int q = 0; q < Q; q++) begin
       head_zero[q] = zero_of(entry_zero, head_entry_q[q]);
       next_zero[q] = zero_of(entry_zero, next_entry_q[q]);
+      head_expired[q] = zero_of(entry_expired, head_entry_q[q]);
       head_ready[q] = head_done_q[q] && (head_clear_q[q] || !head_hit_q[q] || head_zero[q]);
-      pickable[q] = present[q] && head_ready[q] && rel_link_ok[q[1:0]]
+      head_discard[q] = head_done_q[q] && head_hit_q[q] && !head_clear_q[q] && head_expired[q];
+      pickable[q] = present[q] && ((head_ready[q] && rel_link_ok[q[1:0]]) || head_discard[q])
                     && (word_valid_q[q] || landing[q] || word_issue[q]);
     end
     pick = first_from_fast(pickable, rotate_q);
     pick_queue = encode(pick);
-    rel_pick_valid = |pickable;
+    rel_pick_valid = |(pick & ~head_discard);
     rel_pick_link = pick_queue[1:0];
   end
 
@@ -493,6 +511,16 @@ module afq_hold_queue #(
     end
   end
 
+  // HEAD WAIT
+  logic [Q-1:0] overdue;
+
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      overdue[q] = head_wait != '0 && present[q] && waited_q[q] >= head_wait;
+      queue_owed[q] = owed_q[q] != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < Q; q++) begin
@@ -519,6 +547,7 @@ module afq_hold_queue #(
       word_land_q <= 1'b0;
       meta_land_q <= 1'b0;
       grant_q <= 1'b0;
+      grant_discard_q <= 1'b0;
       grant_onehot_q <= '0;
       grant_word_q <= 1'b0;
       grant_meta_q <= 1'b0;
@@ -530,6 +559,11 @@ module afq_hold_queue #(
       room_q <= 1'b0;
       room_prev_q <= 1'b0;
       held_q <= '0;
+      for (int q = 0; q < Q; q++) begin
+        waited_q[q] <= '0;
+        owed_q[q] <= '0;
+      end
+      overdue_q <= 1'b0;
     end else begin
       for (int q = 0; q < Q; q++) begin
         logic head_done;
@@ -620,6 +654,7 @@ module afq_hold_queue #(
       meta_land_q <= meta_read;
 
       grant_q <= |pickable;
+      grant_discard_q <= |(pick & head_discard);
       grant_onehot_q <= pick;
       grant_word_q <= |(pick & word_request_moved);
       grant_meta_q <= |(pick & meta_request_moved);
@@ -628,10 +663,31 @@ module afq_hold_queue #(
       end
       word_candidate_q <= word_candidate_next;
       meta_candidate_q <= meta_candidate_next;
-      rel_valid_q <= grant_q;
+      rel_valid_q <= grant_q && !grant_discard_q;
       room_q <= room_next;
       room_prev_q <= room_q;
       held_q <= held_q + {10'b0, enq_valid} - {10'b0, |pickable};
+
+      // A head that took over at the last edge has waited one cycle already.
+      for (int q = 0; q < Q; q++) begin
+        if (!present[q]) begin
+          waited_q[q] <= '0;
+        end else if (grant_onehot_q[q]) begin
+          waited_q[q] <= 16'd1;
+        end else if (waited_q[q] != '1) begin
+          waited_q[q] <= waited_q[q] + 16'd1;
+        end
+      end
+      overdue_q <= |overdue;
+
+      // The atomic granted at the last edge had already left the count that a new expiry loads.
+      for (int q = 0; q < Q; q++) begin
+        if (expire_queue[q]) begin
+          owed_q[q] <= count_q[q];
+        end else if (grant_onehot_q[q] && owed_q[q] != '0) begin
+          owed_q[q] <= owed_q[q] - 7'd1;
+        end
+      end
     end
   end
 
@@ -724,6 +780,8 @@ module afq_hold_queue #(
   assign rel_valid = rel_valid_q;
   assign enq_room = room_q;
   assign held_atomics = held_q;
+  assign head_overdue = overdue_q;
+  assign discarded = grant_discard_q;
 
   // CHECKS
   // A simulation may start from any state, so the checks wait for the first reset.
@@ -737,6 +795,14 @@ module afq_hold_queue #(
 
   released_from_its_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rel_valid_q |-> rel_flit[7:4] == rel_queue_q);
+
+  discard_never_released: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    (head_discard & head_ready) == '0);
+
+  for (genvar q = 0; q < Q; q++) begin : g_check
+    owed_atomics_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      owed_q[q] <= count_q[q] + {6'b0, grant_onehot_q[q]});
+  end
 
   staging_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(enq_stage && stage_count_q == 3'(STAGING) && !stage_write));

@@ -301,6 +301,7 @@ module afq_top
   logic [39:0]  lk_peer;
   logic [27:0]  lk_entry;
   logic         wr_room;
+  logic         wr_hold;
   logic         enq_valid;
   logic [127:0] enq_flit;
   logic         enq_room;
@@ -332,6 +333,7 @@ module afq_top
     .lk_peer          (lk_peer),
     .lk_entry         (lk_entry),
     .wr_room          (wr_room),
+    .wr_hold          (wr_hold),
     .enq_valid        (enq_valid),
     .enq_flit         (enq_flit),
     .enq_room         (enq_room),
@@ -351,26 +353,44 @@ module afq_top
   logic [6:0]               used_entries;
   logic [3:0]               dropped_acks;
   logic [10:0]              held_atomics;
+  logic [15:0]              fence_timeout;
+  logic [15:0]              queue_owed;
+  logic [FENCE_ENTRIES-1:0] entry_expired;
+  logic [15:0]              expire_queue;
+  logic                     expired_any;
+  logic                     expiry_hold;
+  logic [5:0]               expired_count;
+  logic [15:0]              head_wait;
+  logic                     head_overdue;
+  logic                     discarded;
+  logic                     close_hold;
 
   afq_fence_tracker #(
     .FENCE_ENTRIES (FENCE_ENTRIES)
   ) u_tracker (
-    .clk          (core_clk),
-    .rst_n        (core_rst_unit_n[5]),
-    .epoch        (epoch_core),
-    .lk_valid     (lk_valid),
-    .lk_peer      (lk_peer),
-    .lk_entry     (lk_entry),
-    .wr_room      (wr_room),
-    .ack_valid    (rx_ack_valid),
-    .ack_tag      (rx_ack_tag),
-    .hq_lk_valid  (hq_lk_valid),
-    .hq_lk_peer   (hq_lk_peer),
-    .hq_lk_hit    (hq_lk_hit),
-    .hq_lk_entry  (hq_lk_entry),
-    .entry_zero   (entry_zero),
-    .used_entries (used_entries),
-    .dropped_acks (dropped_acks)
+    .clk           (core_clk),
+    .rst_n         (core_rst_unit_n[5]),
+    .epoch         (epoch_core),
+    .lk_valid      (lk_valid),
+    .lk_peer       (lk_peer),
+    .lk_entry      (lk_entry),
+    .wr_room       (wr_room),
+    .ack_valid     (rx_ack_valid),
+    .ack_tag       (rx_ack_tag),
+    .hq_lk_valid   (hq_lk_valid),
+    .hq_lk_peer    (hq_lk_peer),
+    .hq_lk_hit     (hq_lk_hit),
+    .hq_lk_entry   (hq_lk_entry),
+    .entry_zero    (entry_zero),
+    .used_entries  (used_entries),
+    .dropped_acks  (dropped_acks),
+    .fence_timeout (fence_timeout),
+    .queue_owed    (queue_owed),
+    .entry_expired (entry_expired),
+    .expire_queue  (expire_queue),
+    .expired_any   (expired_any),
+    .expiry_hold   (expiry_hold),
+    .expired_count (expired_count)
   );
 
   afq_hold_queue #(
@@ -392,8 +412,17 @@ module afq_top
     .rel_pick_link  (rel_pick_link),
     .rel_valid      (rel_valid),
     .rel_flit       (rel_flit),
-    .held_atomics   (held_atomics)
+    .held_atomics   (held_atomics),
+    .head_wait      (head_wait),
+    .entry_expired  (entry_expired),
+    .expire_queue   (expire_queue),
+    .queue_owed     (queue_owed),
+    .head_overdue   (head_overdue),
+    .discarded      (discarded)
   );
+
+  // WRITE HOLD
+  assign wr_hold = expiry_hold || head_overdue || close_hold;
 
   // REGISTERS
   logic        bus_req;
@@ -406,6 +435,7 @@ module afq_top
   logic        core_up;
   logic        epoch_cfg;
   logic [1:0]  session_base_cfg;
+  logic        close_hold_cfg;
 
   afq_cfg_regs u_cfg_regs (
     .clk          (cfg_clk),
@@ -441,6 +471,7 @@ module afq_top
     .held_atomics (held_atomics),
     .epoch        (epoch_cfg),
     .session_base (session_base_cfg),
+    .close_hold   (close_hold_cfg),
     .rx_size      (rx_size)
   );
 
@@ -459,7 +490,11 @@ module afq_top
     .cfg_session_base (session_base_cfg),
     .epoch          (epoch_core),
     .session_base   (session_base_core),
+    .cfg_close_hold (close_hold_cfg),
+    .close_hold     (close_hold),
     .replay_timeout (replay_timeout),
+    .head_wait      (head_wait),
+    .fence_timeout  (fence_timeout),
     .link_up        (stat_link_up),
     .used_entries   (used_entries),
     .held_atomics   (held_atomics),
@@ -467,7 +502,11 @@ module afq_top
     .crc_error      (stat_crc_error),
     .nak_sent       (stat_nak_sent),
     .replay_nak     (stat_replay_nak),
-    .replay_timer   (stat_replay_timeout)
+    .replay_timer   (stat_replay_timeout),
+    .head_overdue   (head_overdue),
+    .expired_any    (expired_any),
+    .expired_entries (expired_count),
+    .discarded      (discarded)
   );
 
 endmodule

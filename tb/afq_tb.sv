@@ -210,6 +210,30 @@ module afq_tb;
   longint max_outstanding_peer;
   int watched_peer = -1;
   logic [1:0] read_response;
+  bit soft_registers;                  // register mismatches are reported and the test goes on
+
+  // ready[0] of all lanes, watched from a mark set by the test
+  longint ready0_mark = -1;
+  longint ready0_first_low;            // first cycle with ready[0] low on every lane, -1 none yet
+  longint ready0_first_high;           // first cycle with ready[0] high on some lane, -1 none yet
+  longint ready0_low_cycles;
+
+  // a write to one peer at a fixed period, on rotating lanes
+  int stream_peer = -1;
+  int stream_period;
+  int stream_lane;
+
+  // partition ports
+  logic [9:0] part_unacked[4];
+  logic [3:0] part_tx_in_valid;
+  int peak_unacked[4];
+
+  assign part_unacked[0] = dut.u_link0.stat_unacked;
+  assign part_unacked[1] = dut.u_link1.stat_unacked;
+  assign part_unacked[2] = dut.u_link2.stat_unacked;
+  assign part_unacked[3] = dut.u_link3.stat_unacked;
+  assign part_tx_in_valid = {dut.u_link3.tx_in_valid, dut.u_link2.tx_in_valid, dut.u_link1.tx_in_valid,
+                             dut.u_link0.tx_in_valid};
 
   always begin
     int ready_atomic_lanes;
@@ -257,6 +281,32 @@ module afq_tb;
       end
     end
 
+    // at most 512 flits unacknowledged on a link
+    if (started && core_reset_cycle < 0) begin
+      for (int i = 0; i < 4; i++) begin
+        if (!$isunknown(part_unacked[i]) && int'(part_unacked[i]) > peak_unacked[i])
+          peak_unacked[i] = int'(part_unacked[i]);
+        if (peak_unacked[i] > 512) fail($sformatf("link %0d holds %0d unacknowledged flits", i, peak_unacked[i]));
+        if (far_block_unacked[i] > 512)
+          fail($sformatf("far end %0d has %0d flits of the block unacknowledged", i, far_block_unacked[i]));
+      end
+    end
+
+    // two cycles ahead, so that the fabric takes the write at its next cycle whichever process runs first
+    if (stream_peer >= 0 && cycle % stream_period == 0) begin
+      send_directed(stream_lane, lane_flit(WRITE, stream_peer), cycle + 2);
+      stream_lane = (stream_lane + 1) % 4;
+    end
+
+    if (ready0_mark >= 0 && started && core_reset_cycle < 0) begin
+      if (writes_blocked()) begin
+        if (ready0_first_low < 0) ready0_first_low = cycle;
+        ready0_low_cycles++;
+      end else if (ready0_first_high < 0) begin
+        ready0_first_high = cycle;
+      end
+    end
+
     // no fence count may wrap
     if (watched_peer >= 0) begin
       if (longint'(afq_ref_model::outstanding_writes(watched_peer)) > max_outstanding_peer)
@@ -271,6 +321,23 @@ module afq_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  function automatic bit writes_blocked();
+    for (int i = 0; i < 4; i++) if (fab_req_ready[i][WRITE] === 1'b1) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void mark_ready0();
+    ready0_mark = cycle;
+    ready0_first_low = -1;
+    ready0_first_high = -1;
+    ready0_low_cycles = 0;
+  endfunction
+
+  function automatic void register_failure(string message);
+    if (soft_registers) fault(message);
+    else fail(message);
+  endfunction
+
   function automatic bit core_in_reset();
     return core_reset_cycle >= 0;
   endfunction
@@ -281,7 +348,7 @@ module afq_tb;
     expected = afq_ref_model::expected_response(address, core_in_reset());
     u_axi.write(address, data, strobe, response);
     if (response !== expected)
-      fail($sformatf("write to %03h answered %b, expected %b", address, response, expected));
+      register_failure($sformatf("write to %03h answered %b, expected %b", address, response, expected));
     if (response == afq_ref_model::OKAY) afq_ref_model::write_register(address, data, strobe, core_in_reset());
   endtask
 
@@ -290,26 +357,28 @@ module afq_tb;
     expected = afq_ref_model::expected_response(address, core_in_reset());
     u_axi.read(address, data, response);
     if (response !== expected)
-      fail($sformatf("read of %03h answered %b, expected %b", address, response, expected));
+      register_failure($sformatf("read of %03h answered %b, expected %b", address, response, expected));
   endtask
 
   // the data of an SLVERR read is not defined
   task automatic reg_check(logic [11:0] address);
     logic [31:0] data;
     logic [31:0] expected;
+    logic [31:0] care;
     logic [1:0] response;
     bit known;
     reg_read(address, data, response);
-    expected = afq_ref_model::read_value(address, known);
-    if (response != afq_ref_model::SLVERR && known && data !== expected)
-      fail($sformatf("register %03h reads %h, expected %h", address, data, expected));
+    expected = afq_ref_model::read_value(address, known, cycle);
+    care = afq_ref_model::read_care(address, cycle);
+    if (response != afq_ref_model::SLVERR && known && (data & care) !== (expected & care))
+      register_failure($sformatf("register %03h reads %h, expected %h", address, data, expected));
   endtask
 
   task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
     logic [31:0] data;
     logic [1:0] response;  // checked inside reg_read
     reg_read(address, data, response);
-    if (data !== expected) fail($sformatf("%s (%03h) reads %h, expected %h", what, address, data, expected));
+    if (data !== expected) register_failure($sformatf("%s (%03h) reads %h, expected %h", what, address, data, expected));
   endtask
 
   function automatic void defaults();
@@ -323,6 +392,8 @@ module afq_tb;
       far_lose_ack_pct[i] = 0;
       far_send_pct[i] = 0;
       far_kind_weight[i] = '{1, 1, 2};
+      far_send_count[i] = -1;
+      far_freeze_ack[i] = 1'b0;
       far_tx_error_pct[i] = 0;
       far_rx_error_pct[i] = 0;
       far_lose_nak[i] = 0;
@@ -334,6 +405,7 @@ module afq_tb;
       far_timeout[i] = 300;
       fab_send_pct[i] = 0;
       fab_kind_weight[i] = '{3, 1, 3, 1};
+      for (int v = 0; v < 4; v++) fab_hold_credit[i][v] = 1'b0;
     end
     fab_peer_low = 0;
     fab_peer_count = 32;
@@ -529,7 +601,7 @@ module afq_tb;
   // core reset alone, with the model told what the block held when it began
   task automatic core_reset_pulse(int length, int flits_lost);
     core_reset_assert();
-    afq_ref_model::core_reset_begin(flits_lost);
+    afq_ref_model::core_reset_begin(flits_lost, cycle);
     wait_cycles(length);
     void'(afq_tb_scoreboard::core_reset_done());
     afq_ref_model::core_reset_end();
@@ -1160,7 +1232,7 @@ module afq_tb;
     far_size[slow_link][ATOMIC] = 1;
     $display("far end %0d holds %0d VC1 flits against a new size of 1", slow_link, far_occupancy[slow_link][ATOMIC]);
     core_reset_assert();
-    afq_ref_model::core_reset_begin(flits_lost);
+    afq_ref_model::core_reset_begin(flits_lost, cycle);
     for (int i = 0; i < 4; i++) far_deaf[i] = 1'b0;
     wait_cycles(10);
     reg_expect(afq_ref_model::ADDR_RX_SIZE0 + 12'h4, 32'd9, "RX_SIZE_VC1 in core reset");
@@ -1250,7 +1322,7 @@ module afq_tb;
 
     // first reset of the shortest length, second one 3 cycles after it ends
     core_reset_assert();
-    afq_ref_model::core_reset_begin(flits_lost);
+    afq_ref_model::core_reset_begin(flits_lost, cycle);
     for (int i = 0; i < 4; i++) far_deaf[i] = 1'b0;
     wait_cycles(8);
     void'(afq_tb_scoreboard::core_reset_done());
@@ -1262,7 +1334,7 @@ module afq_tb;
         $display("far end %0d took the first new session before the second reset", i);
     end
     core_reset_assert();
-    afq_ref_model::core_reset_begin(0);
+    afq_ref_model::core_reset_begin(0, cycle);
 
     // a far end that came UP between the two may restart a second time
     for (int i = 0; i < 4; i++) far_restarts_allowed[i] = 2 - (far_init_count[i] - inits_before[i]);
@@ -1404,6 +1476,15 @@ module afq_tb;
     drain("far reset");
   endtask
 
+  task automatic register_reset(int length);
+    cfg_rst_n = 1'b0;
+    cfg_reset_cycle = cycle;
+    afq_ref_model::cfg_reset(core_in_reset());
+    wait_cycles(length);
+    cfg_rst_n = 1'b1;
+    cfg_reset_cycle = -1;
+  endtask
+
   task automatic test_cfg_reset();
     logic [31:0] value;
     logic [1:0] response;
@@ -1421,12 +1502,8 @@ module afq_tb;
     end
     wait_cycles(300);
 
-    cfg_rst_n = 1'b0;
-    cfg_reset_cycle = cycle;
-    afq_ref_model::cfg_reset();
-    wait_cycles(40);
-    cfg_rst_n = 1'b1;
-    cfg_reset_cycle = -1;
+    // EPOCH, CORE_RESETS and RX_SIZE_VC<v> keep their values over this reset, which cfg_reset_epoch judges
+    register_reset(40);
 
     // first access: presented in the first cycle after the reset and held until taken
     u_axi.read(afq_ref_model::ADDR_SCRATCH, value, response);
@@ -1435,10 +1512,7 @@ module afq_tb;
     reg_write(afq_ref_model::ADDR_SCRATCH, 32'hCAFE_0001);
     reg_check(afq_ref_model::ADDR_SCRATCH);
     reg_check(afq_ref_model::ADDR_ID);
-    reg_check(afq_ref_model::ADDR_EPOCH);
-    reg_check(afq_ref_model::ADDR_CORE_RESETS);
     reg_check(afq_ref_model::ADDR_LOST_FLITS);
-    for (int v = 0; v < 4; v++) reg_check(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v));
     reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
     wait_cycles(300);
     drain("cfg_reset");
@@ -1453,8 +1527,8 @@ module afq_tb;
     bring_up();
     u_axi.strict = 1'b1;
 
-    // reset values
-    for (logic [11:0] address = 12'h000; address <= 12'h034; address += 12'h4) reg_check(address);
+    // reset values up to LOST_ATOMICS; the newer registers are judged by the tests that use them
+    for (logic [11:0] address = 12'h000; address <= 12'h030; address += 12'h4) reg_check(address);
     reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
     reg_expect(afq_ref_model::ADDR_STATUS, 32'h0000_000F, "STATUS with links up and nothing held");
     reg_expect(afq_ref_model::ADDR_DROPPED_ACKS, 32'd0, "DROPPED_ACKS");
@@ -1498,7 +1572,7 @@ module afq_tb;
     reg_expect(afq_ref_model::ADDR_LINK_CRC + 12'h10, 32'd0, "LINK1_CRC after a write");
 
     // addresses with no register
-    unmapped = '{12'h008, 12'h00C, 12'h034, 12'h0FC, 12'h10C, 12'h150, 12'h200, 12'h800, 12'hFFC};
+    unmapped = '{12'h008, 12'h00C, 12'h038, 12'h0FC, 12'h15C, 12'h160, 12'h200, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_check(unmapped[i]);
@@ -1527,7 +1601,7 @@ module afq_tb;
     // core registers answer SLVERR while the core is in reset
     u_axi.strict = 1'b0;
     core_reset_assert();
-    afq_ref_model::core_reset_begin(0);
+    afq_ref_model::core_reset_begin(0, cycle);
     wait_cycles(12);
     reg_check(afq_ref_model::ADDR_REPLAY_TIMEOUT);
     reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 32'd5);
@@ -1551,7 +1625,701 @@ module afq_tb;
     reg_expect(afq_ref_model::ADDR_STATUS, 32'h0000_000F, "STATUS after core reset");
   endtask
 
+  // REPLAYS UNDER A FULL STREAM
+  // NAKs arrive while all four lanes stream at full rate, so flits already granted sit in the lane
+  // register, the link slice and the partition input when the replay begins. Then the far ends
+  // take every flit but freeze their acknowledgments, against credit limits near 1023.
+  task automatic test_replay_stream();
+    logic [31:0] value;
+    int replays_before[4];
+    int naks_before[4];
+    int dut_naks_before[4];
+    int naks;
+    int link;
+    int in_flight;
+    int waited;
+    int peak;
+    int far_peak;
+    longint nak_edge;
+    for (int i = 0; i < 4; i++) for (int v = 0; v < 4; v++) far_size[i][v] = 1020;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 40;
+      far_kind_weight[i] = '{1, 0, 2};
+      fab_send_pct[i] = 100;
+      fab_kind_weight[i] = '{1, 0, 1, 0};
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(afq_ref_model::ADDR_LINK_REPLAYS + 12'(16 * i), value, read_response);
+      replays_before[i] = int'(value);
+      naks_before[i] = far_naks_sent[i];
+      dut_naks_before[i] = far_dut_naks[i];
+    end
+
+    // one NAK at a time, each link in turn, at spacings that move against the lane rhythm
+    naks = 64;
+    in_flight = 0;
+    for (int n = 0; n < naks; n++) begin
+      link = n % 4;
+      wait_cycles(19 + (n * 37) % 43);
+      far_nak_drive_cycle[link] = -1;
+      far_force_nak[link] = 1'b1;
+      while (far_nak_drive_cycle[link] < 0) wait_cycles(1);
+      nak_edge = far_nak_drive_cycle[link] + 1;
+      while (cycle < nak_edge) wait_cycles(1);
+      if (part_tx_in_valid[link] === 1'b1) in_flight++;
+    end
+    wait_cycles(100);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(afq_ref_model::ADDR_LINK_REPLAYS + 12'(16 * i), value, read_response);
+      $display("link %0d: %0d NAKs delivered, %0d replays on NAK", i, far_naks_sent[i] - naks_before[i],
+               int'(value) - replays_before[i]);
+      if (int'(value) - replays_before[i] != far_naks_sent[i] - naks_before[i])
+        fail($sformatf("replay_stream: link %0d made %0d replays for %0d NAKs", i, int'(value) - replays_before[i],
+                       far_naks_sent[i] - naks_before[i]));
+      if (far_dut_naks[i] != dut_naks_before[i])
+        fail($sformatf("replay_stream: link %0d sent %0d NAKs with no error injected", i,
+                       far_dut_naks[i] - dut_naks_before[i]));
+    end
+    $display("FIGURE naks_with_partition_input_busy %0d", in_flight);
+    if (in_flight < naks / 2)
+      fail($sformatf("replay_stream: only %0d of %0d NAKs met a flit at the partition input", in_flight, naks));
+    drain("replay_stream, NAKs");
+
+    // acknowledgments frozen, with the replay timer off so that nothing is sent again meanwhile
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 0);
+    for (int i = 0; i < 4; i++) begin
+      peak_unacked[i] = 0;
+      far_send_pct[i] = 40;
+      fab_send_pct[i] = 100;
+      far_freeze_ack[i] = 1'b1;
+    end
+    waited = 0;
+    far_peak = 0;
+    while (waited < 1200) begin
+      wait_cycles(1);
+      waited++;
+      for (int i = 0; i < 4; i++) if (far_block_unacked[i] > far_peak) far_peak = far_block_unacked[i];
+    end
+    peak = 0;
+    for (int i = 0; i < 4; i++) begin
+      $display("link %0d: at most %0d flits unacknowledged, %0d free VC2 credits at its far end", i, peak_unacked[i],
+               far_credit_left[i][DATA]);
+      if (peak_unacked[i] > peak) peak = peak_unacked[i];
+      if (peak_unacked[i] < 480)
+        fail($sformatf("replay_stream: link %0d reached only %0d unacknowledged flits with acknowledgments frozen",
+                       i, peak_unacked[i]));
+    end
+    $display("FIGURE peak_unacked_flits %0d", peak);
+    $display("FIGURE far_end_peak_unacked_flits %0d", far_peak);
+
+    // a NAK on a full retransmit buffer replays every flit in it, which the far ends drop as duplicates
+    for (int i = 0; i < 4; i++) far_force_nak[i] = 1'b1;
+    wait_cycles(600);
+    for (int i = 0; i < 4; i++) far_freeze_ack[i] = 1'b0;
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 256);
+    drain("replay_stream, acknowledgments frozen");
+  endtask
+
+  // HEAD WAIT UNDER A WRITE STREAM
+  // Writes to peer 5 every 100 cycles, each acknowledged after 300, never let its count reach
+  // zero. The atomic behind them must still leave once its head has waited HEAD_WAIT.
+  task automatic test_write_stream();
+    flit_t atomic_flit;
+    int unsigned atomic_id;
+    longint accepted;
+    longint released;
+    longint limit;
+    logic [31:0] status;
+    int head_wait;
+    int ack_time;
+    bring_up();
+    soft_registers = 1'b1;
+    reg_check(afq_ref_model::ADDR_HEAD_WAIT);
+    head_wait = 512;
+    reg_write(afq_ref_model::ADDR_HEAD_WAIT, head_wait);
+    reg_check(afq_ref_model::ADDR_HEAD_WAIT);
+    ack_time = 300;
+    for (int i = 0; i < 4; i++) far_ack_delay[i] = ack_time;
+    stream_period = 100;
+    stream_lane = 0;
+    stream_peer = 5;
+    wait_cycles(700);
+    $display("%0d writes to peer 5 outstanding before the atomic", afq_ref_model::outstanding_writes(5));
+    if (afq_ref_model::outstanding_writes(5) < 2)
+      fail($sformatf("write_stream: only %0d writes to peer 5 outstanding", afq_ref_model::outstanding_writes(5)));
+
+    // HEAD_WAIT in force
+    atomic_flit = lane_flit(ATOMIC, 5);
+    atomic_id = id_of(atomic_flit);
+    send_directed(-1, atomic_flit, cycle + 1);
+    wait_until_accepted(atomic_id, "write_stream");
+    accepted = afq_ref_model::accepted_edge[atomic_id];
+    mark_ready0();
+    limit = accepted + head_wait + ack_time + 64;
+    while (!afq_ref_model::released_edge.exists(atomic_id) && cycle < limit) begin
+      wait_cycles(1);
+      if (ready0_first_low >= 0 && ready0_first_low < accepted + head_wait - 8)
+        fail($sformatf("write_stream: ready[0] fell %0d cycles after the atomic, HEAD_WAIT is %0d",
+                       ready0_first_low - accepted, head_wait));
+      if (ready0_first_low >= 0 && ready0_first_high < 0 && ready0_low_cycles == 16) begin
+        reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+        if (status[27] !== 1'b1) fault($sformatf("write_stream: STATUS %h with writes held, bit 27 clear", status));
+      end
+    end
+    if (ready0_first_low < 0)
+      fault($sformatf("write_stream: ready[0] never fell on every lane in %0d cycles", cycle - accepted));
+    else
+      $display("FIGURE head_wait_to_write_hold_cycles %0d", ready0_first_low - accepted);
+    if (!afq_ref_model::released_edge.exists(atomic_id)) begin
+      fault($sformatf("write_stream: atomic not released %0d cycles after it was accepted (HEAD_WAIT %0d, acknowledgment %0d)",
+                      cycle - accepted, head_wait, ack_time));
+    end else begin
+      released = afq_ref_model::released_edge[atomic_id];
+      $display("FIGURE release_wait_cycles %0d", released - accepted);
+      $display("FIGURE write_hold_cycles %0d", ready0_low_cycles);
+      wait_cycles(20);
+      if (writes_blocked()) fault("write_stream: ready[0] still low after the atomic left");
+      reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+      if (status[27] !== 1'b0) fault($sformatf("write_stream: STATUS %h after the atomic left", status));
+    end
+
+    // HEAD_WAIT off: the atomic waits for as long as the stream lasts
+    reg_write(afq_ref_model::ADDR_HEAD_WAIT, 0);
+    wait_cycles(400);
+    atomic_flit = lane_flit(ATOMIC, 5);
+    atomic_id = id_of(atomic_flit);
+    send_directed(-1, atomic_flit, cycle + 1);
+    wait_until_accepted(atomic_id, "write_stream, HEAD_WAIT off");
+    mark_ready0();
+    wait_cycles(3 * (head_wait + ack_time));
+    if (ready0_first_low >= 0)
+      fault($sformatf("write_stream: ready[0] fell on every lane with HEAD_WAIT 0, %0d cycles after the atomic",
+                      ready0_first_low - afq_ref_model::accepted_edge[atomic_id]));
+    if (afq_ref_model::released_edge.exists(atomic_id))
+      $display("with HEAD_WAIT 0 the atomic left %0d cycles after it was accepted",
+               afq_ref_model::released_edge[atomic_id] - afq_ref_model::accepted_edge[atomic_id]);
+    stream_peer = -1;
+    ready0_mark = -1;
+    drain("write_stream");
+  endtask
+
+  // FAR-END RESET WITH FLITS HELD BY THE FABRIC
+  // The fabric keeps 40 VC0 flits of one link when the far end alone resets. After the restart the
+  // far end sends as fast as its credit allows, and the fabric's buffer must never overflow.
+  task automatic test_far_held();
+    int link;
+    int size;
+    int held;
+    int waited;
+    link = int'(seed % 4);
+    bring_up();
+    size = int'(afq_ref_model::rx_size[WRITE]);
+    fab_hold_credit[link][WRITE] = 1'b1;
+    far_kind_weight[link] = '{1, 0, 0};
+    far_send_count[link] = 40;
+    far_send_pct[link] = 100;
+    waited = 0;
+    while (fab_occupancy[link][WRITE] < 40 || far_dut_unacked[link] != 0) begin
+      wait_cycles(1);
+      if (++waited > 400) fail($sformatf("far_held: fab_rx%0d holds only %0d VC0 flits", link, fab_occupancy[link][WRITE]));
+    end
+    wait_cycles(40);
+    held = fab_occupancy[link][WRITE];
+    $display("far end %0d resets with fab_rx%0d holding %0d VC0 flits against RX_SIZE_VC0 %0d", link, link, held,
+             size);
+    if (held != 40) fail($sformatf("far_held: fab_rx%0d holds %0d VC0 flits, 40 intended", link, held));
+
+    // the far end alone resets, then sends all it may
+    far_send_pct[link] = 0;
+    far_send_count[link] = -1;
+    far_reset_request[link] = 1'b1;
+    while (far_reset_request[link]) wait_cycles(1);
+    waited = 0;
+    while (block_restarts_allowed[link] != 0) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("far_held: link %0d did not restart", link));
+    end
+    wait_links_up("far_held");
+    far_send_pct[link] = 100;
+    wait_cycles(300);
+    $display("fab_rx%0d holds %0d VC0 flits after the restart, at most %0d, the far end has %0d credits left", link,
+             fab_occupancy[link][WRITE], fab_peak_occupancy[link][WRITE], far_credit_left[link][WRITE]);
+    if (fab_occupancy[link][WRITE] != size || far_credit_left[link][WRITE] != 0)
+      fail($sformatf("far_held: fab_rx%0d holds %0d VC0 flits with %0d credits left at the far end, RX_SIZE_VC0 %0d",
+                     link, fab_occupancy[link][WRITE], far_credit_left[link][WRITE], size));
+
+    // the held credits return while the far end keeps sending
+    fab_hold_credit[link][WRITE] = 1'b0;
+    wait_cycles(400);
+    far_send_pct[link] = 0;
+    waited = 0;
+    while (fab_occupancy[link][WRITE] != 0) begin
+      wait_cycles(1);
+      if (++waited > 400) fail($sformatf("far_held: fab_rx%0d did not drain", link));
+    end
+    wait_cycles(80);
+    $display("FIGURE far_held_peak_occupancy %0d", fab_peak_occupancy[link][WRITE]);
+    $display("FIGURE far_credit_after_return %0d", far_credit_left[link][WRITE]);
+    if (fab_peak_occupancy[link][WRITE] != size)
+      fail($sformatf("far_held: fab_rx%0d peaked at %0d VC0 flits, RX_SIZE_VC0 %0d", link,
+                     fab_peak_occupancy[link][WRITE], size));
+    if (far_credit_left[link][WRITE] != size)
+      fail($sformatf("far_held: far end %0d has %0d VC0 credits with fab_rx%0d empty, RX_SIZE_VC0 %0d", link,
+                     far_credit_left[link][WRITE], link, size));
+    drain("far_held");
+  endtask
+
+  // LOST ACKNOWLEDGMENTS
+  // The far ends that hold the acknowledgments of three writes to one peer reset alone. The peer's
+  // entry must expire, the atomics that wait for those writes must be discarded, and the peer must
+  // work normally once the entry is free again.
+  task automatic test_lost_acks();
+    int peer;
+    int neighbour;
+    int fence_timeout;
+    flit_t flit;
+    int unsigned first_write;
+    int unsigned late_atomic;
+    int unsigned neighbour_atomic;
+    int unsigned new_write;
+    int unsigned new_atomic;
+    int holder;
+    int doomed;
+    int waited;
+    longint last_ack;
+    longint expired;
+    longint freed;
+    logic [31:0] value;
+    peer = 37;
+    neighbour = 53;                    // same queue, no writes
+    fence_timeout = 1024;
+    bring_up();
+    soft_registers = 1'b1;
+    reg_check(afq_ref_model::ADDR_FENCE_TIMEOUT);
+    reg_check(afq_ref_model::ADDR_EXPIRED_ENTRIES);
+    reg_check(afq_ref_model::ADDR_DISCARDED_ATOMICS);
+    reg_write(afq_ref_model::ADDR_FENCE_TIMEOUT, fence_timeout);
+    reg_check(afq_ref_model::ADDR_FENCE_TIMEOUT);
+    reg_write(afq_ref_model::ADDR_EXPIRED_ENTRIES, 32'hFFFF_FFFF);
+    reg_check(afq_ref_model::ADDR_EXPIRED_ENTRIES);
+    reg_write(afq_ref_model::ADDR_DISCARDED_ATOMICS, 32'hFFFF_FFFF);
+    reg_check(afq_ref_model::ADDR_DISCARDED_ATOMICS);
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+
+    // four writes to the peer, of which only the first will be acknowledged
+    flit = lane_flit(WRITE, peer);
+    first_write = id_of(flit);
+    send_directed(0, flit, cycle + 1);
+    wait_until_accepted(first_write, "lost_acks");
+    waited = 0;
+    while (total_pending_acks() != 1) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("lost_acks: the first write was not taken");
+    end
+    holder = 0;
+    for (int i = 0; i < 4; i++) if (far_pending_acks[i] != 0) holder = i;
+    for (int n = 1; n < 4; n++) send_directed(n, lane_flit(WRITE, peer), cycle + 1);
+    waited = 0;
+    while (total_pending_acks() != 4) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("lost_acks: %0d of 4 writes taken", total_pending_acks()));
+    end
+
+    // three atomics to the peer, one to a neighbour behind them and one to another queue
+    for (int n = 0; n < 3; n++) send_directed(-1, lane_flit(ATOMIC, peer), cycle + 1);
+    flit = lane_flit(ATOMIC, neighbour);
+    neighbour_atomic = id_of(flit);
+    send_directed(-1, flit, cycle + 1);
+    send_directed(-1, lane_flit(ATOMIC, 6), cycle + 1);
+    while (directed_atomic.size() != 0) wait_cycles(1);
+    wait_cycles(40);
+    if (afq_ref_model::queue_depth(peer % 16) != 4)
+      fail($sformatf("lost_acks: queue %0d holds %0d atomics, 4 expected", peer % 16, afq_ref_model::queue_depth(peer % 16)));
+
+    // the last acknowledgment, then the far ends holding the other three reset alone
+    far_ack_release[holder] = 1;
+    waited = 0;
+    while (!afq_ref_model::writes[first_write].acked) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("lost_acks: the first write was not acknowledged");
+    end
+    last_ack = afq_ref_model::writes[first_write].ack_edge;
+    wait_cycles(10);
+    for (int i = 0; i < 4; i++) begin
+      if (far_dut_unacked[i] != 0) fail($sformatf("lost_acks: link %0d busy at the far-end reset", i));
+      if (far_pending_acks[i] != 0) begin
+        $display("far end %0d resets with %0d acknowledgments of writes to peer %0d", i, far_pending_acks[i], peer);
+        far_reset_request[i] = 1'b1;
+      end
+    end
+    afq_ref_model::writes_lost(peer);
+    doomed = afq_ref_model::doomed_count(peer);
+    wait_cycles(2);
+    waited = 0;
+    while (block_restarts_allowed[0] + block_restarts_allowed[1] + block_restarts_allowed[2] +
+           block_restarts_allowed[3] != 0) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("lost_acks: the links did not restart");
+    end
+    wait_links_up("lost_acks");
+
+    // expiry: ready[0] falls on every lane
+    mark_ready0();
+    while (ready0_first_low < 0) begin
+      wait_cycles(1);
+      if (cycle > last_ack + 2 * fence_timeout + 64)
+        fail($sformatf("lost_acks: no entry expired %0d cycles after the last acknowledgment, FENCE_TIMEOUT %0d",
+                       cycle - last_ack, fence_timeout));
+    end
+    expired = ready0_first_low;
+    mark_ready0();
+    $display("FIGURE expiry_after_last_ack_cycles %0d", expired - last_ack);
+    if (expired < last_ack + fence_timeout)
+      fault($sformatf("lost_acks: writes held %0d cycles after the last acknowledgment, before FENCE_TIMEOUT %0d",
+                      expired - last_ack, fence_timeout));
+    afq_ref_model::entry_expired();
+    reg_read(afq_ref_model::ADDR_STATUS, value, read_response);
+    if (value[28] !== 1'b1) fault($sformatf("lost_acks: STATUS %h with an entry expired", value));
+    reg_check(afq_ref_model::ADDR_EXPIRED_ENTRIES);
+
+    // an atomic accepted while the entry is expired is discarded too; the neighbour then leaves
+    flit = lane_flit(ATOMIC, peer);
+    late_atomic = id_of(flit);
+    send_directed(-1, flit, cycle + 1);
+    wait_until_accepted(late_atomic, "lost_acks");
+    doomed = afq_ref_model::doomed_count(peer);
+    waited = 0;
+    while (!afq_ref_model::released_edge.exists(neighbour_atomic)) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("lost_acks: the atomic to peer %0d behind the discarded ones never left", neighbour));
+    end
+    $display("FIGURE neighbour_release_after_expiry_cycles %0d", afq_ref_model::released_edge[neighbour_atomic] - expired);
+    waited = 0;
+    value = 0;
+    while (value != 32'(afq_ref_model::discarded_atomics + afq_ref_model::doomed_count(peer)) && waited < 10) begin
+      reg_read(afq_ref_model::ADDR_DISCARDED_ATOMICS, value, read_response);
+      waited++;
+    end
+    $display("DISCARDED_ATOMICS reads %0d, %0d atomics waited for the lost writes", value,
+             afq_ref_model::discarded_atomics + afq_ref_model::doomed_count(peer));
+    afq_ref_model::discard_doomed(peer);
+    afq_tb_scoreboard::collect_discards();
+    reg_check(afq_ref_model::ADDR_DISCARDED_ATOMICS);
+
+    // the entry is freed two period boundaries later
+    while (ready0_first_high < 0) begin
+      wait_cycles(1);
+      if (cycle > expired + 2 * fence_timeout + 64)
+        fail($sformatf("lost_acks: writes still held %0d cycles after the entry expired, FENCE_TIMEOUT %0d",
+                       cycle - expired, fence_timeout));
+    end
+    freed = ready0_first_high;
+    ready0_mark = -1;
+    $display("FIGURE expired_hold_cycles %0d", freed - expired);
+    if (freed < expired + fence_timeout)
+      fault($sformatf("lost_acks: writes held only %0d cycles after the entry expired, FENCE_TIMEOUT %0d",
+                      freed - expired, fence_timeout));
+    reg_read(afq_ref_model::ADDR_STATUS, value, read_response);
+    if (value[28] !== 1'b0) fault($sformatf("lost_acks: STATUS %h after the entry was freed", value));
+    afq_tb_scoreboard::writes_written_off(peer, freed);
+
+    // a new write and atomic to the peer
+    flit = lane_flit(WRITE, peer);
+    new_write = id_of(flit);
+    send_directed(0, flit, cycle + 1);
+    wait_until_accepted(new_write, "lost_acks, new write");
+    waited = 0;
+    while (total_pending_acks() != 1) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("lost_acks: the new write was not taken");
+    end
+    for (int i = 0; i < 4; i++) if (far_pending_acks[i] != 0) holder = i;
+    flit = lane_flit(ATOMIC, peer);
+    new_atomic = id_of(flit);
+    send_directed(-1, flit, cycle + 1);
+    wait_until_accepted(new_atomic, "lost_acks, new atomic");
+    wait_cycles(60);
+    if (afq_ref_model::released_edge.exists(new_atomic)) fail("lost_acks: the new atomic left before its write's acknowledgment");
+    far_ack_release[holder] = 1;
+    waited = 0;
+    while (!afq_ref_model::released_edge.exists(new_atomic)) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("lost_acks: the new atomic was not released after its write's acknowledgment");
+    end
+    $display("FIGURE new_ack_to_release_cycles %0d",
+             afq_ref_model::released_edge[new_atomic] - afq_ref_model::writes[new_write].ack_edge);
+    reg_expect(afq_ref_model::ADDR_DROPPED_ACKS, 32'd0, "DROPPED_ACKS");
+    reg_check(afq_ref_model::ADDR_EXPIRED_ENTRIES);
+    reg_check(afq_ref_model::ADDR_DISCARDED_ATOMICS);
+    drain("lost_acks");
+  endtask
+
+  // REGISTER RESET WHILE THE CORE RUNS
+  // After one core reset the core runs in a new epoch with programmed buffer sizes. A register reset
+  // in mid-traffic must leave the epoch, the reset count, the sizes and ACK_LIFETIME alone.
+  task automatic test_cfg_reset_epoch();
+    int sizes[4];
+    flit_t flit;
+    int unsigned write_id;
+    int unsigned atomic_id;
+    logic epoch_in_use;
+    logic [2:0] session_in_use;
+    longint reset_end;
+    int link;
+    int waited;
+    sizes = '{96, 80, 72, 100};
+    bring_up(sizes[0], sizes[1], sizes[2], sizes[3]);
+    soft_registers = 1'b1;
+    afq_ref_model::judge_write_hold = 1'b1;
+    reg_check(afq_ref_model::ADDR_ACK_LIFETIME);
+    reg_write(afq_ref_model::ADDR_ACK_LIFETIME, 300);
+    reg_check(afq_ref_model::ADDR_ACK_LIFETIME);
+
+    core_reset_pulse(20, 0);
+    wait_links_up("cfg_reset_epoch");
+    check_sessions("cfg_reset_epoch");
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+    epoch_in_use = afq_ref_model::core_epoch;
+    session_in_use = afq_ref_model::core_session;
+    $display("the core runs in epoch %0d, session %0d", epoch_in_use, session_in_use);
+    if (epoch_in_use !== 1'b1) fault("cfg_reset_epoch: the core reset did not bring epoch 1");
+    reg_write(afq_ref_model::ADDR_SCRATCH, 32'h1234_5678);
+
+    // Traffic, and a write whose acknowledgment comes after the register reset with an atomic behind
+    // it. Lane traffic keeps away from peer 5 and sends no atomic, so the atomic waits for its write alone.
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 60;
+      far_ack_delay[i] = 400;
+      fab_send_pct[i] = 70;
+      fab_kind_weight[i] = '{3, 0, 3, 1};
+    end
+    fab_peer_low = 100;
+    wait_cycles(300);
+    flit = lane_flit(WRITE, 5);
+    write_id = id_of(flit);
+    send_directed(0, flit, cycle + 1);
+    wait_until_accepted(write_id, "cfg_reset_epoch");
+    flit = lane_flit(ATOMIC, 5);
+    atomic_id = id_of(flit);
+    send_directed(-1, flit, cycle + 1);
+    wait_until_accepted(atomic_id, "cfg_reset_epoch");
+    wait_cycles(60);
+    if (afq_ref_model::writes[write_id].acked || afq_ref_model::released_edge.exists(atomic_id))
+      fail("cfg_reset_epoch: the write was acknowledged before the register reset");
+
+    register_reset(40);
+    reset_end = cycle;
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+    for (int v = 0; v < 4; v++) reg_check(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v));
+    reg_check(afq_ref_model::ADDR_ACK_LIFETIME);
+    reg_check(afq_ref_model::ADDR_SCRATCH);
+    reg_check(afq_ref_model::ADDR_LOST_FLITS);
+    reg_check(afq_ref_model::ADDR_LOST_ENTRIES);
+    reg_check(afq_ref_model::ADDR_LOST_ATOMICS);
+
+    // the acknowledgments of the epoch in use still count
+    waited = 0;
+    while (!afq_ref_model::released_edge.exists(atomic_id)) begin
+      wait_cycles(1);
+      if (++waited > 1500) fail("cfg_reset_epoch: the atomic was not released after the register reset");
+    end
+    $display("write acknowledged %0d cycles after the register reset ended, atomic released %0d cycles after",
+             afq_ref_model::writes[write_id].ack_edge - reset_end, afq_ref_model::released_edge[atomic_id] - reset_end);
+    if (afq_ref_model::writes[write_id].ack_edge < reset_end)
+      fail("cfg_reset_epoch: the write was acknowledged before the register reset ended");
+    drain("cfg_reset_epoch, register reset");
+    reg_expect(afq_ref_model::ADDR_DROPPED_ACKS, 32'd0, "DROPPED_ACKS after the register reset");
+
+    // a link restart takes the programmed sizes
+    link = int'(seed % 4);
+    far_soft_limits = 1'b1;
+    wait_cycles(40);
+    far_reset_request[link] = 1'b1;
+    while (far_reset_request[link]) wait_cycles(1);
+    waited = 0;
+    while (block_restarts_allowed[link] != 0) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("cfg_reset_epoch: link %0d did not restart", link));
+    end
+    wait_links_up("cfg_reset_epoch, link restart");
+    far_send_pct[link] = 100;
+    far_kind_weight[link] = '{1, 1, 2};
+    wait_cycles(300);
+    far_send_pct[link] = 0;
+    drain("cfg_reset_epoch, link restart");
+    wait_cycles(80);
+    for (int v = 0; v < 4; v++) begin
+      $display("FIGURE restart_credit_vc%0d %0d", v, far_credit_left[link][v]);
+      if (far_credit_left[link][v] != sizes[v])
+        fault($sformatf("cfg_reset_epoch: far end %0d has %0d VC%0d credits after the link restarted, RX_SIZE_VC%0d is %0d",
+                        link, far_credit_left[link][v], v, v, sizes[v]));
+    end
+
+    // a further core reset takes a new epoch and session
+    core_reset_pulse(20, 0);
+    wait_links_up("cfg_reset_epoch, second core reset");
+    check_sessions("cfg_reset_epoch, second core reset");
+    $display("the core runs in epoch %0d, session %0d", afq_ref_model::core_epoch, afq_ref_model::core_session);
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+    for (int i = 0; i < 4; i++) begin
+      far_send_pct[i] = 60;
+      fab_send_pct[i] = 70;
+      far_ack_delay[i] = 24;
+    end
+    wait_cycles(300);
+    drain("cfg_reset_epoch, second core reset");
+  endtask
+
+  // TWO CLOSE CORE RESETS
+  // Two core resets bring the epoch back, so an acknowledgment held by a far end over both names an
+  // epoch and entry that a new write can carry again. ACK_LIFETIME must keep such a write out until
+  // the acknowledgment has come.
+  task automatic test_double_reset();
+    int peers[4];
+    int unsigned old_ids[4];
+    int stale[4];
+    int stale_entries[$];
+    int lifetime;
+    flit_t flit;
+    int unsigned write_id;
+    int unsigned atomic_id;
+    logic old_epoch;
+    longint second_start;
+    longint reset_end;
+    longint hold_end;
+    bit stale_sent;
+    bit reused;
+    bit early;
+    int waited;
+    int entry;
+    peers = '{5, 6, 7, 8};
+    lifetime = 2048;
+    bring_up();
+    soft_registers = 1'b1;
+    afq_ref_model::judge_write_hold = 1'b1;
+    reg_write(afq_ref_model::ADDR_ACK_LIFETIME, lifetime);
+    reg_check(afq_ref_model::ADDR_ACK_LIFETIME);
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+
+    // writes whose acknowledgments the far ends keep over both resets
+    for (int n = 0; n < 4; n++) begin
+      flit = lane_flit(WRITE, peers[n]);
+      old_ids[n] = id_of(flit);
+      send_directed(n, flit, cycle + 1 + n);
+    end
+    waited = 0;
+    while (total_pending_acks() != 4) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("double_reset: %0d of 4 writes taken", total_pending_acks()));
+    end
+    for (int n = 0; n < 4; n++) stale_entries.push_back(int'(afq_tb_scoreboard::write_entry[old_ids[n]]));
+    for (int i = 0; i < 4; i++) stale[i] = far_pending_acks[i];
+    old_epoch = afq_ref_model::core_epoch;
+    $display("writes to peers 5 to 8 in epoch %0d hold entries %p", old_epoch, stale_entries);
+    wait_cycles(20);
+
+    // the second reset begins soon after the links came up from the first
+    core_reset_pulse(10, 0);
+    wait_links_up("double_reset, first core reset");
+    second_start = cycle;
+    core_reset_pulse(10, 0);
+    reset_end = cycle;
+    mark_ready0();
+    hold_end = afq_ref_model::write_hold_end();
+    wait_links_up("double_reset, second core reset");
+    check_sessions("double_reset");
+    if (afq_ref_model::core_epoch !== old_epoch)
+      fail($sformatf("double_reset: epoch %0d after two core resets, %0d before", afq_ref_model::core_epoch, old_epoch));
+    wait_cycles(64);
+    early = ready0_first_high >= 0 && ready0_first_high < hold_end - 64;
+    if (early)
+      fault($sformatf("double_reset: ready[0] rose %0d cycles after the second core reset began, ACK_LIFETIME %0d holds it for %0d",
+                      ready0_first_high - second_start, lifetime, hold_end - second_start));
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+    reg_check(afq_ref_model::ADDR_LOST_ENTRIES);
+
+    // The write to peer 9 waits at lane 0. The held acknowledgments leave once it is taken or, at
+    // the latest, halfway through ACK_LIFETIME.
+    flit = lane_flit(WRITE, 9);
+    write_id = id_of(flit);
+    send_directed(0, flit, cycle + 1);
+    stale_sent = 1'b0;
+    while (!afq_tb_scoreboard::pending.exists(write_id)) begin
+      wait_cycles(1);
+      if (!stale_sent && cycle >= second_start + longint'(lifetime)) begin
+        for (int i = 0; i < 4; i++) far_ack_release[i] = stale[i];
+        stale_sent = 1'b1;
+      end
+      if (cycle > hold_end + 400) fail("double_reset: the write to peer 9 was never accepted");
+    end
+    flit = lane_flit(ATOMIC, 9);
+    atomic_id = id_of(flit);
+    send_directed(-1, flit, cycle + 1);
+    wait_until_accepted(atomic_id, "double_reset");
+    waited = 0;
+    while (!afq_tb_scoreboard::write_entry.exists(write_id)) begin
+      wait_cycles(1);
+      if (++waited > 100) fail("double_reset: the write to peer 9 was not sent");
+    end
+    entry = int'(afq_tb_scoreboard::write_entry[write_id]);
+    reused = 1'b0;
+    foreach (stale_entries[n]) if (stale_entries[n] == entry) reused = 1'b1;
+    $display("the write to peer 9 was accepted %0d cycles after the second core reset began and took entry %0d%s",
+             afq_ref_model::writes[write_id].accept_edge - second_start, entry,
+             reused ? ", which a held acknowledgment names" : "");
+    if (!stale_sent) begin
+      for (int i = 0; i < 4; i++) far_ack_release[i] = stale[i];
+      stale_sent = 1'b1;
+    end
+    waited = 0;
+    while (far_stale_slots[0] + far_stale_slots[1] + far_stale_slots[2] + far_stale_slots[3] != 4) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("double_reset: the held acknowledgments were not sent");
+    end
+    wait_cycles(60);
+    if (afq_ref_model::released_edge.exists(atomic_id)) fail("double_reset: the atomic to peer 9 left before its write was acknowledged");
+
+    // ready[0] and EPOCH[3] over the hold
+    $display("FIGURE write_hold_cycles %0d", ready0_first_high - second_start);
+    if (!early && ready0_first_high < hold_end - 64)
+      fault($sformatf("double_reset: ready[0] rose %0d cycles after the second core reset began, ACK_LIFETIME %0d holds it for %0d",
+                      ready0_first_high - second_start, lifetime, hold_end - second_start));
+    if (ready0_first_high > hold_end + 64)
+      fault($sformatf("double_reset: ready[0] rose only %0d cycles after the second core reset began",
+                      ready0_first_high - second_start));
+    ready0_mark = -1;
+    reg_expect(afq_ref_model::ADDR_DROPPED_ACKS, 32'd4, "DROPPED_ACKS after the held acknowledgments");
+    while (cycle < hold_end + 64) wait_cycles(1);
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    waited = 0;
+    while (!afq_ref_model::released_edge.exists(atomic_id)) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("double_reset: the atomic to peer 9 was not released after its write's acknowledgment");
+    end
+    drain("double_reset");
+  endtask
+
   // TEST SELECTION
+  // Each test runs in a process of its own. Held in one process, all of them made a single function
+  // of the compiled bench, which took the C++ compiler several times longer.
+  bit selected;
+
+  function automatic bit known_test(string name);
+    case (name)
+      "workload", "release_burst", "latency", "link_errors", "credit_one", "full", "saturate", "same_peer",
+      "core_reset", "far_reset", "cfg_reset", "registers", "replay_stream", "write_stream", "far_held",
+      "lost_acks", "cfg_reset_epoch", "double_reset": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   initial begin
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1561,25 +2329,153 @@ module afq_tb;
     if (!$value$plusargs("trace_link=%d", trace_link)) trace_link = -1;
     defaults();
     afq_ref_model::start();
-    case (test_name)
-      "workload": test_workload();
-      "release_burst": test_release_burst();
-      "latency": test_latency();
-      "link_errors": test_link_errors();
-      "credit_one": test_credit_one();
-      "full": test_full();
-      "saturate": test_saturate();
-      "same_peer": test_same_peer();
-      "core_reset": test_core_reset();
-      "far_reset": begin
-        bring_up();
-        far_reset_phase(int'(seed % 4));
-      end
-      "cfg_reset": test_cfg_reset();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish();
+    if (!known_test(test_name)) fail($sformatf("unknown test %s", test_name));
+    selected = 1'b1;
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "workload") begin
+      test_workload();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "release_burst") begin
+      test_release_burst();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "latency") begin
+      test_latency();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "link_errors") begin
+      test_link_errors();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "credit_one") begin
+      test_credit_one();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "full") begin
+      test_full();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "saturate") begin
+      test_saturate();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "same_peer") begin
+      test_same_peer();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "far_reset") begin
+      bring_up();
+      far_reset_phase(int'(seed % 4));
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "registers") begin
+      test_registers();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "replay_stream") begin
+      test_replay_stream();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "write_stream") begin
+      test_write_stream();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "far_held") begin
+      test_far_held();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "lost_acks") begin
+      test_lost_acks();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "cfg_reset_epoch") begin
+      test_cfg_reset_epoch();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "double_reset") begin
+      test_double_reset();
+      finish();
+    end
   end
 
 endmodule

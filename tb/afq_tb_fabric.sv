@@ -112,12 +112,15 @@ module afq_tb_fabric (
           credit_due[link][vc].delete();
           fab_delivered[link][vc] -= longint'(occupancy[link][vc]);
           occupancy[link][vc] = 0;
-        end else if (credit_due[link][vc].size() > 0 && credit_due[link][vc][0] <= cycle) begin
+        end else if (credit_due[link][vc].size() > 0 && credit_due[link][vc][0] <= cycle &&
+                     !fab_hold_credit[link][vc]) begin
           void'(credit_due[link][vc].pop_front());
           rx_credit[link][vc] = 1'b1;
           occupancy[link][vc]--;
           fab_returned[link][vc]++;
         end
+        fab_occupancy[link][vc] = occupancy[link][vc];
+        if (occupancy[link][vc] > fab_peak_occupancy[link][vc]) fab_peak_occupancy[link][vc] = occupancy[link][vc];
       end
     end
 

@@ -64,6 +64,10 @@ module afq_tb_far_end #(
   logic [11:0] spent[4];
   int unsigned next_id;
   longint acks_sent_total;             // acknowledgment flits sent since INIT
+  bit ack_frozen;
+  logic [9:0] frozen_ack;
+  logic [9:0] ack_sent;                // ack field of the last header sent in UP
+  logic [9:0] block_next;              // next new sequence number of the block, from headers taken in UP
 
   // RECEIVE STATE
   logic [9:0] expected;
@@ -81,6 +85,7 @@ module afq_tb_far_end #(
   longint delivered_at_init[4];        // fabric deliveries when this end entered INIT
   longint delivered_at_up[4];          // and when it came up
   longint fabric_history[4][64];
+  bit limit_reported;
 
   function automatic int unsigned pick_word();
     random_state ^= random_state << 13;
@@ -126,6 +131,10 @@ module afq_tb_far_end #(
     ready_broken = 1'b0;
     judge_up_flit = 1'b0;
     up_flit_pending = 1'b0;
+    ack_frozen = 1'b0;
+    ack_sent = '0;
+    block_next = '0;
+    limit_reported = 1'b0;
     for (int v = 0; v < 4; v++) begin
       limit[v] = '0;
       spent[v] = '0;
@@ -190,6 +199,12 @@ module afq_tb_far_end #(
     end
   end
 
+  // A write tagged before the block's last core reset is gone from the model, also when two resets
+  // have brought the epoch back.
+  function automatic bit stale(pending_ack_t slot);
+    return slot.tag[7] !== afq_ref_model::core_epoch || !afq_ref_model::is_write(slot.id);
+  endfunction
+
   // RECEIVED FLIT
   function automatic void take_flit(flit_t flit);
     logic [1:0] vc;
@@ -214,6 +229,12 @@ module afq_tb_far_end #(
   // The limit is size - held + returned since INIT, which is size + all returns - all deliveries up to
   // the block's INIT entry. That entry lies between this end's INIT and its coming up, and returns may
   // take up to 63 cycles to reach the header.
+  function automatic void limit_failure(string message);
+    if (!far_soft_limits) fail(message);
+    else if (!limit_reported) fault(message);
+    limit_reported = 1'b1;
+  endfunction
+
   function automatic void check_block_limits(header_t header);
     logic [11:0] advertised;
     logic [11:0] most;
@@ -228,10 +249,10 @@ module afq_tb_far_end #(
         least = 12'(fabric_history[v][6'(cycle + 1)] - delivered_at_up[v]);
       end
       if (12'(most - advertised) >= 12'd2048)
-        fail($sformatf("link %0d advertises VC%0d limit %0d, above size %0d less held plus returned (%0d)", LINK,
+        limit_failure($sformatf("link %0d advertises VC%0d limit %0d, above size %0d less held plus returned (%0d)", LINK,
                        v, header[22 + 12 * v +: 12], far_dut_size[LINK][v], $signed(most)));
       if (12'(advertised - least) >= 12'd2048)
-        fail($sformatf("link %0d advertises VC%0d limit %0d, below size %0d less held plus returned 63 cycles ago (%0d)",
+        limit_failure($sformatf("link %0d advertises VC%0d limit %0d, below size %0d less held plus returned 63 cycles ago (%0d)",
                        LINK, v, header[22 + 12 * v +: 12], far_dut_size[LINK][v], $signed(least)));
     end
   endfunction
@@ -423,6 +444,9 @@ module afq_tb_far_end #(
       end
 
       if (taken && (code == CODE_ACK || code == CODE_NAK)) begin
+        if (!in_valid) block_next = header_seq;
+        else if (10'(header_seq + 10'd1 - block_next) >= 10'd1 && 10'(header_seq + 10'd1 - block_next) <= 10'd511)
+          block_next = header_seq + 10'd1;
 
         // cumulative acknowledgment
         distance = header_ack - tx_oldest;
@@ -532,13 +556,13 @@ module afq_tb_far_end #(
                                       LINK);
             send_valid = 1'b1;
             acks_sent_total++;
-            if (first_slot.tag[7] !== afq_ref_model::core_epoch) far_stale_slots[LINK]++;
+            if (stale(first_slot)) far_stale_slots[LINK]++;
             else afq_tb_scoreboard::write_acked(first_slot.id, cycle + 1);
             if (second) begin
-              if (second_slot.tag[7] !== afq_ref_model::core_epoch) far_stale_slots[LINK]++;
+              if (stale(second_slot)) far_stale_slots[LINK]++;
               else afq_tb_scoreboard::write_acked(second_slot.id, cycle + 1);
             end
-          end else if (far_send_pct[LINK] > 0) begin
+          end else if (far_send_pct[LINK] > 0 && far_send_count[LINK] != 0) begin
             draw = pick(0, 99);
             if (draw < far_send_pct[LINK]) begin
               total = far_kind_weight[LINK][0] + far_kind_weight[LINK][1] + far_kind_weight[LINK][2];
@@ -552,6 +576,7 @@ module afq_tb_far_end #(
                                       {pick_word(), pick_word(), 10'(pick_word())});
                 send_valid = 1'b1;
                 afq_tb_scoreboard::far_sent(LINK, send_flit);
+                if (far_send_count[LINK] > 0) far_send_count[LINK]--;
               end
             end
           end
@@ -581,7 +606,14 @@ module afq_tb_far_end #(
     far_force_nak[LINK] = 1'b0;
     if (state == UP) judge_up_flit = 1'b0;
 
-    send_header = make_header(send_seq, (state == UP) ? expected : 10'd0, send_code,
+    // a frozen ack field leaves the block's flits unacknowledged although they are taken
+    if (!far_freeze_ack[LINK] || state != UP) ack_frozen = 1'b0;
+    else if (!ack_frozen) begin
+      ack_frozen = 1'b1;
+      frozen_ack = expected;
+    end
+    if (state == UP) ack_sent = ack_frozen ? frozen_ack : expected;
+    send_header = make_header(send_seq, (state == UP) ? ack_sent : 10'd0, send_code,
                               12'(size[0] - held_at_init[0]) + returned[0],
                               12'(size[1] - held_at_init[1]) + returned[1],
                               12'(size[2] - held_at_init[2]) + returned[2],
@@ -628,7 +660,7 @@ module afq_tb_far_end #(
       $display("%0d: link %0d in  %s %s seq %0d ack %0d%s", cycle, LINK,
                send_crc == crc32(send_header, send_valid, send_flit) ? "good" : "BAD ",
                send_code == CODE_ACK ? "ACK  " : send_code == CODE_NAK ? "NAK  " :
-               send_code == CODE_INIT ? "INIT " : "READY", send_seq, (state == UP) ? expected : 10'd0,
+               send_code == CODE_INIT ? "INIT " : "READY", send_seq, (state == UP) ? ack_sent : 10'd0,
                send_valid ? $sformatf(" flit %08h kind %0d", id_of(send_flit), kind_of(send_flit)) : "");
     if (send_valid) far_tx_flits[LINK]++;
     out_valid = send_valid;
@@ -641,7 +673,11 @@ module afq_tb_far_end #(
                own_session(), seen);
     far_state[LINK] = state;
     far_pending_acks[LINK] = acks.size();
-    for (int v = 0; v < 4; v++) far_occupancy[LINK][v] = occupancy[v];
+    for (int v = 0; v < 4; v++) begin
+      far_occupancy[LINK][v] = occupancy[v];
+      far_credit_left[LINK][v] = credit(v);
+    end
+    far_block_unacked[LINK] = (state == UP) ? int'(10'(block_next - ack_sent)) : 0;
   end
 
 endmodule

@@ -49,6 +49,9 @@ package afq_tb_pkg;
   int far_break_ready[4];              // READY headers still to be corrupted
   bit far_mute_on_restart[4];          // corrupt every cycle once the block sends a new session
   bit far_mute[4];
+  int far_send_count[4];               // new flits still to send, -1 without limit
+  bit far_freeze_ack[4];               // headers keep the ack field they had when it was set
+  bit far_soft_limits;                 // a wrong advertised limit is reported once and the test goes on
 
   // FAR-END OBSERVATIONS
   int far_state[4];                    // 0 INIT, 1 READY, 2 UP
@@ -76,6 +79,8 @@ package afq_tb_pkg;
   session_t block_session[4];          // last session the block sent in a good header
   int block_session_changes[4];
   int far_up_taken_early[4];           // flits the block took in the header that brought it up
+  int far_credit_left[4][4];           // credit towards the block after this cycle
+  int far_block_unacked[4];            // block flits sent and not acknowledged in the last header
 
   // BLOCK RESET WINDOW, SET BY THE TEST
   bit block_in_reset;
@@ -95,6 +100,7 @@ package afq_tb_pkg;
   int fab_credit_max;
   bit fab_rogue;                       // present one flit without its ready now and then
   bit fab_ack_writes;                  // acknowledge writes seen at fab_rx
+  bit fab_hold_credit[4][4];           // keep the flits of this link and VC, return no credit
 
   // FABRIC OBSERVATIONS
   int fab_accepted[4][4];              // lane, kind
@@ -102,6 +108,8 @@ package afq_tb_pkg;
   int fab_ready_low_all[4];            // cycles with a VC ready low on every lane
   longint fab_returned[4][4];          // credits returned per link and VC
   longint fab_delivered[4][4];         // flits received per link and VC, less those dropped at core resets
+  int fab_occupancy[4][4];
+  int fab_peak_occupancy[4][4];
 
   // DIRECTED LANE FLITS
   typedef struct {
@@ -117,6 +125,12 @@ package afq_tb_pkg;
     $display("BENCH FAIL %0d: %s", cycle, message);
     fail_count++;
     $fatal(1, "checker failure");
+  endfunction
+
+  // a failure after which the test can still gather evidence
+  function automatic void fault(string message);
+    $display("BENCH FAIL %0d: %s", cycle, message);
+    fail_count++;
   endfunction
 
   // CRC over {header, valid, flit}, most significant bit first

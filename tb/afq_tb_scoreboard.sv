@@ -24,6 +24,8 @@ package afq_tb_scoreboard;
   int lost_at_restart;
   int delivered[4];                    // per kind
   int lost_at_reset;
+  int discarded;                       // atomics the block dropped at a queue head
+  int unsigned link_order[4][$];       // lane flits per link in order of first transmission
 
   // write tag bookkeeping: per peer and entry, writes outstanding and the latest ack edge
   int tag_unacked[int];
@@ -124,11 +126,13 @@ package afq_tb_scoreboard;
     pending[id].seen = 1'b1;
     pending[id].link = link;
     pending[id].session = session;
+    link_order[link].push_back(id);
     case (kind_of(flit))
       ATOMIC: begin
         if (trace) $display("%0d: atomic %08h to peer %0d first sent on link %0d", edge_number, id, peer_of(flit), link);
         problem = afq_ref_model::atomic_released(id, link, edge_number);
         if (problem != "") fail(problem);
+        collect_discards();
       end
       WRITE: begin
         if (flit[21] !== afq_ref_model::write_epoch(id))
@@ -153,6 +157,10 @@ package afq_tb_scoreboard;
     if (!pending.exists(id))
       fail($sformatf("link %0d delivered flit %08h (%032h) that no lane has outstanding", link, id, flit));
     if (!pending[id].seen) link_seen(link, flit, edge_number, session);
+    if (link_order[link].size() == 0 || link_order[link][0] != id)
+      fail($sformatf("far end %0d took flit %08h out of the order in which link %0d first sent its flits", link, id,
+                     link));
+    void'(link_order[link].pop_front());
     if (pending[id].session != session)
       fail($sformatf("far end %0d took flit %08h first sent in block session %0d in session %0d", link, id,
                      pending[id].session, session));
@@ -179,6 +187,36 @@ package afq_tb_scoreboard;
     afq_ref_model::ack_arrived(id, ack_edge);
   endfunction
 
+  // The peer's expired entry has been freed, so its lost writes no longer hold their entry.
+  function automatic void writes_written_off(int peer, longint edge_number);
+    int unsigned ids[$];
+    int key;
+    foreach (write_entry[id]) begin
+      if (write_peer[id] == peer && afq_ref_model::writes.exists(id) && afq_ref_model::writes[id].lost) ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      key = tag_key(peer, int'(write_entry[ids[i]]));
+      tag_unacked[key]--;
+      if (edge_number > tag_last_ack[key]) tag_last_ack[key] = edge_number;
+      write_entry.delete(ids[i]);
+      write_peer.delete(ids[i]);
+    end
+    afq_ref_model::writes_written_off(peer);
+  endfunction
+
+  // atomics the model has written off as dropped at their queue head never leave
+  function automatic void collect_discards();
+    int unsigned id;
+    while (afq_ref_model::discarded_ids.size() > 0) begin
+      id = afq_ref_model::discarded_ids.pop_front();
+      if (trace) $display("atomic %08h discarded", id);
+      if (pending.exists(id) && pending[id].seen)
+        fail($sformatf("atomic %08h was sent on link %0d and also discarded", id, pending[id].link));
+      pending.delete(id);
+      discarded++;
+    end
+  endfunction
+
   // what the core held is gone; returns how many lane flits were lost
   function automatic int core_reset_done();
     int count;
@@ -192,6 +230,7 @@ package afq_tb_scoreboard;
       far_lost += far_expected[link].size();
       far_old[link].delete();
       far_expected[link].delete();
+      link_order[link].delete();
     end
     tag_unacked.delete();
     tag_last_ack.delete();
@@ -224,6 +263,7 @@ package afq_tb_scoreboard;
     far_lost += far_expected[link].size();
     far_expected[link].delete();
     foreach (pending[id]) if (pending[id].seen && pending[id].link == link) lost.push_back(id);
+    link_order[link].delete();
     foreach (lost[i]) begin
       if (!block_in_reset) $display("lane flit %08h lost when link %0d restarted", lost[i], link);
       old_session_ids[lost[i]] = 1'b1;
