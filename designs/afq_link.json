@@ -57,16 +57,11 @@
       "+test=credit_one",
       "+test=full",
       "+test=saturate",
-      "+test=same_peer",
+      "+test=same_peer,double_reset",
       "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=registers",
-      "+test=replay_stream",
-      "+test=write_stream",
-      "+test=far_held",
-      "+test=lost_acks",
-      "+test=cfg_reset_epoch",
-      "+test=double_reset"
+      "+test=cfg_reset,cfg_reset_epoch",
+      "+test=registers,far_held",
+      "+test=replay_stream,write_stream,lost_acks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -201,6 +201,7 @@ module afq_tb;
   // CONTINUOUS CHECKS
   string test_name;
   longint watchdog_cycles = 12000;
+  longint test_start_cycle = 0;
   longint core_reset_cycle = -1;       // cycle at which core_rst_n last fell, -1 when high
   longint cfg_reset_cycle = -1;
   bit started;                         // both resets released once
@@ -223,23 +224,16 @@ module afq_tb;
   int stream_period;
   int stream_lane;
 
-  // partition ports
-  logic [9:0] part_unacked[4];
-  logic [3:0] part_tx_in_valid;
+  // lanes streaming, seen at the ports: bit 0 is the last cycle, set when every lane presented a flit
+  logic [2:0] lanes_busy;
   int peak_unacked[4];
-
-  assign part_unacked[0] = dut.u_link0.stat_unacked;
-  assign part_unacked[1] = dut.u_link1.stat_unacked;
-  assign part_unacked[2] = dut.u_link2.stat_unacked;
-  assign part_unacked[3] = dut.u_link3.stat_unacked;
-  assign part_tx_in_valid = {dut.u_link3.tx_in_valid, dut.u_link2.tx_in_valid, dut.u_link1.tx_in_valid,
-                             dut.u_link0.tx_in_valid};
 
   always begin
     int ready_atomic_lanes;
 
     @(negedge core_clk);
-    if (cycle > watchdog_cycles) fail($sformatf("watchdog: test %s still running", test_name));
+    if (cycle - test_start_cycle > watchdog_cycles) fail($sformatf("watchdog: test %s still running", current_test));
+    lanes_busy = {lanes_busy[1:0], fab_req_valid === 4'hF};
 
     // scan_out is not checked: the RTL drives it low, but a netlist with stitched chains drives
     // the last flip-flop of each chain there, also in functional mode.
@@ -284,8 +278,7 @@ module afq_tb;
     // at most 512 flits unacknowledged on a link
     if (started && core_reset_cycle < 0) begin
       for (int i = 0; i < 4; i++) begin
-        if (!$isunknown(part_unacked[i]) && int'(part_unacked[i]) > peak_unacked[i])
-          peak_unacked[i] = int'(part_unacked[i]);
+        if (far_block_unacked[i] > peak_unacked[i]) peak_unacked[i] = far_block_unacked[i];
         if (peak_unacked[i] > 512) fail($sformatf("link %0d holds %0d unacknowledged flits", i, peak_unacked[i]));
         if (far_block_unacked[i] > 512)
           fail($sformatf("far end %0d has %0d flits of the block unacknowledged", i, far_block_unacked[i]));
@@ -1668,7 +1661,7 @@ module afq_tb;
       while (far_nak_drive_cycle[link] < 0) wait_cycles(1);
       nak_edge = far_nak_drive_cycle[link] + 1;
       while (cycle < nak_edge) wait_cycles(1);
-      if (part_tx_in_valid[link] === 1'b1) in_flight++;
+      if (lanes_busy == 3'b111) in_flight++;
     end
     wait_cycles(100);
     for (int i = 0; i < 4; i++) begin
@@ -1682,9 +1675,9 @@ module afq_tb;
         fail($sformatf("replay_stream: link %0d sent %0d NAKs with no error injected", i,
                        far_dut_naks[i] - dut_naks_before[i]));
     end
-    $display("FIGURE naks_with_partition_input_busy %0d", in_flight);
+    $display("FIGURE naks_with_lanes_streaming %0d", in_flight);
     if (in_flight < naks / 2)
-      fail($sformatf("replay_stream: only %0d of %0d NAKs met a flit at the partition input", in_flight, naks));
+      fail($sformatf("replay_stream: only %0d of %0d NAKs met all lanes streaming", in_flight, naks));
     drain("replay_stream, NAKs");
 
     // acknowledgments frozen, with the replay timer off so that nothing is sent again meanwhile
@@ -2310,6 +2303,39 @@ module afq_tb;
   // Each test runs in a process of its own. Held in one process, all of them made a single function
   // of the compiled bench, which took the C++ compiler several times longer.
   bit selected;
+  string plan[$];
+  string current_test;
+
+  int turn;
+
+  function automatic bit planned(string name);
+    foreach (plan[i]) if (plan[i] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int plan_index(string name);
+    foreach (plan[i]) if (plan[i] == name) return i;
+    return -1;
+  endfunction
+
+  task automatic next_test();
+    if (turn + 1 >= plan.size()) begin
+      finish();
+    end else begin
+      $display("next test %s at cycle %0d", plan[turn + 1], cycle);
+      defaults();
+      started = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        far_power_on_request[i] = 1'b1;
+        far_restarts_allowed[i] = 0;
+        block_restarts_allowed[i] = 0;
+      end
+      wait_cycles(2);
+      test_start_cycle = cycle;
+      current_test = plan[turn + 1];
+      turn = turn + 1;
+    end
+  endtask
 
   function automatic bit known_test(string name);
     case (name)
@@ -2329,152 +2355,222 @@ module afq_tb;
     if (!$value$plusargs("trace_link=%d", trace_link)) trace_link = -1;
     defaults();
     afq_ref_model::start();
-    if (!known_test(test_name)) fail($sformatf("unknown test %s", test_name));
+    // One run may hold several tests, named with commas, each from its own bring-up
+    begin
+      string name;
+      name = "";
+      foreach (test_name[i]) begin
+        if (test_name[i] == ",") begin
+          plan.push_back(name);
+          name = "";
+        end else begin
+          name = {name, string'(test_name[i])};
+        end
+      end
+      plan.push_back(name);
+    end
+    foreach (plan[i]) if (!known_test(plan[i])) fail($sformatf("unknown test %s", plan[i]));
+    current_test = plan[0];
+    turn = 0;
     selected = 1'b1;
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "workload") begin
+    if (planned("workload")) begin
+      order = plan_index("workload");
+      wait (turn == order);
       test_workload();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "release_burst") begin
+    if (planned("release_burst")) begin
+      order = plan_index("release_burst");
+      wait (turn == order);
       test_release_burst();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "latency") begin
+    if (planned("latency")) begin
+      order = plan_index("latency");
+      wait (turn == order);
       test_latency();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "link_errors") begin
+    if (planned("link_errors")) begin
+      order = plan_index("link_errors");
+      wait (turn == order);
       test_link_errors();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "credit_one") begin
+    if (planned("credit_one")) begin
+      order = plan_index("credit_one");
+      wait (turn == order);
       test_credit_one();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "full") begin
+    if (planned("full")) begin
+      order = plan_index("full");
+      wait (turn == order);
       test_full();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "saturate") begin
+    if (planned("saturate")) begin
+      order = plan_index("saturate");
+      wait (turn == order);
       test_saturate();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "same_peer") begin
+    if (planned("same_peer")) begin
+      order = plan_index("same_peer");
+      wait (turn == order);
       test_same_peer();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "core_reset") begin
+    if (planned("core_reset")) begin
+      order = plan_index("core_reset");
+      wait (turn == order);
       test_core_reset();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "far_reset") begin
+    if (planned("far_reset")) begin
+      order = plan_index("far_reset");
+      wait (turn == order);
       bring_up();
       far_reset_phase(int'(seed % 4));
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "cfg_reset") begin
+    if (planned("cfg_reset")) begin
+      order = plan_index("cfg_reset");
+      wait (turn == order);
       test_cfg_reset();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "registers") begin
+    if (planned("registers")) begin
+      order = plan_index("registers");
+      wait (turn == order);
       test_registers();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "replay_stream") begin
+    if (planned("replay_stream")) begin
+      order = plan_index("replay_stream");
+      wait (turn == order);
       test_replay_stream();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "write_stream") begin
+    if (planned("write_stream")) begin
+      order = plan_index("write_stream");
+      wait (turn == order);
       test_write_stream();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "far_held") begin
+    if (planned("far_held")) begin
+      order = plan_index("far_held");
+      wait (turn == order);
       test_far_held();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "lost_acks") begin
+    if (planned("lost_acks")) begin
+      order = plan_index("lost_acks");
+      wait (turn == order);
       test_lost_acks();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "cfg_reset_epoch") begin
+    if (planned("cfg_reset_epoch")) begin
+      order = plan_index("cfg_reset_epoch");
+      wait (turn == order);
       test_cfg_reset_epoch();
-      finish();
+      next_test();
     end
   end
 
   initial begin
+    int order;
     wait (selected);
-    if (test_name == "double_reset") begin
+    if (planned("double_reset")) begin
+      order = plan_index("double_reset");
+      wait (turn == order);
       test_double_reset();
-      finish();
+      next_test();
     end
   end
 

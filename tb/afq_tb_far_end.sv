@@ -161,6 +161,24 @@ module afq_tb_far_end #(
     enter_init();
   endfunction
 
+  // a power-on of both ends, between the tests of one run
+  function automatic void power_on();
+    epoch = 1'b0;
+    resets = '0;
+    restarts = '0;
+    seen = '0;
+    block_session_known = 1'b0;
+    block_up_known = 1'b0;
+    reset_shown = -1;
+    reset_init_due = 1'b0;
+    reset_settled = 1'b0;
+    drains.delete();
+    acks.delete();
+    for (int v = 0; v < 4; v++) occupancy[v] = 0;
+    enter_init();
+    far_init_count[LINK] = 0;
+  endfunction
+
   // the block's session seen in UP differs from the one taken: it has restarted
   function automatic void restart_from_up(session_t session);
     if (far_restarts_allowed[LINK] == 0)
@@ -328,6 +346,10 @@ module afq_tb_far_end #(
       seeded = 1'b1;
       enter_init();
       far_init_count[LINK] = 0;
+    end
+    if (far_power_on_request[LINK]) begin
+      far_power_on_request[LINK] = 1'b0;
+      power_on();
     end
     if (far_reset_request[LINK]) begin
       far_reset_request[LINK] = 1'b0;

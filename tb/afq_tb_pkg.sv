@@ -46,6 +46,7 @@ package afq_tb_pkg;
   int far_timeout[4];
   int far_errors_after[4];             // cycle before which no error is injected
   bit far_reset_request[4];            // the far end's own core reset, taken at its next cycle
+  bit far_power_on_request[4];         // the far end starts again as at power-on, at its next cycle
   int far_break_ready[4];              // READY headers still to be corrupted
   bit far_mute_on_restart[4];          // corrupt every cycle once the block sends a new session
   bit far_mute[4];
