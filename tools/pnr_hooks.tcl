@@ -31,3 +31,11 @@ proc route_faults {report} {
 proc skip_noise_cures {} {
   set_signoff_parts -noise_cures 0
 }
+
+# CLOCK ARRIVALS
+# The clock's arrival at each register clock pin, for each corner loaded, as a
+# dict of corners holding dicts of pins and picoseconds, from laypnr's own
+# arrival table.
+proc clock_sink_arrivals {clock} {
+  return [::clock_arrival::sinks $clock]
+}
