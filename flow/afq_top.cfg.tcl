@@ -53,17 +53,25 @@ set pin_length 0.5
 # A third of the M7 tracks is kept for the chip's buses, in even bands.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set m7_band_period 10.816 ;# 169 M7 tracks, so that every band starts on a track
+# The period is 165 M7 tracks, so that every band starts on a track, and divides
+# the partitions' step of 95.04 um, so that every partition's centre lies midway
+# between two bands. The signoff's drop analysis feeds a partition's current into
+# its supply pins at their centre, and an M7 strap pair stands there.
+set m7_band_period 10.56
 set m7_reserved_share [expr {1.0 / 3}]
 
 # POWER
 set rail_layers {M1 M2}
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 pitch 10.8}
-set strap_m7 {width 0.544 spacing 1.216}
-set m7_strap_offset 0.5 ;# left of each reserved band
+# The partitions draw their current through the M7 straps onto their M6 pins.
+# At 0.544 um the top's static drop at the partitions was 4.6% against 2%.
+set strap_m7 {width 1.2 spacing 1.216}
 set strap_m8 {width 0.96}
-set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 2.7}
+# M9 carries the bumps' current across the die to the partitions and the band.
+# At 1.6 um on a 21.6 um pitch its straps left 2.95% of static drop at the band's
+# north edge, against the top's 2%, before the partitions' own current was counted.
+set strap_m9 {width 3.4 spacing 1.6 pitch 10.8 offset 2.7}
 set supply_pin_layer M9
 set placed_origin_y 0.0
 

@@ -95,7 +95,7 @@ dict for {pin root} $ram_clock_pins {
 # Clock buffers at its port delay it to the other's mean latency at the slow
 # corner, which spares the hold buffers on the paths between the two.
 proc mean_latency {clock corner} {
-  set pins [dict get [::clock_arrival::sinks $clock] $corner]
+  set pins [dict get [clock_sink_arrivals $clock] $corner]
   return [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
 }
 
@@ -115,10 +115,14 @@ if {[info exists balanced_clocks]} {
                     -buffer_name ${clock}_delay -net_name ${clock}_delay]
       [[[$block findInst [get_name $buffer]] findITerm Y] getNet] setSigType CLOCK
       estimate_parasitics -placement
+      # The first buffer can even shorten the latency, since it takes the port's wire off the
+      # driver outside; only a later buffer that adds nothing stops the loop.
       set left [expr {$target - [mean_latency $clock ss]}]
-      set step [expr {$gap - $left}]
-      if {$step <= 0} {
-        error "a buffer at $clock's port adds no latency"
+      set added [expr {$gap - $left}]
+      if {$added > 0} {
+        set step $added
+      } elseif {$count > 0} {
+        error [format "a buffer at %s's port adds no latency (%.1f ps left of %.1f)" $clock $left $gap]
       }
       set gap $left
       incr count

@@ -24,17 +24,18 @@ build/$(1)/floorplan.inputs.sha: $(2) flow/floorplan.tcl flow/$(1).cfg.tcl $(FLO
 build/$(1)/2_1_floorplan.odb: build/$(1)/floorplan.inputs.sha
 	$$(call run_pnr,$(1),flow/floorplan.tcl,2_1_floorplan,NETLIST=$(2) SDC_FILES="$(3)")
 
-build/$(1)/scan_swap.inputs.sha: build/$(1)/2_1_floorplan.odb flow/scan_swap.tcl FORCE
+build/$(1)/scan_swap.inputs.sha: build/$(1)/2_1_floorplan.odb flow/scan_swap.tcl flow/$(1).cfg.tcl flow/setup.tcl FORCE
 	$$(stamp)
 build/$(1)/2_2_scan_swap.odb: build/$(1)/scan_swap.inputs.sha
 	$$(call run_pnr,$(1),flow/scan_swap.tcl,2_2_scan_swap,NETLIST=$(2) SDC_FILES="$(3)")
 
-build/$(1)/pdn.inputs.sha: build/$(1)/2_2_scan_swap.odb flow/pdn.tcl FORCE
+build/$(1)/pdn.inputs.sha: build/$(1)/2_2_scan_swap.odb flow/pdn.tcl flow/$(1).cfg.tcl flow/setup.tcl FORCE
 	$$(stamp)
 build/$(1)/2_3_pdn.odb: build/$(1)/pdn.inputs.sha
 	$$(call run_pnr,$(1),flow/pdn.tcl,2_3_pdn,NETLIST=$(2) SDC_FILES="$(3)")
 
-build/$(1)/place.inputs.sha: build/$(1)/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(3) FORCE
+build/$(1)/place.inputs.sha: build/$(1)/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(3) \
+  flow/$(1).cfg.tcl flow/setup.tcl FORCE
 	$$(stamp)
 build/$(1)/3_place.odb build/$(1)/3_place.def build/$(1)/3_place.v &: build/$(1)/place.inputs.sha
 	$$(call run_pnr,$(1),flow/place.tcl,3_place,NETLIST=$(2) SDC_FILES="$(3)")

@@ -33,9 +33,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level_kind eq "top"} {
-  # M7 straps run between the reserved bands; M8 follows the lattice, M9 takes the bumps
-  add_pdn_stripe -grid core -layer M7 -width [dict get $strap_m7 width] \
-    -spacing [dict get $strap_m7 spacing] -pitch $m7_band_period -offset $m7_strap_offset
+  # M7 straps run as pairs centred between the reserved bands; M8 follows the lattice, M9 takes
+  # the bumps
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+      lappend bands [list [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+  set bands [lsort -real -index 0 $bands]
+  set free_centre [expr {([lindex $bands 0 1] + [lindex $bands 1 0]) / 2}]
+  set width [dict get $strap_m7 width]
+  set spacing [dict get $strap_m7 spacing]
+  set first [expr {$free_centre - ($width + $spacing) / 2 - [um [$core xMin]]}]
+  add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $m7_band_period \
+    -offset [format %.3f [expr {fmod($first, $m7_band_period)}]]
   set width [dict get $strap_m8 width]
   add_pdn_stripe -grid core -layer M8 -width $width -pitch $supply_pitch \
     -spacing [expr {$supply_pair_offset - $width}] -offset [lattice_offset $width $supply_pitch]

@@ -118,7 +118,7 @@ proc bare_ports {} {
       continue
     }
     set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {[llength [lsearch -all -inline -not -regexp $cells {^(BUF|INV)x}]]} {
+    if {[llength [lsearch -all -inline -not -regexp $cells {^(BUF|INV|CKINVDC)x}]]} {
       lappend bare [$bterm getName]
     }
   }
@@ -146,7 +146,7 @@ proc stage_report {name} {
   }
   set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
   foreach clock $clocks {
-    dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {corner pins} [clock_sink_arrivals $clock] {
       set times [dict values $pins]
       puts $out [format "%s %s clock_latency_ps min %.1f mean %.1f max %.1f skew %.1f registers %d" $corner $clock \
         [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \

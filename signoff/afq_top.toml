@@ -50,60 +50,61 @@ output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Bumps of 16 um on a 43.2 um grid, VDD and VSS alternating along both axes, each
-# over an M9 strap of its rail; five feed points run along the strap under each bump.
+# Written by scripts/bump_sources.py from the routed top's DEF. Bumps of 16 um
+# on a 43.2 um grid, VDD and VSS alternating along both axes, centred on the die
+# over the M9 strap pairs. Each feeds 5 points along its own rail's strap.
 [power]
 sources.VDD = [
-  ["M9", 31.82, 15.6], ["M9", 31.82, 18.6], ["M9", 31.82, 21.6], ["M9", 31.82, 24.6], ["M9", 31.82, 27.6],
-  ["M9", 31.82, 102.0], ["M9", 31.82, 105.0], ["M9", 31.82, 108.0], ["M9", 31.82, 111.0], ["M9", 31.82, 114.0],
-  ["M9", 31.82, 188.4], ["M9", 31.82, 191.4], ["M9", 31.82, 194.4], ["M9", 31.82, 197.4], ["M9", 31.82, 200.4],
-  ["M9", 75.02, 58.8], ["M9", 75.02, 61.8], ["M9", 75.02, 64.8], ["M9", 75.02, 67.8], ["M9", 75.02, 70.8],
-  ["M9", 75.02, 145.2], ["M9", 75.02, 148.2], ["M9", 75.02, 151.2], ["M9", 75.02, 154.2], ["M9", 75.02, 157.2],
-  ["M9", 118.22, 15.6], ["M9", 118.22, 18.6], ["M9", 118.22, 21.6], ["M9", 118.22, 24.6], ["M9", 118.22, 27.6],
-  ["M9", 118.22, 102.0], ["M9", 118.22, 105.0], ["M9", 118.22, 108.0], ["M9", 118.22, 111.0], ["M9", 118.22, 114.0],
-  ["M9", 118.22, 188.4], ["M9", 118.22, 191.4], ["M9", 118.22, 194.4], ["M9", 118.22, 197.4], ["M9", 118.22, 200.4],
-  ["M9", 161.42, 58.8], ["M9", 161.42, 61.8], ["M9", 161.42, 64.8], ["M9", 161.42, 67.8], ["M9", 161.42, 70.8],
-  ["M9", 161.42, 145.2], ["M9", 161.42, 148.2], ["M9", 161.42, 151.2], ["M9", 161.42, 154.2], ["M9", 161.42, 157.2],
-  ["M9", 204.62, 15.6], ["M9", 204.62, 18.6], ["M9", 204.62, 21.6], ["M9", 204.62, 24.6], ["M9", 204.62, 27.6],
-  ["M9", 204.62, 102.0], ["M9", 204.62, 105.0], ["M9", 204.62, 108.0], ["M9", 204.62, 111.0], ["M9", 204.62, 114.0],
-  ["M9", 204.62, 188.4], ["M9", 204.62, 191.4], ["M9", 204.62, 194.4], ["M9", 204.62, 197.4], ["M9", 204.62, 200.4],
-  ["M9", 247.82, 58.8], ["M9", 247.82, 61.8], ["M9", 247.82, 64.8], ["M9", 247.82, 67.8], ["M9", 247.82, 70.8],
-  ["M9", 247.82, 145.2], ["M9", 247.82, 148.2], ["M9", 247.82, 151.2], ["M9", 247.82, 154.2], ["M9", 247.82, 157.2],
-  ["M9", 291.02, 15.6], ["M9", 291.02, 18.6], ["M9", 291.02, 21.6], ["M9", 291.02, 24.6], ["M9", 291.02, 27.6],
-  ["M9", 291.02, 102.0], ["M9", 291.02, 105.0], ["M9", 291.02, 108.0], ["M9", 291.02, 111.0], ["M9", 291.02, 114.0],
-  ["M9", 291.02, 188.4], ["M9", 291.02, 191.4], ["M9", 291.02, 194.4], ["M9", 291.02, 197.4], ["M9", 291.02, 200.4],
-  ["M9", 334.22, 58.8], ["M9", 334.22, 61.8], ["M9", 334.22, 64.8], ["M9", 334.22, 67.8], ["M9", 334.22, 70.8],
-  ["M9", 334.22, 145.2], ["M9", 334.22, 148.2], ["M9", 334.22, 151.2], ["M9", 334.22, 154.2], ["M9", 334.22, 157.2],
-  ["M9", 377.42, 15.6], ["M9", 377.42, 18.6], ["M9", 377.42, 21.6], ["M9", 377.42, 24.6], ["M9", 377.42, 27.6],
-  ["M9", 377.42, 102.0], ["M9", 377.42, 105.0], ["M9", 377.42, 108.0], ["M9", 377.42, 111.0], ["M9", 377.42, 114.0],
-  ["M9", 377.42, 188.4], ["M9", 377.42, 191.4], ["M9", 377.42, 194.4], ["M9", 377.42, 197.4], ["M9", 377.42, 200.4],
-  ["M9", 420.62, 58.8], ["M9", 420.62, 61.8], ["M9", 420.62, 64.8], ["M9", 420.62, 67.8], ["M9", 420.62, 70.8],
-  ["M9", 420.62, 145.2], ["M9", 420.62, 148.2], ["M9", 420.62, 151.2], ["M9", 420.62, 154.2], ["M9", 420.62, 157.2],
+  ["M9", 33.62, 17.76], ["M9", 33.62, 20.76], ["M9", 33.62, 23.76], ["M9", 33.62, 26.76], ["M9", 33.62, 29.76],
+  ["M9", 120.02, 17.76], ["M9", 120.02, 20.76], ["M9", 120.02, 23.76], ["M9", 120.02, 26.76], ["M9", 120.02, 29.76],
+  ["M9", 206.42, 17.76], ["M9", 206.42, 20.76], ["M9", 206.42, 23.76], ["M9", 206.42, 26.76], ["M9", 206.42, 29.76],
+  ["M9", 292.82, 17.76], ["M9", 292.82, 20.76], ["M9", 292.82, 23.76], ["M9", 292.82, 26.76], ["M9", 292.82, 29.76],
+  ["M9", 379.22, 17.76], ["M9", 379.22, 20.76], ["M9", 379.22, 23.76], ["M9", 379.22, 26.76], ["M9", 379.22, 29.76],
+  ["M9", 76.82, 60.96], ["M9", 76.82, 63.96], ["M9", 76.82, 66.96], ["M9", 76.82, 69.96], ["M9", 76.82, 72.96],
+  ["M9", 163.22, 60.96], ["M9", 163.22, 63.96], ["M9", 163.22, 66.96], ["M9", 163.22, 69.96], ["M9", 163.22, 72.96],
+  ["M9", 249.62, 60.96], ["M9", 249.62, 63.96], ["M9", 249.62, 66.96], ["M9", 249.62, 69.96], ["M9", 249.62, 72.96],
+  ["M9", 336.02, 60.96], ["M9", 336.02, 63.96], ["M9", 336.02, 66.96], ["M9", 336.02, 69.96], ["M9", 336.02, 72.96],
+  ["M9", 422.42, 60.96], ["M9", 422.42, 63.96], ["M9", 422.42, 66.96], ["M9", 422.42, 69.96], ["M9", 422.42, 72.96],
+  ["M9", 33.62, 104.16], ["M9", 33.62, 107.16], ["M9", 33.62, 110.16], ["M9", 33.62, 113.16], ["M9", 33.62, 116.16],
+  ["M9", 120.02, 104.16], ["M9", 120.02, 107.16], ["M9", 120.02, 110.16], ["M9", 120.02, 113.16], ["M9", 120.02, 116.16],
+  ["M9", 206.42, 104.16], ["M9", 206.42, 107.16], ["M9", 206.42, 110.16], ["M9", 206.42, 113.16], ["M9", 206.42, 116.16],
+  ["M9", 292.82, 104.16], ["M9", 292.82, 107.16], ["M9", 292.82, 110.16], ["M9", 292.82, 113.16], ["M9", 292.82, 116.16],
+  ["M9", 379.22, 104.16], ["M9", 379.22, 107.16], ["M9", 379.22, 110.16], ["M9", 379.22, 113.16], ["M9", 379.22, 116.16],
+  ["M9", 76.82, 147.36], ["M9", 76.82, 150.36], ["M9", 76.82, 153.36], ["M9", 76.82, 156.36], ["M9", 76.82, 159.36],
+  ["M9", 163.22, 147.36], ["M9", 163.22, 150.36], ["M9", 163.22, 153.36], ["M9", 163.22, 156.36], ["M9", 163.22, 159.36],
+  ["M9", 249.62, 147.36], ["M9", 249.62, 150.36], ["M9", 249.62, 153.36], ["M9", 249.62, 156.36], ["M9", 249.62, 159.36],
+  ["M9", 336.02, 147.36], ["M9", 336.02, 150.36], ["M9", 336.02, 153.36], ["M9", 336.02, 156.36], ["M9", 336.02, 159.36],
+  ["M9", 422.42, 147.36], ["M9", 422.42, 150.36], ["M9", 422.42, 153.36], ["M9", 422.42, 156.36], ["M9", 422.42, 159.36],
+  ["M9", 33.62, 190.56], ["M9", 33.62, 193.56], ["M9", 33.62, 196.56], ["M9", 33.62, 199.56], ["M9", 33.62, 202.56],
+  ["M9", 120.02, 190.56], ["M9", 120.02, 193.56], ["M9", 120.02, 196.56], ["M9", 120.02, 199.56], ["M9", 120.02, 202.56],
+  ["M9", 206.42, 190.56], ["M9", 206.42, 193.56], ["M9", 206.42, 196.56], ["M9", 206.42, 199.56], ["M9", 206.42, 202.56],
+  ["M9", 292.82, 190.56], ["M9", 292.82, 193.56], ["M9", 292.82, 196.56], ["M9", 292.82, 199.56], ["M9", 292.82, 202.56],
+  ["M9", 379.22, 190.56], ["M9", 379.22, 193.56], ["M9", 379.22, 196.56], ["M9", 379.22, 199.56], ["M9", 379.22, 202.56],
 ]
 sources.VSS = [
-  ["M9", 28.62, 58.8], ["M9", 28.62, 61.8], ["M9", 28.62, 64.8], ["M9", 28.62, 67.8], ["M9", 28.62, 70.8],
-  ["M9", 28.62, 145.2], ["M9", 28.62, 148.2], ["M9", 28.62, 151.2], ["M9", 28.62, 154.2], ["M9", 28.62, 157.2],
-  ["M9", 71.82, 15.6], ["M9", 71.82, 18.6], ["M9", 71.82, 21.6], ["M9", 71.82, 24.6], ["M9", 71.82, 27.6],
-  ["M9", 71.82, 102.0], ["M9", 71.82, 105.0], ["M9", 71.82, 108.0], ["M9", 71.82, 111.0], ["M9", 71.82, 114.0],
-  ["M9", 71.82, 188.4], ["M9", 71.82, 191.4], ["M9", 71.82, 194.4], ["M9", 71.82, 197.4], ["M9", 71.82, 200.4],
-  ["M9", 115.02, 58.8], ["M9", 115.02, 61.8], ["M9", 115.02, 64.8], ["M9", 115.02, 67.8], ["M9", 115.02, 70.8],
-  ["M9", 115.02, 145.2], ["M9", 115.02, 148.2], ["M9", 115.02, 151.2], ["M9", 115.02, 154.2], ["M9", 115.02, 157.2],
-  ["M9", 158.22, 15.6], ["M9", 158.22, 18.6], ["M9", 158.22, 21.6], ["M9", 158.22, 24.6], ["M9", 158.22, 27.6],
-  ["M9", 158.22, 102.0], ["M9", 158.22, 105.0], ["M9", 158.22, 108.0], ["M9", 158.22, 111.0], ["M9", 158.22, 114.0],
-  ["M9", 158.22, 188.4], ["M9", 158.22, 191.4], ["M9", 158.22, 194.4], ["M9", 158.22, 197.4], ["M9", 158.22, 200.4],
-  ["M9", 201.42, 58.8], ["M9", 201.42, 61.8], ["M9", 201.42, 64.8], ["M9", 201.42, 67.8], ["M9", 201.42, 70.8],
-  ["M9", 201.42, 145.2], ["M9", 201.42, 148.2], ["M9", 201.42, 151.2], ["M9", 201.42, 154.2], ["M9", 201.42, 157.2],
-  ["M9", 244.62, 15.6], ["M9", 244.62, 18.6], ["M9", 244.62, 21.6], ["M9", 244.62, 24.6], ["M9", 244.62, 27.6],
-  ["M9", 244.62, 102.0], ["M9", 244.62, 105.0], ["M9", 244.62, 108.0], ["M9", 244.62, 111.0], ["M9", 244.62, 114.0],
-  ["M9", 244.62, 188.4], ["M9", 244.62, 191.4], ["M9", 244.62, 194.4], ["M9", 244.62, 197.4], ["M9", 244.62, 200.4],
-  ["M9", 287.82, 58.8], ["M9", 287.82, 61.8], ["M9", 287.82, 64.8], ["M9", 287.82, 67.8], ["M9", 287.82, 70.8],
-  ["M9", 287.82, 145.2], ["M9", 287.82, 148.2], ["M9", 287.82, 151.2], ["M9", 287.82, 154.2], ["M9", 287.82, 157.2],
-  ["M9", 331.02, 15.6], ["M9", 331.02, 18.6], ["M9", 331.02, 21.6], ["M9", 331.02, 24.6], ["M9", 331.02, 27.6],
-  ["M9", 331.02, 102.0], ["M9", 331.02, 105.0], ["M9", 331.02, 108.0], ["M9", 331.02, 111.0], ["M9", 331.02, 114.0],
-  ["M9", 331.02, 188.4], ["M9", 331.02, 191.4], ["M9", 331.02, 194.4], ["M9", 331.02, 197.4], ["M9", 331.02, 200.4],
-  ["M9", 374.22, 58.8], ["M9", 374.22, 61.8], ["M9", 374.22, 64.8], ["M9", 374.22, 67.8], ["M9", 374.22, 70.8],
-  ["M9", 374.22, 145.2], ["M9", 374.22, 148.2], ["M9", 374.22, 151.2], ["M9", 374.22, 154.2], ["M9", 374.22, 157.2],
-  ["M9", 417.42, 15.6], ["M9", 417.42, 18.6], ["M9", 417.42, 21.6], ["M9", 417.42, 24.6], ["M9", 417.42, 27.6],
-  ["M9", 417.42, 102.0], ["M9", 417.42, 105.0], ["M9", 417.42, 108.0], ["M9", 417.42, 111.0], ["M9", 417.42, 114.0],
-  ["M9", 417.42, 188.4], ["M9", 417.42, 191.4], ["M9", 417.42, 194.4], ["M9", 417.42, 197.4], ["M9", 417.42, 200.4],
+  ["M9", 71.82, 17.76], ["M9", 71.82, 20.76], ["M9", 71.82, 23.76], ["M9", 71.82, 26.76], ["M9", 71.82, 29.76],
+  ["M9", 158.22, 17.76], ["M9", 158.22, 20.76], ["M9", 158.22, 23.76], ["M9", 158.22, 26.76], ["M9", 158.22, 29.76],
+  ["M9", 244.62, 17.76], ["M9", 244.62, 20.76], ["M9", 244.62, 23.76], ["M9", 244.62, 26.76], ["M9", 244.62, 29.76],
+  ["M9", 331.02, 17.76], ["M9", 331.02, 20.76], ["M9", 331.02, 23.76], ["M9", 331.02, 26.76], ["M9", 331.02, 29.76],
+  ["M9", 417.42, 17.76], ["M9", 417.42, 20.76], ["M9", 417.42, 23.76], ["M9", 417.42, 26.76], ["M9", 417.42, 29.76],
+  ["M9", 28.62, 60.96], ["M9", 28.62, 63.96], ["M9", 28.62, 66.96], ["M9", 28.62, 69.96], ["M9", 28.62, 72.96],
+  ["M9", 115.02, 60.96], ["M9", 115.02, 63.96], ["M9", 115.02, 66.96], ["M9", 115.02, 69.96], ["M9", 115.02, 72.96],
+  ["M9", 201.42, 60.96], ["M9", 201.42, 63.96], ["M9", 201.42, 66.96], ["M9", 201.42, 69.96], ["M9", 201.42, 72.96],
+  ["M9", 287.82, 60.96], ["M9", 287.82, 63.96], ["M9", 287.82, 66.96], ["M9", 287.82, 69.96], ["M9", 287.82, 72.96],
+  ["M9", 374.22, 60.96], ["M9", 374.22, 63.96], ["M9", 374.22, 66.96], ["M9", 374.22, 69.96], ["M9", 374.22, 72.96],
+  ["M9", 71.82, 104.16], ["M9", 71.82, 107.16], ["M9", 71.82, 110.16], ["M9", 71.82, 113.16], ["M9", 71.82, 116.16],
+  ["M9", 158.22, 104.16], ["M9", 158.22, 107.16], ["M9", 158.22, 110.16], ["M9", 158.22, 113.16], ["M9", 158.22, 116.16],
+  ["M9", 244.62, 104.16], ["M9", 244.62, 107.16], ["M9", 244.62, 110.16], ["M9", 244.62, 113.16], ["M9", 244.62, 116.16],
+  ["M9", 331.02, 104.16], ["M9", 331.02, 107.16], ["M9", 331.02, 110.16], ["M9", 331.02, 113.16], ["M9", 331.02, 116.16],
+  ["M9", 417.42, 104.16], ["M9", 417.42, 107.16], ["M9", 417.42, 110.16], ["M9", 417.42, 113.16], ["M9", 417.42, 116.16],
+  ["M9", 28.62, 147.36], ["M9", 28.62, 150.36], ["M9", 28.62, 153.36], ["M9", 28.62, 156.36], ["M9", 28.62, 159.36],
+  ["M9", 115.02, 147.36], ["M9", 115.02, 150.36], ["M9", 115.02, 153.36], ["M9", 115.02, 156.36], ["M9", 115.02, 159.36],
+  ["M9", 201.42, 147.36], ["M9", 201.42, 150.36], ["M9", 201.42, 153.36], ["M9", 201.42, 156.36], ["M9", 201.42, 159.36],
+  ["M9", 287.82, 147.36], ["M9", 287.82, 150.36], ["M9", 287.82, 153.36], ["M9", 287.82, 156.36], ["M9", 287.82, 159.36],
+  ["M9", 374.22, 147.36], ["M9", 374.22, 150.36], ["M9", 374.22, 153.36], ["M9", 374.22, 156.36], ["M9", 374.22, 159.36],
+  ["M9", 71.82, 190.56], ["M9", 71.82, 193.56], ["M9", 71.82, 196.56], ["M9", 71.82, 199.56], ["M9", 71.82, 202.56],
+  ["M9", 158.22, 190.56], ["M9", 158.22, 193.56], ["M9", 158.22, 196.56], ["M9", 158.22, 199.56], ["M9", 158.22, 202.56],
+  ["M9", 244.62, 190.56], ["M9", 244.62, 193.56], ["M9", 244.62, 196.56], ["M9", 244.62, 199.56], ["M9", 244.62, 202.56],
+  ["M9", 331.02, 190.56], ["M9", 331.02, 193.56], ["M9", 331.02, 196.56], ["M9", 331.02, 199.56], ["M9", 331.02, 202.56],
+  ["M9", 417.42, 190.56], ["M9", 417.42, 193.56], ["M9", 417.42, 196.56], ["M9", 417.42, 199.56], ["M9", 417.42, 202.56],
 ]
