@@ -73,7 +73,7 @@ ci:
 # own checks. Every step runs; the summary counts the failures, which are the next work.
 signoff:
 	@passed=0; failed=0; \
-	for step in "route-link views-link" signoff-link "route-top" signoff-top scan-sim-link scan-sim-top \
+	for step in "route-link views-link" signoff-link "route-top views-top" signoff-top scan-sim-link scan-sim-top \
 	    xcheck flat-timing target-checks; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -81,10 +81,10 @@ signoff:
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # HAND-OFF VIEWS
-# The partition's views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF and
-# constraints; the top's GDS, netlist, SPEF and constraints.
+# Both levels' views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF and
+# constraints of each mode.
 HANDOFF := build/handoff
-handoff: route-link views-link route-top
+handoff: route-link views-link route-top views-top
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/afq_link $(HANDOFF)/afq_top
 	cp build/afq_link/6_final.gds $(HANDOFF)/afq_link/afq_link.gds
 	cp build/afq_link/6_final.v $(HANDOFF)/afq_link/afq_link.v
@@ -94,7 +94,8 @@ handoff: route-link views-link route-top
 	$(PYTHON) scripts/flatten_sdc.py constraints/afq_link_shift.sdc > $(HANDOFF)/afq_link/afq_link_shift.sdc
 	cp build/afq_top/6_final.gds $(HANDOFF)/afq_top/afq_top.gds
 	cp build/afq_top/6_final.v $(HANDOFF)/afq_top/afq_top.v
-	cp build/afq_top/6_final.spef $(HANDOFF)/afq_top/afq_top.spef
+	cp build/afq_top/views/afq_top.lef build/afq_top/views/afq_top.spef build/afq_top/views/afq_top_*.lib \
+	  $(HANDOFF)/afq_top/
 	$(PYTHON) scripts/flatten_sdc.py constraints/afq_top_func.sdc > $(HANDOFF)/afq_top/afq_top_func.sdc
 	$(PYTHON) scripts/flatten_sdc.py constraints/afq_top_shift.sdc > $(HANDOFF)/afq_top/afq_top_shift.sdc
 	@ls -R $(HANDOFF)
