@@ -51,10 +51,10 @@
     "instance": "dut.u_link0",
     "plusargs": [
       "+test=workload",
-      "+test=release_burst",
+      "+test=release_burst,release_gaps",
       "+test=latency",
-      "+test=link_errors",
-      "+test=credit_one",
+      "+test=link_errors,replay_single",
+      "+test=credit_one,init_echo",
       "+test=full",
       "+test=saturate",
       "+test=same_peer,double_reset",

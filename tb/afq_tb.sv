@@ -396,6 +396,7 @@ module afq_tb;
       far_dup_pct[i] = 0;
       far_deaf[i] = 1'b0;
       far_timeout[i] = 300;
+      far_init_hold[i] = 0;
       fab_send_pct[i] = 0;
       fab_kind_weight[i] = '{3, 1, 3, 1};
       for (int v = 0; v < 4; v++) fab_hold_credit[i][v] = 1'b0;
@@ -785,6 +786,141 @@ module afq_tb;
       check_stream(ids);
     end
     drain("release_burst, stream");
+  endtask
+
+  // Each queue holds eight atomics behind writes of their own, with runs of 0 to 6 free atomics
+  // between them. The writes are acknowledged one at a time, so the queue stops and starts at varying
+  // places. Every held head must leave at the fixed latency after its acknowledgment, and the run
+  // behind it at one per cycle, which needs the peers ahead of the head read while it waits.
+  task automatic test_release_gaps();
+    int queues[5];
+    int runs[8];
+    int unsigned write_ids[8];
+    int holders[8];
+    int unsigned atomic_ids[$];
+    int first_of[8];
+    int pending_before[4];
+    int waited;
+    int total;
+    int unsigned run_ids[$];
+    int unsigned atomic_id;
+    longint ack_edge;
+    longint predicted;
+    longint measured;
+    flit_t flit;
+    queues = '{2, 7, 8, 13, 4};
+    runs = '{3, 0, 5, 1, 6, 2, 4, 3};
+    bring_up();
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+    foreach (queues[n]) begin
+      int q;
+      q = queues[n];
+      if (n % 2 == 1) runs = '{6, 4, 2, 5, 1, 3, 0, 6};
+
+      // one write per held atomic, each acknowledged by a known far end
+      for (int j = 0; j < 8; j++) begin
+        for (int i = 0; i < 4; i++) pending_before[i] = far_pending_acks[i];
+        flit = lane_flit(WRITE, q + 16 * (32 + j));
+        write_ids[j] = id_of(flit);
+        send_directed(j % 4, flit, cycle + 1);
+        waited = 0;
+        holders[j] = -1;
+        while (holders[j] < 0) begin
+          wait_cycles(1);
+          for (int i = 0; i < 4; i++) if (far_pending_acks[i] > pending_before[i]) holders[j] = i;
+          if (++waited > 300) fail($sformatf("release gaps: write %0d to queue %0d never reached a far end", j, q));
+        end
+      end
+
+      atomic_ids.delete();
+      for (int j = 0; j < 8; j++) begin
+        first_of[j] = atomic_ids.size();
+        flit = lane_flit(ATOMIC, q + 16 * (32 + j));
+        atomic_ids.push_back(id_of(flit));
+        send_directed(-1, flit, cycle + 1);
+        for (int r = 0; r < runs[j]; r++) begin
+          flit = lane_flit(ATOMIC, q + 16 * ((5 * j + r + n) % 32));
+          atomic_ids.push_back(id_of(flit));
+          send_directed(-1, flit, cycle + 1);
+        end
+      end
+      total = atomic_ids.size();
+      while (directed_atomic.size() != 0) wait_cycles(1);
+      wait_cycles(40);
+      if (afq_ref_model::queue_depth(q) != total)
+        fail($sformatf("release gaps: queue %0d holds %0d atomics, expected %0d", q, afq_ref_model::queue_depth(q),
+                       total));
+
+      for (int j = 0; j < 8; j++) begin
+        atomic_id = atomic_ids[first_of[j]];
+        far_ack_release[holders[j]] = 1;
+        waited = 0;
+        while (!afq_ref_model::writes[write_ids[j]].acked) begin
+          wait_cycles(1);
+          if (++waited > 200) fail($sformatf("release gaps: write %0d of queue %0d not acknowledged", j, q));
+        end
+        ack_edge = afq_ref_model::writes[write_ids[j]].ack_edge;
+        predicted = afq_ref_model::predict_release(atomic_id);
+        if (predicted < 0) fail($sformatf("release gaps: atomic %0d of queue %0d not at the head", j, q));
+        while (!afq_ref_model::released_edge.exists(atomic_id)) begin
+          wait_cycles(1);
+          if (cycle > ack_edge + 100) fail($sformatf("release gaps: atomic %0d of queue %0d not released", j, q));
+        end
+        measured = afq_ref_model::released_edge[atomic_id] - ack_edge;
+        if (measured != predicted - ack_edge)
+          fail($sformatf("release gaps: queue %0d head %0d left %0d cycles after its acknowledgment, the model gives %0d",
+                         q, j, measured, predicted - ack_edge));
+        wait_cycles(runs[j] + 40);
+        run_ids.delete();
+        for (int r = 0; r <= runs[j]; r++) run_ids.push_back(atomic_ids[first_of[j] + r]);
+        check_one_per_cycle(run_ids, $sformatf("release gaps, queue %0d after head %0d", q, j));
+        if (afq_ref_model::queue_depth(q) != total - first_of[j] - runs[j] - 1)
+          fail($sformatf("release gaps: queue %0d holds %0d atomics after head %0d", q, afq_ref_model::queue_depth(q), j));
+      end
+    end
+    drain("release_gaps");
+  endtask
+
+  // Every far end stays in INIT for a while after it has taken the block's session, so the block
+  // sees INIT headers that echo its own session while it is in READY.
+  task automatic test_init_echo();
+    for (int i = 0; i < 4; i++) far_init_hold[i] = 24 + 7 * i;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      if (far_init_hold[i] != 0) fail($sformatf("init echo: far end %0d left INIT early", i));
+      fab_send_pct[i] = 60;
+      far_send_pct[i] = 40;
+    end
+    wait_cycles(300);
+    drain("init_echo");
+  endtask
+
+  // A NAK for the only unacknowledged flit of link 2 replays that flit alone. A new atomic for the
+  // link arrives at a varying offset from the NAK and must follow the replayed flit, so the far end
+  // takes both. The replay timer is off, so a flit sent out of order is never recovered.
+  task automatic test_replay_single();
+    flit_t flit;
+    int waited;
+    bring_up();
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 0);
+    for (int offset = 0; offset < 20; offset++) begin
+      far_deaf[2] = 1'b1;
+      send_directed(-1, lane_flit(ATOMIC, 2 + 16 * offset), cycle + 1);
+      waited = 0;
+      while (far_dut_unacked[2] != 1) begin
+        wait_cycles(1);
+        if (++waited > 100) fail($sformatf("replay single: link 2 holds %0d unacknowledged flits", far_dut_unacked[2]));
+      end
+      wait_cycles(10);
+      far_force_nak[2] = 1'b1;
+      far_deaf[2] = 1'b0;
+      send_directed(-1, lane_flit(ATOMIC, 6 + 16 * offset), cycle + longint'(offset));
+      wait_cycles(60);
+      if (far_dut_unacked[2] != 0)
+        fail($sformatf("replay single: %0d flits of link 2 not taken after a one-flit replay, new atomic at offset %0d",
+                       far_dut_unacked[2], offset));
+    end
+    drain("replay_single");
   endtask
 
   task automatic test_latency();
@@ -2341,7 +2477,8 @@ module afq_tb;
     case (name)
       "workload", "release_burst", "latency", "link_errors", "credit_one", "full", "saturate", "same_peer",
       "core_reset", "far_reset", "cfg_reset", "registers", "replay_stream", "write_stream", "far_held",
-      "lost_acks", "cfg_reset_epoch", "double_reset": return 1'b1;
+      "lost_acks", "cfg_reset_epoch", "double_reset", "release_gaps", "init_echo",
+      "replay_single": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -2559,6 +2696,39 @@ module afq_tb;
       order = plan_index("cfg_reset_epoch");
       wait (turn == order);
       test_cfg_reset_epoch();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("release_gaps")) begin
+      order = plan_index("release_gaps");
+      wait (turn == order);
+      test_release_gaps();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("init_echo")) begin
+      order = plan_index("init_echo");
+      wait (turn == order);
+      test_init_echo();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("replay_single")) begin
+      order = plan_index("replay_single");
+      wait (turn == order);
+      test_replay_single();
       next_test();
     end
   end

@@ -430,9 +430,15 @@ module afq_tb_far_end #(
       came_up = 1'b0;
       case (state)
         INIT: begin
+          // Held in INIT, this end echoes the block's session in INIT headers, which must not bring
+          // the block up.
+          if (far_init_hold[LINK] > 0 && (code == CODE_ACK || code == CODE_NAK) && header_session == seen
+              && block_session_known)
+            fail($sformatf("link %0d came up on an INIT header of session %0d", LINK, own_session()));
           if (code == CODE_INIT || code == CODE_READY) begin
             seen = header_session;
-            state = READY;
+            if (far_init_hold[LINK] > 0) far_init_hold[LINK]--;
+            else state = READY;
           end
         end
         READY: begin

@@ -53,6 +53,7 @@ package afq_tb_pkg;
   int far_send_count[4];               // new flits still to send, -1 without limit
   bit far_freeze_ack[4];               // headers keep the ack field they had when it was set
   bit far_soft_limits;                 // a wrong advertised limit is reported once and the test goes on
+  int far_init_hold[4];                // INIT headers still sent after taking the block's session
 
   // FAR-END OBSERVATIONS
   int far_state[4];                    // 0 INIT, 1 READY, 2 UP
