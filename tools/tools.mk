@@ -76,7 +76,8 @@ build/afq_link/eq/pass: build/afq_link/eq.inputs.sha
 # Every test of the bench, once, in the four-state simulator.
 POPPY ?= poppy
 BENCH_TESTS := workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
-  cfg_reset registers replay_stream write_stream far_held lost_acks cfg_reset_epoch double_reset
+  cfg_reset registers replay_stream write_stream far_held lost_acks cfg_reset_epoch double_reset \
+  release_gaps init_echo replay_single
 
 .PHONY: bench-poppy
 bench-poppy:
