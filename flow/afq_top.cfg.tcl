@@ -64,9 +64,9 @@ set m7_reserved_share [expr {1.0 / 3}]
 set rail_layers {M1 M2}
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 pitch 10.8}
-# The partitions draw their current through the M7 straps onto their M6 pins.
-# At 0.544 um the top's static drop at the partitions was 4.6% against 2%.
-set strap_m7 {width 1.2 spacing 1.216}
+# The deck allows M7 up to 0.64 um wide (M7.W.2). Straps of 1.2 um took the drop
+# at the partitions only from 4.6% to 4.5%.
+set strap_m7 {width 0.544 spacing 1.216}
 set strap_m8 {width 0.96}
 # M9 carries the bumps' current across the die to the partitions and the band.
 # At 1.6 um on a 21.6 um pitch its straps left 2.95% of static drop at the band's
