@@ -33,8 +33,9 @@ include tools/tools.mk
 include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The steps run in order and the first failure ends the run. The top is placed by place-top,
-# outside CI; its constraints are judged early on its synthesized netlist.
+# The steps run in order and the first failure ends the run. The top is synthesized against
+# the routed partition's views, which CI builds, and its constraints are judged early on its
+# synthesized netlist; the top's layout is built outside CI.
 SIGNOFF ?= signoff
 CI_NETLISTS = build/afq_link/1_synth.v build/afq_link/3_place.v build/afq_top/1_synth.v
 
@@ -59,7 +60,7 @@ ci:
 	$(call ci_step,afq_link placement,$(MAKE) --no-print-directory place-link) \
 	$(call ci_step,afq_link equivalence,$(MAKE) --no-print-directory eq-link) \
 	$(call ci_step,afq_link early sign-off,$(SIGNOFF) run signoff/afq_link.toml --early build/afq_link/3_place.def) \
-	$(call ci_step,afq_top synthesis,$(MAKE) --no-print-directory synth-top) \
+	$(call ci_step,afq_top synthesis on the routed partition views,$(MAKE) --no-print-directory views-link synth-top) \
 	$(call ci_step,afq_top early sign-off,$(SIGNOFF) run signoff/afq_top.toml --early build/afq_top/1_synth.v) \
 	$(call ci_step,afq_link floorplan check,$(PYTHON) scripts/check_floorplan.py --level afq_link \
 	  --floorplan build/afq_link/2_2_scan_swap.def --placed build/afq_link/3_place.def \
