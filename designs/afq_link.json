@@ -55,7 +55,7 @@
       "+test=latency",
       "+test=link_errors,replay_single",
       "+test=credit_one,init_echo",
-      "+test=full",
+      "+test=full,tracker_refill",
       "+test=saturate",
       "+test=same_peer,double_reset",
       "+test=core_reset",

@@ -920,6 +920,26 @@ module afq_tb;
         fail($sformatf("replay single: %0d flits of link 2 not taken after a one-flit replay, new atomic at offset %0d",
                        far_dut_unacked[2], offset));
     end
+
+    // new atomic sent ahead of the NAK, so that it meets the replay's buffer read
+    for (int lead = 0; lead < 16; lead++) begin
+      far_deaf[2] = 1'b1;
+      send_directed(-1, lane_flit(ATOMIC, 10 + 16 * lead), cycle + 1);
+      waited = 0;
+      while (far_dut_unacked[2] != 1) begin
+        wait_cycles(1);
+        if (++waited > 100) fail($sformatf("replay single: link 2 holds %0d unacknowledged flits", far_dut_unacked[2]));
+      end
+      wait_cycles(10);
+      send_directed(-1, lane_flit(ATOMIC, 14 + 16 * lead), cycle + 1);
+      wait_cycles(lead);
+      far_force_nak[2] = 1'b1;
+      far_deaf[2] = 1'b0;
+      wait_cycles(60);
+      if (far_dut_unacked[2] != 0)
+        fail($sformatf("replay single: %0d flits of link 2 not taken after a one-flit replay, NAK %0d cycles after the new atomic",
+                       far_dut_unacked[2], lead));
+    end
     drain("replay_single");
   endtask
 
@@ -1227,6 +1247,47 @@ module afq_tb;
       fail($sformatf("STATUS shows %0d atomics held, expected %0d", status[26:16], afq_ref_model::atomics_held()));
     far_hold_acks[holder] = 1'b0;
     drain("full, hold queue");
+  endtask
+
+  // TRACKER REFILL AT THE LIMIT
+  // Lanes keep writing a small set of peers until ready[0] falls, so the last lookups meet a pool
+  // with fewer spare entries than emptied slots. Atomics to the same peers then show whether any
+  // entry was handed to a second peer.
+  task automatic test_tracker_refill();
+    logic [31:0] status;
+    int low_run;
+    int entries;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      far_hold_acks[i] = 1'b1;
+      far_send_pct[i] = 20;
+      fab_send_pct[i] = 100;
+      fab_kind_weight[i] = '{6, 1, 1, 1};
+    end
+    fab_peer_low = 300;
+    fab_peer_count = 60;
+    low_run = 0;
+    while (low_run < 80) begin
+      wait_cycles(1);
+      low_run = (fab_req_ready[0][WRITE] || fab_req_ready[1][WRITE] || fab_req_ready[2][WRITE] ||
+                 fab_req_ready[3][WRITE]) ? 0 : low_run + 1;
+      if (cycle > 4000) fail("ready[0] never fell with the tracker filling");
+    end
+    entries = afq_ref_model::outstanding_peers();
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    $display("tracker at its limit with %0d entries in use, STATUS %h", entries, status);
+    if (int'(status[14:8]) != entries) fail($sformatf("STATUS shows %0d entries in use, expected %0d", status[14:8], entries));
+
+    // two acknowledgments per far end at a time, so writes meet a pool refilled from freed entries
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 4; i++) far_ack_release[i] = 2;
+      wait_cycles(60);
+    end
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    wait_cycles(200);
+    drain("tracker_refill");
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    if (status[14:8] != 7'd0) fail($sformatf("STATUS shows %0d entries in use after draining", status[14:8]));
   endtask
 
   task automatic test_saturate();
@@ -2478,7 +2539,7 @@ module afq_tb;
       "workload", "release_burst", "latency", "link_errors", "credit_one", "full", "saturate", "same_peer",
       "core_reset", "far_reset", "cfg_reset", "registers", "replay_stream", "write_stream", "far_held",
       "lost_acks", "cfg_reset_epoch", "double_reset", "release_gaps", "init_echo",
-      "replay_single": return 1'b1;
+      "replay_single", "tracker_refill": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -2740,6 +2801,17 @@ module afq_tb;
       order = plan_index("double_reset");
       wait (turn == order);
       test_double_reset();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("tracker_refill")) begin
+      order = plan_index("tracker_refill");
+      wait (turn == order);
+      test_tracker_refill();
       next_test();
     end
   end

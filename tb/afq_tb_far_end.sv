@@ -554,6 +554,8 @@ module afq_tb_far_end #(
       READY: send_code = CODE_READY;
       default: begin
         if (nak_pending || far_force_nak[LINK]) send_code = CODE_NAK;
+        // a forced NAK stands for a gap, so no further NAK goes out until the expected flit arrives
+        if (far_force_nak[LINK] && state == UP) nak_blocked = 1'b1;
         if (replaying) begin
           send_valid = 1'b1;
           send_seq = replay_pointer;

@@ -21,7 +21,7 @@ failed=0
 for seed in ${SEEDS:-${SEED:-1}}; do
   for test in workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
               cfg_reset registers replay_stream write_stream far_held lost_acks cfg_reset_epoch double_reset \
-              release_gaps init_echo replay_single; do
+              release_gaps init_echo replay_single tracker_refill; do
     log=$build/$test.$seed.log
     timeout 300 "$build/obj/Vafq_tb" +test=$test +seed=$seed +period_ns=$period_ns > "$log" 2>&1
     status=$?
