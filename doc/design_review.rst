@@ -76,22 +76,25 @@ assertion or the flow check that covers the row.
      - Partition signal pins on M6 can only sit on the east and west edges, facing 12 um channels.
      - high
      - Signal pins on M5 on the north and south edges; M6 for supply pins only.
-     - ``scripts/check_floorplan.py`` in CI (pin sides and layers)
+     - ``scripts/check_floorplan.py`` in CI (pin sides and layers); run ``top-route-3``
    * - R10
      - Four partition macros at one side edge need 168 um against a 130 um core.
      - medium
      - One retransmit bank on each of the east and west edges, mirrored with pins inward.
-     - ``scripts/check_floorplan.py`` in CI (orientation, pin edge); the layout picture
+     - ``scripts/check_floorplan.py`` in CI (orientation, pin edge); the layout pictures of runs
+       ``link-route-3`` and ``top-route-3``
    * - R11
      - The partition core had no room for the growth from taps, hold buffers and repair.
      - medium
      - Utilization of 53% is defined at the floorplan; the routed figure is reported beside it.
-     - ``scripts/check_floorplan.py`` in CI (utilization); the run records
+     - ``scripts/check_floorplan.py`` in CI (utilization); ``make target-checks`` (53.0% at the
+       floorplan, 56.3% routed, run ``link-route-3``)
    * - R12
      - In shift mode a generated ``cfg_clk`` would run at 50 MHz.
      - medium
      - Each clock is its own 10 ns clock at its port in shift mode.
-     - sign-off timing of ``afq_top`` in the ``shift`` mode
+     - sign-off timing of ``afq_top`` in the ``shift`` mode at SS and FF (run ``top-route-3``);
+       ``make flat-timing`` in both modes
    * - R13
      - Link start-up on the code alone (INIT, READY, ACK): an end cannot tell a READY or ACK sent
        before the far end's core reset from one sent after it, so one reset restarts the ends twice

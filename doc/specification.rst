@@ -147,8 +147,11 @@ Partitions route on M1 to M6. Their signal pins are on M5 on the north and south
 horizontal, so its pins could only sit on the east and west edges, which face the narrow channels.
 Their supply straps are on M5 and M6, with supply pins on M6. The top routes on M1 to M7 and carries
 supply on M8 and M9. One third of the M7 tracks is kept free over the whole die for the chip's
-buses, as evenly spaced obstruction bands. The partitions' M6 straps are pitched to line up with the
-top's M8 straps, so the via stacks through M7 land outside the reserved bands.
+buses, as 41 obstruction bands on a period of 10.56 um (165 tracks). The period divides the
+partitions' step of 95.04 um, so every partition's centre lies midway between two bands. The top's
+M7 supply straps stand in pairs midway between the bands, and so over every partition's centre. The
+partitions' M6 straps are pitched to line up with the top's M8 straps, so the via stacks through M7
+land outside the reserved bands.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -188,10 +191,12 @@ Partition core                     80.0 x 110.2 um           (1,859 + 2,809) / 0
 Partition die                      84.0 x 114.5 um           core plus margins on the row grid
 Partition utilization              53.0% at the floorplan,   routed figure of run ``link-route-1``
                                    56.7% routed
-Top cells                          41,394 (7,856 flops)      synthesis with 48 tracker entries
-Channels between partitions        10.8 um                   five 2.16 um grid steps; limit 12 um
-Band above the partitions          about 71 um               42 um macros plus rows above and below
-Top die                            401.76 x 200.88 um        partition height plus band, 2:1
+Top cells                          47,980 (8,607 flops)      synthesis with 48 tracker entries
+Channels between partitions        11.07 um                  partition step of 95.04 um, a multiple
+                                                             of the block grid; limit 12 um
+Band above the partitions          about 91 um               42 um macros plus 48 um free below them
+                                                             for the wires that cross the band
+Top die                            440.64 x 220.32 um        partition height plus band, 2:1
 =================================  ========================  ==========================================
 
 The plan's first estimate was a partition of 3,400 um2 of cells in a core of about 90 x 130 um and a
@@ -225,6 +230,24 @@ Power and IR drop
 The static IR-drop limit is 3% of the supply per rail, shared between the levels because their drops
 add: 1% inside a partition and 2% at the top. Each SRAM counts 3 mW; the 24 macros add 72 mW.
 The top feeds its grid from M9 bump straps; a partition is fed through its M6 supply pins.
+
+The top's sign-off analysis takes bumps of 16 um on a 43.2 um grid, VDD and VSS alternating along
+both axes, so that each rail has a bump for every 3,730 um2. A partition draws about 33 mW (its own
+sign-off run, TT) through an area that holds about 2.6 bumps of each rail, and the analysis feeds
+that current into the partition's M6 pins near their centre. The top's grid is sized for it:
+
+==========  ==============================  ===================================================
+Layer       Straps                          Reason
+==========  ==============================  ===================================================
+M5, M6      0.12 um on 5.4 um, 0.288 um     as in the partition; M6 on the shared 10.8 um lattice
+            pairs on 10.8 um
+M7          0.544 um pairs on 10.56 um      midway between the reserved bands; the deck allows
+                                            0.64 um at most
+M8          0.96 um pairs on 10.8 um        over the partitions' M6 straps; 2 um is the layer's
+                                            widest
+M9          3.4 um pairs on 10.8 um         spreads each bump's current; the layer carries only
+                                            supply
+==========  ==============================  ===================================================
 
 Verification
 ------------
