@@ -25,14 +25,23 @@ pin-band-12                a73ca25   afq_top    placement   +35.2    0         n
 link-route-1               0b9afd2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
 link-route-2               dfd0bff   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
 link-route-3               871e8a2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
+link-route-4               e12b454   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
+link-route-5               7b050c2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
+top-route-1                e12b454   afq_top    sign-off    +58.6    0         +10.2   4 edges   0      41,618
+top-route-2                7b050c2   afq_top    sign-off    stopped  n/a       n/a     4 edges   74     47,980
+top-route-3                7b050c2   afq_top    sign-off    +19.1    0         +8.1    3 edges   0      47,980
 =========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
 that commit before it was committed; the synthesis of ``first-synthesis`` used the 70-bit header
 of the first interface.
 
-``signoff.csv`` is written by ``signoff run signoff/afq_link.toml --record`` (run
-``link-route-2``) and holds the figures that the sign-off check ``record`` compares later runs with.
+``signoff.csv`` is written by ``signoff run signoff/afq_link.toml --record`` (runs
+``link-route-2`` and ``link-route-5``, the second for the new bench figures) and
+``signoff run signoff/afq_top.toml --record`` (run ``top-route-3``), and holds the figures that the sign-off check ``record`` compares later runs with. ``top-route-2`` was
+stopped in its timing audit once its DRC had failed; its 74 markers are M7 straps over the widest
+M7 that the deck allows. ``top-mut-1`` and ``top-ir-2``, ``top-ir-3`` are runs of one check
+(``--only``), recorded in ``top_route.rst``.
 
 Records
 -------
@@ -42,3 +51,5 @@ Records
 - ``pin_band.rst``: partition pin bands and the top outline
 - ``replay_busy.rst``: lost flits at the start of a replay
 - ``link_route.rst``: whole sign-off runs of the routed partition
+- ``review_cases.rst``: directed tests for the second review of the plan
+- ``top_route.rst``: whole sign-off runs of the routed top, and its static drop

@@ -1,9 +1,25 @@
 name,figure,value
 afq_link,bench_ack_to_release_cycles,12
 afq_link,bench_cycles,1949
+afq_link,bench_expired_hold_cycles,2058
+afq_link,bench_expiry_after_last_ack_cycles,1831
+afq_link,bench_far_credit_after_return,64
+afq_link,bench_far_end_peak_unacked_flits,501
+afq_link,bench_far_held_peak_occupancy,64
+afq_link,bench_head_wait_to_write_hold_cycles,516
 afq_link,bench_link_flits_per_cycle,1
 afq_link,bench_nak_to_replay_cycles,7
+afq_link,bench_naks_with_lanes_streaming,64
+afq_link,bench_neighbour_release_after_expiry_cycles,16
+afq_link,bench_new_ack_to_release_cycles,12
+afq_link,bench_peak_unacked_flits,501
 afq_link,bench_release_per_cycle,1
+afq_link,bench_release_wait_cycles,755
+afq_link,bench_restart_credit_vc0,96
+afq_link,bench_restart_credit_vc1,80
+afq_link,bench_restart_credit_vc2,72
+afq_link,bench_restart_credit_vc3,100
+afq_link,bench_write_hold_cycles,4104
 afq_link,cell_area_um2,2153.5
 afq_link,core_area_um2,8809.94
 afq_link,die_area_um2,9612.89
@@ -16,3 +32,37 @@ afq_link,setup_slack_ns,0.066457
 afq_link,synth_cells,10131
 afq_link,timed_endpoints,13308
 afq_link,wire_length_um,104430
+afq_top,bench_ack_to_release_cycles,12
+afq_top,bench_cycles,1949
+afq_top,bench_expired_hold_cycles,2058
+afq_top,bench_expiry_after_last_ack_cycles,1831
+afq_top,bench_far_credit_after_return,64
+afq_top,bench_far_end_peak_unacked_flits,501
+afq_top,bench_far_held_peak_occupancy,64
+afq_top,bench_head_wait_to_write_hold_cycles,516
+afq_top,bench_link_flits_per_cycle,1
+afq_top,bench_nak_to_replay_cycles,7
+afq_top,bench_naks_with_lanes_streaming,64
+afq_top,bench_neighbour_release_after_expiry_cycles,16
+afq_top,bench_new_ack_to_release_cycles,12
+afq_top,bench_peak_unacked_flits,501
+afq_top,bench_release_per_cycle,1
+afq_top,bench_release_wait_cycles,755
+afq_top,bench_restart_credit_vc0,96
+afq_top,bench_restart_credit_vc1,80
+afq_top,bench_restart_credit_vc2,72
+afq_top,bench_restart_credit_vc3,100
+afq_top,bench_write_hold_cycles,4104
+afq_top,cell_area_um2,9216.44
+afq_top,core_area_um2,91445.8
+afq_top,die_area_um2,97081.8
+afq_top,excepted_endpoints,20
+afq_top,exceptions,5
+afq_top,hold_slack_ns,0.008117
+afq_top,max_delays_ns,2.727
+afq_top,period_ns,0.909
+afq_top,power_mw,205.555
+afq_top,setup_slack_ns,0.019091
+afq_top,synth_cells,47968
+afq_top,timed_endpoints,42190
+afq_top,wire_length_um,796395
