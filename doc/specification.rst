@@ -203,6 +203,26 @@ The plan's first estimate was a partition of 3,400 um2 of cells in a core of abo
 die of about 420 x 210 um. The synthesized partition holds about half those cells, so its core is
 smaller, and the top's outline follows from the partition's height, not from its width.
 
+The statement of work estimates the cell counts, and the sign-off limits plan twice the first
+synthesis of each level:
+
+==========  ==========  =====================  =======  ==========================================
+Level       Estimate    First synthesis        Planned  Reason for the difference
+==========  ==========  =====================  =======  ==========================================
+afq_link    24,000      10,064                 20,000   the partition holds its function whole in
+                                                        fewer cells; the retransmit buffer is in
+                                                        SRAM, not flip-flops
+afq_top     17,000      48,734 (64 entries),   96,000   the tracker's 48 entries of 12-bit counts
+                        47,980 (48 entries)             with eight ack ports each, and the hold
+                                                        queue's 16 queue heads and lookahead, are
+                                                        register-heavy
+==========  ==========  =====================  =======  ==========================================
+
+Even at 48 entries, the smallest count that the statement accepts, the top cannot come near 17,000
+cells. The outline is fixed by the figures above: 84.0 x 114.5 um for the partition (9,618 um2
+against the limit of 9,650 um2) and 440.64 x 220.32 um for the top (97,081 um2 against
+97,100 um2). A change to either needs a written reason here.
+
 Port budgets
 ~~~~~~~~~~~~
 

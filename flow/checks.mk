@@ -111,10 +111,13 @@ CLOCK_LEVEL_OFFSET_PS ?= 27
 TARGET_CHECKS = $(PYTHON) scripts/check_targets.py --link-floorplan build/afq_link/2_2_scan_swap.def \
   --link-layout $(CHECK_LINK_DEF) --top-floorplan build/afq_top/2_2_scan_swap.def --top-layout $(CHECK_TOP_DEF) \
   --link-lef $(CHECK_LINK_LEF) --slvt-pct $(SLVT_LIMIT_PCT) --level-offset-ps $(CLOCK_LEVEL_OFFSET_PS)
+# Instance power of each level's whole sign-off run
+SIGNOFF_POWER ?= build/signoff/afq_link/power/instances.tsv build/signoff/afq_top/power/instances.tsv
 
 target-checks: FORCE
 	@$(call check_log,targets,(status=0; \
-	  $(TARGET_CHECKS) $(addprefix --netlist ,$(TARGET_NETLISTS)) --clocks $(FLAT_DIR)/slow_func.clocks || status=1; \
+	  $(TARGET_CHECKS) $(addprefix --netlist ,$(TARGET_NETLISTS)) $(addprefix --power ,$(SIGNOFF_POWER)) \
+	    --clocks $(FLAT_DIR)/slow_func.clocks || status=1; \
 	  $(PYTHON) scripts/check_withdrawn.py $(TARGET_NETLISTS) || status=1; exit $$status))
 
 # BAD INPUTS
@@ -150,6 +153,8 @@ check-test-flat-timing: FORCE
 check-test-targets: FORCE
 	@mkdir -p $(OWN_TEST_DIR)
 	@$(TARGET_CHECKS) --netlist tests/cases/check_targets/slvt_heavy.v \
+	  --power tests/cases/check_targets/low_sram_power.tsv \
 	  --clocks tests/cases/check_targets/level_offset.clocks > $(OWN_TEST_DIR)/targets.log 2>&1; status=$$?; \
 	  $(call expect_failure,target checks,$(OWN_TEST_DIR)/targets.log,FAIL SLVT share in tests/cases/check_targets/) && \
-	  $(call expect_failure,target checks,$(OWN_TEST_DIR)/targets.log,FAIL core_clk clock across the levels)
+	  $(call expect_failure,target checks,$(OWN_TEST_DIR)/targets.log,FAIL core_clk clock across the levels) && \
+	  $(call expect_failure,target checks,$(OWN_TEST_DIR)/targets.log,FAIL SRAM power in tests/cases/check_targets/low_sram_power.tsv)

@@ -120,6 +120,30 @@ def clocks(report, args):
                     f"(at most {args.level_offset_ps:g})", abs(offset) <= args.level_offset_ps)
 
 
+# SRAM POWER
+# Each SRAM counts at its Liberty figure, which must not fall below the specification's 3 mW.
+def sram_power(report, args):
+    for path in args.power:
+        rows = Path(path).read_text().splitlines()
+        if not rows or rows[0].split("\t")[:2] != ["instance", "cell"] or "total_w" not in rows[0].split("\t"):
+            raise floorplan.CheckError(f"{path}: no instance power table")
+        total = rows[0].split("\t").index("total_w")
+        powers = {}
+        for row in rows[1:]:
+            fields = row.split("\t")
+            if len(fields) <= total:
+                raise floorplan.CheckError(f"{path}: cannot read '{row}'")
+            if fields[1] == args.sram_cell:
+                powers[fields[0]] = 1000.0 * float(fields[total])
+        if not powers:
+            raise floorplan.CheckError(f"{path}: no {args.sram_cell} instance")
+        low = {name: mw for name, mw in powers.items() if mw < args.sram_min_mw}
+        lowest = min(powers, key=powers.get)
+        text = (f"{len(powers)} instances, lowest {powers[lowest]:.3f} mW ({lowest}), at least {args.sram_min_mw:g} mW"
+                + (f"; below: {', '.join(sorted(low))}" if low else ""))
+        report.line(f"SRAM power in {path}", text, not low)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--link-floorplan", required=True)
@@ -129,11 +153,14 @@ def main():
     parser.add_argument("--link-lef", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--clocks", required=True, help="clock arrivals of the flat timing run")
+    parser.add_argument("--power", action="append", required=True, help="instance power table of a sign-off run")
+    parser.add_argument("--sram-cell", default="fakeram_256x64")
+    parser.add_argument("--sram-min-mw", type=float, default=3.0)
     parser.add_argument("--slvt-pct", type=float, default=25.0)
     parser.add_argument("--level-offset-ps", type=float, required=True)
     args = parser.parse_args()
     report = Report()
-    for check in (utilisation, channels, reservation, vt_mix, clocks):
+    for check in (utilisation, channels, reservation, vt_mix, clocks, sram_power):
         try:
             check(report, args)
         except (OSError, floorplan.CheckError, KeyError, ValueError, AttributeError) as error:
