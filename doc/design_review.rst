@@ -5,7 +5,11 @@ The plan was reviewed before any design work by reviewers with no part in it, wh
 requirements and the plan. Each finding below was worked as a concrete case, and the plan was fixed
 as stated. Rows R13 onwards are faults that we found later, in the protocol models, in the RTL or in
 reading the plan again. Rows R22 to R27 came from a second review of the plan, each worked as a
-directed test on the design as it stood. The last column names the testbench run (``+test=NAME`` of ``afq_tb``), the
+directed test on the design as it stood. Rows R28 to R47 came from a third review, of the
+specification and the interface document after the head-wait bound, entry expiry, the kept
+registers, the ``ACK_LIFETIME`` hold and the held-flit queue were added. Each serious row was
+worked as a directed test at the ports of the design as it stands. A test that fails stays in
+``tests/run_bench.sh`` and marks its row as open. The last column names the testbench run (``+test=NAME`` of ``afq_tb``), the
 assertion or the flow check that covers the row.
 
 .. list-table::
@@ -205,3 +209,153 @@ assertion or the flow check that covers the row.
      - After a core reset that follows the previous one within ``ACK_LIFETIME``, ``ready[0]`` stays
        low until ``ACK_LIFETIME`` has passed since it began.
      - ``double_reset``
+   * - R28
+     - 44 of 48 tracker entries in use, and four lanes present writes to new peers in every cycle
+       in which ``ready[0]`` is high. If ``ready[0]`` counted only the tracker's own state, the
+       writes still in the lane registers would find no free entry.
+     - high
+     - Already in the design: the room test keeps four entries for each of the two cycles between
+       ``ready`` and allocation. At most four new peers are accepted and ``STATUS[14:8]`` peaks
+       at 48.
+     - ``review_ack_pool`` (passes)
+   * - R29
+     - An atomic accepted before any write to its peer, third or deeper in its queue, is looked up
+       only when it moves up, so a write accepted after it is counted against it. When that
+       write's acknowledgment is lost and the entry expires, the atomic is discarded although it had
+       nothing to wait for.
+     - high
+     - Open. The rule that discards a head that is not yet eligible must spare an atomic with no
+       earlier write outstanding.
+     - ``review_late_write`` (fails)
+   * - R30
+     - One link's far end stays in reset. An expired entry is freed only once its queue has let go
+       of what it held, including atomics of other peers that wait for the dead link's credit, and
+       the expiry hold keeps ``ready[0]`` low on every lane meanwhile. The head-wait count also runs
+       while a head waits only for credit. Writes on the other three links stop until the link
+       returns.
+     - high
+     - Open. The quarantine must wait only for the expired peer's own atomics, and ``HEAD_WAIT``
+       must count only the wait for writes.
+     - ``review_dead_link`` (fails)
+   * - R31
+     - ``FENCE_TIMEOUT`` is written to 0 (or lowered) while an entry is expired. The entry is freed
+       at once, a new peer takes it, and a late acknowledgment of the old owner releases the new
+       owner's atomic early.
+     - high
+     - Open. The quarantine must last its full time whatever ``FENCE_TIMEOUT`` is changed to.
+     - ``review_timeout_change`` (fails)
+   * - R32
+     - A first core reset alone, with an acknowledgment of an earlier write to the same peer still
+       held at the far end. The tracker is cleared, and an atomic to that peer accepted after the
+       reset leaves at once.
+     - high
+     - Open. Atomics accepted after a core reset must not leave before acknowledgments of writes
+       from before it can still arrive (``ACK_LIFETIME``), or the interface must state that a
+       fence does not cross a core reset.
+     - ``review_reset_fence`` (fails)
+   * - R33
+     - A register reset that overlaps a core reset, or both from one edge, returns ``EPOCH`` and the
+       session count to their reset values. A far end that stayed UP sees INIT of the session it
+       already took, ignores it as old, and the link never comes back UP. The same holds when this
+       chip alone is powered up again.
+     - high
+     - Open. A reset of both domains must not repeat the session that the far end holds.
+     - ``review_both_resets`` (fails)
+   * - R34
+     - The same reset of both domains returns an even epoch to 0 with no ``ACK_LIFETIME`` hold, so
+       an acknowledgment of a write from before it can hit a new write's entry of the same index.
+     - high
+     - Open, with R33.
+     - ``review_both_epoch`` (fails)
+   * - R35
+     - A replay of 300 flits while acknowledgments make eight atomics eligible on the same link.
+       Unless releases wait for the replay, they would overrun the held-flit queue of four.
+     - high
+     - Already in the design: a release needs ``tx_replay_busy`` low. The eight leave after the
+       replay, once each and in order.
+     - ``review_replay_release`` (passes)
+   * - R36
+     - A core reset in the cycles after an atomic has left its queue and before the partition has
+       written it into its retransmit buffer. The atomic is lost and counted in neither
+       ``LOST_ATOMICS`` nor ``LOST_FLITS``.
+     - medium
+     - Open. The loss counts must include the release pipeline and the partition's input.
+     - ``review_reset_inflight`` (fails)
+   * - R37
+     - A NAK header that fails its CRC, and NAKs whose ack field lies outside the window.
+     - medium
+     - Already in the design: none starts a replay, and new flits resume within 5 cycles.
+     - ``review_nak_edges`` (passes)
+   * - R38
+     - Ten or more entries expiring at one boundary, and eight held acknowledgments arriving in one
+       cycle.
+     - low
+     - Already in the design: ``EXPIRED_ENTRIES`` and ``DROPPED_ACKS`` count each exactly.
+     - ``review_expire_many`` (passes)
+   * - R39
+     - ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` reprogrammed while their counts run, and
+       ``FENCE_TIMEOUT`` values below the eight-cycle lead of the expiry hold, are not defined.
+     - low
+     - Open in the interface document.
+     - none
+   * - R40
+     - ``ACK_LIFETIME`` counts ``cfg_clk`` cycles and ``FENCE_TIMEOUT`` core cycles. Both defaults
+       come to 16,384 core cycles, while the rule asks for ``FENCE_TIMEOUT`` to be the longer, and
+       ``ACK_LIFETIME`` of 0 is not defined.
+     - low
+     - Open in the interface document.
+     - none
+   * - R41
+     - A core reset returns ``HEAD_WAIT``, ``FENCE_TIMEOUT`` and ``REPLAY_TIMEOUT`` to their
+       defaults while ``ACK_LIFETIME`` is kept; software must write them again.
+     - low
+     - Open in the interface document.
+     - none
+   * - R42
+     - Whether expired entries count in ``LOST_ENTRIES`` and ``STATUS[14:8]`` is not stated.
+     - low
+     - Open in the interface document.
+     - none
+   * - R43
+     - An acknowledgment tag naming an entry from 48 to 127 has no stated outcome.
+     - low
+     - Open in the interface document.
+     - none
+   * - R44
+     - A register reset alone: whether the ``ACK_LIFETIME`` count runs and an abandoned AXI write
+       to a core register takes effect is not stated.
+     - low
+     - Open in the interface document.
+     - none
+   * - R45
+     - The specification releases an atomic once no write accepted before it is outstanding, while
+       the interface document lets it wait for later writes to its peer.
+     - low
+     - Open. The specification must follow the interface document.
+     - none
+   * - R46
+     - ``CORE_RESETS`` saturates at 0xFFFF; the epoch and session base must keep advancing on
+       their own.
+     - low
+     - Open in the interface document.
+     - none
+   * - R47
+     - A discarded atomic gives the fabric no signal of its own; only ``DISCARDED_ATOMICS`` counts
+       it.
+     - low
+     - Open in the integration notes.
+     - none
+   * - R48
+     - The ``ACK_LIFETIME`` hold counts from "the previous core reset", which can be read as the
+       start or the end of either reset, and writes are still accepted for a few cycles after
+       ``core_rst_n`` falls.
+     - low
+     - Open in the interface document.
+     - none
+   * - R49
+     - The interface document says a head leaves within the longest acknowledgment time. With an
+       acknowledgment lost, the head leaves only at expiry, up to twice ``FENCE_TIMEOUT`` later, with
+       every lane's writes held meanwhile.
+     - low
+     - Open in the interface document.
+     - none

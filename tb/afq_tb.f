@@ -1,3 +1,4 @@
++incdir+tb
 rtl/afq_pkg.sv
 rtl/afq_link_crc_pkg.sv
 rtl/afq_clock_gate.sv

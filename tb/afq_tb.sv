@@ -2539,7 +2539,9 @@ module afq_tb;
       "workload", "release_burst", "latency", "link_errors", "credit_one", "full", "saturate", "same_peer",
       "core_reset", "far_reset", "cfg_reset", "registers", "replay_stream", "write_stream", "far_held",
       "lost_acks", "cfg_reset_epoch", "double_reset", "release_gaps", "init_echo",
-      "replay_single", "tracker_refill": return 1'b1;
+      "replay_single", "tracker_refill", "review_ack_pool", "review_late_write", "review_dead_link",
+      "review_timeout_change", "review_expire_many", "review_reset_fence", "review_both_resets",
+      "review_both_epoch", "review_replay_release", "review_reset_inflight", "review_nak_edges": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -2815,5 +2817,8 @@ module afq_tb;
       next_test();
     end
   end
+
+  `include "afq_tb_review_tracker.svh"
+  `include "afq_tb_review_reset.svh"
 
 endmodule

@@ -80,6 +80,10 @@ module afq_tb_far_end #(
   drain_t drains[$];
   pending_ack_t acks[$];
 
+  // SET BY A TEST THROUGH THE HIERARCHY
+  int nak_ack_shift;                   // added to the ack field of the next forced NAK, whose CRC stays good
+  bit relink_request;                  // restart the link alone at the next cycle, keeping the acknowledgments
+
   // WHAT THE BLOCK SHOWS
   logic [9:0] dut_next;
   longint delivered_at_init[4];        // fabric deliveries when this end entered INIT
@@ -177,6 +181,14 @@ module afq_tb_far_end #(
     for (int v = 0; v < 4; v++) occupancy[v] = 0;
     enter_init();
     far_init_count[LINK] = 0;
+  endfunction
+
+  // a link restart of this end alone, as on a new session of the block; the block's session is
+  // learnt again from its next header
+  function automatic void relink();
+    restarts = restarts + 2'd1;
+    block_session_known = 1'b0;
+    enter_init();
   endfunction
 
   // the block's session seen in UP differs from the one taken: it has restarted
@@ -337,6 +349,7 @@ module afq_tb_far_end #(
     int draw;
     int kind;
     int total;
+    logic shift_ack;
 
     @(negedge clk);
 
@@ -354,6 +367,10 @@ module afq_tb_far_end #(
     if (far_reset_request[LINK]) begin
       far_reset_request[LINK] = 1'b0;
       reset_end();
+    end
+    if (relink_request) begin
+      relink_request = 1'b0;
+      relink();
     end
 
     for (int v = 0; v < 4; v++) fabric_history[v][6'(cycle)] = fab_returned[LINK][v];
@@ -546,6 +563,7 @@ module afq_tb_far_end #(
     send_flit = '0;
     send_seq = tx_next;
     send_code = CODE_ACK;
+    shift_ack = 1'b0;
     case (state)
       INIT: begin
         send_code = CODE_INIT;
@@ -554,6 +572,7 @@ module afq_tb_far_end #(
       READY: send_code = CODE_READY;
       default: begin
         if (nak_pending || far_force_nak[LINK]) send_code = CODE_NAK;
+        shift_ack = far_force_nak[LINK] && nak_ack_shift != 0;
         // a forced NAK stands for a gap, so no further NAK goes out until the expected flit arrives
         if (far_force_nak[LINK] && state == UP) nak_blocked = 1'b1;
         if (replaying) begin
@@ -648,6 +667,10 @@ module afq_tb_far_end #(
                               12'(size[1] - held_at_init[1]) + returned[1],
                               12'(size[2] - held_at_init[2]) + returned[2],
                               12'(size[3] - held_at_init[3]) + returned[3], own_session(), seen);
+    if (shift_ack) begin
+      send_header[19:10] = send_header[19:10] + 10'(nak_ack_shift);
+      nak_ack_shift = 0;
+    end
     send_crc = crc32(send_header, send_valid, send_flit);
 
     // corrupted READY headers leave the block to come up on the first flit

@@ -43,6 +43,13 @@ package afq_tb_scoreboard;
   int far_lost;
   int far_delivered;
 
+  bit soft_order;                      // tag and release-order failures are reported and the test goes on
+
+  function automatic void order_failure(string message);
+    if (soft_order) fault(message);
+    else fail(message);
+  endfunction
+
   function automatic int tag_key(int peer, int entry);
     return peer * 128 + entry;
   endfunction
@@ -91,8 +98,8 @@ package afq_tb_scoreboard;
       if (other == peer) continue;
       key = tag_key(other, entry);
       if (tag_unacked[key] > 0 || accept_edge <= tag_last_ack[key])
-        fail($sformatf("write %08h to peer %0d tagged entry %0d, which peer %0d still holds",
-                       id, peer, entry, other));
+        order_failure($sformatf("write %08h to peer %0d tagged entry %0d, which peer %0d still holds",
+                                id, peer, entry, other));
     end
     for (int i = 0; i < peer_entries[peer].size(); i++) begin
       int other;
@@ -100,8 +107,8 @@ package afq_tb_scoreboard;
       if (other == entry) continue;
       key = tag_key(peer, other);
       if (tag_unacked[key] > 0 || accept_edge <= tag_last_ack[key])
-        fail($sformatf("write %08h to peer %0d tagged entry %0d while its outstanding writes hold entry %0d",
-                       id, peer, entry, other));
+        order_failure($sformatf("write %08h to peer %0d tagged entry %0d while its outstanding writes hold entry %0d",
+                                id, peer, entry, other));
     end
     key = tag_key(peer, entry);
     if (!tag_unacked.exists(key)) begin
@@ -131,7 +138,7 @@ package afq_tb_scoreboard;
       ATOMIC: begin
         if (trace) $display("%0d: atomic %08h to peer %0d first sent on link %0d", edge_number, id, peer_of(flit), link);
         problem = afq_ref_model::atomic_released(id, link, edge_number);
-        if (problem != "") fail(problem);
+        if (problem != "") order_failure(problem);
         collect_discards();
       end
       WRITE: begin
