@@ -54,20 +54,28 @@ set pin_length 0.5
 set signal_layers M2-M7
 set clock_layers M4-M7
 # The period is 165 M7 tracks, so that every band starts on a track, and divides
-# the partitions' step of 95.04 um, so that every partition's centre lies midway
-# between two bands. The signoff's drop analysis feeds a partition's current into
-# its supply pins at their centre, and an M7 strap pair stands there.
+# the partitions' step of 95.04 um, so that every partition's centre falls at the
+# same place between two bands, 0.99 um east of the gap's middle.
 set m7_band_period 10.56
 set m7_reserved_share [expr {1.0 / 3}]
 
 # POWER
 set rail_layers {M1 M2}
+# Wider or twice as many M5 pairs would take the rails' drop beside the hold
+# queue's memories, but both crowded the north pins at global route (18 and 19
+# gcell edges over), so M5 stays as in the partition.
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 pitch 10.8}
-# The deck allows M7 up to 0.64 um wide (M7.W.2). Straps of 1.2 um took the drop
-# at the partitions only from 4.6% to 4.5%.
-set strap_m7 {width 0.544 spacing 1.216}
-set strap_m8 {width 0.96}
+# The deck allows M7 up to 0.64 um wide (M7.W.2), in odd multiples of 32 nm
+# (M7.W.3); 0.608 um straps left 14 gcell edges over at the north pins. The drop
+# analysis feeds a partition's current into its M6 pins at their centre, so the
+# pair stands on that line with each strap 0.4 um from it: with the VSS strap
+# 1.86 um away, the pin alone took 7.4 mV of VSS drop (run top-ir-4).
+set strap_m7 {width 0.544 spacing 0.256}
+# M8 spreads each bump's current sideways to the M9 straps without a bump and to
+# the M7 pairs, and held over half of the VDD drop at 0.96 um (run top-ir-4).
+# At the layer's widest, the VSS strap sits halfway between two VDD straps.
+set strap_m8 {width 2.0 pair_offset 5.4}
 # M9 carries the bumps' current across the die to the partitions and the band.
 # At 1.6 um on a 21.6 um pitch its straps left 2.95% of static drop at the band's
 # north edge, against the top's 2%, before the partitions' own current was counted.

@@ -125,6 +125,72 @@ foreach clock [all_clocks] {
 }
 close $out
 
+# CLOCK STAGES
+# Each cell from a clock port to every partition clock pin and to the latest top register, with
+# the arrival at its output, so that the insertion can be split between the levels.
+proc clock_stages {pin} {
+  set stages {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {![get_property [get_cells -of_objects $candidate] is_hierarchical]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set stages [linsert $stages 0 [list [get_full_name $cell] [get_property $cell ref_name] \
+                                        [get_property $driver arrival_max_rise]]]
+    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  }
+  return $stages
+}
+
+set out [open $report_dir/$name.tree w]
+foreach clock [all_clocks] {
+  set port [get_name [get_property $clock sources]]
+  set sinks [all_registers -clock $clock -clock_pins]
+  set latest ""
+  foreach pin $sinks {
+    if {[string match u_link*/* [get_full_name $pin]] ||
+        [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {$latest eq "" || [get_property $pin arrival_max_rise] > [get_property $latest arrival_max_rise]} {
+      set latest $pin
+    }
+  }
+  set ends [list $latest]
+  if {$port eq "core_clk"} {
+    set ends [concat [lmap partition $partitions {get_pins [get_full_name $partition]/core_clk}] $ends]
+  }
+  foreach end $ends {
+    if {$end eq ""} {
+      continue
+    }
+    puts $out [format "%s to %s: %.1f ps" $port [get_full_name $end] [get_property $end arrival_max_rise]]
+    foreach stage [clock_stages $end] {
+      puts $out [format "  %-48s %-24s %7.1f" {*}$stage]
+    }
+  }
+}
+foreach partition $partitions {
+  set pin_arrival [get_property [get_pins [get_full_name $partition]/core_clk] arrival_max_rise]
+  set inner [all_registers -clock [get_clocks core_clk] -clock_pins]
+  set inner [lsearch -all -inline -glob [lmap pin $inner {get_full_name $pin}] [get_full_name $partition]/*]
+  set late [lmap pin $inner {get_property [get_pins $pin] arrival_max_rise}]
+  puts $out [format "%s: clock pin %.1f ps, registers %d, inside %.1f to %.1f ps after the pin" \
+    [get_full_name $partition] $pin_arrival [llength $late] \
+    [expr {[tcl::mathfunc::min {*}$late] - $pin_arrival}] [expr {[tcl::mathfunc::max {*}$late] - $pin_arrival}]]
+}
+close $out
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set out [open $report_dir/$name.rpt w]

@@ -174,14 +174,17 @@ define wait_for_signoff
   echo "waiting for another whole sign-off to end"; sleep 60; done
 endef
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from a whole run
+SIGNOFF_RECORD ?=
+
 signoff-link: route-link
 	$(wait_for_signoff)
-	$(SIGNOFF) run signoff/afq_link.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/afq_link.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # The top reads the partition's views and GDS, which route-top has brought up to date.
 signoff-top: route-top $(LINK_TOP_VIEWS)
 	$(wait_for_signoff)
-	$(SIGNOFF) run signoff/afq_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/afq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # CHECK TESTS
 # Every own check must fail on its bad input in tests/cases, with the fault it is there for.

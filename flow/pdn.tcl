@@ -33,8 +33,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level_kind eq "top"} {
-  # M7 straps run as pairs centred between the reserved bands; M8 follows the lattice, M9 takes
-  # the bumps
+  # M7 straps run as pairs centred on the partitions' centre lines, where the drop analysis
+  # feeds each partition; M8 follows the lattice, M9 takes the bumps
   set bands {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -43,15 +43,36 @@ if {$level_kind eq "top"} {
     }
   }
   set bands [lsort -real -index 0 $bands]
-  set free_centre [expr {([lindex $bands 0 1] + [lindex $bands 1 0]) / 2}]
   set width [dict get $strap_m7 width]
   set spacing [dict get $strap_m7 spacing]
-  set first [expr {$free_centre - ($width + $spacing) / 2 - [um [$core xMin]]}]
+  set half_pair [expr {$width + $spacing / 2}]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set box [$inst getBBox]
+      lappend centres [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    }
+  }
+  set centres [lsort -real $centres]
+  set first [expr {[lindex $centres 0] - $half_pair - [um [$core xMin]]}]
+  set first [expr {fmod($first, $m7_band_period)}]
+  foreach centre $centres {
+    # Every centre must fall on the pattern and leave the pair clear of the bands
+    set phase [expr {fmod($centre - [um [$core xMin]] - $half_pair - $first, $m7_band_period)}]
+    if {min($phase, $m7_band_period - $phase) > 0.002} {
+      error [format "partition centre %.3f is off the M7 pair pattern by %.3f um" $centre $phase]
+    }
+    foreach band $bands {
+      if {[lindex $band 0] < $centre + $half_pair && $centre - $half_pair < [lindex $band 1]} {
+        error [format "the M7 pair at %.3f meets the band %.3f to %.3f" $centre {*}$band]
+      }
+    }
+  }
   add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $m7_band_period \
-    -offset [format %.3f [expr {fmod($first, $m7_band_period)}]]
+    -offset [format %.3f $first]
   set width [dict get $strap_m8 width]
   add_pdn_stripe -grid core -layer M8 -width $width -pitch $supply_pitch \
-    -spacing [expr {$supply_pair_offset - $width}] -offset [lattice_offset $width $supply_pitch]
+    -spacing [expr {[dict get $strap_m8 pair_offset] - $width}] -offset [lattice_offset $width $supply_pitch]
   add_pdn_stripe -grid core -layer M9 -width [dict get $strap_m9 width] \
     -spacing [dict get $strap_m9 spacing] -pitch [dict get $strap_m9 pitch] \
     -offset [dict get $strap_m9 offset]
