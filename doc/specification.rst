@@ -248,26 +248,64 @@ Power and IR drop
 -----------------
 
 The static IR-drop limit is 3% of the supply per rail, shared between the levels because their drops
-add: 1% inside a partition and 2% at the top. Each SRAM counts 3 mW; the 24 macros add 72 mW.
-The top feeds its grid from M9 bump straps; a partition is fed through its M6 supply pins.
+add. A partition keeps 1% and the top 2%. The partition's own drop is 0.85% (run ``link-route-5``)
+with its supply pins held ideal, and the top's analysis feeds each partition at its pins, so the two
+figures add at a partition's registers. We keep the split of 1% and 2%: the partition has headroom,
+but the top's drop at the hold queue's buffers (below) leaves none to give away.
+
+Each SRAM counts at its Liberty power, about 3.1 mW at 1.1 GHz, because its clock pin alone takes
+1.345 pJ an edge and its clock is not gated. The targets check fails if any SRAM stands below 3 mW
+in either level's power table. With that, a partition draws 21.4 mW (TT, its own sign-off run),
+12.4 mW of it in its four SRAMs.
 
 The top's sign-off analysis takes bumps of 16 um on a 43.2 um grid, VDD and VSS alternating along
-both axes, so that each rail has a bump for every 3,730 um2. A partition draws about 33 mW (its own
-sign-off run, TT) through an area that holds about 2.6 bumps of each rail, and the analysis feeds
-that current into the partition's M6 pins near their centre. The top's grid is sized for it:
+both axes, so that each rail has a bump for every 3,730 um2. ``scripts/bump_sources.py`` writes them
+from the routed DEF into the top's sign-off configuration, each as five points along the M9 strap of
+its rail under the pad. A pad covers one strap of its rail, since the other rail's strap lies
+between two of its own. A partition's area holds about 2.6 bumps of each rail, and the analysis
+feeds the partition's current into its M6 pins at their centre. The top's grid is sized for it:
 
 ==========  ==============================  ===================================================
 Layer       Straps                          Reason
 ==========  ==============================  ===================================================
 M5, M6      0.12 um on 5.4 um, 0.288 um     as in the partition; M6 on the shared 10.8 um lattice
             pairs on 10.8 um
-M7          0.544 um pairs on 10.56 um      midway between the reserved bands; the deck allows
-                                            0.64 um at most
-M8          0.96 um pairs on 10.8 um        over the partitions' M6 straps; 2 um is the layer's
-                                            widest
-M9          3.4 um pairs on 10.8 um         spreads each bump's current; the layer carries only
-                                            supply
+M7          0.544 um pairs on 10.56 um,     centred on each partition's centre line, where the
+            0.256 um apart                  analysis feeds it
+M8          2.0 um on 10.8 um, VSS halfway  carries each bump's current sideways to the M9 straps
+            between two VDD straps          without a bump and to the M7 pairs
+M9          3.4 um pairs on 10.8 um         takes the bumps; the layer carries only supply
 ==========  ==============================  ===================================================
+
+We split the drop at the worst node by layer with ``scripts/ir_split.py``, which walks the
+analysis' own current table from the sources to the node and takes each segment's resistance from
+the strap widths in the DEF and the sheet resistances that the analysis uses. Its path sum lies
+within 7% of the analysis' figure. At u_link2's supply pins it gave:
+
+==============================  =========  =========  =========  =========
+Term                            VDD before VDD after  VSS before VSS after
+==============================  =========  =========  =========  =========
+M9 and the bumps' points        0.1 mV     0.0 mV     0.0 mV     0.0 mV
+M9 to M8                        0.3 mV     0.0 mV     0.0 mV     0.3 mV
+M8                              10.7 mV    5.3 mV     0.5 mV     4.0 mV
+M8 to M7                        0.5 mV     0.1 mV     0.2 mV     0.1 mV
+M7                              5.4 mV     2.4 mV     4.5 mV     1.3 mV
+M7 to the partition's M6 pins   1.0 mV     0.7 mV     0.2 mV     0.7 mV
+the pin itself (M6)             0.0 mV     0.0 mV     17.8 mV    2.1 mV
+analysis at the pins            2.74%      1.31%      3.44%      1.32%
+==============================  =========  =========  =========  =========
+
+Before (run ``top-ir-4``), the M7 pair stood 0.99 um west of the partitions' centre lines, so the
+VDD strap met the feed point and the VSS strap stood 1.86 um from it, and the VSS current crossed
+that length of 0.288 um pin. M8 at 0.96 um held most of the VDD drop. After (run ``top-ir-5``), the
+pair is centred on the line and M8 is at the layer's widest. The partitions then drew 21.4 mW
+instead of 33.4 mW, so part of the fall is the SRAMs' corrected power.
+
+The worst node then moved to the clock and hold buffers beside the hold queue's memories at the
+north edge: 2.01% VDD and 1.81% VSS. There the rails and the M5 straps hold about three quarters of
+the drop. Twice the M5 pairs and 0.216 um M5 straps each crowded the north pins at global route
+(18 and 19 gcell edges over), and so did M7 straps of 0.608 um (14), so the grid stays as above and
+the VDD figure stands as a miss.
 
 Verification
 ------------

@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--pad-um", type=float, default=3.4, help="side of each source square")
     parser.add_argument("--path", action="store_true", help="list every edge of the worst path")
+    parser.add_argument("--instance", help="split at this instance instead of the worst one")
     args = parser.parse_args()
 
     straps, vias = read_straps(args.def_path, args.net)
@@ -191,8 +192,12 @@ def main():
     for line in Path(args.ir_dir, f"{args.net}.voltage.csv").read_text().splitlines()[1:]:
         name, terminal, layer, x, y, volts = line.split(",")
         loss = args.supply - float(volts) if args.net != "VSS" else float(volts)
+        if args.instance and name != args.instance:
+            continue
         if worst is None or loss > worst[0]:
             worst = (loss, name, float(x), float(y))
+    if worst is None:
+        raise SplitError(f"no instance {args.instance} in the voltage table")
     loss, name, x, y = worst
     near = min((node for node in drop if node[0] in ("M6", "M5", "M1")),
                key=lambda node: math.dist(node[1:], (x, y)) + LAYERS.index(node[0]) * 1e-3)
