@@ -4,7 +4,7 @@ STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:
 .PRECIOUS: build/%/synth.inputs.sha
-.PHONY: synth-link synth-top eq-link ci model bench bench-poppy sram-list signoff handoff FORCE
+.PHONY: synth-link synth-top eq-link ci model bench bench-poppy sram-list signoff handoff handoff-check FORCE
 
 synth-link: build/afq_link/1_synth.v
 synth-top: build/afq_top/1_synth.v
@@ -91,12 +91,19 @@ handoff: route-link views-link route-top views-top
 	cp build/afq_link/6_final.v $(HANDOFF)/afq_link/afq_link.v
 	cp build/afq_link/views/afq_link.lef build/afq_link/views/afq_link.spef build/afq_link/views/afq_link_*.lib \
 	  $(HANDOFF)/afq_link/
-	$(PYTHON) scripts/flatten_sdc.py constraints/afq_link_func.sdc > $(HANDOFF)/afq_link/afq_link_func.sdc
-	$(PYTHON) scripts/flatten_sdc.py constraints/afq_link_shift.sdc > $(HANDOFF)/afq_link/afq_link_shift.sdc
+	$(PYTHON) scripts/flatten_sdc.py --standalone constraints/afq_link_func.sdc > $(HANDOFF)/afq_link/afq_link_func.sdc
+	$(PYTHON) scripts/flatten_sdc.py --standalone constraints/afq_link_shift.sdc > $(HANDOFF)/afq_link/afq_link_shift.sdc
 	cp build/afq_top/6_final.gds $(HANDOFF)/afq_top/afq_top.gds
 	cp build/afq_top/6_final.v $(HANDOFF)/afq_top/afq_top.v
 	cp build/afq_top/views/afq_top.lef build/afq_top/views/afq_top.spef build/afq_top/views/afq_top_*.lib \
 	  $(HANDOFF)/afq_top/
-	$(PYTHON) scripts/flatten_sdc.py constraints/afq_top_func.sdc > $(HANDOFF)/afq_top/afq_top_func.sdc
-	$(PYTHON) scripts/flatten_sdc.py constraints/afq_top_shift.sdc > $(HANDOFF)/afq_top/afq_top_shift.sdc
+	$(PYTHON) scripts/flatten_sdc.py --standalone constraints/afq_top_func.sdc > $(HANDOFF)/afq_top/afq_top_func.sdc
+	$(PYTHON) scripts/flatten_sdc.py --standalone constraints/afq_top_shift.sdc > $(HANDOFF)/afq_top/afq_top_shift.sdc
 	@ls -R $(HANDOFF)
+
+# The top's constraints of both modes, read in a plain timing session with only the hand-off folder
+# and the kit. Outside CI, because it needs the routed top.
+handoff-check: handoff
+	@mkdir -p $(CHECKS_DIR)
+	@$(call handoff_sta,$(HANDOFF)) > $(CHECKS_DIR)/handoff_check.log 2>&1; status=$$?; \
+	  grep "^handoff check" $(CHECKS_DIR)/handoff_check.log || tail -5 $(CHECKS_DIR)/handoff_check.log; exit $$status

@@ -160,10 +160,10 @@ Pins per edge
 Edge                       Pins   Contents
 =========================  =====  ======================================================
 top, south                 1896   four links, 474 each (valid, flit, header, CRC, both ways)
-top, north                 1216   four request lanes (133 each), four receive ports (133
-                                  each), AXI4-Lite (107), clocks, resets, scan (45)
+top, north                 1215   four request lanes (133 each), four receive ports (133
+                                  each), AXI4-Lite (106), clocks, resets, scan (45)
 partition, south           474    its link, on M5
-partition, north           377    link slice input, credits, receive outputs, acknowledgment
+partition, north           378    link slice input, credits, receive outputs, acknowledgment
                                   slots, configuration, status, clock, reset, scan, on M5
 =========================  =====  ======================================================
 

@@ -1,7 +1,7 @@
 include tools/checks.mk
 
 .PHONY: scan-sim-link scan-sim-top xcheck flat-timing target-checks check-tests-own \
-  check-test-scan-sim check-test-xcheck check-test-flat-timing check-test-targets
+  check-test-scan-sim check-test-xcheck check-test-flat-timing check-test-targets check-test-handoff
 
 # The checks read what the layout stages left in build/ and never rebuild it. Each level's
 # latest netlist and DEF are taken: routed where they exist, else placed.
@@ -124,7 +124,7 @@ target-checks: FORCE
 # Each check must fail on its bad input in tests/cases, with the fault it is there for.
 OWN_TEST_DIR := $(CHECKS_DIR)/check_tests
 
-check-tests-own: check-test-scan-sim check-test-xcheck check-test-flat-timing check-test-targets
+check-tests-own: check-test-scan-sim check-test-xcheck check-test-flat-timing check-test-targets check-test-handoff
 
 check-test-scan-sim: $(CHECKS_DIR)/cells.v FORCE
 	@mkdir -p $(OWN_TEST_DIR)
@@ -158,3 +158,16 @@ check-test-targets: FORCE
 	  $(call expect_failure,target checks,$(OWN_TEST_DIR)/targets.log,FAIL SLVT share in tests/cases/check_targets/) && \
 	  $(call expect_failure,target checks,$(OWN_TEST_DIR)/targets.log,FAIL core_clk clock across the levels) && \
 	  $(call expect_failure,target checks,$(OWN_TEST_DIR)/targets.log,FAIL SRAM power in tests/cases/check_targets/low_sram_power.tsv)
+
+# HAND-OFF CONSTRAINTS
+# The hand-off SDC is read with only the hand-off folder and the kit. A port that the netlist lacks
+# and a sourced file must each stop the read.
+STA ?= sta
+# $(call handoff_sta,HANDOFF_DIR,SDC_FILES), with the hand-off's own SDC files where none are named
+handoff_sta = HANDOFF_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILES="$(2)" $(STA) -no_init -exit scripts/handoff_sta.tcl
+
+check-test-handoff: FORCE
+	@mkdir -p $(OWN_TEST_DIR)
+	@$(call handoff_sta,$(HANDOFF),tests/cases/handoff_sdc/bad.sdc) > $(OWN_TEST_DIR)/handoff_sdc.log 2>&1; status=$$?; \
+	  $(call expect_failure,hand-off SDC check,$(OWN_TEST_DIR)/handoff_sdc.log,port 'link4_rx_valid' not found) && \
+	  $(call expect_failure,hand-off SDC check,$(OWN_TEST_DIR)/handoff_sdc.log,sources /opt/signoff/sdc.tcl$(,) which is not in the hand-off)

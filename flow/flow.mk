@@ -174,17 +174,17 @@ define wait_for_signoff
   echo "waiting for another whole sign-off to end"; sleep 60; done
 endef
 
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from a whole run
-SIGNOFF_RECORD ?=
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run; --release applies the release bars
+SIGNOFF_ARGS ?=
 
 signoff-link: route-link
 	$(wait_for_signoff)
-	$(SIGNOFF) run signoff/afq_link.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/afq_link.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # The top reads the partition's views and GDS, which route-top has brought up to date.
 signoff-top: route-top $(LINK_TOP_VIEWS)
 	$(wait_for_signoff)
-	$(SIGNOFF) run signoff/afq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/afq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # CHECK TESTS
 # Every own check must fail on its bad input in tests/cases, with the fault it is there for.
