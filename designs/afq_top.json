@@ -61,13 +61,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,hold_walk",
       "+test=release_burst,release_gaps",
-      "+test=latency",
+      "+test=latency,reset_fill",
       "+test=link_errors,replay_single",
       "+test=credit_one,init_echo",
       "+test=full,tracker_refill",
-      "+test=saturate",
+      "+test=saturate,held_flits",
       "+test=same_peer,double_reset",
       "+test=core_reset",
       "+test=cfg_reset,cfg_reset_epoch",

@@ -8,6 +8,9 @@ package afq_ref_model;
   // FIXED LATENCIES
   localparam longint NAK_TO_REPLAY = 7;    // input register 0, CRC 1-2, buffer address 3, data 4, header 5-6, pins 7
   localparam longint ACK_TO_RELEASE = 12;  // CRC 0-2, tracker 3-5, head 6, word 7, slice 8, partition 9, header 10-11, pins 12
+  // An atomic accepted at edge 0 joins its queue at 1, is looked up at 2 and meets release
+  // arbitration at 3 when nothing holds it, the stage the acknowledgment path reaches at 6.
+  localparam longint ENQUEUE_TO_RELEASE = 3 + ACK_TO_RELEASE - 6;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -102,6 +105,22 @@ package afq_ref_model;
   longint accepted_edge[int unsigned];  // every atomic, kept after its release
   int unsigned discarded_ids[$];       // discards not yet taken by the scoreboard
 
+  // release schedule, one release per edge over all queues
+  typedef struct {
+    int peer;
+    longint accept_edge;
+    int wait_count;
+  } scheduled_t;
+
+  bit schedule_on;                     // every release must fall on the edge the schedule gives
+  longint schedule_edge;               // last edge decided
+  int schedule_rotate;                 // queue served first at the next edge
+  int unsigned schedule_queues[16][$];
+  scheduled_t schedule_items[int unsigned];
+  longint scheduled_edge[int unsigned];
+  int unsigned schedule_unseen[$];     // released by the schedule, not yet seen at a port
+  int last_release_queue;              // queue of the last release or discard, -1 for none
+
   function automatic string hex(int unsigned value);
     return $sformatf("%08h", value);
   endfunction
@@ -195,6 +214,12 @@ package afq_ref_model;
     end
     for (int q = 0; q < 16; q++) queues[q].delete();
     discarded_ids.delete();
+    for (int q = 0; q < 16; q++) schedule_queues[q].delete();
+    schedule_items.delete();
+    schedule_unseen.delete();
+    schedule_edge = -1;
+    schedule_rotate = 0;
+    last_release_queue = -1;
     replay_timeout = 12'd256;
     head_wait = HEAD_WAIT_RESET;
     fence_timeout = FENCE_TIMEOUT_RESET;
@@ -321,6 +346,8 @@ package afq_ref_model;
     atomics[id] = a;
     accepted_edge[id] = edge_number;
     queues[peer % 16].push_back(id);
+    schedule_items[id] = '{peer, edge_number, a.wait_count};
+    schedule_queues[peer % 16].push_back(id);
   endfunction
 
   function automatic logic write_epoch(int unsigned id);
@@ -408,6 +435,7 @@ package afq_ref_model;
       end
     end
     atomics.delete(id);
+    last_release_queue = queue;
     discarded_ids.push_back(id);
     discarded_atomics = saturating_add(discarded_atomics, 1);
   endfunction
@@ -458,8 +486,14 @@ package afq_ref_model;
     if (edge_number < earliest)
       return $sformatf("atomic %s to peer %0d released at edge %0d, earliest allowed %0d",
                        hex(id), a.peer, edge_number, earliest);
+    if (schedule_on) begin
+      string problem;
+      problem = schedule_check(id, edge_number);
+      if (problem != "") return problem;
+    end
     void'(queues[queue].pop_front());
     atomics.delete(id);
+    last_release_queue = queue;
     released_edge[id] = edge_number;
     released_count++;
     return "";
@@ -471,6 +505,84 @@ package afq_ref_model;
 
   function automatic int outstanding_writes(int peer);
     return peer_writes[peer].size() - peer_first_unacked[peer];
+  endfunction
+
+  // RELEASE SCHEDULE
+  // A head is ready ACK_TO_RELEASE after the last acknowledgment it waits for, and no earlier than
+  // ENQUEUE_TO_RELEASE after its acceptance. At each edge the first queue in rotating order whose
+  // head is ready releases it, and the rotation then starts after that queue. Discards, replays and
+  // credit stalls are not scheduled, nor a free atomic that arrives as the last one of its queue
+  // leaves or beside another queue's release, whose word and lookup wait for reads that the
+  // interface does not time. A test turns the schedule on only without them.
+  function automatic longint ready_edge(int unsigned id);
+    scheduled_t item;
+    longint ready;
+    item = schedule_items[id];
+    if (peer_first_unacked[item.peer] < item.wait_count) return -1;
+    ready = item.accept_edge + ENQUEUE_TO_RELEASE;
+    if (item.wait_count > 0 && peer_prefix_ack[item.peer][item.wait_count - 1] + ACK_TO_RELEASE > ready)
+      ready = peer_prefix_ack[item.peer][item.wait_count - 1] + ACK_TO_RELEASE;
+    return ready;
+  endfunction
+
+  function automatic void advance_schedule(longint edge_number);
+    int queue;
+    longint ready;
+    bit idle;
+    while (schedule_edge < edge_number) begin
+      idle = 1'b1;
+      for (int q = 0; q < 16; q++) if (schedule_queues[q].size() != 0) idle = 1'b0;
+      if (idle) begin
+        schedule_edge = edge_number;
+        break;
+      end
+      schedule_edge++;
+      for (int step = 0; step < 16; step++) begin
+        queue = (schedule_rotate + step) % 16;
+        if (schedule_queues[queue].size() == 0) continue;
+        ready = ready_edge(schedule_queues[queue][0]);
+        if (ready < 0 || ready > schedule_edge) continue;
+        scheduled_edge[schedule_queues[queue][0]] = schedule_edge;
+        schedule_unseen.push_back(schedule_queues[queue].pop_front());
+        schedule_rotate = (queue + 1) % 16;
+        break;
+      end
+    end
+  endfunction
+
+  function automatic string schedule_check(int unsigned id, longint edge_number);
+    advance_schedule(edge_number);
+    if (!scheduled_edge.exists(id))
+      return $sformatf("atomic %s released at edge %0d, before the model's schedule releases it", hex(id), edge_number);
+    if (scheduled_edge[id] != edge_number)
+      return $sformatf("atomic %s released at edge %0d, the model's schedule gives edge %0d", hex(id), edge_number,
+                       scheduled_edge[id]);
+    foreach (schedule_unseen[i]) begin
+      if (schedule_unseen[i] == id) begin
+        schedule_unseen.delete(i);
+        break;
+      end
+    end
+    return "";
+  endfunction
+
+  // an atomic that the schedule released before the edge and the block has not sent yet
+  function automatic string schedule_late(longint edge_number);
+    advance_schedule(edge_number);
+    if (schedule_unseen.size() != 0 && scheduled_edge[schedule_unseen[0]] < edge_number)
+      return $sformatf("atomic %s not released by edge %0d, the model's schedule gives edge %0d",
+                       hex(schedule_unseen[0]), edge_number, scheduled_edge[schedule_unseen[0]]);
+    return "";
+  endfunction
+
+  // From a core reset on, or at any edge at which no atomic held can leave, so that none is on its
+  // way to a port and the rotation follows from the last one that left.
+  function automatic void schedule_start(longint edge_number);
+    schedule_on = 1'b1;
+    schedule_edge = edge_number;
+    schedule_rotate = (last_release_queue + 1) % 16;
+    schedule_unseen.delete();
+    for (int q = 0; q < 16; q++) schedule_queues[q] = queues[q];
   endfunction
 
   // LATENCY PREDICTIONS
@@ -492,6 +604,7 @@ package afq_ref_model;
     cfg_reset();
     core_reset_end();
     released_count = 0;
+    schedule_on = 1'b0;
   endfunction
 
 endpackage

@@ -379,6 +379,8 @@ module afq_tb;
       for (int v = 0; v < 4; v++) far_size[i][v] = 64;
       far_drain_min[i] = 2;
       far_drain_max[i] = 6;
+      far_keep[i] = 1'b0;
+      far_nak_at[i] = -1;
       far_ack_delay[i] = 24;
       far_hold_acks[i] = 1'b0;
       far_ack_release[i] = 0;
@@ -401,6 +403,7 @@ module afq_tb;
       fab_kind_weight[i] = '{3, 1, 3, 1};
       for (int v = 0; v < 4; v++) fab_hold_credit[i][v] = 1'b0;
     end
+    far_free_acks.delete();
     fab_peer_low = 0;
     fab_peer_count = 32;
     fab_distinct_peers = 1'b0;
@@ -2496,6 +2499,400 @@ module afq_tb;
     drain("double_reset");
   endtask
 
+  // HOLD-QUEUE WALK
+  // Every atomic of the walk goes to a peer of its own, so that a peer read ahead from the wrong
+  // slot shows as an early release or a late one, and the model's schedule fixes the edge of each.
+  // A held atomic waits for a write of its own, whose acknowledgment its far end keeps until the
+  // walk frees it.
+  typedef struct {
+    int peer;
+    int unsigned gate;                 // the write that holds it, 0 for a free atomic
+  } walk_item_t;
+
+  int walk_next_peer[16];
+  int walk_sent[16];                   // atomics sent to each queue
+  int walk_lane;
+  int unsigned walk_gate_of[int unsigned];
+
+  function automatic int walk_peer(int queue);
+    walk_next_peer[queue] = (walk_next_peer[queue] + 1) % 64;
+    return queue + 16 * walk_next_peer[queue];
+  endfunction
+
+  // the write of a held atomic goes out at once, so that it is accepted well before the atomic
+  function automatic walk_item_t walk_item(int queue, bit held);
+    walk_item_t item;
+    flit_t flit;
+    item.peer = walk_peer(queue);
+    item.gate = 0;
+    if (held) begin
+      flit = lane_flit(WRITE, item.peer);
+      send_directed(walk_lane, flit, cycle + 1);
+      walk_lane = (walk_lane + 1) % 4;
+      item.gate = id_of(flit);
+    end
+    return item;
+  endfunction
+
+  function automatic int unsigned walk_send(walk_item_t item, longint not_before);
+    flit_t flit;
+    walk_sent[item.peer % 16]++;
+    flit = lane_flit(ATOMIC, item.peer);
+    send_directed(-1, flit, not_before);
+    if (item.gate != 0) walk_gate_of[id_of(flit)] = item.gate;
+    return id_of(flit);
+  endfunction
+
+  function automatic string walk_text(string unit, int count);
+    string text;
+    text = "";
+    repeat (count) text = {text, unit};
+    return text;
+  endfunction
+
+  task automatic walk_check(string where);
+    string problem;
+    problem = afq_ref_model::schedule_late(cycle);
+    if (problem != "") fail($sformatf("%s: %s", where, problem));
+  endtask
+
+  // every directed flit accepted, then time for the writes to reach their far ends
+  task automatic walk_settle(string where, int cycles, int limit = 300);
+    int waited;
+    waited = 0;
+    while (directed_atomic.size() != 0 || directed_lane[0].size() != 0 || directed_lane[1].size() != 0 ||
+           directed_lane[2].size() != 0 || directed_lane[3].size() != 0) begin
+      wait_cycles(1);
+      if (++waited > limit)
+        fail($sformatf("%s: %0d atomics and %0d other directed flits not accepted", where, directed_atomic.size(),
+                       directed_lane[0].size() + directed_lane[1].size() + directed_lane[2].size() +
+                       directed_lane[3].size()));
+    end
+    wait_cycles(cycles);
+    walk_check(where);
+  endtask
+
+  // a held atomic enters each empty queue
+  task automatic walk_hold(int queues[$]);
+    walk_item_t items[$];
+    foreach (queues[n]) items.push_back(walk_item(queues[n], 1'b1));
+    walk_settle("walk, held heads", 2);
+    foreach (items[n]) void'(walk_send(items[n], cycle + 1));
+    walk_settle("walk, held heads", 8);
+  endtask
+
+  // One step on one queue or on several at once. Each queue's head is held by its write. The
+  // atomics of behind ('f' free, 'h' held) join each queue behind it, the head's write is
+  // acknowledged, and the atomics of arrive then enter, the n-th offsets[n] cycles after the cycle
+  // in which the head meets release arbitration (0 is that cycle). Each run ends at a held atomic.
+  task automatic walk_step(int queues[$], string behind, string arrive, int offsets[$]);
+    walk_item_t joining[16][$];
+    walk_item_t arriving[16][$];
+    int unsigned contents[$];
+    int keep[16];
+    longint ack_edge;
+    longint first_ack;
+    int waited;
+    bit done;
+    string where;
+    where = $sformatf("walk on queue %0d: '%s' behind the head, '%s' arriving", queues[0], behind, arrive);
+    foreach (offsets[k]) where = $sformatf("%s%s%0d", where, (k == 0) ? " at " : " and ", offsets[k]);
+    if (trace) $display("%0d: %s", cycle, where);
+    foreach (queues[n]) begin
+      int q;
+      q = queues[n];
+      if (afq_ref_model::queue_depth(q) == 0 || !walk_gate_of.exists(afq_ref_model::queues[q][0]))
+        fail($sformatf("%s: queue %0d has no held head", where, q));
+      for (int k = 0; k < behind.len(); k++) joining[q].push_back(walk_item(q, behind[k] == "h"));
+      for (int k = 0; k < arrive.len(); k++) arriving[q].push_back(walk_item(q, arrive[k] == "h"));
+    end
+    walk_settle(where, 2);
+    foreach (queues[n]) foreach (joining[queues[n]][k]) void'(walk_send(joining[queues[n]][k], cycle + 1));
+    walk_settle(where, 8);
+
+    // each queue keeps what follows its first held atomic behind the head
+    foreach (queues[n]) begin
+      int q;
+      q = queues[n];
+      contents = afq_ref_model::queues[q];
+      keep[q] = 0;
+      for (int i = 1; i < contents.size() && keep[q] == 0; i++)
+        if (walk_gate_of.exists(contents[i])) keep[q] = contents.size() - i + arrive.len();
+      for (int k = 0; k < arrive.len() && keep[q] == 0; k++)
+        if (arriving[q][k].gate != 0) keep[q] = arrive.len() - k;
+      far_free_acks[walk_gate_of[contents[0]]] = 1'b1;
+    end
+
+    first_ack = -1;
+    foreach (queues[n]) begin
+      int unsigned gate;
+      gate = walk_gate_of[afq_ref_model::queues[queues[n]][0]];
+      waited = 0;
+      while (!afq_ref_model::writes[gate].acked) begin
+        wait_cycles(1);
+        if (++waited > 60) fail($sformatf("%s: acknowledgment of the head's write not sent", where));
+      end
+      ack_edge = afq_ref_model::writes[gate].ack_edge;
+      if (first_ack < 0 || ack_edge < first_ack) first_ack = ack_edge;
+    end
+    foreach (offsets[k]) if (first_ack + 4 + longint'(offsets[k]) <= cycle) fail($sformatf("%s: acknowledgment seen late", where));
+    foreach (queues[n]) begin
+      foreach (arriving[queues[n]][k]) void'(walk_send(arriving[queues[n]][k], first_ack + 5 + longint'(offsets[k])));
+    end
+
+    waited = 0;
+    done = 1'b0;
+    while (!done) begin
+      wait_cycles(1);
+      done = 1'b1;
+      foreach (queues[n]) if (afq_ref_model::queue_depth(queues[n]) != keep[queues[n]]) done = 1'b0;
+      if (++waited > 200) fail($sformatf("%s: queue %0d holds %0d atomics, %0d expected", where, queues[0],
+                                         afq_ref_model::queue_depth(queues[0]), keep[queues[0]]));
+    end
+    walk_check(where);
+  endtask
+
+  // every atomic left leaves, so that no head waits long enough to hold writes
+  task automatic walk_empty(int queues[$]);
+    int waited;
+    foreach (queues[n]) foreach (afq_ref_model::queues[queues[n]][i])
+      if (walk_gate_of.exists(afq_ref_model::queues[queues[n]][i]))
+        far_free_acks[walk_gate_of[afq_ref_model::queues[queues[n]][i]]] = 1'b1;
+    foreach (queues[n]) begin
+      waited = 0;
+      while (afq_ref_model::queue_depth(queues[n]) != 0) begin
+        wait_cycles(1);
+        if (++waited > 200) fail($sformatf("walk: queue %0d not emptied", queues[n]));
+      end
+    end
+    walk_check("walk, emptied");
+  endtask
+
+  task automatic walk_queues(int queues[$]);
+    int none[$];
+    walk_hold(queues);
+
+    // Depths 0 to 4, with a held atomic arriving around the release. A free atomic that arrives as
+    // the last one leaves, or next to another queue's release, waits for reads whose time the
+    // interface does not fix, so free ones arrive only at other offsets and in a queue walked alone.
+    for (int depth = 0; depth <= 4; depth++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        walk_step(queues, walk_text("f", depth), "h", '{offset});
+        if (queues.size() == 1 && depth <= 1 && offset != depth) begin
+          walk_step(queues, walk_text("f", depth), "f", '{offset});
+          walk_hold(queues);
+        end
+      end
+    end
+
+    // A run ends on a held atomic with one behind it while two more arrive. Their peers are read
+    // ahead while the new head waits, and the next run needs them without a pause.
+    for (int depth = 0; depth <= 3; depth++) begin
+      for (int offset = -2; offset <= 1; offset++) begin
+        walk_step(queues, {walk_text("f", depth), "hf"}, "ff", '{depth + offset, depth + offset + 1});
+        walk_step(queues, "", "", none);
+        walk_hold(queues);
+      end
+    end
+    walk_empty(queues);
+  endtask
+
+  task automatic test_hold_walk();
+    int queues[$];
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      far_hold_acks[i] = 1'b1;
+      far_ack_delay[i] = 8;
+    end
+    watchdog_cycles = 60000;
+    afq_ref_model::schedule_start(cycle);
+    for (int q = 0; q < 16; q++) begin
+      walk_next_peer[q] = 0;
+      walk_sent[q] = 0;
+    end
+    for (int q = 0; q < 16; q++) begin
+      queues = '{q};
+      walk_queues(queues);
+    end
+
+    // every queue has taken the same atomics, so any two have their heads in one bank
+    queues = '{5, 13};
+    walk_queues(queues);
+    $display("each queue took %0d atomics, queues 5 and 13 %0d, so every head passed slot 63", walk_sent[0],
+             walk_sent[5]);
+    if (walk_sent[0] < 64) fail($sformatf("hold_walk: queue 0 took only %0d atomics", walk_sent[0]));
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    drain("hold_walk");
+    walk_check("hold_walk");
+  endtask
+
+  // HOLD QUEUE FULL AFTER A CORE RESET
+  // An atomic waits in the fabric through a core reset and enters in the first cycle that the core
+  // accepts flits. Then every queue fills behind a held head, one atomic per cycle in turn, until
+  // queue 0 holds 64 and ready[1] falls with the others at 63. Once the heads' writes are
+  // acknowledged the atomics leave at one per edge in rotating order, and queue 0's head passes
+  // slot 63 on its way.
+  task automatic test_reset_fill();
+    walk_item_t heads[16];
+    walk_item_t first;
+    int unsigned first_id;
+    logic [31:0] status;
+    int waited;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      far_hold_acks[i] = 1'b1;
+      far_ack_delay[i] = 8;
+    end
+    for (int q = 0; q < 16; q++) walk_next_peer[q] = 0;
+
+    core_reset_assert();
+    afq_ref_model::core_reset_begin(0, cycle);
+    wait_cycles(10);
+    first = walk_item(0, 1'b0);
+    first_id = walk_send(first, 0);
+    wait_cycles(6);
+    void'(afq_tb_scoreboard::core_reset_done());
+    afq_ref_model::core_reset_end();
+    core_reset_release();
+    wait_links_up("reset_fill");
+    if (!afq_ref_model::accepted_edge.exists(first_id) ||
+        afq_ref_model::accepted_edge[first_id] != u_fabric.first_ready_cycle + 1)
+      fail($sformatf("reset_fill: the first atomic was not accepted in the first cycle with a ready, edge %0d",
+                     u_fabric.first_ready_cycle + 1));
+    waited = 0;
+    while (!afq_ref_model::released_edge.exists(first_id)) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("reset_fill: the first atomic after the reset never left");
+    end
+
+    // nothing can leave from here on before the heads' writes are acknowledged
+    wait_cycles(4);
+    afq_ref_model::schedule_start(cycle);
+    for (int q = 0; q < 16; q++) heads[q] = walk_item(q, 1'b1);
+    walk_settle("reset_fill, writes", 2);
+    for (int q = 0; q < 16; q++) void'(walk_send(heads[q], cycle + 1));
+    for (int k = 1; k < 63; k++) for (int q = 0; q < 16; q++) void'(walk_send(walk_item(q, 1'b0), cycle + 1));
+    void'(walk_send(walk_item(0, 1'b0), cycle + 1));
+    walk_settle("reset_fill, fill", 20, 1200);
+    for (int q = 0; q < 16; q++) begin
+      if (afq_ref_model::queue_depth(q) != ((q == 0) ? 64 : 63))
+        fail($sformatf("reset_fill: queue %0d holds %0d atomics", q, afq_ref_model::queue_depth(q)));
+    end
+    for (int i = 0; i < 4; i++)
+      if (fab_req_ready[i][ATOMIC] !== 1'b0) fail($sformatf("reset_fill: lane %0d has ready[1] with queue 0 full", i));
+    reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
+    if (int'(status[26:16]) != afq_ref_model::atomics_held())
+      fail($sformatf("reset_fill: STATUS shows %0d atomics held, expected %0d", status[26:16],
+                     afq_ref_model::atomics_held()));
+
+    for (int q = 0; q < 16; q++) far_free_acks[heads[q].gate] = 1'b1;
+    waited = 0;
+    while (afq_ref_model::atomics_held() != 0) begin
+      wait_cycles(1);
+      if (++waited > 1400) fail($sformatf("reset_fill: %0d atomics still held", afq_ref_model::atomics_held()));
+    end
+    walk_check("reset_fill");
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    drain("reset_fill");
+  endtask
+
+  // HELD FLITS AT THE CREDIT LIMIT
+  // A NAK reaches a link while three new flits of three VCs are in the lane register, the link slice
+  // and the partition's input, so the partition holds them through the replay. The far end keeps
+  // what it takes, and one more write and data flit after the held ones fill it exactly, so a held
+  // flit counted against the wrong VC shows as an overrun there. Two more wait for credit.
+  localparam int HELD_ROOM = 4;
+
+  function automatic flit_t held_flit(int kind, int link);
+    if (kind == ACK) return make_ack_flit(1'b0, 8'd0, 1'b0, 8'd0, new_lane_id(), link);
+    return lane_flit(kind, 40 + link);
+  endfunction
+
+  task automatic held_fill(int link, int count, string where);
+    int waited;
+    int target;
+    target = far_occupancy[link][WRITE] + count;
+    for (int n = 0; n < count; n++) begin
+      send_directed(link, held_flit(WRITE, link), cycle + 1);
+      send_directed(link, held_flit(DATA, link), cycle + 1);
+    end
+    waited = 0;
+    while (far_occupancy[link][WRITE] != target || far_occupancy[link][DATA] != target) begin
+      wait_cycles(1);
+      if (++waited > 200) fail($sformatf("%s: far end holds %0d VC0 and %0d VC2 flits, %0d expected", where,
+                                         far_occupancy[link][WRITE], far_occupancy[link][DATA], target));
+    end
+  endtask
+
+  task automatic held_round(int link, int kinds[3]);
+    flit_t flits[3];
+    int waited;
+    longint start;
+    string where;
+    where = $sformatf("held flits on link %0d, VCs %0d %0d %0d", link, kinds[0], kinds[1], kinds[2]);
+
+    // two places of VC0 and VC2 left, so that the ready of a lane stays up
+    far_keep[link] = 1'b1;
+    held_fill(link, HELD_ROOM - 2, where);
+
+    // one flit that the far end does not take, for the NAK to replay
+    far_deaf[link] = 1'b1;
+    send_directed(link, held_flit(ACK, link), cycle + 1);
+    waited = 0;
+    while (far_dut_unacked[link] != 1) begin
+      wait_cycles(1);
+      if (++waited > 100) fail($sformatf("%s: link holds %0d unacknowledged flits", where, far_dut_unacked[link]));
+    end
+    wait_cycles(10);
+
+    // the NAK's header reaches the block as the first of the three enters the lane register
+    start = cycle + 2;
+    for (int n = 0; n < 3; n++) begin
+      flits[n] = held_flit(kinds[n], link);
+      send_directed(link, flits[n], start + longint'(n));
+    end
+    far_nak_at[link] = start - 1;
+    wait_cycles(42);
+    if (far_dut_unacked[link] != 0) fail($sformatf("%s: %0d flits not taken after the replay", where, far_dut_unacked[link]));
+    for (int n = 0; n < 3; n++) begin
+      if (!afq_tb_scoreboard::sent_link.exists(id_of(flits[n])) || afq_tb_scoreboard::sent_link[id_of(flits[n])] != link)
+        fail($sformatf("%s: flit %0d not sent on link %0d", where, n, link));
+      if (afq_tb_scoreboard::sent_edge[id_of(flits[n])] <= afq_ref_model::predict_replay(start))
+        fail($sformatf("%s: flit %0d sent at edge %0d, not held through the replay of the NAK at edge %0d", where, n,
+                       afq_tb_scoreboard::sent_edge[id_of(flits[n])], start));
+    end
+
+    // the far end full, then two flits more that must wait for its credit
+    held_fill(link, 1, where);
+    send_directed(link, held_flit(WRITE, link), cycle + 1);
+    send_directed(link, held_flit(DATA, link), cycle + 1);
+    wait_cycles(30);
+    far_keep[link] = 1'b0;
+    waited = 0;
+    while (afq_tb_scoreboard::outstanding() != 0 || directed_lane[link].size() != 0 ||
+           far_occupancy[link][WRITE] != 0 || far_occupancy[link][DATA] != 0) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("%s: flits not delivered once the far end drained", where));
+    end
+  endtask
+
+  // every order of the three VCs on every link, with the replay timer off
+  task automatic test_held_flits();
+    int orders[6][3];
+    orders = '{'{WRITE, DATA, ACK}, '{WRITE, ACK, DATA}, '{DATA, WRITE, ACK}, '{DATA, ACK, WRITE},
+               '{ACK, WRITE, DATA}, '{ACK, DATA, WRITE}};
+    for (int i = 0; i < 4; i++) begin
+      far_size[i][WRITE] = HELD_ROOM;
+      far_size[i][DATA] = HELD_ROOM;
+    end
+    bring_up();
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 0);
+    for (int link = 0; link < 4; link++) begin
+      for (int order = 0; order < 6; order++) held_round(link, orders[order]);
+    end
+    drain("held_flits");
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own. Held in one process, all of them made a single function
   // of the compiled bench, which took the C++ compiler several times longer.
@@ -2539,9 +2936,10 @@ module afq_tb;
       "workload", "release_burst", "latency", "link_errors", "credit_one", "full", "saturate", "same_peer",
       "core_reset", "far_reset", "cfg_reset", "registers", "replay_stream", "write_stream", "far_held",
       "lost_acks", "cfg_reset_epoch", "double_reset", "release_gaps", "init_echo",
-      "replay_single", "tracker_refill", "review_ack_pool", "review_late_write", "review_dead_link",
-      "review_timeout_change", "review_expire_many", "review_reset_fence", "review_both_resets",
-      "review_both_epoch", "review_replay_release", "review_reset_inflight", "review_nak_edges": return 1'b1;
+      "replay_single", "tracker_refill", "hold_walk", "reset_fill", "held_flits", "review_ack_pool",
+      "review_late_write", "review_dead_link", "review_timeout_change", "review_expire_many",
+      "review_reset_fence", "review_both_resets", "review_both_epoch", "review_replay_release",
+      "review_reset_inflight", "review_nak_edges": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -2814,6 +3212,39 @@ module afq_tb;
       order = plan_index("tracker_refill");
       wait (turn == order);
       test_tracker_refill();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("hold_walk")) begin
+      order = plan_index("hold_walk");
+      wait (turn == order);
+      test_hold_walk();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("reset_fill")) begin
+      order = plan_index("reset_fill");
+      wait (turn == order);
+      test_reset_fill();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("held_flits")) begin
+      order = plan_index("held_flits");
+      wait (turn == order);
+      test_held_flits();
       next_test();
     end
   end

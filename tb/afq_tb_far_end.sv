@@ -235,6 +235,24 @@ module afq_tb_far_end #(
     return slot.tag[7] !== afq_ref_model::core_epoch || !afq_ref_model::is_write(slot.id);
   endfunction
 
+  // index of the next acknowledgment that may leave, -1 for none; while acknowledgments are held,
+  // the oldest leaves on a release count and any other only when freed by its write id
+  function automatic int ack_ready(int from);
+    if (!far_hold_acks[LINK] || far_ack_release[LINK] > 0)
+      return (acks.size() > from && acks[from].due <= cycle) ? from : -1;
+    for (int i = from; i < acks.size() && acks[i].due <= cycle; i++) if (far_free_acks.exists(acks[i].id)) return i;
+    return -1;
+  endfunction
+
+  function automatic pending_ack_t take_ack(int index);
+    pending_ack_t slot;
+    slot = acks[index];
+    acks.delete(index);
+    if (far_free_acks.exists(slot.id)) far_free_acks.delete(slot.id);
+    else if (far_hold_acks[LINK]) far_ack_release[LINK]--;
+    return slot;
+  endfunction
+
   // RECEIVED FLIT
   function automatic void take_flit(flit_t flit);
     logic [1:0] vc;
@@ -374,6 +392,12 @@ module afq_tb_far_end #(
     end
 
     for (int v = 0; v < 4; v++) fabric_history[v][6'(cycle)] = fab_returned[LINK][v];
+
+    // a NAK planned for this cycle, whichever process ran first at this edge
+    if (cycle == far_nak_at[LINK]) begin
+      far_deaf[LINK] = 1'b0;
+      far_force_nak[LINK] = 1'b1;
+    end
 
     // observe the block's transmit side
     good = (crc32(in_hdr, in_valid, in_flit) === in_crc) && !$isunknown({in_hdr, in_valid});
@@ -531,7 +555,7 @@ module afq_tb_far_end #(
 
     // receive buffer drains and returns credit
     for (int i = 0; i < drains.size(); i++) begin
-      if (drains[i].due <= cycle) begin
+      if (drains[i].due <= cycle && !(far_keep[LINK] && drains[i].vc != 3)) begin
         occupancy[drains[i].vc]--;
         returned[drains[i].vc] = returned[drains[i].vc] + 12'd1;
         drains.delete(i);
@@ -584,18 +608,17 @@ module afq_tb_far_end #(
           if (replay_pointer == tx_next) replaying = 1'b0;
         end else if (unacked() < 512) begin
           // acknowledgments first
-          if (acks.size() > 0 && acks[0].due <= cycle && credit(ACK) > 0 &&
-              (!far_hold_acks[LINK] || far_ack_release[LINK] > 0)) begin
+          if (ack_ready(0) >= 0 && credit(ACK) > 0) begin
             logic second;
+            int index;
             pending_ack_t first_slot;
             pending_ack_t second_slot;
-            first_slot = acks.pop_front();
-            if (far_hold_acks[LINK]) far_ack_release[LINK]--;
-            second = acks.size() > 0 && acks[0].due <= cycle &&
-                     (!far_hold_acks[LINK] || far_ack_release[LINK] > 0);
+            index = ack_ready(0);
+            first_slot = take_ack(index);
+            index = ack_ready(index);
+            second = index >= 0;
             if (second) begin
-              second_slot = acks.pop_front();
-              if (far_hold_acks[LINK]) far_ack_release[LINK]--;
+              second_slot = take_ack(index);
             end else begin
               second_slot = '{0, 8'd0, 0};
             end

@@ -30,6 +30,7 @@ package afq_tb_pkg;
   int far_size[4][4];                  // own receive buffer per VC
   int far_drain_min[4];
   int far_drain_max[4];
+  bit far_keep[4];                     // the receive buffer keeps its VC0 to VC2 flits and returns no credit
   int far_ack_delay[4];                // cycles from a write to its acknowledgment
   bit far_hold_acks[4];
   int far_ack_release[4];              // slots that may leave while held
@@ -43,6 +44,7 @@ package afq_tb_pkg;
   int far_dup_pct[4];                  // spontaneous replays, per mille of cycles
   bit far_deaf[4];                     // take no flit and send no NAK
   bit far_force_nak[4];
+  longint far_nak_at[4];               // cycle in which to stop being deaf and send a NAK, -1 none
   int far_timeout[4];
   int far_errors_after[4];             // cycle before which no error is injected
   bit far_reset_request[4];            // the far end's own core reset, taken at its next cycle
@@ -54,6 +56,7 @@ package afq_tb_pkg;
   bit far_freeze_ack[4];               // headers keep the ack field they had when it was set
   bit far_soft_limits;                 // a wrong advertised limit is reported once and the test goes on
   int far_init_hold[4];                // INIT headers still sent after taking the block's session
+  bit far_free_acks[int unsigned];     // held acknowledgments that may leave, by write id
 
   // FAR-END OBSERVATIONS
   int far_state[4];                    // 0 INIT, 1 READY, 2 UP

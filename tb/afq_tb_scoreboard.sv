@@ -26,6 +26,8 @@ package afq_tb_scoreboard;
   int lost_at_reset;
   int discarded;                       // atomics the block dropped at a queue head
   int unsigned link_order[4][$];       // lane flits per link in order of first transmission
+  longint sent_edge[int unsigned];     // edge and link of the first transmission of a lane flit
+  int sent_link[int unsigned];
 
   // write tag bookkeeping: per peer and entry, writes outstanding and the latest ack edge
   int tag_unacked[int];
@@ -132,11 +134,15 @@ package afq_tb_scoreboard;
     if (pending[id].seen) return;
     pending[id].seen = 1'b1;
     pending[id].link = link;
+    sent_edge[id] = edge_number;
+    sent_link[id] = link;
     pending[id].session = session;
     link_order[link].push_back(id);
     case (kind_of(flit))
       ATOMIC: begin
         if (trace) $display("%0d: atomic %08h to peer %0d first sent on link %0d", edge_number, id, peer_of(flit), link);
+        if (flit !== pending[id].flit)
+          fail($sformatf("link %0d sent %032h for atomic %032h", link, flit, pending[id].flit));
         problem = afq_ref_model::atomic_released(id, link, edge_number);
         if (problem != "") order_failure(problem);
         collect_discards();

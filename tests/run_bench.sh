@@ -21,7 +21,7 @@ failed=0
 for seed in ${SEEDS:-${SEED:-1}}; do
   for test in workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
               cfg_reset registers replay_stream write_stream far_held lost_acks cfg_reset_epoch double_reset \
-              release_gaps init_echo replay_single tracker_refill \
+              release_gaps init_echo replay_single tracker_refill hold_walk reset_fill held_flits \
               review_ack_pool review_late_write review_dead_link review_timeout_change review_expire_many \
               review_reset_fence review_both_resets review_both_epoch review_replay_release \
               review_reset_inflight review_nak_edges; do
