@@ -77,7 +77,7 @@ build/afq_link/eq/pass: build/afq_link/eq.inputs.sha
 POPPY ?= poppy
 BENCH_TESTS := workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
   cfg_reset registers replay_stream write_stream far_held lost_acks cfg_reset_epoch double_reset \
-  release_gaps init_echo replay_single tracker_refill
+  release_gaps init_echo replay_single tracker_refill hold_walk reset_fill held_flits
 
 .PHONY: bench-poppy
 bench-poppy:
