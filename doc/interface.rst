@@ -246,8 +246,8 @@ Request lanes
 - Writes are looked up in the fence tracker in the cycle they are accepted, tagged and counted.
   ``ready[0]`` is low on every lane while the tracker has fewer than four free entries, while an
   entry's count together with the writes still in its pipeline could reach 4095 within one cycle of
-  issues, while a queue head has waited too long (Hold queue), while an entry has expired (Fence
-  tracker), and while writes of a repeated epoch must wait (Reset behaviour).
+  issues, while a queue head has waited too long for its writes (Hold queue), while an entry is in
+  quarantine (Fence tracker), and while writes of a repeated epoch must wait (Reset behaviour).
 - Atomics go into the hold queue. At most one lane has ``ready[1]`` high in a cycle, in rotating
   order, and only while every one of the 16 queues has room for the atomics already accepted and
   one more.
@@ -260,8 +260,9 @@ Ordering
 - An atomic to peer *p* is released only after every write to *p* accepted before it has been
   acknowledged. Flits accepted in the same cycle on different lanes count in lane order, lane 0
   first.
-- Writes among themselves, and a write accepted after an atomic, are unordered. An atomic may also
-  wait for writes to its peer accepted after it.
+- Writes among themselves, and a write accepted after an atomic, are unordered. An atomic that is
+  fenced (Fence tracker) waits for the count of its entry to reach zero, so it may also wait for
+  writes to its peer accepted after it. An atomic that is not fenced waits for no write.
 - Atomics of one queue (one value of ``peer[3:0]``) are released in their order of acceptance.
 - Data and acknowledgment flits are unordered against everything.
 
@@ -276,39 +277,64 @@ an entry that is free. An entry becomes free when its count and the writes still
 both zero. Up to eight acknowledgments (two on each link) and four writes meet on the tracker in one
 cycle; their order inside the cycle does not matter, because a count only moves by their sum.
 
+An atomic is fenced on an entry when, in the cycle in which the atomic is accepted, the entry holds
+its peer and is not written off in or before that cycle (see below), or when a write to its peer on
+a lower lane takes the entry in that cycle. An atomic fenced on no entry had no write to its peer
+outstanding. A fenced atomic waits until it sees the count of its entry at zero. It never waits for
+an entry that its peer takes after it was accepted, even when its own entry has been freed in
+between.
+
 An entry whose acknowledgments stop expires, so that writes lost with a far end's retransmit buffer
 or in flight cannot hold its peer's atomics for ever. The tracker divides time into periods of
 ``FENCE_TIMEOUT`` cycles. An entry with a count above zero expires at the end of the second period
 boundary that passes without an acknowledgment decrementing it, so between ``FENCE_TIMEOUT`` and
 twice that after its last acknowledgment (or after it was taken). ``FENCE_TIMEOUT`` at 0 turns
-expiry off. An expired entry keeps its peer and counts nothing. Acknowledgments naming it are
-dropped and counted in ``DROPPED_ACKS``, and ``EXPIRED_ENTRIES`` counts it. While any entry is
-expired, ``ready[0]`` is low on every lane, so no write is accepted and no entry is taken. The same
-hold starts eight cycles before a boundary at which an entry can expire, so that no write in the
-pipeline meets the entry as it expires; it ends at the boundary if an acknowledgment saved the entry.
-An expired entry becomes free once two more period boundaries have passed and its queue
-(``peer[3:0]``) has let go of every atomic that it held when the entry expired. With
-``FENCE_TIMEOUT`` at 0 an expired entry waits only for its queue. ``FENCE_TIMEOUT``
-must be longer than the longest time an acknowledgment can take, so that no late acknowledgment
-can reach the entry once it is free.
+expiry off. ``EXPIRED_ENTRIES`` counts every expiry.
+
+An expired entry is first in quarantine. It keeps its peer and counts nothing, and acknowledgments
+naming it are dropped and counted in ``DROPPED_ACKS``. While any entry is in quarantine,
+``ready[0]`` is low on every lane, so no write is accepted and no entry is taken. The same hold
+starts eight cycles before a boundary at which an entry can expire, so that no write in the pipeline
+meets the entry as it expires. It ends at the boundary if an acknowledgment saved the entry. The
+quarantine ends at the second period boundary after the expiry. A value written to
+``FENCE_TIMEOUT`` takes effect only in a cycle in which no entry is in quarantine, so the quarantine
+lasts two full periods of the length in force when the entry expired, whatever is written
+meanwhile. ``FENCE_TIMEOUT`` must be longer than the longest time an acknowledgment can take, so
+that no late acknowledgment can arrive after the quarantine.
+
+At most 16 cycles after its quarantine ends, when the tracker's sweep (one queue per cycle, in turn)
+reaches its queue (``peer[3:0]``), the entry is written off. Its lost writes then hold nothing more.
+It no longer holds ``ready[0]``, and a write to its peer takes a new entry. The written-off entry
+keeps its peer, and acknowledgments naming it are still dropped. It is freed once every atomic that
+its queue accepted from the cycle in which the entry was taken to the cycle before it was written
+off has left the queue. Until then it counts in ``STATUS[14:8]``. A written-off entry holds no
+write, however long its queue waits for a VC1 credit.
 
 Hold queue
 ~~~~~~~~~~
 
-The queue holds 1,024 atomics in 16 in-order queues of 64, selected by ``peer[3:0]``. The head of a
-queue is released once it is eligible and link ``peer mod 4`` has a VC1 credit. When several heads
-are eligible in one cycle, they are released one per cycle in rotating order. A run of eligible
-atomics in one queue is released at one per cycle.
+The queue holds 1,024 atomics in 16 in-order queues of 64, selected by ``peer[3:0]``. A head is
+eligible once it is fenced on no entry or has seen the count of its entry at zero (Fence tracker).
+The head of a queue is released once it is eligible and link ``peer mod 4`` has a VC1 credit. When
+several heads are eligible in one cycle, they are released one per cycle in rotating order. A run
+of eligible atomics in one queue is released at one per cycle.
 
-An atomic may wait for writes accepted after it (Ordering), so a steady stream of writes to its peer
-could hold it for ever. Each queue counts the cycles for which its head has waited. Once a head has
-waited ``HEAD_WAIT`` cycles, ``ready[0]`` is low on every lane until that head has left its queue.
-Its peer's count then drains by the acknowledgments of writes already accepted, so the head leaves
-within the longest acknowledgment time. ``HEAD_WAIT`` at 0 turns the limit off.
+A fenced atomic may wait for writes accepted after it (Ordering), so a steady stream of writes to
+its peer could hold it for ever. Each queue counts the cycles for which its head has waited for its
+writes, that is, for which it has been present and not eligible. The count restarts at 0 when the
+head becomes eligible or leaves. An eligible head that waits only for a VC1 credit, for example
+while its link is down, is not counted. Once the count reaches ``HEAD_WAIT``, ``ready[0]`` is low on
+every lane until that head is eligible or has left its queue. Its peer's count then drains by the
+acknowledgments of writes already accepted, so the hold ends within the longest acknowledgment
+time, or at the expiry of the entry when an acknowledgment was lost. ``HEAD_WAIT`` at 0 turns the
+limit off.
 
-A head whose peer has an expired entry, and which was not already eligible, is not released but
-discarded, without a VC1 credit, and counted in ``DISCARDED_ATOMICS``. Its writes were lost, so the ordering rule cannot be met for it.
-Discards take the release slot in the same rotating order as releases.
+A head fenced on an entry that has expired, and which has not seen the count of that entry at zero,
+is not released but discarded, without a VC1 credit, and counted in ``DISCARDED_ATOMICS``. A write
+to its peer accepted before it may have been lost, so the ordering rule cannot be met for it. The
+count does not tell earlier writes from later ones, so such a head is discarded even when only
+writes accepted after it were lost. An atomic fenced on no entry is never discarded. Discards take
+the release slot in the same rotating order as releases.
 
 Fixed latencies
 ---------------
@@ -364,16 +390,18 @@ Address    Name                  Domain  Access    Reset        Fields
 ``0x104``  ``STATUS``            core    RO        0            ``[3:0]`` link *i* UP; ``[14:8]`` tracker
                                                                 entries in use; ``[26:16]`` atomics held;
                                                                 ``[27]`` a head has waited ``HEAD_WAIT``;
-                                                                ``[28]`` an entry is expired
+                                                                ``[28]`` an entry is in quarantine
 ``0x108``  ``DROPPED_ACKS``      core    RO        0            ``[15:0]`` saturating
-``0x10C``  ``HEAD_WAIT``         core    RW        4096         ``[15:0]`` longest wait of a queue head before
-                                                                writes are held, in cycles, 0 off
+``0x10C``  ``HEAD_WAIT``         core    RW        4096         ``[15:0]`` longest wait of a queue head for its
+                                                                writes before writes are held, in cycles,
+                                                                0 off
 ``0x110``  ``LINK<i>_CRC``       core    RO        0            at ``0x110 + 16i``: ``[15:0]`` CRC errors
 ``0x114``  ``LINK<i>_NAKS``      core    RO        0            at ``0x114 + 16i``: ``[15:0]`` NAKs sent
 ``0x118``  ``LINK<i>_REPLAYS``   core    RO        0            at ``0x118 + 16i``: ``[15:0]`` replays on NAK
 ``0x11C``  ``LINK<i>_TIMEOUTS``  core    RO        0            at ``0x11C + 16i``: ``[15:0]`` replays on timeout
 ``0x150``  ``FENCE_TIMEOUT``     core    RW        16384        ``[15:0]`` period of the tracker's expiry, in
-                                                                cycles, 0 off
+                                                                cycles, 0 off; taken while no entry is
+                                                                in quarantine
 ``0x154``  ``EXPIRED_ENTRIES``   core    RO        0            ``[15:0]`` tracker entries expired
 ``0x158``  ``DISCARDED_ATOMICS`` core    RO        0            ``[15:0]`` atomics discarded at a queue head
 =========  ====================  ======  ========  ===========  ===============================================
@@ -448,7 +476,8 @@ Writes and an atomic to one peer in one cycle     The atomic waits for the write
                                                   it may also wait for those on higher lanes.
 One entry decremented, reaching zero, and hit     The entry stays with its peer, because the new write is
 by a new write in adjacent or equal cycles        in its pipeline; it is never freed with a write pending.
-Entry freed and taken by another peer             Allowed once its count and pipeline are zero; a later
+Entry freed and taken by another peer             Allowed once its count and pipeline are zero, or once
+                                                  an expired entry is written off and freed; a later
                                                   acknowledgment naming it for the old peer cannot exist.
 Acknowledgment naming a free entry or the         Dropped and counted in ``DROPPED_ACKS``.
 other epoch
@@ -463,11 +492,17 @@ Enqueue and release want one SRAM bank            The release read wins; the enq
 Release and lanes want one link                   The release takes the link first; lanes get the others.
 Replay in progress and new flits                  New flits wait in the partition until the replay ends.
 NAK and timeout in one cycle                      One replay, counted as a NAK replay.
-A steady stream of writes to a held atomic's      Once its head has waited ``HEAD_WAIT`` cycles, ``ready[0]``
-peer                                              is low on every lane until the head has left.
-Acknowledgments of a peer's writes lost (far      The entry expires after ``FENCE_TIMEOUT`` to twice that;
-end's core reset, flits lost in flight)           the peer's atomics reaching a head meanwhile are
-                                                  discarded and counted.
+A steady stream of writes to a held atomic's      Once its head has waited ``HEAD_WAIT`` cycles for its
+peer                                              writes, ``ready[0]`` is low on every lane until the
+                                                  head is eligible or has left.
+Acknowledgments of a peer's writes lost (far      The entry expires after ``FENCE_TIMEOUT`` to twice that,
+end's core reset, flits lost in flight)           and writes are held for its quarantine of two periods.
+                                                  The atomics fenced on it are discarded and counted at
+                                                  the head. Atomics fenced on no entry are released.
+A link down while its queues hold atomics         Eligible heads wait for a VC1 credit. Neither they nor
+                                                  a written-off entry of their queues hold ``ready[0]``.
+``FENCE_TIMEOUT`` written during a quarantine     The new value takes effect once no entry is in
+                                                  quarantine.
 Two core resets within ``ACK_LIFETIME``           ``ready[0]`` stays low after the second until
                                                   ``ACK_LIFETIME`` has passed since it began.
 Register reset while the core runs                ``EPOCH``, ``CORE_RESETS``, ``RX_SIZE_VC<v>`` and

@@ -417,7 +417,7 @@ package afq_ref_model;
     expired_entries = saturating_add(expired_entries, 1);
   endfunction
 
-  // the expired entry has been freed: atomics accepted from now on do not wait for the lost writes
+  // the expired entry has been written off: atomics accepted from now on do not wait for the lost writes
   function automatic void writes_written_off(int peer);
     for (int index = peer_first_unacked[peer]; index < peer_writes[peer].size(); index++) begin
       if (writes[peer_writes[peer][index]].lost) writes[peer_writes[peer][index]].written_off = 1'b1;

@@ -28,12 +28,14 @@ module afq_distributor
   output logic [3:0]    lk_valid,
   output logic [39:0]   lk_peer,
   input  logic [27:0]   lk_entry,
+  input  logic [3:0]    lk_fenced,
   input  logic          wr_room,
   input  logic          wr_hold,         // head wait, expiry or close core reset
 
   // HOLD QUEUE
   output logic          enq_valid,
   output logic [127:0]  enq_flit,
+  output logic          enq_fenced,
   input  logic          enq_room,
   output logic [3:0]    rel_link_ok,
   input  logic          rel_pick_valid,
@@ -117,6 +119,7 @@ module afq_distributor
   // At most one lane is shown ready[1] per cycle, so the OR is a one-hot select.
   always_comb begin
     enq_valid = |lane_atomic;
+    enq_fenced = |(lane_atomic & lk_fenced);
     enq_flit = '0;
     for (int i = 0; i < 4; i++) begin
       enq_flit = enq_flit | (lane_atomic[i] ? lane_flit[i] : '0);

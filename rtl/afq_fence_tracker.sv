@@ -8,6 +8,7 @@ module afq_fence_tracker #(
   input  logic [3:0] lk_valid,
   input  logic [39:0] lk_peer,
   output logic [27:0] lk_entry,
+  output logic [3:0] lk_fenced,
   output logic wr_room,
   input  logic [7:0] ack_valid,
   input  logic [63:0] ack_tag,
@@ -15,13 +16,16 @@ module afq_fence_tracker #(
   input  logic [19:0] hq_lk_peer,
   output logic [1:0] hq_lk_hit,
   output logic [13:0] hq_lk_entry,
+  output logic [1:0] hq_lk_doomed,
   output logic [FENCE_ENTRIES-1:0] entry_zero,
   output logic [6:0] used_entries,
   output logic [3:0] dropped_acks,
   input  logic [15:0] fence_timeout,
-  input  logic [15:0] queue_owed,
+  input  logic [27:0] lk_held,
+  input  logic [15:0] queue_grant,
+  output logic [3:0] sweep_queue,
+  input  logic [6:0] sweep_held,
   output logic [FENCE_ENTRIES-1:0] entry_expired,
-  output logic [15:0] expire_queue,
   output logic expired_any,
   output logic expiry_hold,
   output logic [5:0] expired_count
@@ -46,8 +50,12 @@ module afq_fence_tracker #(
   logic [N-1:0] issued_q;           // entry named in the issue register
   logic [N-1:0] counting_q;         // valid and not expired
   logic [N-1:0] expired_q;
+  logic [N-1:0] written_off_q;      // expired, its count holding the window of its queue
+  logic [6:0] ahead_q [N];          // atomics of its queue held when it was taken, less grants
   logic [1:0] age_q [N];            // period boundaries passed without an ack
-  logic [N-1:0] release_q;          // expired entry may be freed
+  logic [N-1:0] release_q;          // written-off entry may be freed
+  logic [3:0] sweep_q;              // queue whose expired entries may be written off
+  logic [N-1:0] writeoff_now;
 
   // ALLOCATION POOL
   // Slot i belongs to lane i, so a lane's new entry is known before the lookup ends.
@@ -129,10 +137,13 @@ module afq_fence_tracker #(
   // The first valid lane of each peer gives up its pool slot whether or not the peer hits, so the
   // pool never waits for the lookup. The room test keeps four free entries for every cycle of
   // lookups it allows, so all slots are filled when lookups come, and an entry given up on a hit
-  // can be taken again in the next cycle.
+  // can be taken again in the next cycle. Entries written off, or being written off, are left out,
+  // so a write to their peer takes a new entry. An atomic on a lane is fenced when its peer has an
+  // entry or a lower lane writes its peer in the same cycle.
   logic [9:0] lane_peer [4];
   logic [N-1:0] lane_match [4];
   logic [3:0] lane_hit;
+  logic [3:0] lane_follows;
   logic [3:0] lane_lead;
   logic [3:0] lane_new;
   logic [1:0] lane_slot [4];
@@ -145,21 +156,23 @@ module afq_fence_tracker #(
     for (int i = 0; i < 4; i++) begin
       lane_peer[i] = lk_peer[10*i +: 10];
       for (int e = 0; e < N; e++) begin
-        lane_match[i][e] = valid_q[e] && (peer_q[e] == lane_peer[i]);
+        lane_match[i][e] = valid_q[e] && !written_off_q[e] && !writeoff_now[e] && (peer_q[e] == lane_peer[i]);
       end
       lane_hit[i] = |lane_match[i];
     end
 
     for (int i = 0; i < 4; i++) begin
-      lane_lead[i] = lk_valid[i];
+      lane_follows[i] = 1'b0;
       lane_slot[i] = 2'(i);
       for (int k = i - 1; k >= 0; k--) begin
         if (lk_valid[k] && lane_peer[k] == lane_peer[i]) begin
-          lane_lead[i] = 1'b0;
+          lane_follows[i] = 1'b1;
           lane_slot[i] = 2'(k);
         end
       end
+      lane_lead[i] = lk_valid[i] && !lane_follows[i];
       lane_new[i] = lane_lead[i] && !lane_hit[i];
+      lk_fenced[i] = lane_hit[i] || lane_follows[i];
     end
     new_count = {2'b0, lane_new[0]} + {2'b0, lane_new[1]} + {2'b0, lane_new[2]} + {2'b0, lane_new[3]};
 
@@ -180,15 +193,46 @@ module afq_fence_tracker #(
     end
   end
 
+  // QUEUE WINDOWS
+  // An entry knows how many atomics its queue held when it was taken (ahead) and, once written off,
+  // how many the queue held then (window). Only the atomics between the two were accepted while it
+  // counted their peer's writes, so only they may hit it or be doomed by it. An expired entry is
+  // written off once its quarantine is over and the sweep, one queue per cycle, reaches its queue.
+  // Both numbers lag the queue's grant by a cycle, so this cycle's value is the count less the grant.
+  logic [6:0] ahead_next [N];
+  logic [6:0] window_next [N];
+  logic [N-1:0] after_one;          // the queue's head came after the entry was taken
+  logic [N-1:0] after_two;          // and the atomic behind it
+  logic [N-1:0] window_one;         // the window still holds the queue's head
+  logic [N-1:0] window_two;         // and the atomic behind it
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      logic granted;
+      writeoff_now[e] = expired_q[e] && !written_off_q[e] && age_q[e][1] && peer_q[e][3:0] == sweep_q;
+      granted = queue_grant[peer_q[e][3:0]];
+      ahead_next[e] = ahead_q[e] - {6'b0, granted && ahead_q[e] != '0};
+      window_next[e] = count_q[e][6:0] - {6'b0, granted && count_q[e][6:0] != '0};
+      after_one[e] = ahead_next[e] == '0;
+      after_two[e] = ahead_next[e] <= 7'd1;
+      window_one[e] = written_off_q[e] && window_next[e] != '0;
+      window_two[e] = written_off_q[e] && window_next[e] > 7'd1;
+    end
+  end
+
   // HOLD-QUEUE LOOKUP
+  // A written-off entry is not a hit. It dooms a fenced atomic that its window still holds.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      logic [N-1:0] same;
       logic [N-1:0] match;
       for (int e = 0; e < N; e++) begin
-        match[e] = valid_q[e] && (peer_q[e] == hq_lk_peer[10*k +: 10]);
+        same[e] = valid_q[e] && (peer_q[e] == hq_lk_peer[10*k +: 10]) && ((k == 0) ? after_one[e] : after_two[e]);
       end
+      match = same & ~written_off_q;
       hq_lk_hit[k] = hq_lk_valid[k] && (|match);
       hq_lk_entry[EW*k +: EW] = encode(match);
+      hq_lk_doomed[k] = hq_lk_valid[k] && (|(same & ((k == 0) ? window_one : window_two)));
     end
   end
 
@@ -278,6 +322,7 @@ module afq_fence_tracker #(
 
   // COUNT UPDATE
   // The zero test adds the delta to the four low bits only, so it stays off the count's carry chain.
+  // An expired entry counts nothing until it is written off, and then its window.
   logic signed [12:0] count_sum [N];
   logic [11:0] count_next [N];
   logic [N-1:0] sum_empty;
@@ -291,7 +336,11 @@ module afq_fence_tracker #(
       logic signed [5:0] low_sum;
       count_sum[e] = $signed({1'b0, count_q[e]}) + $signed({9'b0, delta_q[e]}) - 13'sd8;
       // An ack beyond the count is a far-end fault, so the count stops at zero.
-      if (!counting_q[e] || count_sum[e] < 0) begin
+      if (writeoff_now[e]) begin
+        count_next[e] = {5'b0, sweep_held};
+      end else if (written_off_q[e]) begin
+        count_next[e] = {5'b0, window_next[e]};
+      end else if (!counting_q[e] || count_sum[e] < 0) begin
         count_next[e] = '0;
       end else begin
         count_next[e] = count_sum[e][11:0];
@@ -308,7 +357,9 @@ module afq_fence_tracker #(
 
   // PERIODS
   // A period cut short by a smaller FENCE_TIMEOUT ends without a boundary, so every boundary is
-  // announced by the window before it.
+  // announced by the window before it. A new FENCE_TIMEOUT is taken only while no entry is in
+  // quarantine, so that a quarantine always lasts two periods of the length it began with.
+  logic [15:0] period_len_q;
   logic [15:0] period_q;
   logic boundary_q;
   logic near_q;
@@ -316,20 +367,26 @@ module afq_fence_tracker #(
   logic [15:0] period_last;
   logic period_end;
   logic near_now;
+  logic quarantine_any;
 
   always_comb begin
-    period_on = fence_timeout != '0;
-    period_last = fence_timeout - 16'd1;
+    quarantine_any = |(expired_q & ~written_off_q);
+    period_on = period_len_q != '0;
+    period_last = period_len_q - 16'd1;
     period_end = period_on && period_q >= period_last;
     near_now = period_on && {1'b0, period_q} + EXPIRY_LEAD >= {1'b0, period_last};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      period_len_q <= '0;
       period_q <= '0;
       boundary_q <= 1'b0;
       near_q <= 1'b0;
     end else begin
+      if (!quarantine_any) begin
+        period_len_q <= fence_timeout;
+      end
       period_q <= (period_end || !period_on) ? '0 : period_q + 16'd1;
       boundary_q <= period_on && period_q == period_last;
       near_q <= near_now;
@@ -339,19 +396,19 @@ module afq_fence_tracker #(
   // EXPIRY
   // Ages move at the registered boundary. An ack decoded in the same cycle keeps its entry alive.
   // A counting entry has a count above zero or writes in its pipeline, or is freed in this cycle, so
-  // it needs no test of its count. An expired entry's age counts the boundaries towards its release,
-  // which waits for no boundary once FENCE_TIMEOUT is 0, so that no entry stays expired for ever.
+  // it needs no test of its count. An expired entry's age counts the two boundaries of its
+  // quarantine. A written-off entry is freed once its window is empty.
   logic [N-1:0] acked_now;
   logic [N-1:0] expire_now;
   logic [N-1:0] expired_next;
+  logic [N-1:0] written_off_next;
+  logic [N-1:0] quarantine_next;
   logic [N-1:0] at_risk;
   logic [N-1:0] release_next;
   logic [1:0] age_next [N];
-  logic [15:0] expire_queue_next;
   logic [5:0] expired_sum;
 
   always_comb begin
-    expire_queue_next = '0;
     expired_sum = '0;
     for (int e = 0; e < N; e++) begin
       acked_now[e] = 1'b0;
@@ -375,10 +432,9 @@ module afq_fence_tracker #(
       end
 
       expired_next[e] = (expired_q[e] && !free_now[e]) || expire_now[e];
-      release_next[e] = expired_q[e] && (age_q[e][1] || !period_on) && !queue_owed[peer_q[e][3:0]];
-      if (expire_now[e]) begin
-        expire_queue_next[peer_q[e][3:0]] = 1'b1;
-      end
+      written_off_next[e] = (written_off_q[e] && !free_now[e]) || writeoff_now[e];
+      quarantine_next[e] = expired_next[e] && !written_off_next[e];
+      release_next[e] = written_off_q[e] && window_next[e] <= ahead_next[e];
       expired_sum = expired_sum + {5'b0, expire_now[e]};
     end
   end
@@ -410,8 +466,9 @@ module afq_fence_tracker #(
       issued_q <= '0;
       counting_q <= '0;
       expired_q <= '0;
+      written_off_q <= '0;
       release_q <= '0;
-      expire_queue <= '0;
+      sweep_q <= '0;
       expired_any <= 1'b0;
       expiry_hold <= 1'b0;
       expired_count <= '0;
@@ -435,10 +492,11 @@ module afq_fence_tracker #(
       issued_q <= hit_now | alloc;
       counting_q <= valid_next & ~expired_next;
       expired_q <= expired_next;
+      written_off_q <= written_off_next;
       release_q <= release_next;
-      expire_queue <= expire_queue_next;
-      expired_any <= |expired_next;
-      expiry_hold <= (|expired_next) || (near_q && (|at_risk));
+      sweep_q <= sweep_q + 4'd1;
+      expired_any <= |quarantine_next;
+      expiry_hold <= (|quarantine_next) || (near_q && (|at_risk));
       expired_count <= expired_sum;
       pool_valid_q <= pool_valid_next;
       issue_valid_q <= lk_valid;
@@ -458,8 +516,8 @@ module afq_fence_tracker #(
     end
   end
 
-  // Each pool entry takes its lane's peer in every cycle. The entry is free until the lane allocates
-  // it, so the write enable waits for no lookup.
+  // Each pool entry takes its lane's peer and the count of the peer's queue in every cycle. The entry
+  // is free until the lane allocates it, so the write enable waits for no lookup.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       pool_q[p] <= pool_next[p];
@@ -471,15 +529,18 @@ module afq_fence_tracker #(
       ack_tag_q[s] <= ack_tag[8*s +: 8];
     end
     for (int e = 0; e < N; e++) begin
+      ahead_q[e] <= ahead_next[e];
       for (int i = 0; i < 4; i++) begin
         if (pool_onehot[i][e]) begin
           peer_q[e] <= lane_peer[i];
+          ahead_q[e] <= lk_held[7*i +: 7];
         end
       end
     end
   end
 
   assign wr_room = room_q;
+  assign sweep_queue = sweep_q;
   assign entry_expired = expired_q;
   assign used_entries = used_q;
 
@@ -499,15 +560,18 @@ module afq_fence_tracker #(
   end
 
   for (genvar e = 0; e < N; e++) begin : g_check_expiry
-    expired_entry_counts_nothing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-      expired_q[e] && $past(expired_q[e]) |-> count_q[e] == '0);
+    quarantine_counts_nothing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      expired_q[e] && !written_off_q[e] && $past(expired_q[e]) |-> count_q[e] == '0);
+
+    window_within_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      written_off_q[e] |-> count_q[e] <= 12'd64);
   end
 
   expiry_and_free_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (expire_now & free_now) == '0);
 
   no_write_meets_expired_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    (hit_now & expired_q) == '0 && !((|alloc) && (|expired_q)));
+    (hit_now & expired_q) == '0 && !((|alloc) && quarantine_any));
 
   pool_covers_new_peers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (lane_new & ~pool_valid_q) == '0);

@@ -7,11 +7,13 @@ module afq_hold_queue #(
   input  logic test_en,
   input  logic enq_valid,
   input  logic [127:0] enq_flit,
+  input  logic enq_fenced,
   output logic enq_room,
   output logic [1:0] hq_lk_valid,
   output logic [19:0] hq_lk_peer,
   input  logic [1:0] hq_lk_hit,
   input  logic [13:0] hq_lk_entry,
+  input  logic [1:0] hq_lk_doomed,
   input  logic [FENCE_ENTRIES-1:0] entry_zero,
   input  logic [3:0] rel_link_ok,
   output logic rel_pick_valid,
@@ -21,8 +23,11 @@ module afq_hold_queue #(
   output logic [10:0] held_atomics,
   input  logic [15:0] head_wait,
   input  logic [FENCE_ENTRIES-1:0] entry_expired,
-  input  logic [15:0] expire_queue,
-  output logic [15:0] queue_owed,
+  input  logic [15:0] lk_queue,
+  output logic [27:0] lk_held,
+  output logic [15:0] queue_grant,
+  input  logic [3:0] sweep_queue,
+  output logic [6:0] sweep_held,
   output logic head_overdue,
   output logic discarded
 );
@@ -37,15 +42,18 @@ module afq_hold_queue #(
   logic [2:0] unwritten_q [Q];      // youngest atoms still in the write staging
   logic [3:0] meta_valid_q [Q];     // peer[9:4] known, indexed from the head
   logic [5:0] meta_peer_q [Q][4];
+  logic [3:0] meta_fenced_q [Q];
 
   // Lookup state of the head and of the atom behind it
   logic [Q-1:0] head_done_q;
   logic [Q-1:0] head_hit_q;
   logic [Q-1:0] head_clear_q;       // sticky: entry seen at zero, or no entry
+  logic [Q-1:0] head_doom_q;        // held by a written-off entry's window
   logic [EW-1:0] head_entry_q [Q];
   logic [Q-1:0] next_done_q;
   logic [Q-1:0] next_hit_q;
   logic [Q-1:0] next_clear_q;
+  logic [Q-1:0] next_doom_q;
   logic [EW-1:0] next_entry_q [Q];
 
   logic [Q-1:0] word_valid_q;
@@ -93,9 +101,8 @@ module afq_hold_queue #(
   logic room_prev_q;
   logic [10:0] held_q;
 
-  // HEAD WAIT AND EXPIRY
-  logic [15:0] waited_q [Q];        // cycles the head has waited, saturating
-  logic [6:0] owed_q [Q];           // atomics held at the last expiry of an entry of this queue
+  // HEAD WAIT
+  logic [15:0] waited_q [Q];        // cycles the head has waited for its writes, saturating
   logic overdue_q;
 
   // BANKS
@@ -183,8 +190,10 @@ module afq_hold_queue #(
   end
 
   // HEAD ELIGIBILITY AND RELEASE ARBITRATION
-  // A head still waiting on an entry that has expired is discarded in its release slot. A head
-  // already cleared is released, because its entry may since have been freed and taken again.
+  // A head still waiting on an entry that has expired, or held by the window of a written-off
+  // entry of its peer, is discarded in its release slot. A head already cleared is released,
+  // because its entry may since have been freed and taken again. An atomic that was not fenced
+  // when accepted never hits, so it waits for nothing.
   logic [Q-1:0] head_ready;
   logic [Q-1:0] head_discard;
   logic [Q-1:0] pickable;
@@ -199,8 +208,8 @@ module afq_hold_queue #(
       head_zero[q] = zero_of(entry_zero, head_entry_q[q]);
       next_zero[q] = zero_of(entry_zero, next_entry_q[q]);
       head_expired[q] = zero_of(entry_expired, head_entry_q[q]);
-      head_ready[q] = head_done_q[q] && (head_clear_q[q] || !head_hit_q[q] || head_zero[q]);
-      head_discard[q] = head_done_q[q] && head_hit_q[q] && !head_clear_q[q] && head_expired[q];
+      head_ready[q] = head_done_q[q] && !head_doom_q[q] && (head_clear_q[q] || !head_hit_q[q] || head_zero[q]);
+      head_discard[q] = head_done_q[q] && (head_doom_q[q] || (head_hit_q[q] && !head_clear_q[q] && head_expired[q]));
       pickable[q] = present[q] && ((head_ready[q] && rel_link_ok[q[1:0]]) || head_discard[q])
                     && (word_valid_q[q] || landing[q] || word_issue[q]);
     end
@@ -324,12 +333,18 @@ module afq_hold_queue #(
   end
 
   // ENQUEUE
+  // Every atomic has the same kind, so bit 1 of the stored word carries its fence flag. The bit is
+  // cleared again at release.
+  logic [127:0] enq_word;
+  logic unused_kind;
   logic [3:0] enq_queue;
   logic [5:0] enq_slot;
   logic enq_bypass;
   logic enq_stage;
 
   always_comb begin
+    enq_word = {enq_flit[127:2], enq_fenced, enq_flit[0]};
+    unused_kind = enq_flit[1];
     enq_queue = enq_flit[7:4];
     enq_slot = head_q[enq_queue] + count_q[enq_queue][5:0];
     enq_bypass = '0;
@@ -351,6 +366,7 @@ module afq_hold_queue #(
   logic [127:0] word_data [Q];
   logic [3:0] meta_valid_next [Q];
   logic [5:0] meta_peer_next [Q][4];
+  logic [3:0] meta_fenced_next [Q];
   logic [Q-1:0] word_request_kept;
   logic [Q-1:0] word_request_moved;
   logic [Q-1:0] meta_request_kept;
@@ -420,14 +436,17 @@ module afq_hold_queue #(
       // peers known ahead of the head, shifted down when the head is released
       meta_valid_next[q] = meta_valid_q[q];
       meta_peer_next[q] = meta_peer_q[q];
+      meta_fenced_next[q] = meta_fenced_q[q];
       land_place = meta_land_index_q - head_q[q][1:0];
       if (meta_land_q && meta_land_queue_q == 4'(q)) begin
         meta_valid_next[q][land_place] = 1'b1;
         meta_peer_next[q][land_place] = bank_rdata[meta_land_bank_q][13:8];
+        meta_fenced_next[q][land_place] = bank_rdata[meta_land_bank_q][1];
       end
       if (landing[q]) begin
         meta_valid_next[q][0] = 1'b1;
         meta_peer_next[q][0] = word_read_data[13:8];
+        meta_fenced_next[q][0] = word_read_data[1];
       end
       head_request_stay[q] = count_q[q] != '0 && meta_valid_next[q][0] && !head_done_q[q] && !head_lookup_q[q];
       next_request_stay[q] = count_q[q] >= 7'd2 && meta_valid_next[q][1] && !next_done_q[q] && !next_lookup_q[q];
@@ -439,6 +458,7 @@ module afq_hold_queue #(
       if (enq_here[q] && count_q[q] < 7'd4) begin
         meta_valid_next[q][count_q[q][1:0]] = 1'b1;
         meta_peer_next[q][count_q[q][1:0]] = enq_flit[13:8];
+        meta_fenced_next[q][count_q[q][1:0]] = enq_fenced;
       end
       known = meta_valid_next[q];
       for (int k = 0; k < 4; k++) begin
@@ -446,7 +466,7 @@ module afq_hold_queue #(
       end
 
       word_load[q] = bypass_here || landing[q];
-      word_data[q] = landing[q] ? word_read_data : enq_flit;
+      word_data[q] = landing[q] ? word_read_data : enq_word;
 
       // head word still to be read
       word_request_kept[q] = readable_at_least[0] && !word_valid_q[q] && !word_load[q] && !word_issue[q];
@@ -517,7 +537,6 @@ module afq_hold_queue #(
   always_comb begin
     for (int q = 0; q < Q; q++) begin
       overdue[q] = head_wait != '0 && present[q] && waited_q[q] >= head_wait;
-      queue_owed[q] = owed_q[q] != '0;
     end
   end
 
@@ -533,9 +552,11 @@ module afq_hold_queue #(
       head_done_q <= '0;
       head_hit_q <= '0;
       head_clear_q <= '0;
+      head_doom_q <= '0;
       next_done_q <= '0;
       next_hit_q <= '0;
       next_clear_q <= '0;
+      next_doom_q <= '0;
       word_valid_q <= '0;
       word_request_q <= '0;
       meta_request_q <= '0;
@@ -561,7 +582,6 @@ module afq_hold_queue #(
       held_q <= '0;
       for (int q = 0; q < Q; q++) begin
         waited_q[q] <= '0;
-        owed_q[q] <= '0;
       end
       overdue_q <= 1'b0;
     end else begin
@@ -569,10 +589,12 @@ module afq_hold_queue #(
         logic head_done;
         logic head_hit;
         logic head_clear;
+        logic head_doom;
         logic [EW-1:0] head_entry;
         logic next_done;
         logic next_hit;
         logic next_clear;
+        logic next_doom;
         logic [EW-1:0] next_entry;
 
         // sticky eligibility
@@ -580,22 +602,27 @@ module afq_hold_queue #(
         head_hit = head_hit_q[q];
         head_entry = head_entry_q[q];
         head_clear = head_clear_q[q] || (head_done_q[q] && (!head_hit_q[q] || head_zero[q]));
+        head_doom = head_doom_q[q];
         next_done = next_done_q[q];
         next_hit = next_hit_q[q];
         next_entry = next_entry_q[q];
         next_clear = next_clear_q[q] || (next_done_q[q] && (!next_hit_q[q] || next_zero[q]));
+        next_doom = next_doom_q[q];
 
+        // an atomic accepted without a fence ignores the lookup
         if (head_lookup_q[q]) begin
           head_done = 1'b1;
-          head_hit = hq_lk_hit[0];
+          head_hit = hq_lk_hit[0] && meta_fenced_q[q][0];
           head_entry = hq_lk_entry[6:0];
           head_clear = 1'b0;
+          head_doom = hq_lk_doomed[0] && meta_fenced_q[q][0];
         end
         if (next_lookup_q[q]) begin
           next_done = 1'b1;
-          next_hit = hq_lk_hit[1];
+          next_hit = hq_lk_hit[1] && meta_fenced_q[q][1];
           next_entry = hq_lk_entry[13:7];
           next_clear = 1'b0;
+          next_doom = hq_lk_doomed[1] && meta_fenced_q[q][1];
         end
 
         if (pick[q]) begin
@@ -603,9 +630,11 @@ module afq_hold_queue #(
           head_hit_q[q] <= next_hit;
           head_entry_q[q] <= next_entry;
           head_clear_q[q] <= next_clear;
+          head_doom_q[q] <= next_doom;
           next_done_q[q] <= 1'b0;
           next_hit_q[q] <= 1'b0;
           next_clear_q[q] <= 1'b0;
+          next_doom_q[q] <= 1'b0;
           word_request_q[q] <= word_request_moved[q];
           meta_request_q[q] <= meta_request_moved[q];
           meta_offset_q[q] <= meta_offset_moved[q];
@@ -614,10 +643,12 @@ module afq_hold_queue #(
           head_hit_q[q] <= head_hit;
           head_entry_q[q] <= head_entry;
           head_clear_q[q] <= head_clear;
+          head_doom_q[q] <= head_doom;
           next_done_q[q] <= next_done;
           next_hit_q[q] <= next_hit;
           next_entry_q[q] <= next_entry;
           next_clear_q[q] <= next_clear;
+          next_doom_q[q] <= next_doom;
           word_request_q[q] <= word_request_kept[q];
           meta_request_q[q] <= meta_request_kept[q];
           meta_offset_q[q] <= meta_offset_kept[q];
@@ -668,9 +699,10 @@ module afq_hold_queue #(
       room_prev_q <= room_q;
       held_q <= held_q + {10'b0, enq_valid} - {10'b0, |pickable};
 
-      // A head that took over at the last edge has waited one cycle already.
+      // Only the wait for writes counts, not the wait for a credit of an eligible head. A head that
+      // took over at the last edge has waited one cycle already.
       for (int q = 0; q < Q; q++) begin
-        if (!present[q]) begin
+        if (!present[q] || head_ready[q]) begin
           waited_q[q] <= '0;
         end else if (grant_onehot_q[q]) begin
           waited_q[q] <= 16'd1;
@@ -679,15 +711,6 @@ module afq_hold_queue #(
         end
       end
       overdue_q <= |overdue;
-
-      // The atomic granted at the last edge had already left the count that a new expiry loads.
-      for (int q = 0; q < Q; q++) begin
-        if (expire_queue[q]) begin
-          owed_q[q] <= count_q[q];
-        end else if (grant_onehot_q[q] && owed_q[q] != '0) begin
-          owed_q[q] <= owed_q[q] - 7'd1;
-        end
-      end
     end
   end
 
@@ -702,8 +725,10 @@ module afq_hold_queue #(
     for (int q = 0; q < Q; q++) begin
       if (pick[q]) begin
         meta_peer_q[q] <= '{meta_peer_next[q][1], meta_peer_next[q][2], meta_peer_next[q][3], meta_peer_next[q][3]};
+        meta_fenced_q[q] <= {meta_fenced_next[q][3], meta_fenced_next[q][3:1]};
       end else begin
         meta_peer_q[q] <= meta_peer_next[q];
+        meta_fenced_q[q] <= meta_fenced_next[q];
       end
     end
     if (enq_stage) begin
@@ -745,7 +770,7 @@ module afq_hold_queue #(
     logic [127:0] data_q;
 
     always_ff @(posedge gclk) begin
-      data_q <= enq_flit;
+      data_q <= enq_word;
     end
 
     assign stage_data_q[s] = data_q;
@@ -764,6 +789,7 @@ module afq_hold_queue #(
     if (grant_bypass_q) begin
       rel_next = word_read_data;
     end
+    rel_next[1] = 1'b0;
   end
 
   afq_clock_gate u_cg_rel (
@@ -782,6 +808,12 @@ module afq_hold_queue #(
   assign held_atomics = held_q;
   assign head_overdue = overdue_q;
   assign discarded = grant_discard_q;
+  assign queue_grant = grant_onehot_q;
+  assign sweep_held = count_q[sweep_queue];
+
+  for (genvar i = 0; i < 4; i++) begin : g_lane_held
+    assign lk_held[7*i +: 7] = count_q[lk_queue[4*i +: 4]];
+  end
 
   // CHECKS
   // A simulation may start from any state, so the checks wait for the first reset.
@@ -798,11 +830,6 @@ module afq_hold_queue #(
 
   discard_never_released: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (head_discard & head_ready) == '0);
-
-  for (genvar q = 0; q < Q; q++) begin : g_check
-    owed_atomics_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-      owed_q[q] <= count_q[q] + {6'b0, grant_onehot_q[q]});
-  end
 
   staging_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(enq_stage && stage_count_q == 3'(STAGING) && !stage_write));

@@ -300,10 +300,12 @@ module afq_top
   logic [3:0]   lk_valid;
   logic [39:0]  lk_peer;
   logic [27:0]  lk_entry;
+  logic [3:0]   lk_fenced;
   logic         wr_room;
   logic         wr_hold;
   logic         enq_valid;
   logic [127:0] enq_flit;
+  logic         enq_fenced;
   logic         enq_room;
   logic [3:0]   rel_link_ok;
   logic         rel_pick_valid;
@@ -332,10 +334,12 @@ module afq_top
     .lk_valid         (lk_valid),
     .lk_peer          (lk_peer),
     .lk_entry         (lk_entry),
+    .lk_fenced        (lk_fenced),
     .wr_room          (wr_room),
     .wr_hold          (wr_hold),
     .enq_valid        (enq_valid),
     .enq_flit         (enq_flit),
+    .enq_fenced       (enq_fenced),
     .enq_room         (enq_room),
     .rel_link_ok      (rel_link_ok),
     .rel_pick_valid   (rel_pick_valid),
@@ -349,14 +353,17 @@ module afq_top
   logic [19:0]              hq_lk_peer;
   logic [1:0]               hq_lk_hit;
   logic [13:0]              hq_lk_entry;
+  logic [1:0]               hq_lk_doomed;
   logic [FENCE_ENTRIES-1:0] entry_zero;
   logic [6:0]               used_entries;
   logic [3:0]               dropped_acks;
   logic [10:0]              held_atomics;
   logic [15:0]              fence_timeout;
-  logic [15:0]              queue_owed;
+  logic [27:0]              lk_held;
+  logic [15:0]              queue_grant;
+  logic [3:0]               sweep_queue;
+  logic [6:0]               sweep_held;
   logic [FENCE_ENTRIES-1:0] entry_expired;
-  logic [15:0]              expire_queue;
   logic                     expired_any;
   logic                     expiry_hold;
   logic [5:0]               expired_count;
@@ -374,6 +381,7 @@ module afq_top
     .lk_valid      (lk_valid),
     .lk_peer       (lk_peer),
     .lk_entry      (lk_entry),
+    .lk_fenced     (lk_fenced),
     .wr_room       (wr_room),
     .ack_valid     (rx_ack_valid),
     .ack_tag       (rx_ack_tag),
@@ -381,13 +389,16 @@ module afq_top
     .hq_lk_peer    (hq_lk_peer),
     .hq_lk_hit     (hq_lk_hit),
     .hq_lk_entry   (hq_lk_entry),
+    .hq_lk_doomed  (hq_lk_doomed),
     .entry_zero    (entry_zero),
     .used_entries  (used_entries),
     .dropped_acks  (dropped_acks),
     .fence_timeout (fence_timeout),
-    .queue_owed    (queue_owed),
+    .lk_held       (lk_held),
+    .queue_grant   (queue_grant),
+    .sweep_queue   (sweep_queue),
+    .sweep_held    (sweep_held),
     .entry_expired (entry_expired),
-    .expire_queue  (expire_queue),
     .expired_any   (expired_any),
     .expiry_hold   (expiry_hold),
     .expired_count (expired_count)
@@ -401,11 +412,13 @@ module afq_top
     .test_en        (scan_en),
     .enq_valid      (enq_valid),
     .enq_flit       (enq_flit),
+    .enq_fenced     (enq_fenced),
     .enq_room       (enq_room),
     .hq_lk_valid    (hq_lk_valid),
     .hq_lk_peer     (hq_lk_peer),
     .hq_lk_hit      (hq_lk_hit),
     .hq_lk_entry    (hq_lk_entry),
+    .hq_lk_doomed   (hq_lk_doomed),
     .entry_zero     (entry_zero),
     .rel_link_ok    (rel_link_ok),
     .rel_pick_valid (rel_pick_valid),
@@ -415,8 +428,11 @@ module afq_top
     .held_atomics   (held_atomics),
     .head_wait      (head_wait),
     .entry_expired  (entry_expired),
-    .expire_queue   (expire_queue),
-    .queue_owed     (queue_owed),
+    .lk_queue       ({lk_peer[33:30], lk_peer[23:20], lk_peer[13:10], lk_peer[3:0]}),
+    .lk_held        (lk_held),
+    .queue_grant    (queue_grant),
+    .sweep_queue    (sweep_queue),
+    .sweep_held     (sweep_held),
     .head_overdue   (head_overdue),
     .discarded      (discarded)
   );
