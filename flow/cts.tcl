@@ -166,6 +166,8 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell $input_buffer_master -net $name \
     -location [list [um [$pin_box xCenter]] [um [$pin_box yCenter]]] \
     -buffer_name input_port -net_name input_port
+  # Repair would otherwise move loads back onto the port's net
+  set_dont_touch [get_nets -of_objects [get_ports $name]]
   incr buffered
 }
 puts "$buffered inputs get a buffer"
@@ -186,6 +188,7 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell $input_buffer_master -load_pins [get_ports [$bterm getName]] \
     -location [list [um [$pin_box xCenter]] [um [$pin_box yCenter]]] \
     -buffer_name output_port -net_name output_port
+  set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
   incr buffered
 }
 puts "$buffered outputs get a buffer"
