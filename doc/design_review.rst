@@ -190,9 +190,9 @@ assertion or the flow check that covers the row.
      - A far end's core reset discards the acknowledgments in its retransmit buffer, so this end's
        count for that peer never returns to zero and its atomics wait for ever (this was R18).
      - high
-     - An entry without an acknowledgment for ``FENCE_TIMEOUT`` to twice that expires. The peer's
-       atomics that reach a head meanwhile are discarded and counted, writes are held, and the entry
-       is freed only after a quarantine and once its queue has let go of every atomic that it held.
+     - An entry without an acknowledgment for ``FENCE_TIMEOUT`` to twice that expires. The atomics
+       fenced on it are discarded and counted at the head, and writes are held for its quarantine.
+       The entry is then written off and freed as R30 states.
      - ``lost_acks``
    * - R26
      - A register reset alone returned the epoch and the buffer sizes to their reset values while
@@ -224,9 +224,10 @@ assertion or the flow check that covers the row.
        write's acknowledgment is lost and the entry expires, the atomic is discarded although it had
        nothing to wait for.
      - high
-     - Open. The rule that discards a head that is not yet eligible must spare an atomic with no
-       earlier write outstanding.
-     - ``review_late_write`` (fails)
+     - Fixed. An atomic records at acceptance whether its peer had an entry (fenced) and which one.
+       An atomic fenced on no entry never waits and is never discarded, and a later entry of its
+       peer never holds a fenced one.
+     - ``review_late_write``
    * - R30
      - One link's far end stays in reset. An expired entry is freed only once its queue has let go
        of what it held, including atomics of other peers that wait for the dead link's credit, and
@@ -234,16 +235,19 @@ assertion or the flow check that covers the row.
        while a head waits only for credit. Writes on the other three links stop until the link
        returns.
      - high
-     - Open. The quarantine must wait only for the expired peer's own atomics, and ``HEAD_WAIT``
-       must count only the wait for writes.
-     - ``review_dead_link`` (fails)
+     - Fixed. An expired entry holds writes only for its quarantine of two periods and is then
+       written off by a sweep, one queue a cycle. It is freed once the atomics that its queue
+       accepted while it was in use have left. ``HEAD_WAIT`` counts only cycles in which the head is
+       present and not eligible.
+     - ``review_dead_link``
    * - R31
      - ``FENCE_TIMEOUT`` is written to 0 (or lowered) while an entry is expired. The entry is freed
        at once, a new peer takes it, and a late acknowledgment of the old owner releases the new
        owner's atomic early.
      - high
-     - Open. The quarantine must last its full time whatever ``FENCE_TIMEOUT`` is changed to.
-     - ``review_timeout_change`` (fails)
+     - Fixed. A value written to ``FENCE_TIMEOUT`` takes effect only in a cycle in which no entry is
+       in quarantine.
+     - ``review_timeout_change``
    * - R32
      - A first core reset alone, with an acknowledgment of an earlier write to the same peer still
        held at the far end. The tracker is cleared, and an atomic to that peer accepted after the
