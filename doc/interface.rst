@@ -171,10 +171,20 @@ INIT. After a core reset the count starts from the number of core resets modulo 
 and from the ones before it unless four sessions pass without the far end taking any of them.
 ``seen`` is cleared by a core reset and kept when the link restarts.
 
+A register reset that overlaps a core reset clears ``EPOCH`` (Reset behaviour), so the session it
+gives can be one that the far end still holds. Two rules keep the link from waiting for ever on a
+far end that ignores its INIT as old:
+
+- A link never leaves a core reset in the session it held when the reset began. If ``EPOCH`` gives
+  that session, the link takes the next count (``{EPOCH[0], EPOCH[2:1] + 1}``).
+- A link in INIT that receives ACK or NAK echoing its own session advances its count. Such a far
+  end is UP in this session from before a reset. It restarts on the first INIT of the new session.
+
 ========  =================  ==================================================================
 State     Code sent          Moves on a good header
 ========  =================  ==================================================================
-INIT      INIT               on INIT or READY: takes its session as ``seen``, goes to READY
+INIT      INIT               on INIT or READY: takes its session as ``seen``, goes to READY;
+                             on ACK or NAK whose echo is the own session: advances the count
 READY     READY              on READY, ACK or NAK whose echo is the own session: takes its
                              session as ``seen``, goes to UP; on INIT or READY with another
                              session: takes it as ``seen``
@@ -190,15 +200,19 @@ flit is accepted only in UP and not in the header that brings an end UP (it is r
 far end's replay, on a NAK for the next flit or on its timer). INIT and READY headers carry the
 advertised credit limits. From the twelfth cycle after ``core_rst_n`` falls until its core reset
 ends, a link of this block sends INIT headers of the session it will take, with a valid CRC. In the
-cycles before, it may still send headers of its old state, INIT headers of its old session, or
-cycles whose CRC does not match. The far end discards the last and ignores the others, because an
-INIT of the session it has taken is an old header.
+cycles before, it may still send headers of its old state, INIT headers of another session, or
+cycles whose CRC does not match. The far end discards the last. A far end that is UP restarts on
+the first INIT of a session other than the one it holds, and one in INIT or READY takes each new
+session as ``seen``, so the far end restarts at most once for each core reset.
 
 The rules were model-checked (``doc/models.rst``). Because the channel keeps order, the header
 that brings an end UP was sent after the far end had taken the end's current session, so no older
 header can follow it. An INIT still in flight from a session that an end has already taken is
 ignored, so two ends never restart each other in a loop, and no flit of an old session is accepted
-in a new one.
+in a new one. With a reset of both domains these hold if the link had been UP for a round trip
+when it came. A reset of both domains that follows a restart or core reset of the link within its
+round trip can bring back a session that the far end still echoes in headers in flight, as four
+core resets can.
 
 Transmitter
 ~~~~~~~~~~~
@@ -247,10 +261,10 @@ Request lanes
   ``ready[0]`` is low on every lane while the tracker has fewer than four free entries, while an
   entry's count together with the writes still in its pipeline could reach 4095 within one cycle of
   issues, while a queue head has waited too long for its writes (Hold queue), while an entry is in
-  quarantine (Fence tracker), and while writes of a repeated epoch must wait (Reset behaviour).
+  quarantine (Fence tracker), and while writes are held after a core reset (Reset behaviour).
 - Atomics go into the hold queue. At most one lane has ``ready[1]`` high in a cycle, in rotating
   order, and only while every one of the 16 queues has room for the atomics already accepted and
-  one more.
+  one more, and while atomics are not held after a core reset (Reset behaviour).
 - An atomic to peer *p* leaves on link ``p mod 4``, so atomics to one peer leave in the order in
   which they were accepted.
 
@@ -259,7 +273,8 @@ Ordering
 
 - An atomic to peer *p* is released only after every write to *p* accepted before it has been
   acknowledged. Flits accepted in the same cycle on different lanes count in lane order, lane 0
-  first.
+  first. A write accepted before a core reset counts as acknowledged once ``ACK_LIFETIME`` has
+  passed since the reset began, because its acknowledgment has then arrived or been lost.
 - Writes among themselves, and a write accepted after an atomic, are unordered. An atomic that is
   fenced (Fence tracker) waits for the count of its entry to reach zero, so it may also wait for
   writes to its peer accepted after it. An atomic that is not fenced waits for no write.
@@ -377,15 +392,18 @@ Address    Name                  Domain  Access    Reset        Fields
 ``0x018``  ``RX_SIZE_VC2``       cfg     RW        64           ``[9:0]``
 ``0x01C``  ``RX_SIZE_VC3``       cfg     RW        64           ``[9:0]``
 ``0x020``  ``EPOCH``             cfg     RO        0            ``[0]`` reset epoch, flips at each core reset;
-                                                                ``[2:1]`` core resets modulo 4; ``[3]`` writes
-                                                                held after a close core reset
+                                                                ``[2:1]`` core resets modulo 4; ``[3]``
+                                                                ``ready[0]`` held low after a core reset;
+                                                                ``[4]`` ``ready[1]`` held low after a core
+                                                                reset
 ``0x024``  ``CORE_RESETS``       cfg     RO        0            ``[15:0]`` core resets seen, saturating
 ``0x028``  ``LOST_FLITS``        cfg     RO        0            ``[15:0]`` unacknowledged flits lost at core
                                                                 resets, all links, saturating
 ``0x02C``  ``LOST_ENTRIES``      cfg     RO        0            ``[15:0]`` tracker entries in use lost
 ``0x030``  ``LOST_ATOMICS``      cfg     RO        0            ``[15:0]`` hold-queue atomics lost
 ``0x034``  ``ACK_LIFETIME``      cfg     RW        8192         ``[15:0]`` longest acknowledgment time, in
-                                                                ``cfg_clk`` cycles
+                                                                ``cfg_clk`` cycles, and the length of the
+                                                                holds after a core reset
 ``0x100``  ``REPLAY_TIMEOUT``    core    RW        256          ``[11:0]`` replay timeout in cycles, 0 off
 ``0x104``  ``STATUS``            core    RO        0            ``[3:0]`` link *i* UP; ``[14:8]`` tracker
                                                                 entries in use; ``[26:16]`` atomics held;
@@ -436,13 +454,18 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
   - After the reset ends every link starts with the INIT exchange. The core takes the epoch from
     ``EPOCH`` when its reset ends and keeps it until the next core reset, so acknowledgments of
     writes tagged before the reset are dropped.
-  - The epoch is one bit, so two core resets bring it back. A core reset that begins less than
-    ``ACK_LIFETIME`` ``cfg_clk`` cycles after the previous one began holds ``ready[0]`` low on
-    every lane, once the reset has ended, until ``ACK_LIFETIME`` cycles have passed since it began
-    (``EPOCH[3]`` is set meanwhile). The first core reset after power-on never counts as close.
-    An acknowledgment of a write tagged before the earlier reset
-    has then arrived or been lost before a new write can carry the same epoch and entry. The time is
-    counted in the ``cfg_clk`` domain, which the core reset does not clear.
+  - An acknowledgment of a write accepted before the reset can still arrive until ``ACK_LIFETIME``
+    ``cfg_clk`` cycles after the reset began. Until then, once the reset has ended, the block
+    holds these ready outputs low on every lane:
+
+    - ``ready[1]`` if tracker entries were in use when the reset began (``EPOCH[4]``). The tracker
+      no longer counts those writes, so an atomic accepted meanwhile could leave ahead of them.
+    - ``ready[0]`` if the reset began less than ``ACK_LIFETIME`` cycles after the previous core
+      reset began (``EPOCH[3]``). The epoch is one bit, so two core resets bring it back, and a new
+      write could otherwise carry the epoch and entry that a late acknowledgment names.
+
+    A core reset that begins during a hold keeps it and extends it to ``ACK_LIFETIME`` after its
+    own start. The time is counted in the ``cfg_clk`` domain, which the core reset does not clear.
   - The far end of each link sees INIT and restarts too. Flits in flight on the link are lost.
   - Integration rules: ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, and the
     fabric must have drained its receive buffers before ``core_rst_n`` is released.
@@ -451,11 +474,31 @@ Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
   - The AXI slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and ``rvalid``
     low. A transaction in progress is abandoned.
   - ``SCRATCH`` and the loss counters return to their reset values. ``EPOCH``, ``CORE_RESETS``,
-    ``RX_SIZE_VC<v>``, ``ACK_LIFETIME`` and the count of time since the last core reset keep their
-    values, because the running core depends on them: the epoch and the session count must keep
-    advancing from the values in use, and a link takes the buffer sizes whenever it restarts. They
-    return to their reset values only when ``cfg_rst_n`` is low while the core is in reset too, as
-    at power-on; the count of time then reads as long past.
+    ``RX_SIZE_VC<v>``, ``ACK_LIFETIME`` and the holds after a core reset keep their values, because
+    the running core depends on them: the epoch and the session count must keep advancing from the
+    values in use, and a link takes the buffer sizes whenever it restarts. The first four return to
+    their reset values only when ``cfg_rst_n`` is low while the core is in reset too.
+
+Register reset and core reset together (both low at once, in either order, as at power-on)
+  - Each domain behaves as when reset alone, with these differences.
+  - ``EPOCH`` and ``CORE_RESETS`` are cleared once both resets are asserted, and ``RX_SIZE_VC<v>``
+    and ``ACK_LIFETIME`` return to their reset values. A core reset that begins after the register
+    reset is not counted, does not flip ``EPOCH`` and adds nothing to the loss counters.
+  - The cleared epoch can be the one that late acknowledgments carry. A core reset of a running
+    core that overlaps a register reset therefore counts as close: ``ready[0]`` is held low as
+    after a close core reset, and ``ready[1]`` as after any core reset, until ``ACK_LIFETIME`` (now
+    8192) cycles have passed since the core reset began. The same applies when the register reset
+    begins during a core reset that began less than ``ACK_LIFETIME`` cycles earlier.
+  - Each link takes the session that ``EPOCH`` gives, or the next count if that is the session it
+    held when the core reset began (Link protocol).
+  - The block cannot tell a power-on from a reset of both domains that stopped a running core,
+    because the registers that record a core reset have no defined value at power-on. After
+    power-on, ``ready[0]`` and ``ready[1]`` may therefore be held for up to ``ACK_LIFETIME`` cycles,
+    a core reset within that time may count as close, and a link may take the next count. A hold
+    ends at once when ``ACK_LIFETIME`` is written with a value no greater than the time since the
+    core reset began, 0 included, and the next core reset then does not count as close. Software
+    that knows that no acknowledgment is on its way, as after a power-on of the whole system, can
+    end the holds by writing 0 and then the value it needs.
 
 First cycle after a reset
   - ``fab_req<i>_ready`` rises no earlier than the first cycle in which the core accepts flits. A
@@ -503,10 +546,18 @@ A link down while its queues hold atomics         Eligible heads wait for a VC1 
                                                   a written-off entry of their queues hold ``ready[0]``.
 ``FENCE_TIMEOUT`` written during a quarantine     The new value takes effect once no entry is in
                                                   quarantine.
+Core reset with writes outstanding                ``ready[1]`` stays low after it until ``ACK_LIFETIME`` has
+                                                  passed since it began.
 Two core resets within ``ACK_LIFETIME``           ``ready[0]`` stays low after the second until
                                                   ``ACK_LIFETIME`` has passed since it began.
 Register reset while the core runs                ``EPOCH``, ``CORE_RESETS``, ``RX_SIZE_VC<v>`` and
                                                   ``ACK_LIFETIME`` keep their values.
+Register reset and core reset together            ``EPOCH`` is cleared. ``ready[0]``, and ``ready[1]`` if
+                                                  writes were outstanding, stay low until ``ACK_LIFETIME``
+                                                  has passed since the core reset began. A link that
+                                                  would take its session again takes the next count.
+Far end UP in the session of a link in INIT       The link advances its count; the far end restarts on
+                                                  its next INIT.
 AXI read and write in one cycle, one register     The read is served first and returns the old value.
 First cycle after each reset                      See Reset behaviour.
 ================================================  ==========================================================

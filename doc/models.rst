@@ -6,29 +6,32 @@ rumur. ``model/run_models.sh`` builds and runs them from the repository root int
 with 4 threads and a limit of 300 s each. Besides the models it runs broken variants that must
 fail, so that every check is seen to fail once. It prints the state count and verdict of each run
 and exits non-zero on any error, deadlock, time-out or unexpected pass. The whole run takes about
-four minutes. It needs the Debian package ``rumur`` and is not part of CI.
+eleven minutes. It needs the Debian package ``rumur`` and is not part of CI.
 
 Results
 -------
 
-Run on 2026-12-19 with ``sh model/run_models.sh``:
+Run on 2026-12-20 with ``sh model/run_models.sh``:
 
 ===================================  =========  ======  ==============================================
 Run                                  States     Time    Verdict
 ===================================  =========  ======  ==============================================
-``link``                             2,172,694  26 s    passes, liveness included
-``link_one_reset_each``              344,629    3 s     passes, liveness included
-``link_keep_count``                  1,738,314  22 s    passes, liveness included
-``pipeline``                         290,440    141 s   passes, liveness included
-``link_clear_count``                 14,360     < 1 s   fails as expected (both UP in stale sessions)
-``link_count_wraps``                 26,823     < 1 s   fails as expected (four resets of one end)
-``link_first_handshake``             5,422      < 1 s   fails as expected
-``link_three_code``                  69         < 1 s   fails as expected (restart without a reset)
-``link_full_limit``                  110,880    < 1 s   fails as expected (receive buffer overrun)
-``link_no_replay_timer``             1,417,792  22 s    fails as expected (flits do not drain)
-``pipeline_early_lookup``            343        < 1 s   fails as expected (R1)
-``pipeline_free_ignores_pending``    35         < 1 s   fails as expected (R2)
-``pipeline_ready_ignores_pending``   2,297      < 1 s   fails as expected (R3)
+``link``                             8,364,143  101 s   passes, liveness included
+``link_one_reset_each``              1,087,613  11 s    passes, liveness included
+``link_keep_count``                  7,645,821  95 s    passes, liveness included
+``link_repeat_session``              6,943,224  80 s    passes, liveness included
+``pipeline``                         290,440    121 s   passes, liveness included
+``link_clear_count``                 11,115     < 1 s   fails as expected (both UP in stale sessions)
+``link_count_wraps``                 42,833     < 1 s   fails as expected (four resets of one end)
+``link_first_handshake``             8,265      < 1 s   fails as expected
+``link_three_code``                  90         < 1 s   fails as expected (restart without a reset)
+``link_full_limit``                  152,482    1 s     fails as expected (receive buffer overrun)
+``link_no_replay_timer``             5,341,732  68 s    fails as expected (flits do not drain)
+``link_no_renew``                    6,378,573  92 s    fails as expected (an end stays in INIT)
+``link_repeat_no_renew``             4,870,946  71 s    fails as expected (an end stays in INIT)
+``pipeline_early_lookup``            214        < 1 s   fails as expected (R1)
+``pipeline_free_ignores_pending``    40         < 1 s   fails as expected (R2)
+``pipeline_ready_ignores_pending``   2,537      < 1 s   fails as expected (R3)
 ===================================  =========  ======  ==============================================
 
 The state count of a failing run changes from run to run with the timing of the threads.
@@ -40,6 +43,14 @@ starts after a core reset from the number of core resets modulo 4, which the ``c
 keeps, and the model's default follows that rule. ``KEEP_COUNT`` (a core reset advances the count
 by one) passes as well. Four core resets of one end, none of whose sessions the far end takes,
 repeat a session and fail (``link_count_wraps``), so the rule lowers the risk without removing it.
+
+One of the three resets may also be a reset of both domains or a power cycle of one end. Either
+returns the epoch and the base of the count to zero, so the session that follows can be one that
+the far end still holds (finding 5 below). The two rules that interface.rst adds for this are the
+model's default. Without the renew rule (``link_no_renew``), or without both rules
+(``link_repeat_no_renew``), an end can stay in INIT for ever. With the renew rule alone
+(``link_repeat_session``) the model passes too. The design also takes the next count, because a
+far end that is UP then restarts while the end is still in reset, not a round trip after it.
 
 Link model
 ----------
@@ -60,6 +71,7 @@ Size                              Value  Reason
 ``COUNTS``                        4      values of the session count, as in the design
 ``RESETS``                        3      core resets per run, of either end
 ``RESETS_PER_END``                3      core resets of one end per run
+``FULL_RESETS``                   1      of those, resets of both domains or power cycles
 ================================  =====  ======================================================
 
 A session number is ``epoch * COUNTS + count``, with a 1-bit epoch that flips at a core reset and a
@@ -74,6 +86,13 @@ time while flits are unacknowledged. The head of either channel can be lost, whi
 a gap. The fabric returns B's credits at any time, also outside UP. A core reset of either end is
 one step at any time. Headers already in flight stay in the channels, so the model covers a reset
 that is shorter than the time a header takes to cross the link.
+
+A reset of both domains clears the end's epoch, base and count. An end that would then take the
+session it held takes the next count, as the design does. A power cycle clears them too, but the
+end no longer knows the session it held, so it may repeat it. Either is one step, taken only when
+both ends are UP and every header in flight is an ACK or NAK of their current sessions, so the link
+has been UP for a round trip. An end in INIT that receives ACK or NAK echoing its own session
+advances its count.
 
 The model checks these properties:
 
@@ -137,10 +156,31 @@ invariant first. The restart and flit checks still fail on them further on (``--
    time the second ends, because the resets follow within the link's round trip or because the
    headers of that session are lost.
 
+#. Resets of both domains. With the rules of the previous revision, an end whose session was
+   {0,0} takes it again after a reset of both domains. A far end that is UP in it ignores the INIT
+   as old and sends only ACK, so the end waits in INIT until it is reset once more. The next-count
+   rule fixes that case, but not the trace that both ``link_repeat_no_renew`` and ``link_no_renew``
+   end in: A is core reset to {1,1} and B comes UP in it, A is reset in both domains to {0,0}, and A
+   is core reset again before B has taken {0,0}. The base restarted from zero, so A takes {1,1}
+   again, B ignores its INIT, and with the resets spent A waits in INIT for ever (a liveness
+   failure). After a power cycle the end has no session to compare with at all. The renew rule ends
+   both.
+
+   Without the guard on the link being UP for a round trip, the model finds traces in which the
+   two ends reach UP without the far end taking the reset, which the invariant on sessions flags.
+   In one, a reset of both domains follows a restart of the end, and the far end's READY headers
+   in flight still echo the session before the restart, which the cleared base gives again. In
+   another, a power cycle comes during a handshake and the far end comes UP on the end's READY from
+   before it. The design reaches these only when the reset of both domains follows a session
+   change or a handshake within the link's round trip, like the four core resets of
+   ``link_count_wraps``.
+
 We adopted the base rule above in interface.rst, and ``CLEAR_COUNT`` keeps the failing rule as a
 variant that must fail. Because the model takes a core reset as one step, we also require a core
 reset of at least 8 cycles (interface.rst, Reset behaviour), and the design sends INIT headers of
-the new session from the fourth cycle of a core reset.
+the new session from the twelfth cycle of a core reset. For resets of both domains we adopted the
+next-count and renew rules, and ``REPEAT_SESSION`` and ``NO_RENEW`` keep the earlier rules as
+variants.
 
 Left out of the link model:
 
@@ -149,7 +189,8 @@ Left out of the link model:
 - the replay timer's count and its restart rules (the timer may fire at any time)
 - the hold of new flits in the partition's queue of four during a replay
 - the INIT headers sent while a core is in reset, and reset duration (a reset is one step)
-- more than three core resets per run
+- more than three core resets per run, and more than one reset of both domains or power cycle
+- a reset of both domains or a power cycle before the link has been UP for a round trip
 
 Pipeline model
 --------------
@@ -224,3 +265,5 @@ Left out of the pipeline model:
 - link choice and credit of writes, which never stall
 - a second core reset, so an acknowledgment two epochs old (which the 1-bit epoch would accept)
   is not explored
+- the holds of ``ready[0]`` and ``ready[1]`` for ``ACK_LIFETIME`` after a core reset, which order
+  writes from before the reset against later atomics (interface.rst, Reset behaviour)

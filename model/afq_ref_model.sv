@@ -61,8 +61,9 @@ package afq_ref_model;
   logic [15:0] lost_atomics;
   logic [15:0] ack_lifetime;
   longint reset_start_cfg;             // cfg_clk cycle at which the last core reset began, -1 long past
-  longint write_hold_end_cfg;          // EPOCH[3] set until then after a close core reset, -1 none
-  bit judge_write_hold;                // a read of EPOCH compares bit 3 too
+  longint write_hold_end_cfg;          // EPOCH[3] set until then, -1 none
+  longint atomic_hold_end_cfg;         // EPOCH[4] set until then, -1 none
+  bit judge_write_hold;                // a read of EPOCH compares bits 3 and 4 too
 
   // core registers and core state
   logic [11:0] replay_timeout;
@@ -71,7 +72,9 @@ package afq_ref_model;
   logic [15:0] expired_entries;
   logic [15:0] discarded_atomics;
   logic core_epoch;                    // epoch the core took when its reset ended
-  logic [2:0] core_session;            // session every link took when the core reset ended
+  logic [2:0] core_session[4];         // session of each link when the core reset ended
+  logic [2:0] held_session[4];         // session of each link when the last core reset began
+  bit held_known;                      // no held session at power-on
 
   // WRITES AND ATOMICS
   typedef struct {
@@ -130,7 +133,10 @@ package afq_ref_model;
   endfunction
 
   // RESETS
-  // A register reset while the core runs keeps what the core depends on.
+  // A register reset while the core runs keeps what the core depends on. One that overlaps a core
+  // reset clears EPOCH, so if it comes within ACK_LIFETIME of the core reset's start, which the
+  // model takes for granted, writes are held as after a close core reset. The window then ends by
+  // the reset value of ACK_LIFETIME.
   function automatic void cfg_reset(bit core_in_reset = 1'b1);
     scratch = '0;
     lost_flits = '0;
@@ -142,8 +148,10 @@ package afq_ref_model;
     reset_count = '0;
     core_resets = '0;
     ack_lifetime = ACK_LIFETIME_RESET;
-    reset_start_cfg = -1;
-    write_hold_end_cfg = -1;
+    if (reset_start_cfg >= 0) begin
+      write_hold_end_cfg = reset_start_cfg + longint'(ack_lifetime);
+      if (atomic_hold_end_cfg >= 0) atomic_hold_end_cfg = write_hold_end_cfg;
+    end
   endfunction
 
   function automatic int outstanding_peers();
@@ -164,6 +172,7 @@ package afq_ref_model;
     int entries;
     int held;
     longint start_cfg;
+    bit recent;
     entries = outstanding_peers();
     held = atomics_held();
     if (core_resets != 16'hFFFF) core_resets++;
@@ -172,36 +181,70 @@ package afq_ref_model;
     lost_atomics = saturating_add(lost_atomics, held);
     epoch = ~epoch;
     reset_count = reset_count + 2'd1;
+    held_session = core_session;
+    held_known = 1'b1;
 
-    // a reset soon after the previous one holds writes until ACK_LIFETIME has passed since it began
+    // Until ACK_LIFETIME has passed since the reset began, atomics are held if writes were
+    // outstanding, and writes if the reset came within ACK_LIFETIME of the one before.
     start_cfg = edge_number / 2;
-    if (reset_start_cfg >= 0 && start_cfg - reset_start_cfg < longint'(ack_lifetime))
+    recent = reset_start_cfg >= 0 && start_cfg - reset_start_cfg < longint'(ack_lifetime);
+    if (recent)
       write_hold_end_cfg = start_cfg + longint'(ack_lifetime);
     else
       write_hold_end_cfg = -1;
+    if (entries > 0 || (recent && atomic_hold_end_cfg >= 0))
+      atomic_hold_end_cfg = start_cfg + longint'(ack_lifetime);
+    else
+      atomic_hold_end_cfg = -1;
     reset_start_cfg = start_cfg;
   endfunction
 
-  // core edge after which ready[0] is free of the hold of a close core reset, -1 without one
+  // core edge after which ready[0] is free of the hold after a core reset, -1 without one
   function automatic longint write_hold_end();
     return (write_hold_end_cfg < 0) ? -1 : 2 * write_hold_end_cfg;
   endfunction
 
-  // EPOCH[3] at a core edge; known is 0 close to the start and the end of the hold
-  function automatic bit write_hold_flag(longint edge_number, output bit known);
+  // core edge after which ready[1] is free of the hold after a core reset, -1 without one
+  function automatic longint atomic_hold_end();
+    return (atomic_hold_end_cfg < 0) ? -1 : 2 * atomic_hold_end_cfg;
+  endfunction
+
+  // a hold bit of EPOCH at a core edge; known is 0 close to the start and the end of the hold
+  function automatic bit hold_flag(longint end_cfg, longint edge_number, output bit known);
     longint now_cfg;
     now_cfg = edge_number / 2;
     known = 1'b1;
-    if (write_hold_end_cfg < 0) return 1'b0;
+    if (end_cfg < 0) return 1'b0;
     if (now_cfg < reset_start_cfg + HOLD_MARGIN_CFG) known = 1'b0;
-    if (now_cfg > write_hold_end_cfg - HOLD_MARGIN_CFG && now_cfg < write_hold_end_cfg + HOLD_MARGIN_CFG)
-      known = 1'b0;
-    return now_cfg < write_hold_end_cfg;
+    if (now_cfg > end_cfg - HOLD_MARGIN_CFG && now_cfg < end_cfg + HOLD_MARGIN_CFG) known = 1'b0;
+    return now_cfg < end_cfg;
   endfunction
 
-  // session the links send from the fourth cycle of a core reset and take when it ends
-  function automatic logic [2:0] next_session();
+  // EPOCH[3]
+  function automatic bit write_hold_flag(longint edge_number, output bit known);
+    return hold_flag(write_hold_end_cfg, edge_number, known);
+  endfunction
+
+  // EPOCH[4]
+  function automatic bit atomic_hold_flag(longint edge_number, output bit known);
+    return hold_flag(atomic_hold_end_cfg, edge_number, known);
+  endfunction
+
+  // Session a link sends from the twelfth cycle of a core reset and takes when it ends. A link
+  // takes the next count rather than the session it held, which only a register reset with the core
+  // reset can bring back. The model takes each link to be still in its session of the last core
+  // reset, as it is unless the link restarted since.
+  function automatic logic [2:0] next_session(int link);
+    if (held_known && {epoch, reset_count} == held_session[link]) return {epoch, reset_count + 2'd1};
     return {epoch, reset_count};
+  endfunction
+
+  // After power-on the session a link held before is unknown, so it may take either count. The
+  // session seen is kept for the next core reset.
+  function automatic bit power_on_session(int link, logic [2:0] session);
+    if (session !== {epoch, reset_count} && session !== {epoch, reset_count + 2'd1}) return 1'b0;
+    core_session[link] = session;
+    return 1'b1;
   endfunction
 
   function automatic void core_reset_end();
@@ -226,7 +269,7 @@ package afq_ref_model;
     expired_entries = '0;
     discarded_atomics = '0;
     core_epoch = epoch;
-    core_session = next_session();
+    for (int i = 0; i < 4; i++) core_session[i] = next_session(i);
   endfunction
 
   // REGISTER ACCESS
@@ -263,6 +306,8 @@ package afq_ref_model;
     logic [11:0] word;
     bit hold;
     bit hold_known;
+    bit atomic;
+    bit atomic_known;
     word = {address[11:2], 2'b00};
     known = 1'b1;
     case (word)
@@ -271,7 +316,8 @@ package afq_ref_model;
       12'h010, 12'h014, 12'h018, 12'h01C: return {22'd0, rx_size[word[3:2]]};
       ADDR_EPOCH: begin
         hold = write_hold_flag(edge_number, hold_known);
-        return {28'd0, hold, reset_count, epoch};
+        atomic = atomic_hold_flag(edge_number, atomic_known);
+        return {27'd0, atomic, hold, reset_count, epoch};
       end
       ADDR_CORE_RESETS: return {16'd0, core_resets};
       ADDR_LOST_FLITS: return {16'd0, lost_flits};
@@ -290,25 +336,56 @@ package afq_ref_model;
     endcase
   endfunction
 
-  // bits of a read that are compared: EPOCH[3] only where its time is clear and judged
+  // bits of a read that are compared: EPOCH[4:3] only where their time is clear and judged
   function automatic logic [31:0] read_care(logic [11:0] address, longint edge_number);
     bit hold_known;
+    bit atomic_known;
+    logic [31:0] care;
     if ({address[11:2], 2'b00} != ADDR_EPOCH) return '1;
     void'(write_hold_flag(edge_number, hold_known));
-    return (judge_write_hold && hold_known) ? '1 : ~32'h8;
+    void'(atomic_hold_flag(edge_number, atomic_known));
+    care = '1;
+    if (!judge_write_hold || !hold_known) care[3] = 1'b0;
+    if (!judge_write_hold || !atomic_known) care[4] = 1'b0;
+    return care;
+  endfunction
+
+  // A new ACK_LIFETIME moves the end of the holds. Once the old or the new value has passed since
+  // the last core reset began, the holds end and the next core reset is not close. Without the edge
+  // of the write only 0 is judged.
+  function automatic void lifetime_written(logic [15:0] old_lifetime, longint edge_number);
+    longint end_cfg;
+    longint now_cfg;
+    if (reset_start_cfg < 0) return;
+    end_cfg = reset_start_cfg + longint'(ack_lifetime);
+    now_cfg = edge_number / 2;
+    if (ack_lifetime == 0 || (edge_number >= 0 && (now_cfg >= end_cfg ||
+                                                   now_cfg >= reset_start_cfg + longint'(old_lifetime)))) begin
+      reset_start_cfg = -1;
+      write_hold_end_cfg = -1;
+      atomic_hold_end_cfg = -1;
+    end else if (edge_number >= 0) begin
+      if (write_hold_end_cfg > now_cfg) write_hold_end_cfg = end_cfg;
+      if (atomic_hold_end_cfg > now_cfg) atomic_hold_end_cfg = end_cfg;
+    end
   endfunction
 
   function automatic void write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
-                                         bit core_in_reset);
+                                         bit core_in_reset, longint edge_number = -1);
     logic [11:0] word;
     logic [31:0] mask;
+    logic [15:0] old_lifetime;
     word = {address[11:2], 2'b00};
     for (int b = 0; b < 4; b++) mask[8*b +: 8] = {8{strobe[b]}};
     case (word)
       ADDR_SCRATCH: scratch = (scratch & ~mask) | (data & mask);
       12'h010, 12'h014, 12'h018, 12'h01C:
         rx_size[word[3:2]] = (rx_size[word[3:2]] & ~mask[9:0]) | (data[9:0] & mask[9:0]);
-      ADDR_ACK_LIFETIME: ack_lifetime = (ack_lifetime & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+      ADDR_ACK_LIFETIME: begin
+        old_lifetime = ack_lifetime;
+        ack_lifetime = (ack_lifetime & ~mask[15:0]) | (data[15:0] & mask[15:0]);
+        lifetime_written(old_lifetime, edge_number);
+      end
       ADDR_REPLAY_TIMEOUT:
         if (!core_in_reset) replay_timeout = (replay_timeout & ~mask[11:0]) | (data[11:0] & mask[11:0]);
       ADDR_HEAD_WAIT:
@@ -600,7 +677,12 @@ package afq_ref_model;
     return earliest_release(id);
   endfunction
 
+  // At power-on no core reset has begun, so nothing is held.
   function automatic void start();
+    held_known = 1'b0;
+    reset_start_cfg = -1;
+    write_hold_end_cfg = -1;
+    atomic_hold_end_cfg = -1;
     cfg_reset();
     core_reset_end();
     released_count = 0;

@@ -11,11 +11,18 @@ const
   COUNTS: 4;                 -- values of the restart count, as in the design
   RESETS: 3;                 -- core resets in one run, both ends together
   RESETS_PER_END: 3;
+  FULL_RESETS: 1;            -- of those, resets of both domains or power cycles of one end
 
   -- Rules for the count after a core reset. By default it restarts from a base that
   -- advances at every core reset, as the design does with the count of core resets.
   KEEP_COUNT: false;         -- a core reset advances the count instead
   CLEAR_COUNT: false;        -- a core reset clears the count, must fail
+
+  -- Rules for an end whose far end may still hold its session. By default a core reset never
+  -- leaves the end in the session it held before, and an end in INIT renews its count on ACK
+  -- or NAK that echoes its session.
+  REPEAT_SESSION: false;     -- a core reset may take the session held before it
+  NO_RENEW: false;           -- INIT ignores ACK and NAK, must fail
 
   -- Earlier schemes and broken variants, each must fail
   FIRST_HANDSHAKE: false;    -- INIT/READY on the code alone, no session numbers
@@ -30,13 +37,14 @@ type
   limit_t: 0..LIMIT_MODULUS-1;
   count_t: 0..COUNTS-1;
   session_t: 0..2*COUNTS-1;  -- epoch * COUNTS + count
-  era_t: 0..RESETS;          -- entries to INIT since the start
+  era_t: 0..4*RESETS;        -- sessions taken since the start
   life_t: 0..RESETS;         -- core resets since the start
   held_t: 0..SIZE;
   side_t: enum { A_SIDE, B_SIDE };
+  reset_t: enum { CORE, BOTH, POWER };   -- core alone, both domains, power cycle of the end
   state_t: enum { INIT_STATE, READY_STATE, UP_STATE };
   code_t: enum { ACK, NAK, INIT, READY };
-  action_t: enum { KEEP, GO_UP, TAKE_DATA, RESTART };
+  action_t: enum { KEEP, GO_UP, TAKE_DATA, RESTART, RENEW };
 
   message_t: record
     code: code_t;
@@ -98,6 +106,7 @@ var
   ab: channel_t;
   ba: channel_t;
   resets: 0..RESETS;         -- ghost
+  full_resets: 0..FULL_RESETS;
 
 -- CHANNELS
 
@@ -202,6 +211,8 @@ begin
     if message.code = INIT | message.code = READY then
       take(e, message);
       e.state := READY_STATE;
+    elsif !NO_RENEW & message.echo = session(e) then
+      action := RENEW;
     end;
 
   case READY_STATE:
@@ -268,18 +279,39 @@ begin
   enter_init(side);
 end;
 
-procedure core_reset(side: side_t);
+-- A far end UP in the end's session from before a reset takes its INIT as old.
+procedure renew(side: side_t);
+begin
+  hand[side].count := (hand[side].count + 1) % COUNTS;
+  hand[side].era := hand[side].era + 1;
+end;
+
+-- A register reset with the core reset clears the epoch and the base, as at power-on. An end
+-- that would take again the session it held takes the next count. After a power cycle the end
+-- no longer knows that session.
+procedure core_reset(side: side_t; kind: reset_t);
+var held: session_t;
 begin
   resets := resets + 1;
   hand[side].resets := hand[side].resets + 1;
-  hand[side].epoch := 1 - hand[side].epoch;
-  if KEEP_COUNT then
-    hand[side].count := (hand[side].count + 1) % COUNTS;
-  elsif CLEAR_COUNT then
+  held := session(hand[side]);
+  if kind != CORE then
+    hand[side].epoch := 0;
+    hand[side].base := 0;
     hand[side].count := 0;
   else
-    hand[side].base := (hand[side].base + 1) % COUNTS;
-    hand[side].count := hand[side].base;
+    hand[side].epoch := 1 - hand[side].epoch;
+    if KEEP_COUNT then
+      hand[side].count := (hand[side].count + 1) % COUNTS;
+    elsif CLEAR_COUNT then
+      hand[side].count := 0;
+    else
+      hand[side].base := (hand[side].base + 1) % COUNTS;
+      hand[side].count := hand[side].base;
+    end;
+  end;
+  if !REPEAT_SESSION & kind != POWER & session(hand[side]) = held then
+    hand[side].count := (hand[side].count + 1) % COUNTS;
   end;
   hand[side].seen := 0;
   undefine hand[side].seen_era;
@@ -311,20 +343,49 @@ begin
   enter_init(A_SIDE);
   enter_init(B_SIDE);
   resets := 0;
+  full_resets := 0;
 end;
 
 -- CORE RESETS
 
-ruleset side: side_t do
+-- Both ends are UP in each other's session, and every header in flight is an ACK or NAK of
+-- those sessions, so the link has been UP for a round trip. A reset of both domains is taken
+-- only then: after an earlier session change of the end, or during a handshake, the far end
+-- can still send or echo an older session, which the cleared base may repeat.
+function current(message: message_t; sender: side_t; receiver: side_t): boolean;
+begin
+  return (message.code = ACK | message.code = NAK)
+         & message.session = session(hand[sender]) & message.echo = session(hand[receiver]);
+end;
+
+function settled(): boolean;
+begin
+  if hand[A_SIDE].state != UP_STATE | hand[B_SIDE].state != UP_STATE then return false; end;
+  for i: 0..DEPTH-1 do
+    if i < ab.count then
+      if !current(ab.slot[i], A_SIDE, B_SIDE) then return false; end;
+    end;
+    if i < ba.count then
+      if !current(ba.slot[i], B_SIDE, A_SIDE) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+ruleset side: side_t; kind: reset_t do
   rule "core reset"
     resets < RESETS & hand[side].resets < RESETS_PER_END
+    & (kind = CORE | (full_resets < FULL_RESETS & settled()))
   ==>
   begin
     -- The fabric drains its receive buffer before the reset ends.
     if side = B_SIDE then
       b.held := 0;
     end;
-    core_reset(side);
+    if kind != CORE then
+      full_resets := full_resets + 1;
+    end;
+    core_reset(side, kind);
   end;
 end;
 
@@ -397,6 +458,8 @@ begin
   case KEEP:
   case RESTART:
     restart(A_SIDE, message);
+  case RENEW:
+    renew(A_SIDE);
   case GO_UP, TAKE_DATA:
     window := distance(a.oldest, a.next);
     if distance(a.oldest, message.ack) > window then
@@ -459,6 +522,8 @@ begin
   case KEEP, GO_UP:
   case RESTART:
     restart(B_SIDE, message);
+  case RENEW:
+    renew(B_SIDE);
   case TAKE_DATA:
     if message.valid then
       ahead := distance(b.expected, message.seq);

@@ -67,6 +67,7 @@ check() {
 check link model/link.m pass
 check link_one_reset_each model/link.m pass 's/RESETS: 3;/RESETS: 2;/' 's/RESETS_PER_END: 3;/RESETS_PER_END: 1;/'
 check link_keep_count model/link.m pass 's/KEEP_COUNT: false;/KEEP_COUNT: true; /'
+check link_repeat_session model/link.m pass 's/REPEAT_SESSION: false;/REPEAT_SESSION: true; /'
 check pipeline model/pipeline.m pass
 
 # VARIANTS THAT MUST FAIL
@@ -76,6 +77,9 @@ check link_first_handshake model/link.m fail 's/FIRST_HANDSHAKE: false;/FIRST_HA
 check link_three_code model/link.m fail 's/THREE_CODE: false;/THREE_CODE: true; /'
 check link_full_limit model/link.m fail 's/FULL_LIMIT: false;/FULL_LIMIT: true; /'
 check link_no_replay_timer model/link.m fail 's/NO_REPLAY_TIMER: false;/NO_REPLAY_TIMER: true; /'
+check link_no_renew model/link.m fail 's/NO_RENEW: false;/NO_RENEW: true; /'
+check link_repeat_no_renew model/link.m fail 's/REPEAT_SESSION: false;/REPEAT_SESSION: true; /' \
+    's/NO_RENEW: false;/NO_RENEW: true; /'
 check pipeline_early_lookup model/pipeline.m fail 's/EARLY_LOOKUP: false;/EARLY_LOOKUP: true; /'
 check pipeline_free_ignores_pending model/pipeline.m fail 's/FREE_IGNORES_PENDING: false;/FREE_IGNORES_PENDING: true; /'
 check pipeline_ready_ignores_pending model/pipeline.m fail 's/READY_IGNORES_PENDING: false;/READY_IGNORES_PENDING: true; /'

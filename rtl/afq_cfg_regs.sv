@@ -4,6 +4,7 @@ module afq_cfg_regs
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_early_n,    // register reset from its synchroniser, ahead of rst_n
 
   // AXI4-LITE
   input  logic                   axil_awvalid,
@@ -43,7 +44,8 @@ module afq_cfg_regs
   // TO THE CORE
   output logic                   epoch,
   output logic [1:0]             session_base,   // advances at every core reset
-  output logic                   close_hold,     // EPOCH[3]
+  output logic                   write_hold,     // EPOCH[3]
+  output logic                   atomic_hold,    // EPOCH[4]
   output logic [4*RX_SIZE_W-1:0] rx_size
 );
 
@@ -74,14 +76,18 @@ module afq_cfg_regs
   logic [15:0]                lost_atomics;
   logic [15:0]                ack_lifetime;
   logic [15:0]                since_reset;    // cycles since the last core reset began, saturating
+  logic                       recent;         // less than ACK_LIFETIME since then
 
   assign rx_size = rx_size_q;
 
-  // The core depends on the epoch, the session count, the buffer sizes and the close reset timing,
-  // so those registers are reset only when the core is in reset too.
+  // The core depends on the epoch, the session count and the buffer sizes, so those registers are
+  // reset only when the core is in reset too. EPOCH is cleared from the register reset's
+  // synchroniser on, so that it changes as early as a core reset would step it.
   logic full_rst_n;
+  logic epoch_rst_n;
 
   assign full_rst_n = rst_n || core_run;
+  assign epoch_rst_n = rst_early_n || core_run;
 
   // ADDRESS DECODE
   logic [9:0] word;
@@ -105,7 +111,7 @@ module afq_cfg_regs
     case (word)
       ADDR_ID:           read_word = BLOCK_ID;
       ADDR_SCRATCH:      read_word = scratch;
-      ADDR_EPOCH:        read_word = {28'd0, close_hold, session_base, epoch};
+      ADDR_EPOCH:        read_word = {27'd0, atomic_hold, write_hold, session_base, epoch};
       ADDR_CORE_RESETS:  read_word = {16'd0, core_resets};
       ADDR_LOST_FLITS:   read_word = {16'd0, lost_flits};
       ADDR_LOST_ENTRIES: read_word = {16'd0, lost_entries};
@@ -288,6 +294,7 @@ module afq_cfg_regs
   // core's own synchroniser saw the reset. The core's reset pipeline reaches its units one
   // cycle later than that, so the sample still holds what was in use when the reset began.
   logic        run_seen;
+  logic        core_stop;
   logic        reset_start;
   logic [39:0] unacked_sample;
   logic [6:0]  entries_sample;
@@ -303,7 +310,14 @@ module afq_cfg_regs
     atomics_sample <= held_atomics;
   end
 
-  assign reset_start = run_seen && !core_run;
+  // run_seen has no reset, so that a core reset beginning inside a register reset is seen too. Only
+  // one that begins outside it is counted and steps EPOCH.
+  always_ff @(posedge clk) begin
+    run_seen <= core_run;
+  end
+
+  assign core_stop = run_seen && !core_run;
+  assign reset_start = core_stop && rst_early_n;
   assign flits_sample = 12'(unacked_sample[9:0]) + 12'(unacked_sample[19:10])
                       + 12'(unacked_sample[29:20]) + 12'(unacked_sample[39:30]);
   assign flits_sum = {1'b0, lost_flits} + 17'(flits_sample);
@@ -312,23 +326,18 @@ module afq_cfg_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_seen <= 1'b0;
       lost_flits <= '0;
       lost_entries <= '0;
       lost_atomics <= '0;
-    end else begin
-      run_seen <= core_run;
-      if (reset_start) begin
-        lost_flits <= flits_sum[16] ? 16'hFFFF : flits_sum[15:0];
-        lost_entries <= entries_sum[16] ? 16'hFFFF : entries_sum[15:0];
-        lost_atomics <= atomics_sum[16] ? 16'hFFFF : atomics_sum[15:0];
-      end
+    end else if (reset_start) begin
+      lost_flits <= flits_sum[16] ? 16'hFFFF : flits_sum[15:0];
+      lost_entries <= entries_sum[16] ? 16'hFFFF : entries_sum[15:0];
+      lost_atomics <= atomics_sum[16] ? 16'hFFFF : atomics_sum[15:0];
     end
   end
 
-  // A register reset alone leaves run_seen low, so no core reset can begin here during it.
   always_ff @(posedge clk) begin
-    if (!full_rst_n) begin
+    if (!epoch_rst_n) begin
       epoch <= 1'b0;
       session_base <= 2'd0;
       core_resets <= '0;
@@ -341,24 +350,35 @@ module afq_cfg_regs
     end
   end
 
-  // CLOSE CORE RESETS
-  // since_reset reads d at the edge where a reset begins d cycles after the previous one. A full
-  // reset leaves it saturated, so the first core reset after it is never close.
+  // HOLDS AFTER A CORE RESET
+  // Acknowledgments of writes accepted before a core reset can arrive until ACK_LIFETIME after it
+  // began. Meanwhile atomics are held if writes were outstanding then, and writes are held if the
+  // reset was close to the one before or EPOCH has been cleared since, because the epoch may then
+  // be one that those acknowledgments carry.
+  // These registers have no reset. A reset of both domains must not end a hold that its own core
+  // reset began, and it cannot be told from a power-on. The last branch clears them at power-on
+  // within ACK_LIFETIME.
   always_ff @(posedge clk) begin
-    if (!full_rst_n) begin
-      since_reset <= 16'hFFFF;
-      close_hold <= 1'b0;
+    if (core_stop) begin
+      since_reset <= 16'd1;
+    end else if (since_reset != 16'hFFFF) begin
+      since_reset <= since_reset + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_stop) begin
+      recent <= 1'b1;
+      write_hold <= recent;
+      atomic_hold <= atomic_hold || entries_sample != '0;
+    end else if (since_reset < ack_lifetime) begin
+      if (!epoch_rst_n && recent) begin
+        write_hold <= 1'b1;
+      end
     end else begin
-      if (reset_start) begin
-        since_reset <= 16'd1;
-      end else if (since_reset != 16'hFFFF) begin
-        since_reset <= since_reset + 16'd1;
-      end
-      if (reset_start) begin
-        close_hold <= since_reset < ack_lifetime;
-      end else if (since_reset >= ack_lifetime) begin
-        close_hold <= 1'b0;
-      end
+      recent <= 1'b0;
+      write_hold <= 1'b0;
+      atomic_hold <= 1'b0;
     end
   end
 

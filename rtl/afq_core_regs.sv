@@ -20,8 +20,10 @@ module afq_core_regs
   input  logic [1:0]           cfg_session_base,
   output logic                 epoch,
   output logic [1:0]           session_base,
-  input  logic                 cfg_close_hold,
-  output logic                 close_hold,
+  input  logic                 cfg_write_hold,
+  input  logic                 cfg_atomic_hold,
+  output logic                 write_hold,
+  output logic                 atomic_hold,
 
   // CONTROL AND STATUS
   output logic [TIMEOUT_W-1:0] replay_timeout,
@@ -64,9 +66,10 @@ module afq_core_regs
     end
   end
 
-  // The close core reset hold is taken from EPOCH[3] in every cycle, because it ends while the core runs.
+  // The holds after a core reset are taken from EPOCH[4:3] in every cycle, because they end while the core runs.
   always_ff @(posedge clk) begin
-    close_hold <= cfg_close_hold;
+    write_hold <= cfg_write_hold;
+    atomic_hold <= cfg_atomic_hold;
   end
 
   // EVENT COUNTERS

@@ -30,13 +30,14 @@ module afq_distributor
   input  logic [27:0]   lk_entry,
   input  logic [3:0]    lk_fenced,
   input  logic          wr_room,
-  input  logic          wr_hold,         // head wait, expiry or close core reset
+  input  logic          wr_hold,         // head wait, expiry or a core reset
 
   // HOLD QUEUE
   output logic          enq_valid,
   output logic [127:0]  enq_flit,
   output logic          enq_fenced,
   input  logic          enq_room,
+  input  logic          enq_hold,        // atomics held after a core reset
   output logic [3:0]    rel_link_ok,
   input  logic          rel_pick_valid,
   input  logic [1:0]    rel_pick_link,
@@ -186,20 +187,25 @@ module afq_distributor
     assign tx_in_flit[FLIT_W*j +: FLIT_W] = slice_flit;
   end
 
-  // WRITE HOLD
-  // The hold is registered here, so the ready path sees one more flip-flop and no logic of its sources.
+  // WRITE AND ATOMIC HOLDS
+  // The holds are registered here, so the ready path sees one more flip-flop and no logic of their sources.
   logic hold_q;
+  logic enq_hold_q;
   logic write_room;
+  logic atomic_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_q <= 1'b1;
+      enq_hold_q <= 1'b1;
     end else begin
       hold_q <= wr_hold;
+      enq_hold_q <= enq_hold;
     end
   end
 
   assign write_room = wr_room && !hold_q;
+  assign atomic_room = enq_room && !enq_hold_q;
 
   // CREDITS IN FLIGHT
   // A grant registered at edge e reaches the partition's input register at e+3, and the
@@ -309,7 +315,7 @@ module afq_distributor
       {cand_link[c], cand_grant[c]} = allocate(free, rotate);
       for (int i = 0; i < 4; i++) begin
         cand_ready[c][i][0] = cand_grant[c][i] && available[cand_link[c][i]][0] && write_room;
-        cand_ready[c][i][1] = rotate == 2'(i) && enq_room;
+        cand_ready[c][i][1] = rotate == 2'(i) && atomic_room;
         cand_ready[c][i][2] = cand_grant[c][i] && available[cand_link[c][i]][2];
         cand_ready[c][i][3] = cand_grant[c][i] && available[cand_link[c][i]][3];
       end

@@ -111,6 +111,7 @@ module afq_link_rx
   logic              accept;
   logic              gap;
   logic              restart;
+  logic              renew;
   logic              go_ready;
   logic              go_up;
   logic              take_seen;
@@ -135,10 +136,13 @@ module afq_link_rx
   assign echo_own = (chk_hdr[HDR_ECHO_LSB +: SESSION_W] == own_session);
   assign ack_flit = (chk_flit[KIND_LSB +: 2] == KIND_ACK);
 
-  // INIT and READY of the session already taken are old headers and are ignored in UP.
+  // INIT and READY of the session already taken are old headers and are ignored in UP. A far end
+  // that sends ACK or NAK echoing the own session to a link in INIT holds that session from before
+  // a reset and ignores its INIT as old, so the link renews its count.
   assign flow_header = crc_good && state_up && !handshake && same_session;
   assign accept = flow_header && chk_valid && (seq_dist == '0);
   assign restart = crc_good && state_up && !same_session;
+  assign renew = crc_good && state_init && !handshake && echo_own;
   assign go_ready = crc_good && state_init && handshake;
   assign go_up = crc_good && state_ready && code != CODE_INIT && echo_own;
   assign take_seen = crc_good && ((state_init && handshake) || (state_ready && (handshake || echo_own)));
@@ -164,18 +168,37 @@ module afq_link_rx
   // The session taken at reset is static outside a core reset, so a local copy keeps the
   // far-away source off the header paths. Its count starts from the count of core resets, so
   // that two quick core resets never give the far end a session it has already taken.
+  // A register reset with the core reset returns that count and the epoch to zero, so a link
+  // that would take again the session it held when the reset began takes the next count instead.
+  // has_run has no reset, so no reset clears it. At power-on it may hold either value, and either
+  // session is then valid.
   logic [SESSION_W-1:0] session_q;
   logic                 own_epoch;
   logic [1:0]           init_count;
+  logic                 in_reset;
+  logic                 has_run;
+  logic [SESSION_W-1:0] held_session;      // held when the core reset began
+  logic [SESSION_W-1:0] prior_session;
+  logic                 same_as_prior;
+
+  assign prior_session = in_reset ? held_session : own_session;
+  assign same_as_prior = has_run && session_q == prior_session;
 
   always_ff @(posedge clk) begin
     session_q <= cfg_session;
+    in_reset <= !rst_n;
     if (!rst_n) begin
+      held_session <= prior_session;
       own_epoch <= session_q[SESSION_W-1];
-      init_count <= session_q[1:0];
+      if (same_as_prior) begin
+        init_count <= session_q[1:0] + 1'b1;
+      end else begin
+        init_count <= session_q[1:0];
+      end
       seen_session <= '0;
     end else begin
-      if (restart) begin
+      has_run <= 1'b1;
+      if (restart || renew) begin
         init_count <= init_count + 1'b1;
       end
       if (take_seen) begin

@@ -303,6 +303,7 @@ module afq_top
   logic [3:0]   lk_fenced;
   logic         wr_room;
   logic         wr_hold;
+  logic         atomic_hold;
   logic         enq_valid;
   logic [127:0] enq_flit;
   logic         enq_fenced;
@@ -341,6 +342,7 @@ module afq_top
     .enq_flit         (enq_flit),
     .enq_fenced       (enq_fenced),
     .enq_room         (enq_room),
+    .enq_hold         (atomic_hold),
     .rel_link_ok      (rel_link_ok),
     .rel_pick_valid   (rel_pick_valid),
     .rel_pick_link    (rel_pick_link),
@@ -370,7 +372,7 @@ module afq_top
   logic [15:0]              head_wait;
   logic                     head_overdue;
   logic                     discarded;
-  logic                     close_hold;
+  logic                     write_hold;
 
   afq_fence_tracker #(
     .FENCE_ENTRIES (FENCE_ENTRIES)
@@ -438,7 +440,7 @@ module afq_top
   );
 
   // WRITE HOLD
-  assign wr_hold = expiry_hold || head_overdue || close_hold;
+  assign wr_hold = expiry_hold || head_overdue || write_hold;
 
   // REGISTERS
   logic        bus_req;
@@ -451,11 +453,13 @@ module afq_top
   logic        core_up;
   logic        epoch_cfg;
   logic [1:0]  session_base_cfg;
-  logic        close_hold_cfg;
+  logic        write_hold_cfg;
+  logic        atomic_hold_cfg;
 
   afq_cfg_regs u_cfg_regs (
     .clk          (cfg_clk),
     .rst_n        (cfg_rst_unit_n),
+    .rst_early_n  (cfg_rst_sync_n),
     .axil_awvalid (axil_awvalid),
     .axil_awready (axil_awready),
     .axil_awaddr  (axil_awaddr),
@@ -487,7 +491,8 @@ module afq_top
     .held_atomics (held_atomics),
     .epoch        (epoch_cfg),
     .session_base (session_base_cfg),
-    .close_hold   (close_hold_cfg),
+    .write_hold   (write_hold_cfg),
+    .atomic_hold  (atomic_hold_cfg),
     .rx_size      (rx_size)
   );
 
@@ -506,8 +511,10 @@ module afq_top
     .cfg_session_base (session_base_cfg),
     .epoch          (epoch_core),
     .session_base   (session_base_core),
-    .cfg_close_hold (close_hold_cfg),
-    .close_hold     (close_hold),
+    .cfg_write_hold (write_hold_cfg),
+    .cfg_atomic_hold (atomic_hold_cfg),
+    .write_hold     (write_hold),
+    .atomic_hold    (atomic_hold),
     .replay_timeout (replay_timeout),
     .head_wait      (head_wait),
     .fence_timeout  (fence_timeout),
