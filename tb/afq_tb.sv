@@ -342,7 +342,7 @@ module afq_tb;
     u_axi.write(address, data, strobe, response);
     if (response !== expected)
       register_failure($sformatf("write to %03h answered %b, expected %b", address, response, expected));
-    if (response == afq_ref_model::OKAY) afq_ref_model::write_register(address, data, strobe, core_in_reset());
+    if (response == afq_ref_model::OKAY) afq_ref_model::write_register(address, data, strobe, core_in_reset(), cycle);
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -462,9 +462,9 @@ module afq_tb;
   // after a core reset each link starts in session {epoch, core resets modulo 4}
   function automatic void check_sessions(string where);
     for (int i = 0; i < 4; i++) begin
-      if (block_session[i] !== afq_ref_model::core_session)
+      if (block_session[i] !== afq_ref_model::core_session[i])
         fail($sformatf("%s: link %0d is in session %0d, expected %0d", where, i, block_session[i],
-                       afq_ref_model::core_session));
+                       afq_ref_model::core_session[i]));
     end
   endfunction
 
@@ -484,6 +484,11 @@ module afq_tb;
     for (int v = 0; v < 4; v++) if (sizes[v] >= 0) reg_write(afq_ref_model::ADDR_RX_SIZE0 + 12'(4 * v), sizes[v]);
     wait_cycles(4);
     core_reset_release();
+
+    // The holds after a core reset are undefined at power-on. Writing ACK_LIFETIME with 0 ends
+    // them, then its reset value is put back.
+    reg_write(afq_ref_model::ADDR_ACK_LIFETIME, 32'd0);
+    reg_write(afq_ref_model::ADDR_ACK_LIFETIME, 32'(afq_ref_model::ACK_LIFETIME_RESET));
     wait_links_up("bring-up");
 
     // a core reset that began inside the register reset may or may not have been counted
@@ -494,8 +499,15 @@ module afq_tb;
     afq_ref_model::epoch = epoch_value[0];
     afq_ref_model::reset_count = epoch_value[2:1];
     afq_ref_model::core_epoch = epoch_value[0];
-    afq_ref_model::core_session = afq_ref_model::next_session();
-    check_sessions("bring-up");
+
+    // a link may take the next count after power-on
+    for (int i = 0; i < 4; i++) begin
+      if (!afq_ref_model::power_on_session(i, block_session[i]))
+        fail($sformatf("bring-up: link %0d is in session %0d, expected %0d or the next count", i, block_session[i],
+                       afq_ref_model::next_session(i)));
+      if (block_session[i] !== afq_ref_model::next_session(i))
+        $display("link %0d took session %0d at power-on", i, block_session[i]);
+    end
     for (int i = 0; i < 4; i++) begin
       if (block_unknown_in_reset[i] != 0)
         $display("link %0d sent %0d unknown headers in the power-on reset", i, block_unknown_in_reset[i]);
@@ -1534,7 +1546,7 @@ module afq_tb;
     for (int c = 0; c < 16; c++) begin
       wait_cycles(1);
       for (int i = 0; i < 4; i++)
-        if (far_init_count[i] != inits_before[i] && far_state[i] == 2 && block_session[i] !== afq_ref_model::next_session())
+        if (far_init_count[i] != inits_before[i] && far_state[i] == 2 && block_session[i] !== afq_ref_model::next_session(i))
           up_between[i] = 1'b1;
     end
     void'(afq_tb_scoreboard::core_reset_done());
@@ -1551,9 +1563,9 @@ module afq_tb;
       all_up = 1'b1;
       for (int i = 0; i < 4; i++) begin
         if (far_init_count[i] != inits_before[i] && far_state[i] == 2 &&
-            block_session[i] !== afq_ref_model::core_session)
+            block_session[i] !== afq_ref_model::core_session[i])
           up_between[i] = 1'b1;
-        if (far_state[i] != 2 || block_session[i] !== afq_ref_model::core_session || fab_req_ready[i] === 4'd0)
+        if (far_state[i] != 2 || block_session[i] !== afq_ref_model::core_session[i] || fab_req_ready[i] === 4'd0)
           all_up = 1'b0;
       end
     end
@@ -2276,7 +2288,7 @@ module afq_tb;
     reg_check(afq_ref_model::ADDR_EPOCH);
     reg_check(afq_ref_model::ADDR_CORE_RESETS);
     epoch_in_use = afq_ref_model::core_epoch;
-    session_in_use = afq_ref_model::core_session;
+    session_in_use = afq_ref_model::core_session[0];
     $display("the core runs in epoch %0d, session %0d", epoch_in_use, session_in_use);
     if (epoch_in_use !== 1'b1) fault("cfg_reset_epoch: the core reset did not bring epoch 1");
     reg_write(afq_ref_model::ADDR_SCRATCH, 32'h1234_5678);
@@ -2356,7 +2368,7 @@ module afq_tb;
     core_reset_pulse(20, 0);
     wait_links_up("cfg_reset_epoch, second core reset");
     check_sessions("cfg_reset_epoch, second core reset");
-    $display("the core runs in epoch %0d, session %0d", afq_ref_model::core_epoch, afq_ref_model::core_session);
+    $display("the core runs in epoch %0d, session %0d", afq_ref_model::core_epoch, afq_ref_model::core_session[0]);
     reg_check(afq_ref_model::ADDR_EPOCH);
     reg_check(afq_ref_model::ADDR_CORE_RESETS);
     for (int i = 0; i < 4; i++) begin

@@ -311,9 +311,9 @@ module afq_tb_far_end #(
     session = session_of(header);
     if (reset_settled && header[21:20] != CODE_INIT)
       fail($sformatf("link %0d sends code %0d in core reset", LINK, header[21:20]));
-    if (reset_init_due && !block_power_on && session !== afq_ref_model::next_session())
+    if (reset_init_due && !block_power_on && session !== afq_ref_model::next_session(LINK))
       fail($sformatf("link %0d sends session %0d in core reset, expected %0d", LINK, session,
-                     afq_ref_model::next_session()));
+                     afq_ref_model::next_session(LINK)));
     if (!block_session_known) begin
       block_session_known = 1'b1;
       block_session[LINK] = session;
