@@ -363,3 +363,25 @@ assertion or the flow check that covers the row.
      - low
      - Open in the interface document.
      - none
+   * - R50
+     - ``FENCE_TIMEOUT`` lowered in mid-period to just above the running count ends the period in
+       fewer cycles than the hold before a boundary needs to stop the lanes, so a write can meet an
+       entry as it expires and go uncounted (pipeline model, ``pipeline_timeout_lowered``, on the
+       rules before R31).
+     - medium
+     - Open. The fix of R31 takes a new value only outside a quarantine, which does not cover an
+       entry at risk before its boundary; no directed test covers it yet.
+     - ``model/pipeline.m`` (fails)
+   * - R51
+     - Three or more atomics enter one queue while it releases a run of eligible atomics. The
+       lookahead read gives way once two enqueue writes wait in its bank, and the run misses one
+       cycle, while the interface document promises one release a cycle.
+     - low
+     - Open. Either the interface document states the exception or the bank arbitration changes.
+     - seen in development of ``hold_walk``, which keeps to two arrivals
+   * - R52
+     - The interface document says the hold before a boundary ends at the boundary when an
+       acknowledgment saved the entry; the design ends it two cycles after that acknowledgment.
+     - low
+     - Open in the interface document; the design's timing is the safe one.
+     - ``model/pipeline.m`` follows the design

@@ -6,37 +6,62 @@ rumur. ``model/run_models.sh`` builds and runs them from the repository root int
 with 4 threads and a limit of 300 s each. Besides the models it runs broken variants that must
 fail, so that every check is seen to fail once. It prints the state count and verdict of each run
 and exits non-zero on any error, deadlock, time-out or unexpected pass. The whole run takes about
-eleven minutes. It needs the Debian package ``rumur`` and is not part of CI.
+twenty minutes. It needs the Debian package ``rumur`` and is not part of CI.
+
+The pipeline model's expiry follows the rules as they stood before rows R29 to R31 of the design
+review were fixed: an expired entry is freed once its queue owes nothing, every atomic that reaches
+a head while its peer's entry is expired is discarded, and ``FENCE_TIMEOUT`` is read live. Two of
+its runs write ``FENCE_TIMEOUT`` while the core runs and fail on those rules (pipeline findings
+below). The fixed rules (fenced atomics, entries written off by a sweep, ``FENCE_TIMEOUT`` taken
+only outside a quarantine) are not yet in the model. The two runs are kept as runs that must pass,
+so the script exits non-zero until the model follows the fixed rules and they pass.
 
 Results
 -------
 
-Run on 2026-12-20 with ``sh model/run_models.sh``:
+Run on 2026-12-20 with ``sh model/run_models.sh``, on a machine shared with other jobs. The link
+rows come from the run after the link model gained resets of both domains, the pipeline rows from
+the run after the pipeline model gained expiry and the head-wait bound:
 
-===================================  =========  ======  ==============================================
-Run                                  States     Time    Verdict
-===================================  =========  ======  ==============================================
-``link``                             8,364,143  101 s   passes, liveness included
-``link_one_reset_each``              1,087,613  11 s    passes, liveness included
-``link_keep_count``                  7,645,821  95 s    passes, liveness included
-``link_repeat_session``              6,943,224  80 s    passes, liveness included
-``pipeline``                         290,440    121 s   passes, liveness included
-``link_clear_count``                 11,115     < 1 s   fails as expected (both UP in stale sessions)
-``link_count_wraps``                 42,833     < 1 s   fails as expected (four resets of one end)
-``link_first_handshake``             8,265      < 1 s   fails as expected
-``link_three_code``                  90         < 1 s   fails as expected (restart without a reset)
-``link_full_limit``                  152,482    1 s     fails as expected (receive buffer overrun)
-``link_no_replay_timer``             5,341,732  68 s    fails as expected (flits do not drain)
-``link_no_renew``                    6,378,573  92 s    fails as expected (an end stays in INIT)
-``link_repeat_no_renew``             4,870,946  71 s    fails as expected (an end stays in INIT)
-``pipeline_early_lookup``            214        < 1 s   fails as expected (R1)
-``pipeline_free_ignores_pending``    40         < 1 s   fails as expected (R2)
-``pipeline_ready_ignores_pending``   2,537      < 1 s   fails as expected (R3)
-===================================  =========  ======  ==============================================
+===================================  ==========  ======  =================================================
+Run                                  States      Time    Verdict
+===================================  ==========  ======  =================================================
+``link``                             8,364,143   101 s   passes, liveness included
+``link_one_reset_each``              1,087,613   11 s    passes, liveness included
+``link_keep_count``                  7,645,821   95 s    passes, liveness included
+``link_repeat_session``              6,943,224   80 s    passes, liveness included
+``pipeline``                         365,210     141 s   passes, liveness included
+``pipeline_expiry``                  753,428     143 s   passes, liveness included
+``pipeline_expiry_reset``            123,785     22 s    passes, liveness included
+``pipeline_expiry_head_wait``        311,761     71 s    passes, liveness included
+``pipeline_head_wait``               56,217      18 s    passes, liveness included
+``pipeline_timeout_off``             74,169      2 s     fails on the rules before R31 (finding 1)
+``pipeline_timeout_lowered``         1,670       < 1 s   fails on the rules before R31 (finding 2)
+``link_clear_count``                 11,115      < 1 s   fails as expected (both UP in stale sessions)
+``link_count_wraps``                 42,833      < 1 s   fails as expected (four resets of one end)
+``link_first_handshake``             8,265       < 1 s   fails as expected
+``link_three_code``                  90          < 1 s   fails as expected (restart without a reset)
+``link_full_limit``                  152,482     1 s     fails as expected (receive buffer overrun)
+``link_no_replay_timer``             5,341,732   68 s    fails as expected (flits do not drain)
+``link_no_renew``                    6,378,573   92 s    fails as expected (an end stays in INIT)
+``link_repeat_no_renew``             4,870,946   71 s    fails as expected (an end stays in INIT)
+``pipeline_early_lookup``            226         < 1 s   fails as expected (R1)
+``pipeline_free_ignores_pending``    96          < 1 s   fails as expected (R2)
+``pipeline_ready_ignores_pending``   2,386       < 1 s   fails as expected (R3)
+``pipeline_expired_head_released``   53,366      2 s     fails as expected (released before its write)
+``pipeline_discard_released``        152,501     4 s     fails as expected (discarded and released)
+``pipeline_discard_uncounted``       159,577     5 s     fails as expected (neither released nor counted)
+``pipeline_free_ignores_queue``      545,565     18 s    fails as expected (freed with a waiting atomic)
+``pipeline_free_ignores_age``        354,761     10 s    fails as expected (freed with a write in flight)
+``pipeline_discard_not_owed``        37,402      25 s    fails as expected (entry never freed)
+``pipeline_hold_ignores_window``     81,243      2 s     fails as expected (write meets an expired entry)
+``pipeline_hold_ignores_head``       3,471       < 1 s   fails as expected (write while a head is overdue)
+``pipeline_wait_needs_eligible``     39,941      16 s    fails as expected (the head never leaves)
+===================================  ==========  ======  =================================================
 
 The state count of a failing run changes from run to run with the timing of the threads.
 
-The link protocol of interface.rst holds with up to three core resets of either end. Its first
+The link protocol of the interface document holds with up to three core resets of either end. Its first
 revision, in which a core reset cleared the session count (``CLEAR_COUNT``), failed when one end
 was reset twice before the far end took the session in between (finding 4 below). The count now
 starts after a core reset from the number of core resets modulo 4, which the ``cfg_clk`` domain
@@ -46,7 +71,7 @@ repeat a session and fail (``link_count_wraps``), so the rule lowers the risk wi
 
 One of the three resets may also be a reset of both domains or a power cycle of one end. Either
 returns the epoch and the base of the count to zero, so the session that follows can be one that
-the far end still holds (finding 5 below). The two rules that interface.rst adds for this are the
+the far end still holds (finding 5 below). The two rules that the interface document adds for this are the
 model's default. Without the renew rule (``link_no_renew``), or without both rules
 (``link_repeat_no_renew``), an end can stay in INIT for ever. With the renew rule alone
 (``link_repeat_session``) the model passes too. The design also takes the next count, because a
@@ -56,7 +81,7 @@ Link model
 ----------
 
 ``model/link.m`` holds one link with end A as transmitter and end B as receiver. Both ends run the
-INIT, READY and UP machine of interface.rst with a session number and an echo in every header. The
+INIT, READY and UP machine of the interface document with a session number and an echo in every header. The
 B-to-A data path is the mirror image and is left out, so A sends only INIT, READY and idle ACK
 headers besides its flits, and B sends headers with ``ack``, the code and the credit limit.
 
@@ -105,7 +130,7 @@ The model checks these properties:
 - B accepts only flits that A sent while it held B's current session, all from one session of A,
   each exactly once and in order (ghost session and index on every flit).
 - B never accepts a flit into a full receive buffer, and A's credit in UP never exceeds ``SIZE``.
-- An acknowledgment reaching A in UP lies inside the window of unacknowledged flits. interface.rst
+- An acknowledgment reaching A in UP lies inside the window of unacknowledged flits. the interface document
   has such an acknowledgment ignored, but the model treats it as an error because it can only come
   from another session. A NAK from A is also an error.
 - From every state, both ends UP is reachable, and so is both ends UP with every flit acknowledged
@@ -116,10 +141,10 @@ Decisions taken in the model:
 - A header that brings an end UP carries no accepted flit. Its flit is dropped without a NAK and the
   replay timer recovers it. A takes ``ack`` and the credit limit from it. B drives ``ack`` and the
   limit from its registers in every header, so a READY header that brings A UP carries a limit too.
-  interface.rst should say what the limit fields of an INIT or READY header hold.
+  the interface document should say what the limit fields of an INIT or READY header hold.
 - ``seen`` is cleared by a core reset and kept at a restart. No rule reads it in INIT.
 - The fabric drains B's receive buffer before B's core reset ends. At a restart caused by A, the
-  flits still held lower B's starting limit as interface.rst now requires.
+  flits still held lower B's starting limit as the interface document now requires.
 
 Findings
 ~~~~~~~~
@@ -135,7 +160,7 @@ invariant first. The restart and flit checks still fail on them further on (``--
    of A restarts B after the first brought it UP.
 #. ``FULL_LIMIT``, the limit at INIT starting at ``SIZE``. When B restarts because A was reset, its
    fabric can still hold flits of the old session, and A overruns the buffer. The held-flit rule of
-   interface.rst passes.
+   the interface document passes.
 #. ``NO_REPLAY_TIMER``, replay on NAK only. A flit dropped in the header that brings B UP, or lost
    with no later flit to show the gap, is never sent again, so the flits do not drain. The replay
    timer is required.
@@ -175,9 +200,9 @@ invariant first. The restart and flit checks still fail on them further on (``--
    change or a handshake within the link's round trip, like the four core resets of
    ``link_count_wraps``.
 
-We adopted the base rule above in interface.rst, and ``CLEAR_COUNT`` keeps the failing rule as a
+We adopted the base rule above in the interface document, and ``CLEAR_COUNT`` keeps the failing rule as a
 variant that must fail. Because the model takes a core reset as one step, we also require a core
-reset of at least 8 cycles (interface.rst, Reset behaviour), and the design sends INIT headers of
+reset of at least 8 cycles (the interface document, Reset behaviour), and the design sends INIT headers of
 the new session from the twelfth cycle of a core reset. For resets of both domains we adopted the
 next-count and renew rules, and ``REPEAT_SESSION`` and ``NO_RENEW`` keep the earlier rules as
 variants.
@@ -197,21 +222,39 @@ Pipeline model
 
 ``model/pipeline.m`` fires one rule per ``core_clk`` edge. The rule takes as inputs a flit on each
 lane (idle, a write or an atomic to one of two peers), one acknowledgment arriving from the
-network, and whether the link has a VC1 credit for a release. A core reset is a separate rule.
+network, and whether the link has a VC1 credit for a release. Separate rules stand for the events
+that a cycle does not choose: a core reset, a write lost in the network, the opening of the window
+before a period boundary, a head that has waited ``HEAD_WAIT`` cycles, and register writes of
+``FENCE_TIMEOUT``. Both peers map to the one hold queue, as two peers with equal ``peer[3:0]`` do.
 
-=====================  =====  =============================================================
-Size                   Value  Reason
-=====================  =====  =============================================================
-``LANES``              2      writes and atomics to two peers in one cycle
-``PEERS``              2
-``ENTRIES``            3      two lanes need two free entries, so two entries would never
-                              let a second peer in while one is in use
-``COUNT_MAX``          3      2-bit count
-``DEPTH``              2      one hold queue
-``NET``                4      writes awaiting acknowledgment, one more than ``COUNT_MAX``
-                              so that a count could wrap
-``RESETS``             1
-=====================  =====  =============================================================
+Switches select the features of a run, and ``model/run_models.sh`` sets the sizes of each run:
+
+==============================  =====  =====  =======  ===  ======  ====================================
+Run                             Lanes  Peers  Entries  Net  Resets  Features
+==============================  =====  =====  =======  ===  ======  ====================================
+``pipeline``                    2      2      3        4    1       none
+``pipeline_expiry``             1      2      2        3    0       ``EXPIRY``
+``pipeline_expiry_reset``       1      1      2        3    1       ``EXPIRY``
+``pipeline_expiry_head_wait``   1      1      2        3    0       ``EXPIRY``, ``HEAD_WAIT``
+``pipeline_head_wait``          2      2      3        4    0       ``HEAD_WAIT``, ``STREAM``
+``pipeline_timeout_off``        1      1      2        3    0       ``EXPIRY``, ``TIMEOUT_OFF``
+``pipeline_timeout_lowered``    1      1      2        3    0       ``EXPIRY``, ``TIMEOUT_LOWERED``
+==============================  =====  =====  =======  ===  ======  ====================================
+
+Every run has a 2-bit count (``COUNT_MAX`` 3), a hold queue of depth 2 and a window (``LEAD``) of
+5 cycles. The sizes were chosen as follows:
+
+- Two lanes carry writes and atomics to two peers in one cycle. Two lanes need two free entries,
+  so with two entries a second peer could never get in while one is in use, and ``ENTRIES`` is 3.
+  ``NET`` is one more than ``COUNT_MAX``, so that a count could wrap.
+- With one lane, two entries serve two peers, and three writes in the network are enough for a
+  lost write, a write still to be acknowledged and a write of the other peer. The expiry runs use
+  one lane because every feature multiplies the states. In ``pipeline_expiry``, a core reset took
+  the run past 4.5 million states and ``HEAD_WAIT`` past 6 million, both beyond the limit, so these
+  are checked with one peer. Expiry with two lanes, three entries and two peers passed once in
+  241 s (959,920 states, three writes in the network, no core reset), too close to the limit to
+  be kept.
+- A core reset took the head-wait run beyond the limit, and the head wait does not depend on it.
 
 The pipeline in the model:
 
@@ -219,51 +262,222 @@ The pipeline in the model:
   lowest free entry, and two lanes to one new peer share the entry. The entry's pending increments
   are registered and added to the count in the next cycle.
 - An arriving acknowledgment is registered at the tracker input, decoded in the next cycle (dropped
-  for the other epoch or a free entry) and subtracted in the add of the cycle after.
-- An entry is in use while its count or pending increments are non-zero. Its peer is forgotten when
-  both are zero.
-- The head of the hold queue looks up its peer from the cycle after its acceptance. It becomes
-  eligible when no entry in use holds its peer, and stays eligible. An eligible head is released in
-  the same cycle if the link has credit, one per cycle.
-- ``ready[0]`` is registered. It is low when fewer than ``LANES`` entries are free or when any
-  entry's count plus pending increments plus ``LANES`` exceeds ``COUNT_MAX``. ``ready[1]`` is low
-  while the queue is full. At most one lane carries an atomic in a cycle.
+  for the other epoch, a free entry or an expired entry) and subtracted in the add of the cycle
+  after.
+- An entry is in use while its count or pending increments are non-zero, and while it is expired.
+  Its peer is forgotten when it is free.
+- Every atomic in the queue looks up its peer from the cycle after its acceptance, the head and the
+  one behind it on their own ports. It becomes eligible when no entry in use holds its peer, and
+  stays eligible. An eligible head is released in the same cycle if the link has credit, one per
+  cycle. The design registers the lookup and releases a cycle later, and the model folds that
+  cycle in.
+- A head that is not eligible and whose peer has an expired entry is discarded in its release slot,
+  without a credit. The discard is the pulse that ``DISCARDED_ATOMICS`` counts.
+- ``ready[0]`` is registered. It is low when fewer than ``LANES`` entries are free, when any entry's
+  count plus pending increments plus ``LANES`` exceeds ``COUNT_MAX``, and while the distributor's
+  hold register is set. ``ready[1]`` is low while the queue is full. At most one lane carries an
+  atomic in a cycle.
 - A core reset clears the tracker, the queue and the registers and flips the epoch. Writes already
   sent stay in the network, and their acknowledgments arrive with the old epoch.
+
+With ``EXPIRY``, periods are not counted. The window before a boundary may open in any cycle. If an
+entry is at risk (in use, not expired, and a boundary passed without an acknowledgment), the
+boundary comes ``LEAD`` cycles after the window opens. Otherwise it comes at once, because no entry
+can come at risk inside a window. The rest follows the design's registers:
+
+- At a boundary, an entry at risk expires unless an acknowledgment naming it is decoded in that
+  cycle, and its count goes to zero. Other entries in use come at risk. A decoded acknowledgment
+  takes its entry out of risk in any cycle.
+- The expiry hold is set by any expired entry, and by the window while an entry is at risk. It sets
+  the distributor's hold in the next cycle, which lowers ``ready[0]`` in the cycle after.
+- At an expiry the queue's owed count is loaded in the next cycle from the atomics then held. Each
+  release or discard decrements it at the following edge.
+- An expired entry counts the boundaries after its expiry. It is marked for release once two have
+  passed (or at once with ``FENCE_TIMEOUT`` at 0) and the owed count is zero, and it is freed at
+  the next edge.
+- A write may be lost at any time, which stands for a far end's core reset or a flit lost in
+  flight. ``FENCE_TIMEOUT`` is longer than the longest acknowledgment time, so a write still
+  unacknowledged at the second boundary after it left is lost.
+
+``LEAD`` of 5 is the least with which the model's hold stops the lookups before the boundary and the
+last pending increment reaches its count. In the design the hold stops the lookups four cycles after
+the window opens, and the last increment reaches its count two cycles later, so the lead of 8 leaves
+two cycles to spare.
+
+With ``HEAD_WAIT``, a separate rule marks the head as having waited ``HEAD_WAIT`` cycles, in any
+cycle while it is held, which stands for every value above 0. From the next cycle the head is
+overdue. The overdue register sets the distributor's hold, which lowers ``ready[0]``. The wait
+starts again in the cycle after a new head takes over, so the overdue state lasts one cycle past the
+head that left, as in the design. With ``STREAM``, every lane carries a write to the head's peer in
+every cycle in which an atomic is held and ``ready[0]`` is high, as far as the network has room.
+This is the stream of R23, and under it the liveness check below shows that the head leaves.
+
+``TIMEOUT_OFF`` writes ``FENCE_TIMEOUT`` to 0 and back in any cycle. ``TIMEOUT_LOWERED`` lowers it
+so that the running period ends early, which moves the boundary to any cycle of the window, the
+cycle right after the window opens included.
+
+Each write in the network carries ghost fields: the queue slots of the atomics it is older than,
+whether it was lost, whether it was given up (its entry expired while it was outstanding), and
+whether a boundary has passed since it left. Each queue slot records whether its atomic was held,
+and not yet eligible, when an entry of its peer expired, and which entry.
 
 The model checks these properties:
 
 - An atomic is never released while a write to its peer accepted before it, in an earlier cycle or
-  on a lower lane of its cycle, is unacknowledged (R1). Writes from before a core reset are not
-  ordered against later atomics.
+  on a lower lane of its cycle, is unacknowledged or lost (R1). A write whose entry expired before
+  the atomic was accepted is exempt, and writes from before a core reset are not ordered against
+  later atomics.
+- An atomic leaves its queue once, either released or discarded and counted, never both and never
+  neither.
+- An expired entry is freed only when no atomic to its peer that was held at its expiry, and not
+  yet eligible, is still queued, and no write tagged with it can still be acknowledged
+  (quarantine). The design waits for every atomic of the queue, which is stricter.
+- No write meets an expired entry. No lookup hits an entry that is expired or expires in that cycle,
+  and no increment is pending when its entry expires, so every accepted write is counted.
+- From the fourth cycle in which a head is overdue (has waited ``HEAD_WAIT`` cycles) until the hold
+  ends, no write is accepted. The three cycles before are those of the overdue register, the
+  distributor's hold and the ready register.
 - An entry is never taken by a new peer while its count or pending increments are non-zero (R2).
 - A count never wraps and never goes below zero (R3).
 - An acknowledgment never decrements an entry that holds another peer.
 - No write is accepted without a free entry, and no atomic into a full queue.
-- From every state, a state with no write awaiting acknowledgment and an empty queue is reachable.
+- From every state, a state with no write awaiting acknowledgment, an empty queue and every entry
+  free is reachable, and there is no deadlock in rumur's stuttering sense. Lost writes leave the
+  network once they are given up and no atomic waits for them, so with ``EXPIRY`` the check also
+  covers the end of every expiry and quarantine. With ``STREAM`` it is the head-wait bound.
 
-All hold. Each broken variant fails with a short trace, which the bench should repeat:
+All hold in the runs that must pass. Each broken variant fails with a short trace, which the bench
+should repeat:
 
-=================================  =========================================================
-Variant                            Trace
-=================================  =========================================================
-``EARLY_LOOKUP``, the head looks   Lane 0 writes peer 0 and lane 1 sends an atomic to peer 0
-up in its acceptance cycle         in one cycle, with no entry for peer 0. The atomic is
-                                   released in the next cycle.
-``FREE_IGNORES_PENDING``, free     Lane 1 writes peer 0 in two adjacent cycles. The second
-ignores pending increments         write finds its entry free (count still 0) and takes it
-                                   anew.
-``READY_IGNORES_PENDING``,         Both lanes write peer 0 in two adjacent cycles. The count
-saturation ignores pending         reaches 4 two cycles later.
-=================================  =========================================================
+===========================  ======================================================================
+Variant                      What is broken, and the trace
+===========================  ======================================================================
+``EARLY_LOOKUP``             The head looks up its peer in its acceptance cycle. Lane 0 writes peer
+                             0 and lane 1 sends an atomic to peer 0 in one cycle, with no entry for
+                             peer 0. The atomic is released in the next cycle.
+``FREE_IGNORES_PENDING``     Free ignores pending increments. One lane writes peer 0 in two
+                             adjacent cycles. The second write finds its entry free (count still 0)
+                             and takes it anew.
+``READY_IGNORES_PENDING``    Saturation ignores pending increments. Both lanes write peer 0 in two
+                             adjacent cycles. The count reaches 4 two cycles later.
+``EXPIRED_HEAD_RELEASED``    A head waiting on an expired entry is released. A write to peer 1 is
+                             lost behind an eligible atomic to peer 0. An atomic to peer 1 is
+                             accepted in the cycle in which the write's entry expires, and it is
+                             released in the next cycle.
+``DISCARD_RELEASES``         A discarded head is sent as well. A write to peer 1 is not
+                             acknowledged in time, and atomics to peers 1 and 0 are accepted in the
+                             window before its entry expires. In the next cycle the head is
+                             discarded and sent.
+``DISCARD_UNCOUNTED``        A discard is not counted. The same, and the head leaves with no count.
+``FREE_IGNORES_QUEUE``       The free ignores the owed count. Atomics to peers 0 and 1 are queued,
+                             the one to peer 0 at the head without credit, when the entry of peer 1
+                             expires. Two boundaries later the entry is freed with the atomic to
+                             peer 1 still queued.
+``FREE_IGNORES_AGE``         The entry is freed once its queue has let go. A write to peer 1
+                             accepted in the window is still in flight when its entry is freed,
+                             three cycles after the expiry.
+``DISCARD_NOT_OWED``         Only releases pay off the owed count. A discarded atomic stays owed,
+                             so the expired entry is never freed and writes stay held (liveness).
+``HOLD_IGNORES_WINDOW``      Writes are held only from the expiry. A write to the peer of an entry
+                             at risk is accepted in the boundary cycle and meets the entry as it
+                             expires.
+``HOLD_IGNORES_HEAD``        An overdue head does not hold writes. A write and an atomic to peer 0
+                             are accepted together, the head becomes overdue, and both lanes write
+                             peer 0 four cycles later.
+``WAIT_NEEDS_ELIGIBLE``      The wait counts only while the head is eligible. Under the stream the
+                             head's peer never drains, so the head is never eligible, never overdue
+                             and never leaves (liveness).
+===========================  ======================================================================
+
+Pipeline findings
+~~~~~~~~~~~~~~~~~
+
+The model found two faults of the design. Both need a register write of ``FENCE_TIMEOUT`` while the
+core runs, which the interface document allows and whose effect at 0 it describes (Fence tracker).
+We kept both runs as runs that must pass. The run stops at the first error, and the multi-threaded
+search does not always find the same one first.
+
+#. ``FENCE_TIMEOUT`` written to 0 while an entry is expired. The design then frees the entry as soon
+   as its queue owes nothing, which opens two holes in the quarantine:
+
+   a. In the boundary cycle of the expiry and the cycle after, the queue's owed count has not been
+      loaded yet (the tracker signals the expiry through the register ``expire_queue``, and the
+      queue loads the count at the end of the cycle after the expiry). With the register at 0 in the
+      cycle after the expiry, the release is marked against the old owed count of 0, and the entry
+      is freed two cycles after its expiry with the atomics held at the expiry still queued. An
+      earlier run (outside the script) stopped here at the queue check. With the checks of
+      quarantine removed, the search goes on to an unfenced release: an atomic to peer 1 waits at
+      the head for a VC1 credit, a write W to peer 0 takes entry 0 and is lost, the entry comes at
+      risk, and an atomic A to peer 0 is accepted in the cycle of the expiry. ``FENCE_TIMEOUT``
+      reads 0 in the next cycle, the entry is marked for release, and it is freed one cycle later.
+      Credit comes, the first atomic leaves, and A finds no entry for peer 0 and is released with W
+      never acknowledged. ``DISCARDED_ATOMICS`` stays 0.
+   b. At any time after the expiry, once the queue owes nothing, the entry is freed without the two
+      boundaries. A write sent after the entry came at risk, and before the hold, can still be
+      acknowledged. If another peer has taken the entry by then, that acknowledgment decrements the
+      new peer's count, and an atomic to the new peer can leave before its own write is
+      acknowledged. The trace of our run: a write W1 to peer 0 takes entry 0, and the entry comes at
+      risk at the next boundary. In the window a second write W2 to peer 0 is accepted before the
+      hold lowers ``ready[0]``. The entry expires at the boundary (W1's acknowledgment arrives in
+      that cycle, a cycle too late to save it). ``FENCE_TIMEOUT`` is written to 0, and the entry is
+      marked for release in the next cycle and freed in the cycle after, with W2 still in flight.
+
+   To repeat (a) on the design: set ``FENCE_TIMEOUT`` to a short period that is still longer than
+   the bench's acknowledgment time, and ``HEAD_WAIT`` to 0. Let the far end return no VC1 credit on
+   link ``q mod 4``, and send an atomic to peer P1 with ``peer[3:0]`` equal to ``q``. Send a write W
+   to peer P0 with the same ``peer[3:0]`` and drop its acknowledgment at the far end, then an
+   atomic A to P0. The entry expires at the second boundary after W (``EXPIRED_ENTRIES`` becomes 1).
+   Write ``FENCE_TIMEOUT`` to 0 so that the register reads 0 in the cycle after that boundary (the
+   bench can time the write from the tracker's period count), then return VC1 credit. A should be
+   discarded and counted, but the design releases it. For (b), delay W2's acknowledgment past the
+   expiry instead of dropping W, write ``FENCE_TIMEOUT`` to 0 after the head was discarded, write
+   to a third peer so that it takes the freed entry, and then let W2's acknowledgment through.
+
+#. ``FENCE_TIMEOUT`` lowered below the running period count plus the lead. The window before a
+   boundary is 8 cycles only when the period runs to its end. A write that ends the running period
+   within fewer cycles than the hold needs to stop the lanes leaves the lanes open when an entry
+   expires. Writes looked up in the boundary cycle meet the entry as it expires, and writes looked
+   up in the three cycles after hit the expired entry (the tracker's assertion
+   ``no_write_meets_expired_entry``). Their increments are dropped, so the later ones are counted
+   nowhere. By the design's rules, if such a write is then lost, an atomic to its peer accepted
+   after it and looked up only after the entry is freed is released without it, and nothing is
+   counted. The trace of our run: a write to peer 0 takes entry 0 and is not acknowledged in time,
+   and the entry comes at risk at a boundary. ``FENCE_TIMEOUT`` is lowered so that the next boundary
+   is in the next cycle, and a second write to peer 0 is accepted in that cycle and meets the entry
+   as it expires. To repeat it on the design: with an entry at risk and the period count ``c`` below
+   ``FENCE_TIMEOUT - 9`` in the cycle in which the write takes effect, write ``FENCE_TIMEOUT`` to
+   ``c + 3`` while a lane presents writes to the entry's peer in every cycle.
+
+Two more observations, which need no change:
+
+- ``pipeline_expiry`` also passes when an expired entry is released after one boundary instead of
+  two (754,064 states, 162 s, run once outside the script). A write sent before the expiry is
+  acknowledged or lost by the next boundary, so the second boundary is margin on the
+  acknowledgment time.
+- The hold for an entry at risk ends two cycles after an acknowledgment takes the entry out of risk,
+  and not at the boundary as the interface document says (Fence tracker). This is safe, because that
+  entry cannot expire at the coming boundary, and the model follows the design.
 
 Left out of the pipeline model:
 
 - more than one acknowledgment per cycle, and the two slots of an acknowledgment flit
-- the 16 queues and their rotating release, the SRAM banks and the enqueue register
+- the 16 queues with their rotating release and lookups, the SRAM banks and the enqueue register,
+  so a lookup is never delayed, and the design's registered lookup is folded into the release
+  cycle
 - rotating ``ready[1]`` among lanes (either lane may carry the atomic)
 - link choice and credit of writes, which never stall
 - a second core reset, so an acknowledgment two epochs old (which the 1-bit epoch would accept)
-  is not explored
+  is not explored, and the hold after two close core resets (R27)
+- the period count. Boundaries are events and only the window is counted, in the model's cycles.
+  Values of ``FENCE_TIMEOUT`` above 0 are not told apart, and an acknowledgment later than the
+  second boundary after its write is not explored.
+- values of ``HEAD_WAIT``, since the wait may end in any cycle
+- ``DROPPED_ACKS`` and ``EXPIRED_ENTRIES``, and ``DISCARDED_ATOMICS`` beyond its count pulse
+- expiry with two lanes, and with two peers together with a core reset or ``HEAD_WAIT``, which ran
+  past the limit or too close to it
+- the head wait with a core reset, which ran past the limit
+- ``FENCE_TIMEOUT`` writes with two peers, ``HEAD_WAIT`` or a core reset, which we did not try
+- fairness. The liveness check is reachability, so the head-wait bound is shown under the stream
+  with acknowledgments and credit chosen by the checker, not for every schedule of them.
 - the holds of ``ready[0]`` and ``ready[1]`` for ``ACK_LIFETIME`` after a core reset, which order
-  writes from before the reset against later atomics (interface.rst, Reset behaviour)
+  writes from before the reset against later atomics (the interface document, Reset behaviour)

@@ -54,7 +54,7 @@ check() {
     else
         verdict="crash (exit $code)"
     fi
-    printf '%-28s %10s states %5s s  %s\n' "$name" "${states:-?}" "$seconds" "$verdict"
+    printf '%-32s %10s states %5s s  %s\n' "$name" "${states:-?}" "$seconds" "$verdict"
 
     case "$expect:$verdict" in
         pass:pass) ;;
@@ -63,12 +63,39 @@ check() {
     esac
 }
 
+# NAME EXPECT [SED...] with one lane, two entries, three writes in the network,
+# no core reset and FENCE_TIMEOUT above 0
+expiry() {
+    name=$1 expect=$2
+    shift 2
+    check "$name" model/pipeline.m "$expect" 's/LANES: 2; /LANES: 1; /' 's/ENTRIES: 3;/ENTRIES: 2;/' \
+        's/NET: 4;/NET: 3;/' 's/RESETS: 1;/RESETS: 0;/' 's/EXPIRY: false;/EXPIRY: true; /' "$@"
+}
+
+# NAME EXPECT [SED...] with HEAD_WAIT above 0 and a stream of writes to the
+# head's peer, no core reset
+head_wait() {
+    name=$1 expect=$2
+    shift 2
+    check "$name" model/pipeline.m "$expect" 's/RESETS: 1;/RESETS: 0;/' 's/HEAD_WAIT: false;/HEAD_WAIT: true; /' \
+        's/STREAM: false;/STREAM: true; /' "$@"
+}
+
 # MODELS
 check link model/link.m pass
 check link_one_reset_each model/link.m pass 's/RESETS: 3;/RESETS: 2;/' 's/RESETS_PER_END: 3;/RESETS_PER_END: 1;/'
 check link_keep_count model/link.m pass 's/KEEP_COUNT: false;/KEEP_COUNT: true; /'
 check link_repeat_session model/link.m pass 's/REPEAT_SESSION: false;/REPEAT_SESSION: true; /'
 check pipeline model/pipeline.m pass
+expiry pipeline_expiry pass
+expiry pipeline_expiry_reset pass 's/PEERS: 2; /PEERS: 1; /' 's/RESETS: 0;/RESETS: 1;/'
+expiry pipeline_expiry_head_wait pass 's/PEERS: 2; /PEERS: 1; /' 's/HEAD_WAIT: false;/HEAD_WAIT: true; /'
+head_wait pipeline_head_wait pass
+
+# FENCE_TIMEOUT WRITTEN WHILE THE CORE RUNS
+# Both fail on the design as it stands (Protocol models, Findings).
+expiry pipeline_timeout_off pass 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_OFF: false;/TIMEOUT_OFF: true; /'
+expiry pipeline_timeout_lowered pass 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_LOWERED: false;/TIMEOUT_LOWERED: true; /'
 
 # VARIANTS THAT MUST FAIL
 check link_clear_count model/link.m fail 's/CLEAR_COUNT: false;/CLEAR_COUNT: true; /'
@@ -83,5 +110,14 @@ check link_repeat_no_renew model/link.m fail 's/REPEAT_SESSION: false;/REPEAT_SE
 check pipeline_early_lookup model/pipeline.m fail 's/EARLY_LOOKUP: false;/EARLY_LOOKUP: true; /'
 check pipeline_free_ignores_pending model/pipeline.m fail 's/FREE_IGNORES_PENDING: false;/FREE_IGNORES_PENDING: true; /'
 check pipeline_ready_ignores_pending model/pipeline.m fail 's/READY_IGNORES_PENDING: false;/READY_IGNORES_PENDING: true; /'
+expiry pipeline_expired_head_released fail 's/EXPIRED_HEAD_RELEASED: false;/EXPIRED_HEAD_RELEASED: true; /'
+expiry pipeline_discard_released fail 's/DISCARD_RELEASES: false;/DISCARD_RELEASES: true; /'
+expiry pipeline_discard_uncounted fail 's/DISCARD_UNCOUNTED: false;/DISCARD_UNCOUNTED: true; /'
+expiry pipeline_free_ignores_queue fail 's/FREE_IGNORES_QUEUE: false;/FREE_IGNORES_QUEUE: true; /'
+expiry pipeline_free_ignores_age fail 's/FREE_IGNORES_AGE: false;/FREE_IGNORES_AGE: true; /'
+expiry pipeline_discard_not_owed fail 's/PEERS: 2; /PEERS: 1; /' 's/DISCARD_NOT_OWED: false;/DISCARD_NOT_OWED: true; /'
+expiry pipeline_hold_ignores_window fail 's/HOLD_IGNORES_WINDOW: false;/HOLD_IGNORES_WINDOW: true; /'
+head_wait pipeline_hold_ignores_head fail 's/HOLD_IGNORES_HEAD: false;/HOLD_IGNORES_HEAD: true; /'
+head_wait pipeline_wait_needs_eligible fail 's/WAIT_NEEDS_ELIGIBLE: false;/WAIT_NEEDS_ELIGIBLE: true; /'
 
 exit $status
