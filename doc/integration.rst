@@ -1,44 +1,268 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``afq_top``. The ports, registers and protocol are in
-the interface document, and the floorplan and clocking in the specification.
+``afq_top`` is a hardened block of 440.64 x 220.32 um (97,081 um2) with its four link partitions
+inside. We hand it to the chip team as one macro with its signal pins on M5, its supply on M9 bump
+straps, and a third of the M7 tracks left free for the chip's buses. The ports, registers and
+protocol are in the interface document, and the floorplan and clocking in the specification.
+
+Figures marked *(estimate)* rest on the SRAM ``fakeram_256x64``, which has a typical Liberty view
+only. Its timing takes a 10% derate in the constraints, and its power is the typical figure.
+
+Partitions at the top
+---------------------
+
+The four ``afq_link`` partitions (83.97 x 114.48 um each) stand in a row along the south edge, in
+link order and all in the same orientation, on a step of 95.04 um with 11.07 um channels. The band
+above them holds the top logic and the hold queue's eight SRAMs.
+
+===========  ==============  ===========  ================
+Instance     Origin (um)     Orientation  Spans in x (um)
+===========  ==============  ===========  ================
+``u_link0``  36.72, 10.80    N            36.72 to 120.69
+``u_link1``  131.76, 10.80   N            131.76 to 215.73
+``u_link2``  226.80, 10.80   N            226.80 to 310.77
+``u_link3``  321.84, 10.80   N            321.84 to 405.81
+===========  ==============  ===========  ================
+
+The origins are from the ``COMPONENTS`` of the routed top's DEF. The partitions are fixed inside the
+top, but their positions set where each link's pins are.
+
+Pins
+----
+
+Every signal pin of both levels is on M5, on the north or south edge. No pin is on the east or west
+edge. The counts are those of the routed DEFs and agree with the LEF views.
+
+=============  ==========  =====  ======  ==============================================================
+Level          Edge        Layer  Pins    Contents
+=============  ==========  =====  ======  ==============================================================
+``afq_top``    south       M5     1,896   ``link<i>_*``, 474 for each link, straight below partition *i*
+``afq_top``    north       M5     1,215   ``fab_req<i>_*`` and ``fab_rx<i>_*`` (266 for each lane) above
+                                          partition *i*; AXI4-Lite (106), clocks, resets and scan (45)
+                                          in a 60 um span at the centre (x = 190.3 to 250.3 um)
+``afq_top``    die         M9     2       ``VDD`` and ``VSS``, each 40 vertical straps of 3.4 um, in
+                                          pairs on a 10.8 um pitch
+``afq_link``   south       M5     474     its link
+``afq_link``   north       M5     378     link slice input, credits, receive outputs, acknowledgment
+                                          slots, configuration, status, clock, reset, scan
+``afq_link``   core        M6     2       ``VDD`` (10 horizontal straps) and ``VSS`` (11), 0.288 um wide
+=============  ==========  =====  ======  ==============================================================
+
+Routing over the block
+----------------------
+
+The top routes signals on M2 to M7 and carries only supply on M8 and M9. On M7 it keeps 41 vertical
+bands free over the whole die height for the chip's buses. They are obstructions in the top's DEF
+(``BLOCKAGES`` on M7), so the router of the top has left them empty.
+
+==========================  ===================================================================
+Figure                      Value
+==========================  ===================================================================
+Bands                       41, from y = 0 to 220.32 um
+Period                      10.56 um (165 M7 tracks of 64 nm)
+First band                  x = 7.296 to 10.880 um
+Last band                   x = 429.760 to 433.344 um, 7.296 um from the east edge
+Band width                  3.584 um, 56 tracks
+Reserved tracks             2,296 of the die's 6,885 M7 tracks (33.3%)
+Between the bands           the top's own M7 signals, and its M7 supply straps (0.544 um pairs,
+                            0.256 um apart, centred on each partition's centre line)
+==========================  ===================================================================
+
+The band edges lie on the 64 nm grid. Bands 26 to 40 (counted from 0) sit one track east of
+7.296 + 10.56 *k* um, because the positions are rounded to the grid. The band period divides the
+partition step of 95.04 um, so every partition's centre falls at the same place between two bands,
+0.99 um east of the gap's middle, under an M7 supply pair.
+
+The abstract LEF (``afq_top.lef``) obstructs every used layer over the whole die except M7, whose
+obstruction is cut into the 42 strips between the bands. The bands are open in it.
+
+Power
+-----
+
+The top's drop analysis took its sources from bumps on the M9 straps, as written into the top's
+sign-off configuration by ``scripts/bump_sources.py`` from the routed DEF:
+
+- bumps of 16 um on a 43.2 um grid in both axes, 10 columns by 5 rows, 25 of each rail;
+- columns at x = 31.12 + 43.2 *c* um and rows at y = 23.76 + 43.2 *r* um, so the array is centred
+  on the die over the M9 strap pairs;
+- VDD where *r* + *c* is even and VSS where it is odd, so the rails alternate along both axes;
+- each bump feeds its own rail's M9 strap, 2.5 um from the pair's centre, at five points over 12 um.
+
+Another bump map needs a new drop analysis. The static drop limit is 3% of the supply per rail in
+all: 2% for the top's grid and 1% inside a partition.
+
+==========================  =============================  ======================================
+Figure                      Value                          Source
+==========================  =============================  ======================================
+Supply                      0.7 V
+Total power *P*             FIGURE-PENDING mW (estimate)   ``power_mw`` of the top's sign-off run,
+                                                           each partition counted with its own run
+Current of each rail        *I* = *P* / 0.7 V =            in at the VDD bumps, out at the VSS
+                            FIGURE-PENDING mA (estimate)   bumps
+Current of each bump        *I* / 25 =                     25 bumps on each rail
+                            FIGURE-PENDING mA (estimate)
+Static drop at the top      FIGURE-PENDING % (estimate)    ``ir`` check of the same run
+==========================  =============================  ======================================
+
+The 24 SRAMs (four in each partition, eight in the hold queue) take most of the power, and their
+power is the typical view's, so all four figures above are estimates. The grid before its last
+change (M7 pairs centred on the partitions, M8 straps widened to 2 um) read 2.8% (VDD) and 3.5%
+(VSS) at the partitions, over the top's 2%.
+
+Clocks
+------
+
+- ``core_clk`` runs at 909 ps (1.1 GHz).
+- ``cfg_clk`` must be ``core_clk`` divided by two (1818 ps) with its rising edges aligned to those
+  of ``core_clk``. The constraints declare it as a generated clock at its own port, so paths between
+  the two domains are timed as synchronous.
+- The constraints take the two edges as aligned at the ports. Skew between them there is not timed,
+  so it must be kept well inside the clock uncertainty of 27 ps (setup) and 8 ps (hold).
+- Inside the block, ``cfg_clk`` is delayed to the insertion of ``core_clk``, and the partitions'
+  trees are balanced against the top's registers. The Liberty views' arcs count from the clock
+  ports, so they carry the insertion.
+
+Resets
+------
+
+Each reset is synchronised by two flip-flops in its own domain and then distributed as a pipelined
+synchronous reset, so its effect starts and ends a few cycles after the port changes. Both clocks
+must run during every reset. At power-on both resets must be low together. The registers that
+carry the holds after a core reset across a reset of both domains have no reset of their own, so
+after power-on the holds may stand until software writes ``ACK_LIFETIME``.
+
+=======================  ===================================================  ==========================================
+Reset                    What the chip sees                                   Rule
+=======================  ===================================================  ==========================================
+``core_rst_n`` alone     every ``ready`` low, no ``fab_rx`` or link flits;    low for at least 8 ``core_clk`` cycles;
+                         the links restart with the INIT exchange, and        the fabric must have drained its receive
+                         their far ends restart too; ``core_clk`` registers   buffers before it is released
+                         answer SLVERR; afterwards ``ready[1]`` stays low
+                         for ``ACK_LIFETIME`` if writes were outstanding,
+                         and ``ready[0]`` too after a second reset within
+                         ``ACK_LIFETIME``
+both together            as both alone, with ``EPOCH`` cleared; a running     at power-on, write ``ACK_LIFETIME`` with
+                         core's reset counts as close, so both holds          0 and then its value before traffic, which
+                         apply; a link that would repeat its session takes    ends any hold
+                         the next count
+``cfg_rst_n`` alone      the AXI4-Lite slave stops and abandons the           none beyond the clocks running
+                         transaction in progress; ``SCRATCH`` and the loss
+                         counters clear; ``EPOCH``, ``CORE_RESETS``,
+                         ``RX_SIZE_VC<v>`` and ``ACK_LIFETIME`` keep their
+                         values
+=======================  ===================================================  ==========================================
+
+The drain rule comes from the links' credit. A core reset clears the block's count of the flits that
+the fabric still holds, and each link restarts by advertising the whole of ``RX_SIZE_VC<v>``, so
+flits left in the fabric's buffers could be overrun. The interface document, Reset behaviour, gives
+the full effect of each reset.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers. *Outside* is the delay
+of the constraints (``set_input_delay`` or ``set_output_delay -max``), which the chip may use.
+*Inside* is what the block keeps from the port to its register, or from its register to the port:
+the period less 27 ps of uncertainty less the outside. Every ``-min`` is 0, so hold is checked with
+the chip's side taking no time.
+
+=====================================================  ========  =======  =======  ==================================
+Ports                                                  Clock     Outside  Inside   Note
+=====================================================  ========  =======  =======  ==================================
+``link<i>_rx_*``, ``link<i>_tx_*``                     core_clk  409 ps   473 ps   south edge
+``fab_req<i>_valid``, ``_flit``, ``fab_rx<i>_credit``  core_clk  455 ps   427 ps   north edge, inputs
+``fab_req<i>_ready``, ``fab_rx<i>_valid``, ``_flit``   core_clk  455 ps   427 ps   north edge, outputs
+``axil_*``                                             cfg_clk   727 ps   1064 ps  north centre
+``scan_in[18:0]``, ``scan_out[18:0]``                  core_clk  400 ps   482 ps   functional mode
+``scan_in[19]``, ``scan_out[19]``                      cfg_clk   400 ps   1391 ps  functional mode
+``scan_in``, ``scan_out``                              10 ns     4000 ps  5973 ps  shift mode, each chain on its clock
+``core_rst_n``                                         core_clk  0        909 ps   ``set_max_delay`` from the port,
+                                                                                   clock latency ignored, no hold check
+``cfg_rst_n``                                          cfg_clk   0        1818 ps  the same
+=====================================================  ========  =======  =======  ==================================
+
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output. The
+partition's own budgets, inside the top, are in the specification, Port budgets.
+
+Scan
+----
+
+In the shift mode ``scan_en`` is high, and each clock is its own 10 ns (100 MHz) clock at its port.
+The tester must drive both clock ports with aligned edges, because paths between the two domains
+keep the full period. In the functional mode ``scan_en`` must be held low. The 20 chains run from
+``scan_in[k]`` to ``scan_out[k]`` and never mix clocks.
+
+The scan flip-flop (``SDFHx*``) has only an inverted output, so a chain inverts every bit that passes
+an odd number of inversions on its way. We counted the flip-flops and inverters of each chain in the
+hand-off netlists. The partition's chains agree with its shift simulation.
+
+=======================  ======================  ========  ==========  ================
+Chains                   Stand in                Clock     Flip-flops  ``scan_out``
+=======================  ======================  ========  ==========  ================
+0-2, 4-6, 8-10, 12-14    partitions, three each  core_clk  741 each    inverted
+3, 7, 11, 15             partitions, one each    core_clk  742 each    true
+16, 17                   top                     core_clk  2,759 each  inverted
+18                       top                     core_clk  2,760       true
+19                       top                     cfg_clk   329         inverted
+=======================  ======================  ========  ==========  ================
+
+The chains hold 20,467 flip-flops. The longest takes 2,760 shift cycles, 27.6 us at 100 MHz.
 
 Hand-off views
 --------------
 
 ``make handoff`` rebuilds both levels and collects their views in ``build/handoff``:
 
-==================  ==========================================  ==========================================
-View                ``afq_top``                                 ``afq_link`` (inside the top's GDS)
-==================  ==========================================  ==========================================
-Layout              ``afq_top.gds``, the partitions merged in    ``afq_link.gds``
-Abstract            ``afq_top.lef``                              ``afq_link.lef``
-Timing              ``afq_top_ss.lib``, ``_tt.lib``, ``_ff.lib``  ``afq_link_ss.lib``, ``_tt.lib``, ``_ff.lib``
-Netlist             ``afq_top.v``                                ``afq_link.v``
-Parasitics          ``afq_top.spef``                             ``afq_link.spef``
-Constraints         ``afq_top_func.sdc``, ``afq_top_shift.sdc``  ``afq_link_func.sdc``, ``afq_link_shift.sdc``
-==================  ==========================================  ==========================================
+===========  ============================================  =============================================
+View         ``afq_top``                                   ``afq_link`` (inside the top's GDS)
+===========  ============================================  =============================================
+Layout       ``afq_top.gds``, the partitions merged in     ``afq_link.gds``
+Abstract     ``afq_top.lef``                               ``afq_link.lef``
+Timing       ``afq_top_ss.lib``, ``_tt.lib``, ``_ff.lib``  ``afq_link_ss.lib``, ``_tt.lib``, ``_ff.lib``
+Netlist      ``afq_top.v``                                 ``afq_link.v``
+Parasitics   ``afq_top.spef``                              ``afq_link.spef``
+Constraints  ``afq_top_func.sdc``, ``afq_top_shift.sdc``   ``afq_link_func.sdc``, ``afq_link_shift.sdc``
+===========  ============================================  =============================================
 
 Each Liberty view is written in a session with its corner alone loaded, from constraints without a
 driving cell at the ports, so that its arcs hold no slow-corner delay of a driver that the chip
-replaces with its own. The SRAMs are the kit's ``fakeram_256x64``, which has a typical view only,
-so every figure on a path through them is an estimate.
+replaces with its own. Every figure on a path through an SRAM is an estimate.
 
-Clocks and resets
------------------
+The constraints are flattened by ``scripts/flatten_sdc.py --standalone`` and need no file outside
+the hand-off folder and the kit. In the flow, the port budgets find the mean clock arrival through
+a helper of the sign-off installation. The hand-off files define ``at_mean_arrival`` themselves
+instead, which gives the bare clock while the clock is ideal, as the helper does before the clock
+tree. With a propagated clock (``clock_tree_built`` set to 1), the chip must set
+``reference_pin(core_clk)`` and ``reference_pin(cfg_clk)`` to the clock pin of a register at the
+mean arrival before the file is read, or the read stops with an error. Before this change the
+hand-off SDC sourced the helper, and a plain session stopped at that line.
 
-- ``core_clk`` runs at 909 ps. ``cfg_clk`` must be ``core_clk`` divided by two with rising edges
-  aligned, because the two domains are timed as synchronous.
-- The port budgets count from the mean clock arrival inside the block. The chip's clock must arrive
-  at ``core_clk`` and ``cfg_clk`` with the same latency.
-- In the shift mode each clock is its own 10 ns clock at its port, ``scan_en`` is high, and the 20
-  chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 lie in the partitions (four
-  each), 16 to 18 on ``core_clk`` at the top, 19 on ``cfg_clk``. The scan flip-flop has only an
-  inverted output, so a chain inverts every bit that passes an odd number of its flip-flops.
-- ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, and the fabric must have drained
-  its receive buffers before ``core_rst_n`` is released. Both resets must be low together at
-  power-on.
+``make handoff-check`` reads the top's constraints of both modes in a plain OpenSTA session that has
+only the hand-off folder and the kit: the slow Liberty files of the three threshold voltages, the
+SRAM's view, ``afq_link_ss.lib`` and ``afq_top.v``. It fails on any error, on any warning while the
+constraints are read (a command that matched nothing among them), and on any ``source``. We ran it
+on a hand-off folder collected from the routed layouts, without rebuilding them:
+
+.. code-block:: text
+
+   $ make -o handoff handoff-check HANDOFF=<folder>
+   handoff check: afq_top_func worst setup slack 100.4 ps, clocks ideal
+   handoff check: afq_top_shift worst setup slack 803.8 ps, clocks ideal
+   handoff check: PASS, 2 constraint files read without error or warning
+
+The session reads no parasitics and keeps the clocks ideal, as the constraints say when no clock
+tree is declared, so its slack (estimate) shows only that the constraints read and reach the paths.
+The sign-off run gives the block's slack. ``make check-test-handoff`` reads a bad file
+(``tests/cases/handoff_sdc/bad.sdc``) with a port that the top lacks and a ``source`` line, and
+passes only if the read fails on both:
+
+.. code-block:: text
+
+   hand-off SDC check: fails on its bad input (Warning 366: bad.sdc line 3, port 'link4_rx_valid' not found.)
+   hand-off SDC check: fails on its bad input (handoff check: FAIL, reading tests/cases/handoff_sdc/bad.sdc: Error: bad.sdc, 4 sources /opt/signoff/sdc.tcl, which is not in the hand-off)
+
+Neither target runs in CI, because both need the routed top.
 
 Registers to program
 --------------------
@@ -49,16 +273,36 @@ Registers to program
   acknowledgments are dropped and atomics are discarded that would have been released.
 - ``HEAD_WAIT`` bounds how long a stream of writes can hold an atomic. Lower values release atomics
   sooner and stall writes more often.
+- ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` are ``core_clk`` registers, which a core
+  reset returns to their defaults. Software must write them again after every core reset.
 - ``EXPIRED_ENTRIES`` and ``DISCARDED_ATOMICS`` rise only when acknowledgments were lost, usually
-  because a far end was reset alone. The chip's error handling should read them after any such
-  reset, because the discarded atomics were never sent.
+  because a far end was reset alone. A discarded atomic gives the fabric no signal of its own and is
+  never sent, so the chip's error handling should read both after any such reset.
 
-Power and routing
------------------
+Known weaknesses
+----------------
 
-- The top is fed from bumps on its M9 straps. Sign-off assumed 16 um bumps on a 43.2 um grid, VDD
-  and VSS alternating along both axes, centred on the die over the M9 strap pairs (the sources in
-  the top's sign-off configuration). Another bump map needs a new drop analysis.
-- The static drop limit is 3% per rail in all: 2% for the top's grid and 1% inside a partition.
-- M8 and M9 carry only supply. A third of the M7 tracks is kept free over the whole die in 41
-  bands on a 10.56 um period, for the chip's buses.
+Rows R29 to R34 of the design review were fixed after a third review of the plan. R36, R50 and R51
+are open, and R20 is a limit that its fix leaves, shown by the protocol model.
+
+=====  ==========================================================  ==========================================================
+Row    Weakness                                                    Consequence for the chip
+=====  ==========================================================  ==========================================================
+R20    Four core resets of one end that the far end does not       Software must let the links come back UP (``STATUS[3:0]``)
+       take in between repeat a session, and the far end can        after each core reset before it starts the next one.
+       come up in a stale session.
+R36    A core reset in the few cycles between an atomic leaving    Software must count every atomic outstanding at a core
+       its queue and entering the retransmit buffer loses it,      reset as lost, whatever ``LOST_ATOMICS`` and
+       and no counter counts it (test ``review_reset_inflight``    ``LOST_FLITS`` say.
+       fails).
+R50    ``FENCE_TIMEOUT`` lowered in mid-period can end a period    Software must write ``FENCE_TIMEOUT`` only before traffic
+       before the hold ahead of a boundary stops the lanes, so a   starts, or with no write outstanding.
+       write can meet an expiring entry (protocol model, on the
+       rules before the R31 fix).
+R51    Three or more atomics entering one queue while it releases  A run of releases can take one cycle more than the one a
+       a run miss one release cycle.                               cycle that the interface document gives.
+=====  ==========================================================  ==========================================================
+
+A discarded atomic (``DISCARDED_ATOMICS``) was fenced on an entry whose acknowledgments were lost,
+so a write to its peer accepted before it may never have arrived. The fabric gets no signal of its
+own for it (R47).

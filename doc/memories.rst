@@ -15,7 +15,9 @@ the table.
 
 .. include:: generated/sram_list.rst
 
-In all the design holds 24 macros: four in each partition and eight in the hold queue.
+The table accounts for all twelve withdrawn instances: two in each partition's retransmit buffer
+(eight in the four partitions) and four in the hold queue. In all the design holds 24 macros: four
+in each partition and eight in the hold queue.
 
 Macro use
 ---------
