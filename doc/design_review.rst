@@ -8,8 +8,8 @@ reading the plan again. Rows R22 to R27 came from a second review of the plan, e
 directed test on the design as it stood. Rows R28 to R47 came from a third review, of the
 specification and the interface document after the head-wait bound, entry expiry, the kept
 registers, the ``ACK_LIFETIME`` hold and the held-flit queue were added. Each serious row was
-worked as a directed test at the ports of the design as it stands. A test that fails stays in
-``tests/run_bench.sh`` and marks its row as open. The last column names the testbench run (``+test=NAME`` of ``afq_tb``), the
+worked as a directed test at the ports of the design as it stood, and rows R29 to R34 were then
+fixed in the RTL. A test that fails stays in ``tests/run_bench.sh`` and marks its row as open. The last column names the testbench run (``+test=NAME`` of ``afq_tb``), the
 assertion or the flow check that covers the row.
 
 .. list-table::
@@ -253,24 +253,27 @@ assertion or the flow check that covers the row.
        held at the far end. The tracker is cleared, and an atomic to that peer accepted after the
        reset leaves at once.
      - high
-     - Open. Atomics accepted after a core reset must not leave before acknowledgments of writes
-       from before it can still arrive (``ACK_LIFETIME``), or the interface must state that a
-       fence does not cross a core reset.
-     - ``review_reset_fence`` (fails)
+     - Fixed. After a core reset that finds tracker entries in use, ``ready[1]`` stays low on every
+       lane until ``ACK_LIFETIME`` has passed since the reset began (``EPOCH[4]``).
+     - ``review_reset_fence``
    * - R33
      - A register reset that overlaps a core reset, or both from one edge, returns ``EPOCH`` and the
        session count to their reset values. A far end that stayed UP sees INIT of the session it
        already took, ignores it as old, and the link never comes back UP. The same holds when this
        chip alone is powered up again.
      - high
-     - Open. A reset of both domains must not repeat the session that the far end holds.
-     - ``review_both_resets`` (fails)
+     - Fixed. A link never leaves a core reset in the session it held when the reset began, and a
+       link in INIT that receives its own session echoed advances its count. The registers that
+       carry this across a reset of both domains have no reset, so after power-on software writes
+       ``ACK_LIFETIME`` before traffic.
+     - ``review_both_resets``; ``model/link.m``
    * - R34
      - The same reset of both domains returns an even epoch to 0 with no ``ACK_LIFETIME`` hold, so
        an acknowledgment of a write from before it can hit a new write's entry of the same index.
      - high
-     - Open, with R33.
-     - ``review_both_epoch`` (fails)
+     - Fixed. A register reset that overlaps the core's counts as a close core reset, so
+       ``ready[0]`` waits out ``ACK_LIFETIME`` too.
+     - ``review_both_epoch``
    * - R35
      - A replay of 300 flits while acknowledgments make eight atomics eligible on the same link.
        Unless releases wait for the replay, they would overrun the held-flit queue of four.
