@@ -321,7 +321,8 @@ assertion or the flow check that covers the row.
    * - R42
      - Whether expired entries count in ``LOST_ENTRIES`` and ``STATUS[14:8]`` is not stated.
      - low
-     - Open in the interface document.
+     - Partly stated: a written-off entry counts in ``STATUS[14:8]`` until it is freed. Whether
+       ``LOST_ENTRIES`` counts expired entries is still not stated.
      - none
    * - R43
      - An acknowledgment tag naming an entry from 48 to 127 has no stated outcome.
@@ -357,7 +358,7 @@ assertion or the flow check that covers the row.
        start or the end of either reset, and writes are still accepted for a few cycles after
        ``core_rst_n`` falls.
      - low
-     - Open in the interface document.
+     - Stated in the interface document: every hold counts from the start of the core reset.
      - none
    * - R49
      - The interface document says a head leaves within the longest acknowledgment time. With an

@@ -30,6 +30,12 @@ link-route-5               7b050c2   afq_link   sign-off    +66.5    0         +
 top-route-1                e12b454   afq_top    sign-off    +58.6    0         +10.2   4 edges   0      41,618
 top-route-2                7b050c2   afq_top    sign-off    stopped  n/a       n/a     4 edges   74     47,980
 top-route-3                7b050c2   afq_top    sign-off    +19.1    0         +8.1    3 edges   0      47,980
+top-ir-4                   7b050c2   afq_top    ir only     n/a      n/a       n/a     n/a       n/a    47,980
+top-ir-5                   7b050c2   afq_top    ir only     n/a      n/a       n/a     2 edges   n/a    47,968
+top-mut-2                  7b050c2   afq_top    mutants     n/a      n/a       n/a     n/a       n/a    47,968
+link-route-6               7b050c2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
+top-route-4                7b050c2   afq_top    sign-off    +41.4    0         +2.7    2 edges   0      47,968
+@@ROWS2@@
 =========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
@@ -41,7 +47,10 @@ of the first interface.
 ``signoff run signoff/afq_top.toml --record`` (run ``top-route-3``), and holds the figures that the sign-off check ``record`` compares later runs with. ``top-route-2`` was
 stopped in its timing audit once its DRC had failed; its 74 markers are M7 straps over the widest
 M7 that the deck allows. ``top-mut-1`` and ``top-ir-2``, ``top-ir-3`` are runs of one check
-(``--only``), recorded in ``top_route.rst``.
+(``--only``), recorded in ``top_route.rst``; ``top-ir-4``, ``top-ir-5`` and ``top-mut-2`` likewise, in
+``top_ir.rst`` and the commit that added the hold-queue tests. ``link-route-6`` and ``top-route-4``
+come from one ``make signoff`` (signoff-1 in ``make_signoff.rst``), ``link-route-7`` and
+``top-route-5`` from the next (signoff-2), which wrote ``signoff.csv``.
 
 Records
 -------
@@ -53,3 +62,6 @@ Records
 - ``link_route.rst``: whole sign-off runs of the routed partition
 - ``review_cases.rst``: directed tests for the second review of the plan
 - ``top_route.rst``: whole sign-off runs of the routed top, and its static drop
+- ``top_ir.rst``: the top's static drop split by layer, and the grid that followed
+- ``clock_tree.rst``: where the clock insertion is spent at both levels
+- ``make_signoff.rst``: whole sign-off of both levels from a clean clone
