@@ -6,7 +6,7 @@ rumur. ``model/run_models.sh`` builds and runs them from the repository root int
 with 4 threads and a limit of 300 s each. Besides the models it runs broken variants that must
 fail, so that every check is seen to fail once. It prints the state count and verdict of each run
 and exits non-zero on any error, deadlock, time-out or unexpected pass. The whole run takes about
-twenty minutes. It needs the Debian package ``rumur`` and is not part of CI.
+seventeen minutes. It needs the Debian package ``rumur`` and is not part of CI.
 
 The pipeline model's expiry follows the rules as they stood before rows R29 to R31 of the design
 review were fixed: an expired entry is freed once its queue owes nothing, every atomic that reaches
@@ -21,7 +21,9 @@ Results
 
 Run on 2026-12-20 with ``sh model/run_models.sh``, on a machine shared with other jobs. The link
 rows come from the run after the link model gained resets of both domains, the pipeline rows from
-the run after the pipeline model gained expiry and the head-wait bound:
+the run after the pipeline model gained expiry and the head-wait bound. A later run of the merged
+script gave every run the same verdict and every passing run the same state count, in 17 minutes,
+and exited 1 on the two runs below that fail on the rules before R31:
 
 ===================================  ==========  ======  =================================================
 Run                                  States      Time    Verdict
