@@ -160,7 +160,7 @@ class Tracer:
                     found.append(("flop", instance, pin, parity))
                 elif re.match(r"(BUF|HB)", master) and pin == "A":
                     nets.append((self.pin_net(module, instance, "Y"), parity))
-                elif re.match(r"INV", master) and pin == "A":
+                elif re.match(r"(INV|CKINVDC)", master) and pin == "A":
                     nets.append((self.pin_net(module, instance, "Y"), parity ^ 1))
         return found
 

@@ -1,5 +1,8 @@
 include = "signoff/afq_top.limits.toml"
 design = "designs/afq_top.json"
+# The timing audit of the top's 3,111 ports took 55 minutes at 67,000 cells and passed the
+# 60 minutes of the default patience (3) at 78,000
+patience = 5
 
 [files]
 synth = "build/afq_top/1_synth.v"
