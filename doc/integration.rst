@@ -96,13 +96,14 @@ all: 2% for the top's grid and 1% inside a partition.
 Figure                      Value                          Source
 ==========================  =============================  ======================================
 Supply                      0.7 V
-Total power *P*             FIGURE-PENDING mW (estimate)   ``power_mw`` of the top's sign-off run,
+Total power *P*             122.8 mW (estimate)            ``power_mw`` of run ``top-route-5``,
                                                            each partition counted with its own run
 Current of each rail        *I* = *P* / 0.7 V =            in at the VDD bumps, out at the VSS
-                            FIGURE-PENDING mA (estimate)   bumps
+                            175 mA (estimate)              bumps
 Current of each bump        *I* / 25 =                     25 bumps on each rail
-                            FIGURE-PENDING mA (estimate)
-Static drop at the top      FIGURE-PENDING % (estimate)    ``ir`` check of the same run
+                            7.0 mA (estimate)
+Static drop at the top      1.29% VDD, 1.30% VSS           ``ir`` check of the same run, worst
+                            (estimate)                     at u_link2's supply pins
 ==========================  =============================  ======================================
 
 The 24 SRAMs (four in each partition, eight in the hold queue) take most of the power, and their
@@ -194,18 +195,22 @@ keep the full period. In the functional mode ``scan_en`` must be held low. The 2
 ``scan_in[k]`` to ``scan_out[k]`` and never mix clocks.
 
 The scan flip-flop (``SDFHx*``) has only an inverted output, so a chain inverts every bit that passes
-an odd number of inversions on its way. We counted the flip-flops and inverters of each chain in the
-hand-off netlists. The partition's chains agree with its shift simulation.
+an odd number of inversions on its way. The table gives each chain's flip-flops and whether it
+inverts.
 
 =======================  ======================  ========  ==========  ================
 Chains                   Stand in                Clock     Flip-flops  ``scan_out``
 =======================  ======================  ========  ==========  ================
-0-2, 4-6, 8-10, 12-14    partitions, three each  core_clk  741 each    inverted
-3, 7, 11, 15             partitions, one each    core_clk  742 each    true
-16, 17                   top                     core_clk  2,759 each  inverted
-18                       top                     core_clk  2,760       true
-19                       top                     cfg_clk   329         inverted
+0, 2 (and 4k, 4k+2)      partitions              core_clk  742 each    true
+1, 3 (and 4k+1, 4k+3)    partitions              core_clk  743 each    inverted
+16                       top                     core_clk  2,878       true
+17, 18                   top                     core_clk  2,879 each  inverted
+19                       top                     cfg_clk   331         inverted
 =======================  ======================  ========  ==========  ================
+
+The counts and inversions are those of the shift simulation on the netlists of run
+``top-route-5``; repair buffers and inverters on a chain can change the inversion from one layout to
+the next, so the chip's test program must take them from the hand-off netlist it receives.
 
 The chains hold 20,467 flip-flops. The longest takes 2,760 shift cycles, 27.6 us at 100 MHz.
 

@@ -35,7 +35,8 @@ top-ir-5                   7b050c2   afq_top    ir only     n/a      n/a       n
 top-mut-2                  7b050c2   afq_top    mutants     n/a      n/a       n/a     n/a       n/a    47,968
 link-route-6               7b050c2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
 top-route-4                7b050c2   afq_top    sign-off    +41.4    0         +2.7    2 edges   0      47,968
-@@ROWS2@@
+link-route-7               22514bc   afq_link   sign-off    +67.5    0         +10.7   0         0      10,173
+top-route-5                22514bc   afq_top    sign-off    +46.6    0         +12.3   2 edges   0      55,791
 =========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of

@@ -1,8 +1,8 @@
 name,figure,value
 afq_link,bench_ack_to_release_cycles,12
-afq_link,bench_cycles,1949
-afq_link,bench_expired_hold_cycles,2058
-afq_link,bench_expiry_after_last_ack_cycles,1831
+afq_link,bench_cycles,1953
+afq_link,bench_expired_hold_cycles,2060
+afq_link,bench_expiry_after_last_ack_cycles,1826
 afq_link,bench_far_credit_after_return,64
 afq_link,bench_far_end_peak_unacked_flits,501
 afq_link,bench_far_held_peak_occupancy,64
@@ -14,28 +14,28 @@ afq_link,bench_neighbour_release_after_expiry_cycles,16
 afq_link,bench_new_ack_to_release_cycles,12
 afq_link,bench_peak_unacked_flits,501
 afq_link,bench_release_per_cycle,1
-afq_link,bench_release_wait_cycles,755
+afq_link,bench_release_wait_cycles,745
 afq_link,bench_restart_credit_vc0,96
 afq_link,bench_restart_credit_vc1,80
 afq_link,bench_restart_credit_vc2,72
 afq_link,bench_restart_credit_vc3,100
 afq_link,bench_write_hold_cycles,4104
-afq_link,cell_area_um2,2153.5
-afq_link,core_area_um2,8809.94
-afq_link,die_area_um2,9612.89
+afq_link,cell_area_um2,2177.03
+afq_link,core_area_um2,8815.88
+afq_link,die_area_um2,9619.07
 afq_link,excepted_endpoints,0
 afq_link,exceptions,2
-afq_link,hold_slack_ns,0.0076
+afq_link,hold_slack_ns,0.010707
 afq_link,period_ns,0.909
-afq_link,power_mw,33.4128
-afq_link,setup_slack_ns,0.066457
-afq_link,synth_cells,10131
-afq_link,timed_endpoints,13308
-afq_link,wire_length_um,104430
+afq_link,power_mw,21.412
+afq_link,setup_slack_ns,0.067472
+afq_link,synth_cells,10173
+afq_link,timed_endpoints,13328
+afq_link,wire_length_um,104186
 afq_top,bench_ack_to_release_cycles,12
-afq_top,bench_cycles,1949
-afq_top,bench_expired_hold_cycles,2058
-afq_top,bench_expiry_after_last_ack_cycles,1831
+afq_top,bench_cycles,37239
+afq_top,bench_expired_hold_cycles,2060
+afq_top,bench_expiry_after_last_ack_cycles,1826
 afq_top,bench_far_credit_after_return,64
 afq_top,bench_far_end_peak_unacked_flits,501
 afq_top,bench_far_held_peak_occupancy,64
@@ -47,22 +47,18 @@ afq_top,bench_neighbour_release_after_expiry_cycles,16
 afq_top,bench_new_ack_to_release_cycles,12
 afq_top,bench_peak_unacked_flits,501
 afq_top,bench_release_per_cycle,1
-afq_top,bench_release_wait_cycles,755
+afq_top,bench_release_wait_cycles,745
 afq_top,bench_restart_credit_vc0,96
 afq_top,bench_restart_credit_vc1,80
 afq_top,bench_restart_credit_vc2,72
 afq_top,bench_restart_credit_vc3,100
 afq_top,bench_write_hold_cycles,4104
-afq_top,cell_area_um2,9216.44
+afq_top,cell_area_um2,10134
 afq_top,core_area_um2,91445.8
 afq_top,die_area_um2,97081.8
-afq_top,excepted_endpoints,20
-afq_top,exceptions,5
-afq_top,hold_slack_ns,0.008117
-afq_top,max_delays_ns,2.727
+afq_top,hold_slack_ns,0.012268
 afq_top,period_ns,0.909
-afq_top,power_mw,205.555
-afq_top,setup_slack_ns,0.019091
-afq_top,synth_cells,47968
-afq_top,timed_endpoints,42190
-afq_top,wire_length_um,796395
+afq_top,power_mw,122.834
+afq_top,setup_slack_ns,0.046583
+afq_top,synth_cells,55791
+afq_top,wire_length_um,868193
