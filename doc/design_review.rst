@@ -303,56 +303,82 @@ assertion or the flow check that covers the row.
      - ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` reprogrammed while their counts run, and
        ``FENCE_TIMEOUT`` values below the eight-cycle lead of the expiry hold, are not defined.
      - low
-     - Open in the interface document.
-     - none
+     - Stated in the interface document, Fence tracker and Hold queue. A new ``HEAD_WAIT`` or
+       ``FENCE_TIMEOUT`` acts on the running count from the cycle after the write (``FENCE_TIMEOUT``
+       only outside a quarantine), and ``FENCE_TIMEOUT`` must be 0 or at least 9, while a lowered
+       value just above the running count stays open as R50.
+     - reading of ``rtl/afq_fence_tracker.sv`` (periods, expiry hold), ``rtl/afq_hold_queue.sv`` (head
+       wait) and ``rtl/afq_distributor.sv`` (write hold to ``ready``); ``review_timeout_change``
    * - R40
      - ``ACK_LIFETIME`` counts ``cfg_clk`` cycles and ``FENCE_TIMEOUT`` core cycles. Both defaults
        come to 16,384 core cycles, while the rule asks for ``FENCE_TIMEOUT`` to be the longer, and
        ``ACK_LIFETIME`` of 0 is not defined.
      - low
-     - Open in the interface document.
-     - none
+     - Stated in the interface document, Registers. For a longest acknowledgment time of *T* core
+       cycles, ``FENCE_TIMEOUT`` must be at least *T* + 4 and ``ACK_LIFETIME`` at least *T* / 2
+       ``cfg_clk`` cycles, so the reset values suit *T* up to 16,380, and ``ACK_LIFETIME`` at 0 turns
+       the holds after a core reset off.
+     - reading of ``rtl/afq_fence_tracker.sv`` (expiry) and ``rtl/afq_cfg_regs.sv`` (holds after a core
+       reset); ``lost_acks`` (expiry 1,827 cycles after the last acknowledgment, ``FENCE_TIMEOUT``
+       1,024)
    * - R41
      - A core reset returns ``HEAD_WAIT``, ``FENCE_TIMEOUT`` and ``REPLAY_TIMEOUT`` to their
        defaults while ``ACK_LIFETIME`` is kept; software must write them again.
      - low
-     - Open in the interface document.
-     - none
+     - Stated in the interface document, Registers and Reset behaviour. Software writes
+       ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` again after every core reset, once a
+       ``core_clk`` access completes with OKAY, and a smaller ``FENCE_TIMEOUT`` *V* is safe if it
+       reaches the core within *V* - 10 cycles of the end of the reset.
+     - reading of ``rtl/afq_core_regs.sv`` (register reset values) and ``rtl/afq_fence_tracker.sv``
+       (the first period starts with the core)
    * - R42
      - Whether expired entries count in ``LOST_ENTRIES`` and ``STATUS[14:8]`` is not stated.
      - low
-     - Partly stated: a written-off entry counts in ``STATUS[14:8]`` until it is freed. Whether
-       ``LOST_ENTRIES`` counts expired entries is still not stated.
-     - none
+     - Stated in the interface document, Reset behaviour and Registers. ``LOST_ENTRIES`` adds every
+       entry in use when a core reset begins, as ``STATUS[14:8]`` counts them, so expired entries
+       not yet freed are included.
+     - reading of ``rtl/afq_cfg_regs.sv`` (core reset monitor) and ``rtl/afq_fence_tracker.sv``
+       (used count)
    * - R43
      - An acknowledgment tag naming an entry from 48 to 127 has no stated outcome.
      - low
-     - Open in the interface document.
-     - none
+     - Stated in the interface document, Fence tracker. An acknowledgment whose ``tag[6:0]`` is 48 or
+       more names no entry, is dropped and counted in ``DROPPED_ACKS``, and changes no count.
+     - reading of ``rtl/afq_fence_tracker.sv`` (acknowledgment decode)
    * - R44
      - A register reset alone: whether the ``ACK_LIFETIME`` count runs and an abandoned AXI write
        to a core register takes effect is not stated.
      - low
-     - Open in the interface document.
-     - none
+     - Stated in the interface document, Reset behaviour. The ``ACK_LIFETIME`` count runs on through
+       a register reset alone, and a write whose handshake completed is lost only when the reset
+       takes the slave at that edge, or at the next one for a ``core_clk`` register.
+     - reading of ``rtl/afq_cfg_regs.sv`` and ``rtl/afq_core_regs.sv`` (bridge)
    * - R45
      - The specification releases an atomic once no write accepted before it is outstanding, while
        the interface document lets it wait for later writes to its peer.
      - low
-     - Open. The specification must follow the interface document.
-     - none
+     - Stated in the specification, Data flow. The head waits for the count of the entry it was
+       fenced on, which may include later writes to its peer, as the interface document's Ordering
+       section says.
+     - ``write_stream`` (an atomic fenced behind a stream of later writes leaves only at the
+       head-wait bound)
    * - R46
      - ``CORE_RESETS`` saturates at 0xFFFF; the epoch and session base must keep advancing on
        their own.
      - low
-     - Open in the interface document.
-     - none
+     - Stated in the interface document, Registers and Reset behaviour. ``EPOCH[0]`` flips and
+       ``EPOCH[2:1]`` advances at every core reset, also after ``CORE_RESETS`` has stopped at
+       0xFFFF.
+     - reading of ``rtl/afq_cfg_regs.sv`` (epoch and reset count)
    * - R47
      - A discarded atomic gives the fabric no signal of its own; only ``DISCARDED_ATOMICS`` counts
        it.
      - low
-     - Open in the integration notes.
-     - none
+     - Stated in the integration notes, Known weaknesses. A discarded atomic is never sent and its
+       requester gets no response, so the chip's error handling reads ``DISCARDED_ATOMICS`` and
+       ``EXPIRED_ENTRIES`` after any reset of a far end and times out the requests itself.
+     - ``lost_acks`` (``DISCARDED_ATOMICS`` against the bench's count); reading of
+       ``rtl/afq_hold_queue.sv`` (discard)
    * - R48
      - The ``ACK_LIFETIME`` hold counts from "the previous core reset", which can be read as the
        start or the end of either reset, and writes are still accepted for a few cycles after
@@ -365,8 +391,12 @@ assertion or the flow check that covers the row.
        acknowledgment lost, the head leaves only at expiry, up to twice ``FENCE_TIMEOUT`` later, with
        every lane's writes held meanwhile.
      - low
-     - Open in the interface document.
-     - none
+     - Stated in the interface document, Hold queue. With an acknowledgment lost, the head leaves only
+       when its entry expires, up to twice ``FENCE_TIMEOUT`` after the entry's last acknowledgment,
+       and the quarantine then holds writes on every lane for two more periods.
+     - ``lost_acks`` (expiry 1,827 cycles after the last acknowledgment, then ``ready[0]`` low for
+       2,060 cycles, ``FENCE_TIMEOUT`` 1,024); reading of ``rtl/afq_hold_queue.sv`` (head wait,
+       discard)
    * - R50
      - ``FENCE_TIMEOUT`` lowered in mid-period to just above the running count ends the period in
        fewer cycles than the hold before a boundary needs to stop the lanes, so a write can meet an
@@ -387,5 +417,8 @@ assertion or the flow check that covers the row.
      - The interface document says the hold before a boundary ends at the boundary when an
        acknowledgment saved the entry; the design ends it two cycles after that acknowledgment.
      - low
-     - Open in the interface document; the design's timing is the safe one.
-     - ``model/pipeline.m`` follows the design
+     - Stated in the interface document, Fence tracker. The hold ends two cycles after the tracker
+       takes the acknowledgment that saves the last entry at risk, and ``ready[0]`` rises 7 cycles
+       after it arrives at ``link<j>_rx``, which can be before the boundary.
+     - reading of ``rtl/afq_fence_tracker.sv`` (expiry hold) and ``rtl/afq_distributor.sv``;
+       ``model/pipeline.m`` follows the design

@@ -273,9 +273,10 @@ Registers to program
 --------------------
 
 - ``RX_SIZE_VC<v>`` to the fabric's receive buffer of each virtual channel.
-- ``FENCE_TIMEOUT`` and ``ACK_LIFETIME`` above the longest time in which a write can be
-  acknowledged across the system (``ACK_LIFETIME`` counts ``cfg_clk`` cycles). Below it, late
-  acknowledgments are dropped and atomics are discarded that would have been released.
+- ``FENCE_TIMEOUT`` and ``ACK_LIFETIME`` from the longest time in which a write can be
+  acknowledged across the system, as the interface document, Registers, gives them
+  (``ACK_LIFETIME`` counts ``cfg_clk`` cycles). Below it, late acknowledgments are dropped and
+  atomics are discarded that would have been released.
 - ``HEAD_WAIT`` bounds how long a stream of writes can hold an atomic. Lower values release atomics
   sooner and stall writes more often.
 - ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` are ``core_clk`` registers, which a core
@@ -288,7 +289,8 @@ Known weaknesses
 ----------------
 
 Rows R29 to R34 of the design review were fixed after a third review of the plan. R36, R50 and R51
-are open, and R20 is a limit that its fix leaves, shown by the protocol model.
+are open. R20 is a limit that its fix leaves, shown by the protocol model, and R47 a limit of
+the design as it stands.
 
 =====  ==========================================================  ==========================================================
 Row    Weakness                                                    Consequence for the chip
@@ -300,6 +302,11 @@ R36    A core reset in the few cycles between an atomic leaving    Software must
        its queue and entering the retransmit buffer loses it,      reset as lost, whatever ``LOST_ATOMICS`` and
        and no counter counts it (test ``review_reset_inflight``    ``LOST_FLITS`` say.
        fails).
+R47    A discarded atomic is never sent and gives the fabric no    Its requester waits for a response that never comes. The
+       signal of its own. Only ``DISCARDED_ATOMICS`` counts it.    chip's error handling must read ``DISCARDED_ATOMICS`` and
+                                                                   ``EXPIRED_ENTRIES`` after any reset of a far end, before
+                                                                   the next core reset clears them, and time out the
+                                                                   requests itself.
 R50    ``FENCE_TIMEOUT`` lowered in mid-period can end a period    Software must write ``FENCE_TIMEOUT`` only before traffic
        before the hold ahead of a boundary stops the lanes, so a   starts, or with no write outstanding.
        write can meet an expiring entry (protocol model, on the
@@ -308,6 +315,5 @@ R51    Three or more atomics entering one queue while it releases  A run of rele
        a run miss one release cycle.                               cycle that the interface document gives.
 =====  ==========================================================  ==========================================================
 
-A discarded atomic (``DISCARDED_ATOMICS``) was fenced on an entry whose acknowledgments were lost,
-so a write to its peer accepted before it may never have arrived. The fabric gets no signal of its
-own for it (R47).
+A discarded atomic was fenced on an entry whose acknowledgments were lost, so a write to its peer
+accepted before it may never have arrived.

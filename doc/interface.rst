@@ -284,13 +284,15 @@ Ordering
 Fence tracker
 ~~~~~~~~~~~~~
 
-The tracker holds ``FENCE_ENTRIES`` entries, each a peer and a 12-bit count of writes outstanding.
-A write to a peer with no entry takes a free entry. Two or more writes to one new peer in one cycle
+The tracker holds ``FENCE_ENTRIES`` entries, each a peer and a 12-bit count of writes outstanding. A
+write to a peer with no entry takes a free entry. Two or more writes to one new peer in one cycle
 share one entry. An acknowledgment decrements the entry that its tag names. An acknowledgment is
-dropped and counted in ``DROPPED_ACKS`` when its epoch bit is not the current epoch or when it names
-an entry that is free. An entry becomes free when its count and the writes still in its pipeline are
-both zero. Up to eight acknowledgments (two on each link) and four writes meet on the tracker in one
-cycle; their order inside the cycle does not matter, because a count only moves by their sum.
+dropped and counted in ``DROPPED_ACKS`` when its epoch bit is not the current epoch, when it names
+an entry that is free, or when ``tag[6:0]`` is 48 (``FENCE_ENTRIES``) or more and so names no entry.
+The last can only come from a far end's fault and changes no count. An entry becomes free when its
+count and the writes still in its pipeline are both zero. Up to eight acknowledgments (two on each
+link) and four writes meet on the tracker in one cycle; their order inside the cycle does not
+matter, because a count only moves by their sum.
 
 An atomic is fenced on an entry when, in the cycle in which the atomic is accepted, the entry holds
 its peer and is not written off in or before that cycle (see below), or when a write to its peer on
@@ -310,12 +312,11 @@ An expired entry is first in quarantine. It keeps its peer and counts nothing, a
 naming it are dropped and counted in ``DROPPED_ACKS``. While any entry is in quarantine,
 ``ready[0]`` is low on every lane, so no write is accepted and no entry is taken. The same hold
 starts eight cycles before a boundary at which an entry can expire, so that no write in the pipeline
-meets the entry as it expires. It ends at the boundary if an acknowledgment saved the entry. The
-quarantine ends at the second period boundary after the expiry. A value written to
-``FENCE_TIMEOUT`` takes effect only in a cycle in which no entry is in quarantine, so the quarantine
-lasts two full periods of the length in force when the entry expired, whatever is written
-meanwhile. ``FENCE_TIMEOUT`` must be longer than the longest time an acknowledgment can take, so
-that no late acknowledgment can arrive after the quarantine.
+meets the entry as it expires. An acknowledgment taken by the tracker up to the boundary cycle
+saves its entry, and the hold ends two cycles after the tracker takes the acknowledgment that saves
+the last entry at risk, so it can end before the boundary. At the ports ``ready[0]`` rises again 7
+cycles after that acknowledgment arrives at ``link<j>_rx``. The quarantine ends at the second
+period boundary after the expiry.
 
 At most 16 cycles after its quarantine ends, when the tracker's sweep (one queue per cycle, in turn)
 reaches its queue (``peer[3:0]``), the entry is written off. Its lost writes then hold nothing more.
@@ -324,6 +325,29 @@ keeps its peer, and acknowledgments naming it are still dropped. It is freed onc
 its queue accepted from the cycle in which the entry was taken to the cycle before it was written
 off has left the queue. Until then it counts in ``STATUS[14:8]``. A written-off entry holds no
 write, however long its queue waits for a VC1 credit.
+
+A value written to ``FENCE_TIMEOUT`` reaches the tracker in the cycle after the register changes,
+or, if an entry is in quarantine then, in the cycle after the last quarantine ends. The quarantine
+therefore lasts two full periods of the length in force when the entry expired, whatever is written
+meanwhile. The running period keeps its count and ages are kept:
+
+- A larger value lengthens the running period, and its window opens eight cycles before the new
+  boundary.
+- A smaller value that the count has already passed ends the period at once without a boundary, and
+  a new period starts. A smaller value just above the count can bring a boundary with less than the
+  eight-cycle lead, which the design does not guard against (the design review, row R50). Software
+  therefore lowers ``FENCE_TIMEOUT`` only while no write is outstanding.
+- 0 stops the count and the boundaries. A later value above 0 starts a new period from 0, and an
+  entry that had passed one boundary expires at the end of that period unless an acknowledgment
+  comes first.
+
+``FENCE_TIMEOUT`` must be 0 or at least 9. From 1 to 8 the window spans the whole period, so
+``ready[0]`` falls only four cycles after the boundary at which an entry comes at risk, and below 5 a
+write can still be looked up in or after the cycle in which the entry expires. Such values are
+shorter than the block's own path of a write to its link and of the acknowledgment back to the
+tracker, so they also break the rule that ``FENCE_TIMEOUT`` covers the longest acknowledgment time
+(Registers). That rule keeps an entry from expiring while its acknowledgments still come and any
+late acknowledgment from arriving after the quarantine.
 
 Hold queue
 ~~~~~~~~~~
@@ -341,8 +365,17 @@ head becomes eligible or leaves. An eligible head that waits only for a VC1 cred
 while its link is down, is not counted. Once the count reaches ``HEAD_WAIT``, ``ready[0]`` is low on
 every lane until that head is eligible or has left its queue. Its peer's count then drains by the
 acknowledgments of writes already accepted, so the hold ends within the longest acknowledgment
-time, or at the expiry of the entry when an acknowledgment was lost. ``HEAD_WAIT`` at 0 turns the
-limit off.
+time. When an acknowledgment of its peer was lost, the head waits until its entry expires, between
+``FENCE_TIMEOUT`` and twice that after the entry's last acknowledgment, and is then discarded
+(below). The quarantine then keeps ``ready[0]`` low for two more periods and up to 16 cycles (Fence
+tracker), so writes on every lane can stop until four times ``FENCE_TIMEOUT`` and some 20 cycles
+after that last acknowledgment. ``HEAD_WAIT`` at 0 turns the limit off.
+
+A value written to ``HEAD_WAIT`` takes effect in the cycle after the register changes, against
+each head's running count, which a write does not restart. A head whose count has already reached
+the new value holds ``ready[0]`` at once, and a value above the count, or 0, ends a hold at once.
+The count runs while ``HEAD_WAIT`` is 0 too, so writing a value above 0 can hold ``ready[0]`` at
+once.
 
 A head fenced on an entry that has expired, and which has not seen the count of that entry at zero,
 is not released but discarded, without a VC1 credit, and counted in ``DISCARDED_ATOMICS``. A write
@@ -382,49 +415,79 @@ register while the core is in reset completes with SLVERR (``2'b10``). An addres
 completes with DECERR (``2'b11``); a write there changes nothing and a read returns 0. Writes to
 read-only registers complete with OKAY and change nothing. ``wstrb`` selects the bytes written.
 
-=========  ====================  ======  ========  ===========  ===============================================
-Address    Name                  Domain  Access    Reset        Fields
-=========  ====================  ======  ========  ===========  ===============================================
-``0x000``  ``ID``                cfg     RO        0x4146_5101  block identifier
-``0x004``  ``SCRATCH``           cfg     RW        0            ``[31:0]``
-``0x010``  ``RX_SIZE_VC0``       cfg     RW        64           ``[9:0]`` receive buffer size of VC0, each link
-``0x014``  ``RX_SIZE_VC1``       cfg     RW        64           ``[9:0]``
-``0x018``  ``RX_SIZE_VC2``       cfg     RW        64           ``[9:0]``
-``0x01C``  ``RX_SIZE_VC3``       cfg     RW        64           ``[9:0]``
-``0x020``  ``EPOCH``             cfg     RO        0            ``[0]`` reset epoch, flips at each core reset;
-                                                                ``[2:1]`` core resets modulo 4; ``[3]``
-                                                                ``ready[0]`` held low after a core reset;
-                                                                ``[4]`` ``ready[1]`` held low after a core
-                                                                reset
-``0x024``  ``CORE_RESETS``       cfg     RO        0            ``[15:0]`` core resets seen, saturating
-``0x028``  ``LOST_FLITS``        cfg     RO        0            ``[15:0]`` unacknowledged flits lost at core
-                                                                resets, all links, saturating
-``0x02C``  ``LOST_ENTRIES``      cfg     RO        0            ``[15:0]`` tracker entries in use lost
-``0x030``  ``LOST_ATOMICS``      cfg     RO        0            ``[15:0]`` hold-queue atomics lost
-``0x034``  ``ACK_LIFETIME``      cfg     RW        8192         ``[15:0]`` longest acknowledgment time, in
-                                                                ``cfg_clk`` cycles, and the length of the
-                                                                holds after a core reset
-``0x100``  ``REPLAY_TIMEOUT``    core    RW        256          ``[11:0]`` replay timeout in cycles, 0 off
-``0x104``  ``STATUS``            core    RO        0            ``[3:0]`` link *i* UP; ``[14:8]`` tracker
-                                                                entries in use; ``[26:16]`` atomics held;
-                                                                ``[27]`` a head has waited ``HEAD_WAIT``;
-                                                                ``[28]`` an entry is in quarantine
-``0x108``  ``DROPPED_ACKS``      core    RO        0            ``[15:0]`` saturating
-``0x10C``  ``HEAD_WAIT``         core    RW        4096         ``[15:0]`` longest wait of a queue head for its
-                                                                writes before writes are held, in cycles,
-                                                                0 off
-``0x110``  ``LINK<i>_CRC``       core    RO        0            at ``0x110 + 16i``: ``[15:0]`` CRC errors
-``0x114``  ``LINK<i>_NAKS``      core    RO        0            at ``0x114 + 16i``: ``[15:0]`` NAKs sent
-``0x118``  ``LINK<i>_REPLAYS``   core    RO        0            at ``0x118 + 16i``: ``[15:0]`` replays on NAK
-``0x11C``  ``LINK<i>_TIMEOUTS``  core    RO        0            at ``0x11C + 16i``: ``[15:0]`` replays on timeout
-``0x150``  ``FENCE_TIMEOUT``     core    RW        16384        ``[15:0]`` period of the tracker's expiry, in
-                                                                cycles, 0 off; taken while no entry is
-                                                                in quarantine
-``0x154``  ``EXPIRED_ENTRIES``   core    RO        0            ``[15:0]`` tracker entries expired
-``0x158``  ``DISCARDED_ATOMICS`` core    RO        0            ``[15:0]`` atomics discarded at a queue head
-=========  ====================  ======  ========  ===========  ===============================================
+=========  ======================  ======  ========  ===========  ===============================================
+Address    Name                    Domain  Access    Reset        Fields
+=========  ======================  ======  ========  ===========  ===============================================
+``0x000``  ``ID``                  cfg     RO        0x4146_5101  block identifier
+``0x004``  ``SCRATCH``             cfg     RW        0            ``[31:0]``
+``0x010``  ``RX_SIZE_VC0``         cfg     RW        64           ``[9:0]`` receive buffer size of VC0, each link
+``0x014``  ``RX_SIZE_VC1``         cfg     RW        64           ``[9:0]``
+``0x018``  ``RX_SIZE_VC2``         cfg     RW        64           ``[9:0]``
+``0x01C``  ``RX_SIZE_VC3``         cfg     RW        64           ``[9:0]``
+``0x020``  ``EPOCH``               cfg     RO        0            ``[0]`` reset epoch, flips at each core reset;
+                                                                  ``[2:1]`` core resets modulo 4; ``[3]``
+                                                                  ``ready[0]`` held low after a core reset;
+                                                                  ``[4]`` ``ready[1]`` held low after a core
+                                                                  reset
+``0x024``  ``CORE_RESETS``         cfg     RO        0            ``[15:0]`` core resets seen, saturating;
+                                                                  ``EPOCH`` advances on past 0xFFFF
+``0x028``  ``LOST_FLITS``          cfg     RO        0            ``[15:0]`` unacknowledged flits lost at core
+                                                                  resets, all links, saturating
+``0x02C``  ``LOST_ENTRIES``        cfg     RO        0            ``[15:0]`` tracker entries in use lost,
+                                                                  expired ones not yet freed included
+``0x030``  ``LOST_ATOMICS``        cfg     RO        0            ``[15:0]`` hold-queue atomics lost
+``0x034``  ``ACK_LIFETIME``        cfg     RW        8192         ``[15:0]`` longest acknowledgment time, in
+                                                                  ``cfg_clk`` cycles, and the length of the
+                                                                  holds after a core reset
+``0x100``  ``REPLAY_TIMEOUT``      core    RW        256          ``[11:0]`` replay timeout in cycles, 0 off
+``0x104``  ``STATUS``              core    RO        0            ``[3:0]`` link *i* UP; ``[14:8]`` tracker
+                                                                  entries in use; ``[26:16]`` atomics held;
+                                                                  ``[27]`` a head has waited ``HEAD_WAIT``;
+                                                                  ``[28]`` an entry is in quarantine
+``0x108``  ``DROPPED_ACKS``        core    RO        0            ``[15:0]`` saturating
+``0x10C``  ``HEAD_WAIT``           core    RW        4096         ``[15:0]`` longest wait of a queue head for its
+                                                                  writes before writes are held, in cycles,
+                                                                  0 off
+``0x110``  ``LINK<i>_CRC``         core    RO        0            at ``0x110 + 16i``: ``[15:0]`` CRC errors
+``0x114``  ``LINK<i>_NAKS``        core    RO        0            at ``0x114 + 16i``: ``[15:0]`` NAKs sent
+``0x118``  ``LINK<i>_REPLAYS``     core    RO        0            at ``0x118 + 16i``: ``[15:0]`` replays on NAK
+``0x11C``  ``LINK<i>_TIMEOUTS``    core    RO        0            at ``0x11C + 16i``: ``[15:0]`` replays on timeout
+``0x150``  ``FENCE_TIMEOUT``       core    RW        16384        ``[15:0]`` period of the tracker's expiry, in
+                                                                  cycles, 0 off; taken while no entry is
+                                                                  in quarantine
+``0x154``  ``EXPIRED_ENTRIES``     core    RO        0            ``[15:0]`` tracker entries expired
+``0x158``  ``DISCARDED_ATOMICS``   core    RO        0            ``[15:0]`` atomics discarded at a queue head
+=========  ======================  ======  ========  ===========  ===============================================
 
-All counters saturate at their all-ones value.
+All counters saturate at their all-ones value. ``CORE_RESETS`` stops at 0xFFFF, but ``EPOCH[0]``
+still flips and ``EPOCH[2:1]`` still advances at every core reset, so the epoch and the session
+count never stop.
+
+``ACK_LIFETIME`` counts ``cfg_clk`` cycles, two core cycles each, and every other time is in core
+cycles. Both it and ``FENCE_TIMEOUT`` bound the longest acknowledgment time *T*, counted from the
+edge at which a lane accepts a write to the edge at which its acknowledgment arrives at
+``link<j>_rx``. Software must program:
+
+- ``FENCE_TIMEOUT`` of at least *T* + 4, the four cycles for the block's own pipeline at both
+  ends. An entry then never goes a full period without an acknowledgment while its writes are still
+  being acknowledged.
+- ``ACK_LIFETIME`` of at least *T* / 2, rounded up, so that the holds after a core reset outlast
+  the acknowledgments of writes accepted before it.
+
+The reset values (16,384 and 8,192) suit *T* up to 16,380 core cycles (14.9 us). The two bounds are
+independent, and ``FENCE_TIMEOUT`` need not exceed twice ``ACK_LIFETIME``. For *T* above 65,531
+cycles ``FENCE_TIMEOUT`` must be 0, and lost acknowledgments then hold their peer's atomics until
+the next core reset. ``ACK_LIFETIME`` at 0 turns off the holds after a core reset and the test for a
+close reset: a reset then holds neither ready and never counts as close. It is safe only when no
+acknowledgment can be on its way, as after a power-on of the whole system.
+
+A core reset returns ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` to their reset values,
+while the ``cfg_clk`` registers keep theirs. The reset values are in force from the end of the core
+reset until software writes the registers again, which it must do after every core reset, once an
+access to a ``core_clk`` register completes with OKAY. The tracker's first period starts when the
+core reset ends, so a value *V* of ``FENCE_TIMEOUT`` below the reset value is safe if it reaches the
+core within *V* - 10 cycles of that. Written later, with writes outstanding, it can cut the lead
+before a boundary (Fence tracker). A larger value is safe at any time.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -450,7 +513,11 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
     answers ``core_clk`` registers with SLVERR.
   - The tracker, the hold queue, the retransmit buffers and all link state are cleared.
     ``CORE_RESETS`` counts the reset. ``LOST_FLITS``, ``LOST_ENTRIES`` and ``LOST_ATOMICS`` add what
-    was held when the reset began. ``EPOCH`` flips.
+    was held when the reset began. ``LOST_ENTRIES`` adds every entry in use, as ``STATUS[14:8]``
+    counts them, so an expired entry counts there as well as in ``EXPIRED_ENTRIES`` if it had not
+    been freed. ``EPOCH`` flips, also once ``CORE_RESETS`` has saturated.
+  - ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` return to their reset values, and
+    software must write them again (Registers).
   - After the reset ends every link starts with the INIT exchange. The core takes the epoch from
     ``EPOCH`` when its reset ends and keeps it until the next core reset, so acknowledgments of
     writes tagged before the reset are dropped.
@@ -458,21 +525,31 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
     ``cfg_clk`` cycles after the reset began. Until then, once the reset has ended, the block
     holds these ready outputs low on every lane:
 
-    - ``ready[1]`` if tracker entries were in use when the reset began (``EPOCH[4]``). The tracker
-      no longer counts those writes, so an atomic accepted meanwhile could leave ahead of them.
+    - ``ready[1]`` if tracker entries were in use when the reset began (``EPOCH[4]``), expired
+      entries included. The tracker no longer counts those writes, so an atomic accepted meanwhile
+      could leave ahead of them.
     - ``ready[0]`` if the reset began less than ``ACK_LIFETIME`` cycles after the previous core
       reset began (``EPOCH[3]``). The epoch is one bit, so two core resets bring it back, and a new
       write could otherwise carry the epoch and entry that a late acknowledgment names.
 
     A core reset that begins during a hold keeps it and extends it to ``ACK_LIFETIME`` after its
     own start. The time is counted in the ``cfg_clk`` domain, which the core reset does not clear.
+    With ``ACK_LIFETIME`` at 0 neither hold is set.
   - The far end of each link sees INIT and restarts too. Flits in flight on the link are lost.
   - Integration rules: ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, and the
     fabric must have drained its receive buffers before ``core_rst_n`` is released.
 
 Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
   - The AXI slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and ``rvalid``
-    low. A transaction in progress is abandoned.
+    low. A transaction in progress is abandoned, with no response.
+  - The reset takes the slave at the third ``cfg_clk`` edge after the one that first samples
+    ``cfg_rst_n`` low. A write whose handshake (``awready`` with ``wready``) completes at that edge
+    is lost. A write to a ``core_clk`` register is passed to the core at the edge after its
+    handshake, so it is also lost when the handshake came one edge earlier. Every other write whose
+    handshake had completed takes effect, whether or not its response came. Software reads back a
+    register that it was writing when the reset came.
+  - The count of ``ACK_LIFETIME`` since the last core reset runs on, so a hold after a core reset
+    ends at its time.
   - ``SCRATCH`` and the loss counters return to their reset values. ``EPOCH``, ``CORE_RESETS``,
     ``RX_SIZE_VC<v>``, ``ACK_LIFETIME`` and the holds after a core reset keep their values, because
     the running core depends on them: the epoch and the session count must keep advancing from the
@@ -522,8 +599,8 @@ by a new write in adjacent or equal cycles        in its pipeline; it is never f
 Entry freed and taken by another peer             Allowed once its count and pipeline are zero, or once
                                                   an expired entry is written off and freed; a later
                                                   acknowledgment naming it for the old peer cannot exist.
-Acknowledgment naming a free entry or the         Dropped and counted in ``DROPPED_ACKS``.
-other epoch
+Acknowledgment naming a free entry, the other     Dropped and counted in ``DROPPED_ACKS``.
+epoch or an entry of 48 or more
 Tracker full (fewer than four free entries)       ``ready[0]`` low on every lane. Acknowledgments still
                                                   flow on VC3 and still free entries.
 Count near 4095                                   ``ready[0]`` low on every lane until acknowledgments

@@ -58,7 +58,9 @@ number, and registers the received flit, its acknowledgment slots and its status
 Acknowledgments go to the tracker, the other flits to the fabric's receive ports.
 
 The fence tracker decrements counts by acknowledgment tag. The hold queue releases the head of a
-queue once its peer has no write outstanding that was accepted before it, on the link ``peer mod 4``.
+queue on the link ``peer mod 4`` once the tracker entry it was fenced on reads zero. That entry also
+counts writes to the peer accepted after the atomic, so the head may wait for them too (interface
+document, Ordering).
 
 Pipelines
 ~~~~~~~~~
