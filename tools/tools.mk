@@ -77,7 +77,8 @@ build/afq_link/eq/pass: build/afq_link/eq.inputs.sha
 POPPY ?= poppy
 BENCH_TESTS := workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
   cfg_reset registers replay_stream write_stream far_held lost_acks cfg_reset_epoch double_reset \
-  release_gaps init_echo replay_single tracker_refill hold_walk reset_fill held_flits
+  release_gaps init_echo replay_single tracker_refill hold_walk reset_fill held_flits both_resets_next_count \
+  written_off_window nak_nothing_unacked expiry_off
 
 .PHONY: bench-poppy
 bench-poppy:
