@@ -54,11 +54,11 @@
       "+test=release_burst,release_gaps",
       "+test=latency",
       "+test=link_errors,replay_single",
-      "+test=credit_one,init_echo",
+      "+test=credit_one,init_echo,nak_nothing_unacked",
       "+test=full,tracker_refill",
       "+test=saturate",
       "+test=same_peer,double_reset",
-      "+test=core_reset",
+      "+test=both_resets_next_count,core_reset",
       "+test=cfg_reset,cfg_reset_epoch",
       "+test=registers,far_held",
       "+test=replay_stream,write_stream,lost_acks"

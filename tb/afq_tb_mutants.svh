@@ -1,0 +1,344 @@
+  // BOTH RESETS IN THE SESSION THAT EPOCH GIVES
+  // Core resets alone bring every link to session 0, the session that a reset of both domains
+  // gives again. The link must then take count 1 instead, also after it has run before, and show
+  // it from the twelfth cycle of the reset.
+  task automatic mutants_session_zero(string where);
+    int pulses;
+    bit at_zero;
+    pulses = 0;
+    at_zero = 1'b0;
+    while (!at_zero) begin
+      at_zero = 1'b1;
+      for (int i = 0; i < 4; i++) if (afq_ref_model::core_session[i] !== 3'd0 || block_session[i] !== 3'd0) at_zero = 1'b0;
+      if (at_zero) break;
+      if (++pulses > 6) fail($sformatf("%s: links not in session 0 after %0d core resets", where, pulses - 1));
+      core_reset_pulse(10, 0);
+      wait_links_up(where);
+      check_sessions(where);
+    end
+    $display("%s: every link in session 0 after %0d core resets", where, pulses);
+
+    // close core resets hold the lanes; no acknowledgment is on its way
+    reg_write(afq_ref_model::ADDR_ACK_LIFETIME, 32'd0);
+    reg_write(afq_ref_model::ADDR_ACK_LIFETIME, 32'(afq_ref_model::ACK_LIFETIME_RESET));
+  endtask
+
+  task automatic mutants_both_resets(string where, bit register_first);
+    session_t shown;
+    session_t expected;
+    int inits_before[4];
+    int waited;
+    bit all_up;
+    mutants_session_zero(where);
+    for (int i = 0; i < 4; i++) inits_before[i] = far_init_count[i];
+
+    review_both_assert(register_first);
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      shown = session_of(link_tx_hdr[i]);
+      expected = afq_ref_model::next_session(i);
+      $display("%s: link %0d held session %0d and sends INIT of session %0d in the reset", where, i,
+               afq_ref_model::held_session[i], shown);
+      if (shown !== expected)
+        fail($sformatf("%s: link %0d sends INIT of session %0d in a reset of both domains; it held session %0d when the reset began and EPOCH gives it again, so it must take %0d",
+                       where, i, shown, afq_ref_model::held_session[i], expected));
+    end
+    review_both_release();
+
+    waited = 0;
+    all_up = 1'b0;
+    while (!all_up) begin
+      wait_cycles(1);
+      if (++waited > 200) fail($sformatf("%s: links not UP 200 cycles after both resets", where));
+      all_up = 1'b1;
+      for (int i = 0; i < 4; i++)
+        if (far_state[i] != 2 || far_init_count[i] == inits_before[i] || fab_req_ready[i] === 4'd0) all_up = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (far_init_count[i] - inits_before[i] != 1)
+        fail($sformatf("%s: far end %0d restarted %0d times for one reset", where, i, far_init_count[i] - inits_before[i]));
+      far_restarts_allowed[i] = 0;
+    end
+    check_sessions(where);
+    reg_check(afq_ref_model::ADDR_EPOCH);
+    reg_check(afq_ref_model::ADDR_CORE_RESETS);
+  endtask
+
+  task automatic test_both_resets_next_count();
+    bring_up();
+    mutants_both_resets("both_resets_next_count, both from one edge", 1'b0);
+    mutants_both_resets("both_resets_next_count, register reset holding a core reset", 1'b1);
+    reg_write(afq_ref_model::ADDR_ACK_LIFETIME, 32'd0);
+    reg_write(afq_ref_model::ADDR_ACK_LIFETIME, 32'(afq_ref_model::ACK_LIFETIME_RESET));
+    for (int i = 0; i < 4; i++) fab_send_pct[i] = 60;
+    wait_cycles(200);
+    drain("both_resets_next_count");
+  endtask
+
+  // ATOMICS IN THE WINDOW OF A WRITTEN-OFF ENTRY
+  // Queue 5 holds an atomic with no write before it, which waits for a VC1 credit of link 1, and
+  // behind it two atomics fenced on peer 37's entry, whose write is lost. The entry expires and is
+  // written off while the head still waits. Both atomics must then be discarded, the second one on
+  // the lookup made behind the head once the head has left.
+  task automatic test_written_off_window();
+    int fence_timeout;
+    int link;
+    int queue;
+    int peer;
+    int unsigned filler;
+    int unsigned head;
+    int unsigned lost_write;
+    int unsigned fenced[2];
+    flit_t flit;
+    longint taken;
+    longint opened;
+    logic [31:0] value;
+    int waited;
+    fence_timeout = 256;
+    link = 1;
+    queue = 5;
+    peer = queue + 16 * 2;
+    // The far end takes its sizes only as it enters INIT, which a test after another has already done.
+    far_size[link][ATOMIC] = 1;
+    far_power_on_request[link] = 1'b1;
+    wait_cycles(2);
+    bring_up();
+    watchdog_cycles = 8000;
+    reg_write(afq_ref_model::ADDR_FENCE_TIMEOUT, fence_timeout);
+    reg_write(afq_ref_model::ADDR_HEAD_WAIT, 0);
+    review_watch_tags = 1'b1;
+
+    // link 1's far end keeps one atomic, so the link has no VC1 credit left
+    far_keep[link] = 1'b1;
+    flit = lane_flit(ATOMIC, queue + 16 * 10);
+    filler = id_of(flit);
+    send_directed(-1, flit, cycle + 1);
+    waited = 0;
+    while (far_occupancy[link][ATOMIC] != 1) begin
+      wait_cycles(1);
+      if (++waited > 200) fail("written_off_window: link 1's far end did not take the first atomic");
+    end
+
+    flit = lane_flit(ATOMIC, queue + 16 * 11);
+    head = id_of(flit);
+    send_directed(-1, flit, cycle + 1);
+    wait_until_accepted(head, "written_off_window head");
+
+    // the lost write, then two atomics to its peer
+    review_send_write(0, peer, 1'b1, lost_write);
+    taken = cycle;
+    for (int n = 0; n < 2; n++) begin
+      flit = lane_flit(ATOMIC, peer);
+      fenced[n] = id_of(flit);
+      send_directed(-1, flit, cycle + 1);
+    end
+    foreach (fenced[n]) wait_until_accepted(fenced[n], "written_off_window fenced atomic");
+    wait_cycles(40);
+    if (afq_ref_model::queue_depth(queue) != 3 || review_atomic_edge.exists(head))
+      fail($sformatf("written_off_window: queue %0d holds %0d atomics with link 1 out of VC1 credit", queue,
+                     afq_ref_model::queue_depth(queue)));
+
+    // expiry, quarantine and write-off while the head waits
+    mark_ready0();
+    while (ready0_first_low < 0) begin
+      wait_cycles(1);
+      if (cycle > taken + 2 * fence_timeout + 64) fail("written_off_window: peer 37's entry did not expire");
+    end
+    ready0_mark = -1;
+    afq_ref_model::entry_expired();
+    review_wait_writes_open(2 * fence_timeout + 64, opened);
+    if (opened < 0) fail("written_off_window: writes still held after the quarantine");
+    afq_tb_scoreboard::writes_written_off(peer, opened);
+    wait_cycles(40);
+    review_read(afq_ref_model::ADDR_DISCARDED_ATOMICS, value);
+    if (value[15:0] != 16'd0 || review_atomic_edge.exists(head))
+      fail($sformatf("written_off_window: DISCARDED_ATOMICS %0d before the head left", value[15:0]));
+    $display("written_off_window: entry of peer %0d expired at %0d, written off by %0d, head still waiting", peer,
+             ready0_first_low, opened + 16);
+
+    // the credit comes back
+    far_keep[link] = 1'b0;
+    waited = 0;
+    while (!review_atomic_edge.exists(head)) begin
+      wait_cycles(1);
+      if (++waited > 300) fail("written_off_window: the head did not leave once link 1 had VC1 credit");
+    end
+    wait_cycles(100);
+    review_read(afq_ref_model::ADDR_DISCARDED_ATOMICS, value);
+    foreach (fenced[n]) begin
+      if (review_atomic_edge.exists(fenced[n]))
+        fail($sformatf("written_off_window: atomic %0d of 2 to peer %0d, accepted before its written-off entry's lost write was, left link %0d at edge %0d",
+                       n + 1, peer, link, review_atomic_edge[fenced[n]]));
+    end
+    if (value[15:0] != 16'd2)
+      fail($sformatf("written_off_window: DISCARDED_ATOMICS reads %0d after the head left, 2 expected", value[15:0]));
+    $display("written_off_window: head left at edge %0d, both fenced atomics discarded", review_atomic_edge[head]);
+    afq_ref_model::discard_doomed(peer);
+    afq_tb_scoreboard::collect_discards();
+    review_watch_tags = 1'b0;
+    drain("written_off_window");
+  endtask
+
+  // A NAK WITH NOTHING TO REPLAY
+  // The far end takes every flit of the link and then sends a NAK whose acknowledgment is the
+  // link's next sequence number. Nothing is unacknowledged, so no replay may start.
+  task automatic mutants_nak_round(int link);
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    longint nak_edge;
+    int waited;
+    for (int n = 0; n < 6; n++) send_directed(link, lane_flit(DATA, 60 + link), cycle + 1);
+    waited = 0;
+    while (directed_lane[link].size() != 0 || afq_tb_scoreboard::outstanding() != 0 || far_block_unacked[link] != 0 ||
+           far_dut_unacked[link] != 0) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("nak_nothing_unacked: link %0d holds %0d unacknowledged flits", link,
+                                         far_block_unacked[link]));
+    end
+    wait_cycles(20);
+    reg_read(afq_ref_model::ADDR_LINK_REPLAYS + 12'(16 * link), replays_before, read_response);
+
+    far_nak_drive_cycle[link] = -1;
+    far_force_nak[link] = 1'b1;
+    while (far_nak_drive_cycle[link] < 0) review_step();
+    nak_edge = far_nak_drive_cycle[link] + 1;
+    while (cycle < nak_edge + 40) begin
+      review_step();
+      if (link_tx_valid[link] === 1'b1)
+        fail($sformatf("nak_nothing_unacked: link %0d sends a flit of seq %0d at edge %0d, %0d cycles after a NAK that acknowledged every flit it had sent",
+                       link, link_tx_hdr[link][9:0], cycle, cycle - nak_edge));
+    end
+    reg_read(afq_ref_model::ADDR_LINK_REPLAYS + 12'(16 * link), replays_after, read_response);
+    if (replays_after != replays_before)
+      fail($sformatf("nak_nothing_unacked: LINK%0d_REPLAYS rose by %0d for a NAK with nothing to replay", link,
+                     replays_after - replays_before));
+    $display("nak_nothing_unacked: link %0d idle after the NAK at edge %0d, LINK%0d_REPLAYS still %0d", link, nak_edge,
+             link, replays_after);
+
+    // the link carries new flits again
+    for (int n = 0; n < 6; n++) send_directed(link, lane_flit(DATA, 60 + link), cycle + 1);
+    waited = 0;
+    while (directed_lane[link].size() != 0 || afq_tb_scoreboard::outstanding() != 0) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("nak_nothing_unacked: link %0d did not carry new flits after the NAK", link));
+    end
+  endtask
+
+  task automatic test_nak_nothing_unacked();
+    bring_up();
+    for (int link = 0; link < 4; link++) mutants_nak_round(link);
+    for (int i = 0; i < 4; i++) fab_send_pct[i] = 60;
+    wait_cycles(200);
+    drain("nak_nothing_unacked");
+  endtask
+
+  // EXPIRY TURNED OFF
+  // Peer 3's write is lost and its entry passes one period boundary, so it would expire at the next.
+  // FENCE_TIMEOUT then goes to 0, and the entry must never expire, however long it waits. The wait
+  // covers 65,536 cycles, the longest period that the 16-bit register can give. Expiry is turned on
+  // again at the end, to free the entry.
+  localparam longint EXPIRY_OFF_WAIT = 65600;
+
+  task automatic test_expiry_off();
+    int fence_timeout;
+    longint boundary;
+    longint first;
+    longint off_edge;
+    longint opened;
+    int unsigned lost_write;
+    logic [31:0] value;
+    fence_timeout = 256;
+    bring_up();
+    watchdog_cycles = EXPIRY_OFF_WAIT + 8000;
+    reg_write(afq_ref_model::ADDR_FENCE_TIMEOUT, fence_timeout);
+    reg_write(afq_ref_model::ADDR_HEAD_WAIT, 0);
+    review_find_boundary(40, fence_timeout, boundary);
+
+    // taken just after a boundary, at risk from the next
+    first = boundary;
+    while (first < cycle + 16) first += longint'(fence_timeout);
+    review_send_write(0, 3, 1'b1, lost_write, first + 2);
+    review_wait_until(first + longint'(fence_timeout) + 32);
+    reg_write(afq_ref_model::ADDR_FENCE_TIMEOUT, 0);
+    off_edge = cycle;
+    if (off_edge > first + 2 * longint'(fence_timeout) - 16)
+      fail($sformatf("expiry_off: FENCE_TIMEOUT written to 0 only at %0d, the entry may expire at %0d", off_edge,
+                     first + 2 * fence_timeout));
+    $display("expiry_off: peer 3's entry taken at %0d, FENCE_TIMEOUT 0 from %0d", first + 2, off_edge);
+
+    mark_ready0();
+    while (cycle < off_edge + EXPIRY_OFF_WAIT) begin
+      wait_cycles(256);
+      if (ready0_first_low >= 0) begin
+        review_read(afq_ref_model::ADDR_EXPIRED_ENTRIES, value);
+        fail($sformatf("expiry_off: ready[0] fell on every lane at %0d, %0d cycles after FENCE_TIMEOUT was written to 0, with EXPIRED_ENTRIES %0d; with expiry off peer 3's entry must neither expire nor hold writes",
+                       ready0_first_low, ready0_first_low - off_edge, value[15:0]));
+      end
+    end
+    ready0_mark = -1;
+    review_read(afq_ref_model::ADDR_EXPIRED_ENTRIES, value);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("expiry_off: EXPIRED_ENTRIES reads %0d, only peer 40's entry expired before", value[15:0]));
+    review_read(afq_ref_model::ADDR_STATUS, value);
+    if (value[28] !== 1'b0) fail($sformatf("expiry_off: STATUS %h shows an entry in quarantine", value));
+
+    // expiry on again
+    reg_write(afq_ref_model::ADDR_FENCE_TIMEOUT, fence_timeout);
+    mark_ready0();
+    while (ready0_first_low < 0) begin
+      wait_cycles(1);
+      if (cycle > off_edge + EXPIRY_OFF_WAIT + 2 * fence_timeout + 200)
+        fail("expiry_off: peer 3's entry did not expire once FENCE_TIMEOUT was set again");
+    end
+    ready0_mark = -1;
+    afq_ref_model::entry_expired();
+    review_wait_writes_open(2 * fence_timeout + 64, opened);
+    if (opened < 0) fail("expiry_off: writes still held after the quarantine");
+    afq_tb_scoreboard::writes_written_off(3, opened);
+    drain("expiry_off");
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("both_resets_next_count")) begin
+      order = plan_index("both_resets_next_count");
+      wait (turn == order);
+      test_both_resets_next_count();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("written_off_window")) begin
+      order = plan_index("written_off_window");
+      wait (turn == order);
+      test_written_off_window();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("nak_nothing_unacked")) begin
+      order = plan_index("nak_nothing_unacked");
+      wait (turn == order);
+      test_nak_nothing_unacked();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("expiry_off")) begin
+      order = plan_index("expiry_off");
+      wait (turn == order);
+      test_expiry_off();
+      next_test();
+    end
+  end
