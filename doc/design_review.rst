@@ -286,8 +286,13 @@ assertion or the flow check that covers the row.
        written it into its retransmit buffer. The atomic is lost and counted in neither
        ``LOST_ATOMICS`` nor ``LOST_FLITS``.
      - medium
-     - Open. The loss counts must include the release pipeline and the partition's input.
-     - ``review_reset_inflight`` (fails)
+     - Fixed. ``LOST_ATOMICS`` samples a registered sum of the hold queue's count and the atomics in
+       the lane registers, the release grant, the release register and the link slices. Each
+       partition adds its input register and queue to the unacknowledged count that ``LOST_FLITS``
+       samples. Both are registered, so they describe the same core cycle.
+     - ``review_reset_inflight`` (failed before, 10 of 22 reset cycles uncounted; passes, with a
+       reset at every cycle of the path at both ``cfg_clk`` phases and a check against counting
+       twice)
    * - R37
      - A NAK header that fails its CRC, and NAKs whose ack field lies outside the window.
      - medium
@@ -422,3 +427,12 @@ assertion or the flow check that covers the row.
        after it arrives at ``link<j>_rx``, which can be before the boundary.
      - reading of ``rtl/afq_fence_tracker.sv`` (expiry hold) and ``rtl/afq_distributor.sv``;
        ``model/pipeline.m`` follows the design
+   * - R53
+     - The lanes keep ``ready`` high until the core reset reaches the distributor, four cycles after
+       the core sees ``core_rst_n`` low, while the loss counts describe the first or second of those
+       cycles. A flit of any kind taken in the later cycles is lost and counted nowhere.
+     - low
+     - Open. The interface document, Reset behaviour, now requires the fabric to present no request
+       once it asserts ``core_rst_n``. Lowering ``ready`` from the first stage of the core reset
+       pipeline would remove the rule.
+     - reading of ``rtl/afq_top.sv`` (reset pipeline) and ``rtl/afq_distributor.sv``; no test

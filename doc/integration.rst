@@ -137,9 +137,9 @@ after power-on the holds may stand until software writes ``ACK_LIFETIME``.
 Reset                    What the chip sees                                   Rule
 =======================  ===================================================  ==========================================
 ``core_rst_n`` alone     every ``ready`` low, no ``fab_rx`` or link flits;    low for at least 8 ``core_clk`` cycles;
-                         the links restart with the INIT exchange, and        the fabric must have drained its receive
-                         their far ends restart too; ``core_clk`` registers   buffers before it is released
-                         answer SLVERR; afterwards ``ready[1]`` stays low
+                         the links restart with the INIT exchange, and        no request presented while it is low;
+                         their far ends restart too; ``core_clk`` registers   the fabric must have drained its receive
+                         answer SLVERR; afterwards ``ready[1]`` stays low     buffers before it is released
                          for ``ACK_LIFETIME`` if writes were outstanding,
                          and ``ready[0]`` too after a second reset within
                          ``ACK_LIFETIME``
@@ -288,8 +288,8 @@ Registers to program
 Known weaknesses
 ----------------
 
-Rows R29 to R34 of the design review were fixed after a third review of the plan. R36, R50 and R51
-are open. R20 is a limit that its fix leaves, shown by the protocol model, and R47 a limit of
+Rows R29 to R34 and R36 of the design review were fixed after a third review of the plan. R50, R51
+and R53 are open. R20 is a limit that its fix leaves, shown by the protocol model, and R47 a limit of
 the design as it stands.
 
 =====  ==========================================================  ==========================================================
@@ -298,10 +298,6 @@ Row    Weakness                                                    Consequence f
 R20    Four core resets of one end that the far end does not       Software must let the links come back UP (``STATUS[3:0]``)
        take in between repeat a session, and the far end can        after each core reset before it starts the next one.
        come up in a stale session.
-R36    A core reset in the few cycles between an atomic leaving    Software must count every atomic outstanding at a core
-       its queue and entering the retransmit buffer loses it,      reset as lost, whatever ``LOST_ATOMICS`` and
-       and no counter counts it (test ``review_reset_inflight``    ``LOST_FLITS`` say.
-       fails).
 R47    A discarded atomic is never sent and gives the fabric no    Its requester waits for a response that never comes. The
        signal of its own. Only ``DISCARDED_ATOMICS`` counts it.    chip's error handling must read ``DISCARDED_ATOMICS`` and
                                                                    ``EXPIRED_ENTRIES`` after any reset of a far end, before
@@ -313,6 +309,9 @@ R50    ``FENCE_TIMEOUT`` lowered in mid-period can end a period    Software must
        rules before the R31 fix).
 R51    Three or more atomics entering one queue while it releases  A run of releases can take one cycle more than the one a
        a run miss one release cycle.                               cycle that the interface document gives.
+R53    The lanes take requests for four cycles after the core      The fabric must present no request once it asserts
+       sees ``core_rst_n`` low, and a flit taken then is lost      ``core_rst_n``.
+       and counted nowhere.
 =====  ==========================================================  ==========================================================
 
 A discarded atomic was fenced on an entry whose acknowledgments were lost, so a write to its peer

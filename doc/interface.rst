@@ -431,11 +431,13 @@ Address    Name                    Domain  Access    Reset        Fields
                                                                   reset
 ``0x024``  ``CORE_RESETS``         cfg     RO        0            ``[15:0]`` core resets seen, saturating;
                                                                   ``EPOCH`` advances on past 0xFFFF
-``0x028``  ``LOST_FLITS``          cfg     RO        0            ``[15:0]`` unacknowledged flits lost at core
-                                                                  resets, all links, saturating
+``0x028``  ``LOST_FLITS``          cfg     RO        0            ``[15:0]`` flits lost at core resets that a
+                                                                  partition held unacknowledged or unsent,
+                                                                  all links, saturating
 ``0x02C``  ``LOST_ENTRIES``        cfg     RO        0            ``[15:0]`` tracker entries in use lost,
                                                                   expired ones not yet freed included
-``0x030``  ``LOST_ATOMICS``        cfg     RO        0            ``[15:0]`` hold-queue atomics lost
+``0x030``  ``LOST_ATOMICS``        cfg     RO        0            ``[15:0]`` atomics lost at core resets before
+                                                                  a partition took them, saturating
 ``0x034``  ``ACK_LIFETIME``        cfg     RW        8192         ``[15:0]`` longest acknowledgment time, in
                                                                   ``cfg_clk`` cycles, and the length of the
                                                                   holds after a core reset
@@ -513,7 +515,13 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
     answers ``core_clk`` registers with SLVERR.
   - The tracker, the hold queue, the retransmit buffers and all link state are cleared.
     ``CORE_RESETS`` counts the reset. ``LOST_FLITS``, ``LOST_ENTRIES`` and ``LOST_ATOMICS`` add what
-    was held when the reset began. ``LOST_ENTRIES`` adds every entry in use, as ``STATUS[14:8]``
+    was held when the reset began, all three taken in the same core cycle, the first or second after
+    the core sees ``core_rst_n`` low. ``LOST_ATOMICS`` counts the atomics in the hold queue, the lane
+    registers, the release registers and the link slices. From a partition's input register on, an
+    atomic counts in ``LOST_FLITS`` instead, which holds each partition's input register and queue
+    besides its unacknowledged flits, so every atomic lost is counted once. A flit already shown on
+    its link counts in ``LOST_FLITS`` while it is unacknowledged, although the far end may have
+    taken it. ``LOST_ENTRIES`` adds every entry in use, as ``STATUS[14:8]``
     counts them, so an expired entry counts there as well as in ``EXPIRED_ENTRIES`` if it had not
     been freed. ``EPOCH`` flips, also once ``CORE_RESETS`` has saturated.
   - ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` return to their reset values, and
@@ -537,7 +545,10 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
     With ``ACK_LIFETIME`` at 0 neither hold is set.
   - The far end of each link sees INIT and restarts too. Flits in flight on the link are lost.
   - Integration rules: ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, and the
-    fabric must have drained its receive buffers before ``core_rst_n`` is released.
+    fabric must have drained its receive buffers before ``core_rst_n`` is released. The lanes keep
+    ``ready`` until the reset reaches the distributor, four cycles after the core sees
+    ``core_rst_n`` low, so the fabric must present no request once it asserts ``core_rst_n``. A flit
+    taken in those cycles is lost and counted nowhere.
 
 Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
   - The AXI slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and ``rvalid``

@@ -168,6 +168,8 @@ package afq_ref_model;
   endfunction
 
   // called when the reset begins (edge_number: core_rst_n falls): loss counters take what the core held
+  // The block counts an atomic that has reached a partition's input register in LOST_FLITS instead,
+  // so this holds only when the lanes have been still for a few cycles before the reset.
   function automatic void core_reset_begin(int flits_lost, longint edge_number);
     int entries;
     int held;

@@ -359,6 +359,8 @@ module afq_link_tx
   end
 
   // STATUS
+  // The unacknowledged count also holds the flits in the input register and the queue, so a flit
+  // lost at a core reset before its buffer write is counted too.
   logic timer_near;
   logic busy_next;
 
@@ -382,7 +384,7 @@ module afq_link_tx
       stat_nak_sent <= nak_request;
       stat_replay_nak <= nak_start;
       stat_replay_timeout <= timeout_start;
-      stat_unacked <= window;
+      stat_unacked <= window + 10'(held_total);
     end
   end
 

@@ -442,6 +442,27 @@ module afq_top
   // WRITE HOLD
   assign wr_hold = expiry_hold || head_overdue || write_hold;
 
+  // ATOMICS ON THEIR WAY OUT
+  // The hold queue counts an atomic from the edge after the lane takes it to the edge of its pick,
+  // and a partition counts it from its input register on. The lane register, the grant, the release
+  // register and the link slice between them are added here. The sum is registered because the
+  // partitions' counts are too, so a core reset finds every atomic in exactly one of them.
+  logic        grant_atomic;           // release granted at the last edge
+  logic        slice_atomic;           // released atomic in its link slice
+  logic [10:0] unsent_atomics;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_unit_n[6]) begin
+      grant_atomic <= 1'b0;
+      slice_atomic <= 1'b0;
+      unsent_atomics <= '0;
+    end else begin
+      grant_atomic <= rel_pick_valid;
+      slice_atomic <= rel_valid;
+      unsent_atomics <= held_atomics + 11'(enq_valid) + 11'(grant_atomic) + 11'(rel_valid) + 11'(slice_atomic);
+    end
+  end
+
   // REGISTERS
   logic        bus_req;
   logic        bus_write;
@@ -488,7 +509,7 @@ module afq_top
     .core_run     (core_run_cfg),
     .unacked      (stat_unacked),
     .used_entries (used_entries),
-    .held_atomics (held_atomics),
+    .held_atomics (unsent_atomics),
     .epoch        (epoch_cfg),
     .session_base (session_base_cfg),
     .write_hold   (write_hold_cfg),

@@ -534,13 +534,21 @@
 
   // CORE RESET WITH AN ATOMIC ON ITS WAY OUT
   // An atomic with no write before it goes from the lane to link 1 with nothing in the way. The core
-  // reset is made to begin at each cycle of that path in turn. Each time the atomic must either
-  // have reached the link or be counted in LOST_ATOMICS or LOST_FLITS.
+  // reset is made to begin at each cycle of that path in turn, once with the atomic taken at a
+  // cfg_clk edge and once between two, because the loss counters are sampled on cfg_clk. Each time
+  // the atomic must either have reached the link or be counted exactly once in LOST_ATOMICS or
+  // LOST_FLITS. One that reached the link is no lost atomic, though LOST_FLITS counts it while it is
+  // unacknowledged.
   task automatic test_review_reset_inflight();
     int peer;
     int link;
     int latency;
     int uncounted;
+    int overcounted;
+    int offset;
+    bit at_cfg_edge;
+    int atomics_added;
+    int flits_added;
     flit_t flit;
     int unsigned id;
     longint accept;
@@ -569,12 +577,18 @@
     wait_cycles(20);
 
     uncounted = 0;
-    for (int offset = 1; offset <= latency + 2; offset++) begin
+    overcounted = 0;
+    for (int pass = 0; pass < 2 * (latency + 2); pass++) begin
+      offset = pass % (latency + 2) + 1;
+      at_cfg_edge = pass < latency + 2;
       reg_read(afq_ref_model::ADDR_LOST_ATOMICS, atomics_before, read_response);
       reg_read(afq_ref_model::ADDR_LOST_FLITS, flits_before, read_response);
       flit = lane_flit(ATOMIC, peer);
       id = id_of(flit);
+
+      // cfg_clk rises at every other core edge, those of the parity of cycle while it is high
       target = cycle + 6;
+      if ((target % 2 == cycle % 2) != ((cfg_clk === 1'b1) == at_cfg_edge)) target++;
       send_directed(-1, flit, target);
 
       // core_rst_n is low from edge target + offset
@@ -591,21 +605,33 @@
       reg_read(afq_ref_model::ADDR_LOST_ATOMICS, atomics_after, read_response);
       reg_read(afq_ref_model::ADDR_LOST_FLITS, flits_after, read_response);
       sent = review_sent_edge.exists(id);
-      $display("core_rst_n low %0d cycles after the lane took atomic %08h: %s, LOST_ATOMICS +%0d, LOST_FLITS +%0d",
-               offset, id, sent ? $sformatf("shown on link %0d at edge %0d", review_sent_link[id], review_sent_edge[id]) : "never shown",
-               atomics_after - atomics_before, flits_after - flits_before);
-      if (!sent && atomics_after == atomics_before && flits_after == flits_before) begin
+      atomics_added = int'(atomics_after) - int'(atomics_before);
+      flits_added = int'(flits_after) - int'(flits_before);
+      $display("core_rst_n low %0d cycles after the lane took atomic %08h %s: %s, LOST_ATOMICS +%0d, LOST_FLITS +%0d",
+               offset, id, at_cfg_edge ? string'("at a cfg_clk edge") : string'("between cfg_clk edges"),
+               sent ? $sformatf("shown on link %0d at edge %0d", review_sent_link[id], review_sent_edge[id]) : "never shown",
+               atomics_added, flits_added);
+      if (!sent && atomics_added == 0 && flits_added == 0) begin
         uncounted++;
         fault({$sformatf("review_reset_inflight: atomic %08h to peer %0d, taken at edge %0d with core_rst_n low from ",
                          id, peer, target),
                $sformatf("edge %0d, never reached link %0d and is counted in neither LOST_ATOMICS (%0d) nor LOST_FLITS (%0d)",
                          target + longint'(offset), link, atomics_after, flits_after)});
       end
+      if (atomics_added + flits_added > 1 || (sent && atomics_added != 0)) begin
+        overcounted++;
+        fault({$sformatf("review_reset_inflight: atomic %08h to peer %0d, taken at edge %0d with core_rst_n low from ",
+                         id, peer, target),
+               $sformatf("edge %0d, %s and raised LOST_ATOMICS by %0d and LOST_FLITS by %0d",
+                         target + longint'(offset), sent ? $sformatf("reached link %0d", link) : "never reached its link",
+                         atomics_added, flits_added)});
+      end
       wait_cycles(20);
     end
     afq_ref_model::lost_atomics = atomics_after[15:0];
     afq_ref_model::lost_flits = flits_after[15:0];
-    $display("%0d of %0d reset cycles lost the atomic uncounted", uncounted, latency + 2);
+    $display("%0d of %0d reset cycles lost the atomic uncounted, %0d counted it twice or after it was sent", uncounted,
+             2 * (latency + 2), overcounted);
     for (int i = 0; i < 4; i++) fab_send_pct[i] = 60;
     wait_cycles(200);
     drain("review_reset_inflight");
