@@ -158,15 +158,16 @@ foreach bterm [$block getBTerms] {
       $name in $clock_ports || $name eq $scan_enable} {
     continue
   }
+  # Repair would otherwise move loads back onto the port's net, or fold the buffer into its load
   set loads [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
   if {[llength [lsearch -all -inline -not -regexp $loads {^(BUF|INV)x}]] == 0} {
+    set_dont_touch [get_nets -of_objects [get_ports $name]]
     continue
   }
   set pin_box [$bterm getBBox]
   insert_buffer -buffer_cell $input_buffer_master -net $name \
     -location [list [um [$pin_box xCenter]] [um [$pin_box yCenter]]] \
     -buffer_name input_port -net_name input_port
-  # Repair would otherwise move loads back onto the port's net
   set_dont_touch [get_nets -of_objects [get_ports $name]]
   incr buffered
 }
