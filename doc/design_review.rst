@@ -246,7 +246,7 @@ assertion or the flow check that covers the row.
        owner's atomic early.
      - high
      - Fixed. A value written to ``FENCE_TIMEOUT`` takes effect only in a cycle in which no entry is
-       in quarantine.
+       in quarantine. The protocol model then found R54 in this fix, fixed with R50.
      - ``review_timeout_change``
    * - R32
      - A first core reset alone, with an acknowledgment of an earlier write to the same peer still
@@ -308,10 +308,9 @@ assertion or the flow check that covers the row.
      - ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` reprogrammed while their counts run, and
        ``FENCE_TIMEOUT`` values below the eight-cycle lead of the expiry hold, are not defined.
      - low
-     - Stated in the interface document, Fence tracker and Hold queue. A new ``HEAD_WAIT`` or
-       ``FENCE_TIMEOUT`` acts on the running count from the cycle after the write (``FENCE_TIMEOUT``
-       only outside a quarantine), and ``FENCE_TIMEOUT`` must be 0 or at least 9, while a lowered
-       value just above the running count stays open as R50.
+     - Stated in the interface document, Fence tracker and Hold queue. A new ``HEAD_WAIT`` acts on
+       the running count from the cycle after the write. A new ``FENCE_TIMEOUT`` is taken by the rules
+       that fix R50 and R54, and must be 0 or at least 9.
      - reading of ``rtl/afq_fence_tracker.sv`` (periods, expiry hold), ``rtl/afq_hold_queue.sv`` (head
        wait) and ``rtl/afq_distributor.sv`` (write hold to ``ready``); ``review_timeout_change``
    * - R40
@@ -332,8 +331,8 @@ assertion or the flow check that covers the row.
      - low
      - Stated in the interface document, Registers and Reset behaviour. Software writes
        ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` again after every core reset, once a
-       ``core_clk`` access completes with OKAY, and a smaller ``FENCE_TIMEOUT`` *V* is safe if it
-       reaches the core within *V* - 10 cycles of the end of the reset.
+       ``core_clk`` access completes with OKAY. A smaller ``FENCE_TIMEOUT`` is taken once no entry
+       is at risk (R50), so it is safe whenever it is written.
      - reading of ``rtl/afq_core_regs.sv`` (register reset values) and ``rtl/afq_fence_tracker.sv``
        (the first period starts with the core)
    * - R42
@@ -408,9 +407,11 @@ assertion or the flow check that covers the row.
        entry as it expires and go uncounted (pipeline model, ``pipeline_timeout_lowered``, on the
        rules before R31).
      - medium
-     - Open. The fix of R31 takes a new value only outside a quarantine, which does not cover an
-       entry at risk before its boundary; no directed test covers it yet.
-     - ``model/pipeline.m`` (fails)
+     - Fixed. A smaller ``FENCE_TIMEOUT`` is taken only while no entry is at risk and not in a
+       boundary cycle, so the next boundary at which an entry can expire is a whole period of the new
+       length away. The model's counterexample was confirmed on the design first.
+     - ``review_timeout_lowered`` (failed before, lookups met the expiring entry in cycles 628 and
+       629; passes); ``pipeline_timeout_lowered``
    * - R51
      - Three or more atomics enter one queue while it releases a run of eligible atomics. The
        lookahead read gives way once two enqueue writes wait in its bank, and the run misses one
@@ -436,3 +437,13 @@ assertion or the flow check that covers the row.
        once it asserts ``core_rst_n``. Lowering ``ready`` from the first stage of the core reset
        pipeline would remove the rule.
      - reading of ``rtl/afq_top.sv`` (reset pipeline) and ``rtl/afq_distributor.sv``; no test
+   * - R54
+     - ``FENCE_TIMEOUT`` written to 0 and taken in the last cycle of a period in which an entry
+       expires. The boundary is already set, the entry expires, and no later boundary ends its
+       quarantine, so ``ready[0]`` stays low on every lane until a core reset (pipeline model,
+       ``pipeline_timeout_off``, on the R31 fix).
+     - high
+     - Fixed. No value is taken in a boundary cycle, and a 0 is not taken in the last cycle of a
+       period. A 0 taken elsewhere stops the periods before any entry can expire.
+     - ``review_timeout_off_boundary`` (failed before, writes still held 1,089 cycles after the
+       expiry; passes); ``pipeline_timeout_off``

@@ -288,8 +288,8 @@ Registers to program
 Known weaknesses
 ----------------
 
-Rows R29 to R34 and R36 of the design review were fixed after a third review of the plan. R50, R51
-and R53 are open. R20 is a limit that its fix leaves, shown by the protocol model, and R47 a limit of
+Rows R29 to R34, R36, R50 and R54 of the design review were fixed after a third review of the plan.
+R51 and R53 are open. R20 is a limit that its fix leaves, shown by the protocol model, and R47 a limit of
 the design as it stands.
 
 =====  ==========================================================  ==========================================================
@@ -303,10 +303,6 @@ R47    A discarded atomic is never sent and gives the fabric no    Its requester
                                                                    ``EXPIRED_ENTRIES`` after any reset of a far end, before
                                                                    the next core reset clears them, and time out the
                                                                    requests itself.
-R50    ``FENCE_TIMEOUT`` lowered in mid-period can end a period    Software must write ``FENCE_TIMEOUT`` only before traffic
-       before the hold ahead of a boundary stops the lanes, so a   starts, or with no write outstanding.
-       write can meet an expiring entry (protocol model, on the
-       rules before the R31 fix).
 R51    Three or more atomics entering one queue while it releases  A run of releases can take one cycle more than the one a
        a run miss one release cycle.                               cycle that the interface document gives.
 R53    The lanes take requests for four cycles after the core      The fabric must present no request once it asserts

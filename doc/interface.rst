@@ -326,20 +326,25 @@ its queue accepted from the cycle in which the entry was taken to the cycle befo
 off has left the queue. Until then it counts in ``STATUS[14:8]``. A written-off entry holds no
 write, however long its queue waits for a VC1 credit.
 
-A value written to ``FENCE_TIMEOUT`` reaches the tracker in the cycle after the register changes,
-or, if an entry is in quarantine then, in the cycle after the last quarantine ends. The quarantine
-therefore lasts two full periods of the length in force when the entry expired, whatever is written
-meanwhile. The running period keeps its count and ages are kept:
+A value written to ``FENCE_TIMEOUT`` reaches the tracker in the cycle after the register changes.
+The tracker takes it at the next edge that meets these rules, and the running period keeps its
+count and ages:
 
-- A larger value lengthens the running period, and its window opens eight cycles before the new
-  boundary.
-- A smaller value that the count has already passed ends the period at once without a boundary, and
-  a new period starts. A smaller value just above the count can bring a boundary with less than the
-  eight-cycle lead, which the design does not guard against (the design review, row R50). Software
-  therefore lowers ``FENCE_TIMEOUT`` only while no write is outstanding.
-- 0 stops the count and the boundaries. A later value above 0 starts a new period from 0, and an
-  entry that had passed one boundary expires at the end of that period unless an acknowledgment
-  comes first.
+- No value is taken while an entry is in quarantine, nor in a boundary cycle. The quarantine
+  therefore lasts two full periods of the length in force when the entry expired.
+- A larger value is taken at once. It lengthens the running period, and the window opens eight
+  cycles before the new boundary.
+- A smaller value waits until no entry is at risk (counting, with a boundary passed since its last
+  acknowledgment). The next boundary at which an entry can expire is then a whole period of the new
+  length away, so its eight-cycle lead is never cut short. A smaller value that the count has
+  already passed ends the period without a boundary, and a new period starts.
+- 0 is taken at once except in the last cycle of a period, where the boundary is already set.
+  It stops the count and the boundaries, and no entry expires while it stands. A later value above 0
+  starts a new period from 0, and an entry that had passed one boundary expires at the end of that
+  period unless an acknowledgment comes first.
+
+A smaller value can therefore wait for as long as acknowledgments stay lost, through the expiry and
+the quarantine that follow.
 
 ``FENCE_TIMEOUT`` must be 0 or at least 9. From 1 to 8 the window spans the whole period, so
 ``ready[0]`` falls only four cycles after the boundary at which an entry comes at risk, and below 5 a
@@ -486,10 +491,9 @@ acknowledgment can be on its way, as after a power-on of the whole system.
 A core reset returns ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` to their reset values,
 while the ``cfg_clk`` registers keep theirs. The reset values are in force from the end of the core
 reset until software writes the registers again, which it must do after every core reset, once an
-access to a ``core_clk`` register completes with OKAY. The tracker's first period starts when the
-core reset ends, so a value *V* of ``FENCE_TIMEOUT`` below the reset value is safe if it reaches the
-core within *V* - 10 cycles of that. Written later, with writes outstanding, it can cut the lead
-before a boundary (Fence tracker). A larger value is safe at any time.
+access to a ``core_clk`` register completes with OKAY. A value of ``FENCE_TIMEOUT`` below the reset
+value is taken once no entry is at risk (Fence tracker), which is at once unless acknowledgments of
+writes accepted since the reset are already overdue.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -633,7 +637,8 @@ end's core reset, flits lost in flight)           and writes are held for its qu
 A link down while its queues hold atomics         Eligible heads wait for a VC1 credit. Neither they nor
                                                   a written-off entry of their queues hold ``ready[0]``.
 ``FENCE_TIMEOUT`` written during a quarantine     The new value takes effect once no entry is in
-                                                  quarantine.
+                                                  quarantine, and a smaller one once no entry is at
+                                                  risk either.
 Core reset with writes outstanding                ``ready[1]`` stays low after it until ``ACK_LIFETIME`` has
                                                   passed since it began.
 Two core resets within ``ACK_LIFETIME``           ``ready[0]`` stays low after the second until

@@ -356,9 +356,11 @@ module afq_fence_tracker #(
   end
 
   // PERIODS
-  // A period cut short by a smaller FENCE_TIMEOUT ends without a boundary, so every boundary is
-  // announced by the window before it. A new FENCE_TIMEOUT is taken only while no entry is in
-  // quarantine, so that a quarantine always lasts two periods of the length it began with.
+  // A new FENCE_TIMEOUT is never taken during a quarantine, which keeps the length it began with, nor
+  // in a boundary cycle. A smaller value waits until no entry is at risk, so the window before a
+  // boundary at which an entry can expire is never cut short. A 0 is not taken in the last cycle of
+  // a period, where the boundary is already set and its expiry would start a quarantine that no
+  // later boundary ends. A period cut short by a smaller value ends without a boundary.
   logic [15:0] period_len_q;
   logic [15:0] period_q;
   logic boundary_q;
@@ -368,12 +370,17 @@ module afq_fence_tracker #(
   logic period_end;
   logic near_now;
   logic quarantine_any;
+  logic [N-1:0] at_risk;            // counting, and no ack since the last boundary
+  logic period_take;
 
   always_comb begin
     quarantine_any = |(expired_q & ~written_off_q);
     period_on = period_len_q != '0;
     period_last = period_len_q - 16'd1;
     period_end = period_on && period_q >= period_last;
+    period_take = !quarantine_any && !boundary_q
+                  && (!period_on || fence_timeout >= period_len_q || !(|at_risk)
+                      || (fence_timeout == '0 && !period_end));
     near_now = period_on && {1'b0, period_q} + EXPIRY_LEAD >= {1'b0, period_last};
   end
 
@@ -384,7 +391,7 @@ module afq_fence_tracker #(
       boundary_q <= 1'b0;
       near_q <= 1'b0;
     end else begin
-      if (!quarantine_any) begin
+      if (period_take) begin
         period_len_q <= fence_timeout;
       end
       period_q <= (period_end || !period_on) ? '0 : period_q + 16'd1;
@@ -403,7 +410,6 @@ module afq_fence_tracker #(
   logic [N-1:0] expired_next;
   logic [N-1:0] written_off_next;
   logic [N-1:0] quarantine_next;
-  logic [N-1:0] at_risk;
   logic [N-1:0] release_next;
   logic [1:0] age_next [N];
   logic [5:0] expired_sum;
