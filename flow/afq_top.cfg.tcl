@@ -21,6 +21,9 @@ set core_margin {4.32 4.32 4.32 4.32} ;# bottom top left right
 set partition_pattern u_link*
 set partition_channel 10.8
 set partition_channel_max 12.0 ;# widened to this where the die leaves room
+# Global placement had put tracker logic into a channel's upper end, where the wires from the band
+# enter it, and global routing left 346 gcell edges over there. The channels keep out placement.
+set channel_blockage 1
 set band_utilisation 0.55
 # The wires that cross the band pass below the memories, where only the
 # band's free height carries M2 and M4. Global routing overflowed over the

@@ -179,6 +179,18 @@ if {$level_kind eq "partition"} {
   }
   set band_bottom [expr {$partition_y + $partition_height}]
   set band_height [expr {$core_top - $band_bottom}]
+
+  # The channels between partitions carry the wires that leave the band downwards. Logic placed in
+  # them crowds their upper end, where all those wires leave, so global placement keeps out of
+  # them. The blockage is soft because the channels' rows hold taps and endcaps, and buffers may
+  # still be legalized there.
+  if {[info exists channel_blockage] && $channel_blockage} {
+    set partition_x [lsort -real [lmap inst $partitions {um [lindex [$inst getLocation] 0]}]]
+    foreach left [lrange $partition_x 0 end-1] right [lrange $partition_x 1 end] {
+      create_blockage -region [list [expr {$left + $partition_width}] $partition_y $right $band_bottom] \
+        -soft
+    }
+  }
   set band_needed [expr {($cell_area / $band_utilisation) + $macro_area - $count * $partition_width * $partition_height}]
   puts [format "band %.1f um2 for %.1f um2 of cells and macros at %.0f%%" \
           [expr {$band_height * $core_width}] $band_needed [expr {100 * $band_utilisation}]]
