@@ -4,7 +4,8 @@ Whole sign-off from a clean clone
 Each run is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone, with ``build/`` a new link to
 an empty folder, 8 threads for the flow and for sign-off. It rebuilds both levels from the RTL to
 GDS, signs off the partition and then the top, and runs the project's own checks. ``lock`` reads
-N/A in these runs, because the clone has no locked limits beside it; ``make ci`` checks them.
+N/A in signoff-1 and signoff-2, because those clones had no locked limits beside them; from
+signoff-3 on they have, and ``lock`` passes.
 
 signoff-1 (``e773e37``)
 -----------------------
@@ -79,3 +80,32 @@ repair had put on chain 16 after ``u_dist.g_lane[0].flit_q[5]``. The tracer now 
 The partition's power is 21.4 mW, the top's 122.8 mW with its partitions, both at TT on the
 workload; the SRAMs are 3.09 mW each (estimates, the SRAM having a typical view only). The top grew
 from 47,968 to 55,791 synthesized cells with the fixes, within the planned 96,000.
+
+signoff-3 (``be865b4``)
+-----------------------
+
+The RTL, bench and layout scripts of signoff-2, with the top's ``patience = 5``, the stale pending
+row gone and the scan tracer that follows ``CKINVDC`` cells. 2 h 20 min in all; the top's SS
+functional timing audit took 68 minutes of its 100.
+
+.. code-block:: text
+
+   SIGNOFF PASS afq_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 2626 s
+   PASS  ir           2 of 2 items passed, 6382 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS afq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   scan_sim afq_link: PASS, 4 chains, 2970 flip-flops, 871 shift cycles
+   scan_sim afq_top: PASS, 20 chains, 20847 flip-flops, 3007 shift cycles
+   xcheck: PASS
+   flat timing slow func: setup 35.9 ps, hold 32.2 ps: PASS
+   flat timing fast func: setup 243.3 ps, hold 12.9 ps: PASS
+   PASS core_clk clock across the levels: insertion 347.0 ps, skew 94.0 ps, partition mean -7.0 ps from the top's (at most 27)
+   check_targets: PASS
+   check_withdrawn: PASS
+   9 passed, 0 failed
+
+Both levels gave SIGNOFF PASS, and every own check passed. The layouts came out the same as in
+signoff-2, to the figure: afq_link setup +67.5 ps, hold +10.7 ps (FF), 21.4 mW, drop 0.83%;
+afq_top setup +46.6 ps, hold +12.3 ps (FF), 122.8 mW, drop 1.29% (VDD) and 1.30% (VSS) at
+u_link2's supply pins. Mutants: 26 of 30 and 18 of 20 at each level.

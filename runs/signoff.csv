@@ -56,9 +56,13 @@ afq_top,bench_write_hold_cycles,4104
 afq_top,cell_area_um2,10134
 afq_top,core_area_um2,91445.8
 afq_top,die_area_um2,97081.8
+afq_top,excepted_endpoints,20
+afq_top,exceptions,5
 afq_top,hold_slack_ns,0.012268
+afq_top,max_delays_ns,2.727
 afq_top,period_ns,0.909
 afq_top,power_mw,122.834
 afq_top,setup_slack_ns,0.046583
 afq_top,synth_cells,55791
+afq_top,timed_endpoints,43636
 afq_top,wire_length_um,868193
