@@ -2952,8 +2952,10 @@ module afq_tb;
       "review_late_write", "review_dead_link", "review_timeout_change", "review_expire_many",
       "review_reset_fence", "review_both_resets", "review_both_epoch", "review_replay_release",
       "review_reset_inflight", "review_nak_edges", "both_resets_next_count", "written_off_window",
-      "nak_nothing_unacked", "expiry_off", "review_timeout_lowered",
-      "review_timeout_off_boundary": return 1'b1;
+      "nak_nothing_unacked", "expiry_off": return 1'b1;
+`ifdef AFQ_TB_WHITE_BOX
+      "review_timeout_lowered", "review_timeout_off_boundary": return 1'b1;
+`endif
       default: return 1'b0;
     endcase
   endfunction
@@ -3266,6 +3268,10 @@ module afq_tb;
   `include "afq_tb_review_tracker.svh"
   `include "afq_tb_review_reset.svh"
   `include "afq_tb_mutants.svh"
+  // The tests of FENCE_TIMEOUT writes time them by the tracker's period count, so they read inside
+  // the design and run on the RTL alone, outside the sign-off bench
+`ifdef AFQ_TB_WHITE_BOX
   `include "afq_tb_review_timeout.svh"
+`endif
 
 endmodule

@@ -8,6 +8,7 @@ cd "$root" || exit 1
 
 command -v verilator >/dev/null 2>&1 || { echo "verilator not found"; echo "0 passed, 1 failed"; exit 1; }
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module afq_tb -Mdir "$build/obj" \
+    +define+AFQ_TB_WHITE_BOX \
     -f tb/afq_tb.f > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "0 passed, 1 failed"
