@@ -338,8 +338,9 @@ count and ages:
   acknowledgment). The next boundary at which an entry can expire is then a whole period of the new
   length away, so its eight-cycle lead is never cut short. A smaller value that the count has
   already passed ends the period without a boundary, and a new period starts.
-- 0 is taken at once except in the last cycle of a period, where the boundary is already set.
-  It stops the count and the boundaries, and no entry expires while it stands. A later value above 0
+- 0 is taken at once, except in the last cycle of a period while an entry is at risk, because the
+  boundary is already set then and the entry would expire. It stops the count and the boundaries,
+  and no entry expires while it stands. A later value above 0
   starts a new period from 0, and an entry that had passed one boundary expires at the end of that
   period unless an acknowledgment comes first.
 

@@ -5,63 +5,75 @@ The link protocol and the tracker and hold-queue pipeline are checked as two Mur
 rumur. ``model/run_models.sh`` builds and runs them from the repository root into ``build/model/``
 with 4 threads and a limit of 300 s each. Besides the models it runs broken variants that must
 fail, so that every check is seen to fail once. It prints the state count and verdict of each run
-and exits non-zero on any error, deadlock, time-out or unexpected pass. The whole run takes about
-seventeen minutes. It needs the Debian package ``rumur`` and is not part of CI.
+and exits non-zero on any error, deadlock, time-out or unexpected pass. It needs the Debian package
+``rumur`` and is not part of CI.
 
-The pipeline model's expiry follows the rules as they stood before rows R29 to R31 of the design
-review were fixed: an expired entry is freed once its queue owes nothing, every atomic that reaches
-a head while its peer's entry is expired is discarded, and ``FENCE_TIMEOUT`` is read live. Two of
-its runs write ``FENCE_TIMEOUT`` while the core runs and fail on those rules (pipeline findings
-below). The fixed rules (fenced atomics, entries written off by a sweep, ``FENCE_TIMEOUT`` taken
-only outside a quarantine) are not yet in the model. The two runs are kept as runs that must pass,
-so the script exits non-zero until the model follows the fixed rules and they pass.
+The pipeline model follows the expiry rules of the design after rows R29 to R31 of the design
+review were fixed: atomics are fenced at acceptance, an expired entry is in quarantine for two
+boundaries and is then written off by the sweep. It also follows the tracker's present rule for a
+new ``FENCE_TIMEOUT``. The value is taken at an edge only if the cycle before it has no entry in
+quarantine and is not a boundary cycle, and then:
+
+- a larger value, or any value while the period length is 0, at once
+- a smaller value above 0 only if no entry is at risk in that cycle
+- a 0 at once, except in the last cycle of a period while an entry is at risk
+
+In the tracker this is ``period_take`` (the design review, R50 and R54). The model found three
+faults on two earlier rules (pipeline findings below), and the present rule fixes all three.
 
 Results
 -------
 
-Run on 2026-12-20 with ``sh model/run_models.sh``, on a machine shared with other jobs. The link
-rows come from the run after the link model gained resets of both domains, the pipeline rows from
-the run after the pipeline model gained expiry and the head-wait bound. A later run of the merged
-script gave every run the same verdict and every passing run the same state count, in 17 minutes,
-and exited 1 on the two runs below that fail on the rules before R31:
+Run model-4 is one run of ``sh model/run_models.sh``, on a machine shared with other jobs, after the
+pipeline model took the tracker's present rule for ``FENCE_TIMEOUT`` and a higher value
+(``TIMEOUT_RAISED``) was added to ``pipeline_timeout_lowered``. It took 1,339 s in all and exited 0:
 
-===================================  ==========  ======  =================================================
-Run                                  States      Time    Verdict
-===================================  ==========  ======  =================================================
-``link``                             8,364,143   101 s   passes, liveness included
-``link_one_reset_each``              1,087,613   11 s    passes, liveness included
-``link_keep_count``                  7,645,821   95 s    passes, liveness included
-``link_repeat_session``              6,943,224   80 s    passes, liveness included
-``pipeline``                         365,210     141 s   passes, liveness included
-``pipeline_expiry``                  753,428     143 s   passes, liveness included
-``pipeline_expiry_reset``            123,785     22 s    passes, liveness included
-``pipeline_expiry_head_wait``        311,761     71 s    passes, liveness included
-``pipeline_head_wait``               56,217      18 s    passes, liveness included
-``pipeline_timeout_off``             74,169      2 s     fails on the rules before R31 (finding 1)
-``pipeline_timeout_lowered``         1,670       < 1 s   fails on the rules before R31 (finding 2)
-``link_clear_count``                 11,115      < 1 s   fails as expected (both UP in stale sessions)
-``link_count_wraps``                 42,833      < 1 s   fails as expected (four resets of one end)
-``link_first_handshake``             8,265       < 1 s   fails as expected
-``link_three_code``                  90          < 1 s   fails as expected (restart without a reset)
-``link_full_limit``                  152,482     1 s     fails as expected (receive buffer overrun)
-``link_no_replay_timer``             5,341,732   68 s    fails as expected (flits do not drain)
-``link_no_renew``                    6,378,573   92 s    fails as expected (an end stays in INIT)
-``link_repeat_no_renew``             4,870,946   71 s    fails as expected (an end stays in INIT)
-``pipeline_early_lookup``            226         < 1 s   fails as expected (R1)
-``pipeline_free_ignores_pending``    96          < 1 s   fails as expected (R2)
-``pipeline_ready_ignores_pending``   2,386       < 1 s   fails as expected (R3)
-``pipeline_expired_head_released``   53,366      2 s     fails as expected (released before its write)
-``pipeline_discard_released``        152,501     4 s     fails as expected (discarded and released)
-``pipeline_discard_uncounted``       159,577     5 s     fails as expected (neither released nor counted)
-``pipeline_free_ignores_queue``      545,565     18 s    fails as expected (freed with a waiting atomic)
-``pipeline_free_ignores_age``        354,761     10 s    fails as expected (freed with a write in flight)
-``pipeline_discard_not_owed``        37,402      25 s    fails as expected (entry never freed)
-``pipeline_hold_ignores_window``     81,243      2 s     fails as expected (write meets an expired entry)
-``pipeline_hold_ignores_head``       3,471       < 1 s   fails as expected (write while a head is overdue)
-``pipeline_wait_needs_eligible``     39,941      16 s    fails as expected (the head never leaves)
-===================================  ==========  ======  =================================================
+=====================================  ==========  ======  ============================================================
+Run                                    States      Time    Verdict
+=====================================  ==========  ======  ============================================================
+``link``                               8,364,143   97 s    passes, liveness included
+``link_one_reset_each``                1,087,613   12 s    passes, liveness included
+``link_keep_count``                    7,645,821   82 s    passes, liveness included
+``link_repeat_session``                6,943,224   71 s    passes, liveness included
+``pipeline``                           311,662     123 s   passes, liveness included
+``pipeline_expiry``                    1,016,512   170 s   passes, liveness included
+``pipeline_expiry_reset``              237,252     45 s    passes, liveness included
+``pipeline_expiry_head_wait``          573,767     123 s   passes, liveness included
+``pipeline_head_wait``                 48,797      14 s    passes, liveness included
+``pipeline_timeout_off``               348,308     61 s    passes, liveness included
+``pipeline_timeout_lowered``           303,933     51 s    passes, liveness included
+``link_clear_count``                   14,123      < 1 s   fails as expected (both UP in stale sessions)
+``link_count_wraps``                   47,162      < 1 s   fails as expected (four resets of one end)
+``link_first_handshake``               6,527       < 1 s   fails as expected
+``link_three_code``                    139         < 1 s   fails as expected (restart without a reset)
+``link_full_limit``                    142,581     1 s     fails as expected (receive buffer overrun)
+``link_no_replay_timer``               5,341,732   51 s    fails as expected (flits do not drain)
+``link_no_renew``                      6,378,573   69 s    fails as expected (an end stays in INIT)
+``link_repeat_no_renew``               4,870,946   58 s    fails as expected (an end stays in INIT)
+``pipeline_early_lookup``              254         < 1 s   fails as expected (R1)
+``pipeline_free_ignores_pending``      84          < 1 s   fails as expected (R2)
+``pipeline_ready_ignores_pending``     2,144       1 s     fails as expected (R3)
+``pipeline_expired_head_released``     208,898     5 s     fails as expected (released before its write)
+``pipeline_discard_released``          207,452     5 s     fails as expected (discarded and released)
+``pipeline_discard_uncounted``         126,019     2 s     fails as expected (neither released nor counted)
+``pipeline_free_ignores_queue``        753,566     25 s    fails as expected (freed with a fenced atomic)
+``pipeline_free_ignores_age``          399,974     11 s    fails as expected (freed with a write in flight)
+``pipeline_discard_not_owed``          13,934      < 1 s   fails as expected (window larger than the queue)
+``pipeline_hold_ignores_window``       46,800      1 s     fails as expected (write meets an expired entry)
+``pipeline_hold_ignores_head``         1,777       < 1 s   fails as expected (write while a head is overdue)
+``pipeline_wait_needs_eligible``       34,901      16 s    fails as expected (the head never leaves)
+``pipeline_take_ignores_risk``         2,225       < 1 s   fails as expected (finding 2, write meets an expired entry)
+``pipeline_off_take_ignores_risk``     354,290     68 s    fails as expected (finding 1, liveness)
+``pipeline_off_take_waits_for_risk``   20,115      < 1 s   fails as expected (finding 3, deadlock)
+``pipeline_off_zero_at_period_end``    356,461     86 s    fails as expected (finding 1, liveness)
+=====================================  ==========  ======  ============================================================
 
-The state count of a failing run changes from run to run with the timing of the threads.
+Against run model-3, ``pipeline_timeout_off`` passes where it stopped in the deadlock of finding 3
+(34,622 states), and ``pipeline_timeout_lowered`` grew from 171,247 states with the higher value.
+The runs without ``FENCE_TIMEOUT`` writes explore the same states as in model-3.
+
+The state count of a failing run changes from run to run with the timing of the threads. ``pipeline_expiry`` is the run closest to the limit. An earlier run on a busier machine reached
+the limit with it.
 
 The link protocol of the interface document holds with up to three core resets of either end. Its first
 revision, in which a core reset cleared the session count (``CLEAR_COUNT``), failed when one end
@@ -240,7 +252,8 @@ Run                             Lanes  Peers  Entries  Net  Resets  Features
 ``pipeline_expiry_head_wait``   1      1      2        3    0       ``EXPIRY``, ``HEAD_WAIT``
 ``pipeline_head_wait``          2      2      3        4    0       ``HEAD_WAIT``, ``STREAM``
 ``pipeline_timeout_off``        1      1      2        3    0       ``EXPIRY``, ``TIMEOUT_OFF``
-``pipeline_timeout_lowered``    1      1      2        3    0       ``EXPIRY``, ``TIMEOUT_LOWERED``
+``pipeline_timeout_lowered``    1      1      2        3    0       ``EXPIRY``, ``TIMEOUT_LOWERED``,
+                                                                     ``TIMEOUT_RAISED``
 ==============================  =====  =====  =======  ===  ======  ====================================
 
 Every run has a 2-bit count (``COUNT_MAX`` 3), a hold queue of depth 2 and a window (``LEAD``) of
@@ -268,13 +281,15 @@ The pipeline in the model:
   after.
 - An entry is in use while its count or pending increments are non-zero, and while it is expired.
   Its peer is forgotten when it is free.
-- Every atomic in the queue looks up its peer from the cycle after its acceptance, the head and the
-  one behind it on their own ports. It becomes eligible when no entry in use holds its peer, and
-  stays eligible. An eligible head is released in the same cycle if the link has credit, one per
-  cycle. The design registers the lookup and releases a cycle later, and the model folds that
-  cycle in.
-- A head that is not eligible and whose peer has an expired entry is discarded in its release slot,
-  without a credit. The discard is the pulse that ``DISCARDED_ATOMICS`` counts.
+- An atomic is fenced at acceptance on the entry that holds its peer and is not written off, or
+  on the entry that a write to its peer on the lower lane takes in that cycle. The fence is
+  cleared when that entry is freed, which stands for the design's sticky clear and for the ahead
+  count that keeps a later owner of the entry from holding the atomic. A head is eligible once its
+  fence is clear, from the cycle after its acceptance. An eligible head is released in the same
+  cycle if the link has credit, one per cycle. The design registers the head lookup and releases a
+  cycle later, and the model folds that cycle in.
+- A head fenced on an expired entry (in quarantine or written off) is discarded in its release
+  slot, without a credit. The discard is the pulse that ``DISCARDED_ATOMICS`` counts.
 - ``ready[0]`` is registered. It is low when fewer than ``LANES`` entries are free, when any entry's
   count plus pending increments plus ``LANES`` exceeds ``COUNT_MAX``, and while the distributor's
   hold register is set. ``ready[1]`` is low while the queue is full. At most one lane carries an
@@ -290,13 +305,15 @@ can come at risk inside a window. The rest follows the design's registers:
 - At a boundary, an entry at risk expires unless an acknowledgment naming it is decoded in that
   cycle, and its count goes to zero. Other entries in use come at risk. A decoded acknowledgment
   takes its entry out of risk in any cycle.
-- The expiry hold is set by any expired entry, and by the window while an entry is at risk. It sets
-  the distributor's hold in the next cycle, which lowers ``ready[0]`` in the cycle after.
-- At an expiry the queue's owed count is loaded in the next cycle from the atomics then held. Each
-  release or discard decrements it at the following edge.
-- An expired entry counts the boundaries after its expiry. It is marked for release once two have
-  passed (or at once with ``FENCE_TIMEOUT`` at 0) and the owed count is zero, and it is freed at
-  the next edge.
+- The expiry hold is set by any entry in quarantine, and by the window while an entry is at risk.
+  It sets the distributor's hold in the next cycle, which lowers ``ready[0]`` in the cycle after.
+- An expired entry is in quarantine until two boundaries have passed, and the sweep writes it off
+  in the next cycle. Lanes pass over an entry written off in or before their cycle, and a write to
+  its peer takes a new entry.
+- Each entry keeps the atomics its queue held when it was taken (ahead), and a written-off entry
+  counts the atomics held at the write-off (its window). Both drop at every grant of the queue. The
+  entry is marked for release once the window is no larger than ahead, one cycle after the
+  write-off at the earliest, and it is freed at the next edge.
 - A write may be lost at any time, which stands for a far end's core reset or a flit lost in
   flight. ``FENCE_TIMEOUT`` is longer than the longest acknowledgment time, so a write still
   unacknowledged at the second boundary after it left is lost.
@@ -314,14 +331,32 @@ head that left, as in the design. With ``STREAM``, every lane carries a write to
 every cycle in which an atomic is held and ``ready[0]`` is high, as far as the network has room.
 This is the stream of R23, and under it the liveness check below shows that the head leaves.
 
-``TIMEOUT_OFF`` writes ``FENCE_TIMEOUT`` to 0 and back in any cycle. ``TIMEOUT_LOWERED`` lowers it
-so that the running period ends early, which moves the boundary to any cycle of the window, the
-cycle right after the window opens included.
+A rule that changes ``FENCE_TIMEOUT`` stands for the edge at which the tracker takes a value
+written earlier. The cycle before that edge sets two registers as the tracker judges it: ``take``
+when no entry is in quarantine and it is not a boundary cycle, and ``risk`` when an entry is at
+risk. The boundary of the next cycle is registered at that edge from the old length, so the window
+is at ``LEAD`` after the edge exactly when the cycle before was the last of its period. A rule fires
+only while ``take`` is set and clears it, so at most one value is taken per edge. The checker may
+also leave a value untaken, which covers a write that comes later or a value that waits.
+
+- ``TIMEOUT_OFF`` takes 0 and a value above 0 in turn. A 0 waits for ``risk`` to clear only while
+  the window is at ``LEAD``. A value above 0 taken while the length is 0 needs only ``take``. The
+  boundary and window of the next cycle are already registered, so a 0 ends them only after that
+  cycle.
+- ``TIMEOUT_LOWERED`` takes a lower value while ``risk`` is clear. It moves the boundary to a later
+  cycle of the window, or ends the period without a boundary.
+- ``TIMEOUT_RAISED`` takes a higher value whenever ``take`` is set. It moves the boundary to an
+  earlier cycle of the window, or out of it, and the window then opens again later.
+
+No value moves a boundary that is already registered (window at ``LEAD``). The model applies a lower
+or higher value to the cycle after the edge, a cycle earlier than the tracker, which only adds
+traces: the tracker's own timing is the same rule fired one edge later, where ``take`` is still set
+and ``risk`` is no higher unless that cycle was a boundary, and after a boundary the new period is
+one that the window rule already covers.
 
 Each write in the network carries ghost fields: the queue slots of the atomics it is older than,
 whether it was lost, whether it was given up (its entry expired while it was outstanding), and
-whether a boundary has passed since it left. Each queue slot records whether its atomic was held,
-and not yet eligible, when an entry of its peer expired, and which entry.
+whether a boundary has passed since it left.
 
 The model checks these properties:
 
@@ -331,9 +366,12 @@ The model checks these properties:
   later atomics.
 - An atomic leaves its queue once, either released or discarded and counted, never both and never
   neither.
-- An expired entry is freed only when no atomic to its peer that was held at its expiry, and not
-  yet eligible, is still queued, and no write tagged with it can still be acknowledged
-  (quarantine). The design waits for every atomic of the queue, which is stricter.
+- An expired entry is freed only when no atomic fenced on it is still queued, and no write tagged
+  with it can still be acknowledged (quarantine and window). The window waits for every atomic
+  the queue accepted while the entry was in use, which is stricter.
+- A written-off entry never counts more atomics than its queue holds. Its window is the atomics at
+  the front of the queue that were held at the write-off, and every atomic that leaves, released
+  or discarded, takes one off it.
 - No write meets an expired entry. No lookup hits an entry that is expired or expires in that cycle,
   and no increment is pending when its entry expires, so every accepted write is counted.
 - From the fourth cycle in which a head is overdue (has waited ``HEAD_WAIT`` cycles) until the hold
@@ -348,15 +386,14 @@ The model checks these properties:
   network once they are given up and no atomic waits for them, so with ``EXPIRY`` the check also
   covers the end of every expiry and quarantine. With ``STREAM`` it is the head-wait bound.
 
-All hold in the runs that must pass. Each broken variant fails with a short trace, which the bench
-should repeat:
+All hold in the runs that must pass. Each broken variant fails with a short trace, which the bench should repeat:
 
 ===========================  ======================================================================
 Variant                      What is broken, and the trace
 ===========================  ======================================================================
-``EARLY_LOOKUP``             The head looks up its peer in its acceptance cycle. Lane 0 writes peer
-                             0 and lane 1 sends an atomic to peer 0 in one cycle, with no entry for
-                             peer 0. The atomic is released in the next cycle.
+``EARLY_LOOKUP``             The fence misses a write to its peer on the lower lane. Lane 0 writes
+                             peer 0 and lane 1 sends an atomic to peer 0 in one cycle, with no entry
+                             for peer 0. The atomic is released in the next cycle.
 ``FREE_IGNORES_PENDING``     Free ignores pending increments. One lane writes peer 0 in two
                              adjacent cycles. The second write finds its entry free (count still 0)
                              and takes it anew.
@@ -371,15 +408,17 @@ Variant                      What is broken, and the trace
                              window before its entry expires. In the next cycle the head is
                              discarded and sent.
 ``DISCARD_UNCOUNTED``        A discard is not counted. The same, and the head leaves with no count.
-``FREE_IGNORES_QUEUE``       The free ignores the owed count. Atomics to peers 0 and 1 are queued,
-                             the one to peer 0 at the head without credit, when the entry of peer 1
-                             expires. Two boundaries later the entry is freed with the atomic to
-                             peer 1 still queued.
-``FREE_IGNORES_AGE``         The entry is freed once its queue has let go. A write to peer 1
-                             accepted in the window is still in flight when its entry is freed,
-                             three cycles after the expiry.
-``DISCARD_NOT_OWED``         Only releases pay off the owed count. A discarded atomic stays owed,
-                             so the expired entry is never freed and writes stay held (liveness).
+``FREE_IGNORES_QUEUE``       A written-off entry is freed without waiting for its window. It is
+                             freed with an atomic fenced on it still queued behind a head that
+                             waits for credit.
+``FREE_IGNORES_AGE``         The sweep writes an entry off without its quarantine. A write to its
+                             peer accepted in the window is still in flight when the entry is freed.
+``DISCARD_NOT_OWED``         Only releases shrink the window. An atomic fenced on the entry is
+                             discarded in the cycle of the write-off and stays in the window, which
+                             then counts one atomic with the queue empty. The liveness check alone
+                             missed it, because the next release of any atomic empties the window
+                             and it asks only that such a release can come. The invariant on the
+                             window catches it.
 ``HOLD_IGNORES_WINDOW``      Writes are held only from the expiry. A write to the peer of an entry
                              at risk is accepted in the boundary cycle and meets the entry as it
                              expires.
@@ -389,71 +428,83 @@ Variant                      What is broken, and the trace
 ``WAIT_NEEDS_ELIGIBLE``      The wait counts only while the head is eligible. Under the stream the
                              head's peer never drains, so the head is never eligible, never overdue
                              and never leaves (liveness).
+``TAKE_IGNORES_RISK``        The first rule, a new ``FENCE_TIMEOUT`` taken in any cycle without a
+                             quarantine. With a lowered value (``pipeline_take_ignores_risk``) a
+                             write meets its entry as it expires (finding 2). With 0
+                             (``pipeline_off_take_ignores_risk``) a quarantine is left without a
+                             later boundary (finding 1, liveness).
+``TAKE_WAITS_FOR_RISK``      The second rule, under which every new value waits for a cycle with no
+                             entry at risk, a value taken while the length is 0 included
+                             (``pipeline_off_take_waits_for_risk``). A 0 taken in a period's last
+                             cycle lets the boundary come, an entry comes at risk there, and no
+                             value above 0 is taken after it (finding 3, deadlock).
+``ZERO_AT_PERIOD_END``       The present rule without its guard on a period's last cycle, so a 0 is
+                             taken there while an entry is at risk
+                             (``pipeline_off_zero_at_period_end``). The registered boundary expires
+                             the entry, and its quarantine never ends (finding 1, liveness).
 ===========================  ======================================================================
 
 Pipeline findings
 ~~~~~~~~~~~~~~~~~
 
-The model found two faults of the design. Both need a register write of ``FENCE_TIMEOUT`` while the
-core runs, which the interface document allows and whose effect at 0 it describes (Fence tracker).
-We kept both runs as runs that must pass. The run stops at the first error, and the multi-threaded
-search does not always find the same one first.
+Each fault below needs a register write of ``FENCE_TIMEOUT`` while the core runs, which the
+interface document allows (Fence tracker). The first two were found on the first rule, which took
+a new value in any cycle without a quarantine. The third was found in run model-3 on the second
+rule, which took a new value only after a cycle with no entry at risk, no entry in quarantine and no
+boundary. The present rule fixes all three, and ``pipeline_timeout_off`` and
+``pipeline_timeout_lowered`` pass on it in run model-4.
 
-#. ``FENCE_TIMEOUT`` written to 0 while an entry is expired. The design then frees the entry as soon
-   as its queue owes nothing, which opens two holes in the quarantine:
+#. ``FENCE_TIMEOUT`` of 0 taken at an expiry (R54, fixed). In the boundary cycle of an expiry no
+   entry is in quarantine yet, and that boundary was registered from the old length a cycle earlier.
+   A 0 that reached the tracker in the cycle before the boundary, or in the boundary cycle, was
+   taken, and the entry still expired. No boundary came after it, so the quarantine never ended and
+   ``ready[0]`` stayed low on every lane until a core reset. The present rule takes no value in a
+   boundary cycle, and no 0 in the last cycle of a period while an entry is at risk. A boundary
+   that expires an entry therefore keeps a length above 0, and the quarantine keeps that length
+   until its two boundaries have passed. ``pipeline_off_take_ignores_risk`` keeps the first rule,
+   and ``pipeline_off_zero_at_period_end`` drops only the guard on the last cycle. Both fail the
+   liveness check.
 
-   a. In the boundary cycle of the expiry and the cycle after, the queue's owed count has not been
-      loaded yet (the tracker signals the expiry through the register ``expire_queue``, and the
-      queue loads the count at the end of the cycle after the expiry). With the register at 0 in the
-      cycle after the expiry, the release is marked against the old owed count of 0, and the entry
-      is freed two cycles after its expiry with the atomics held at the expiry still queued. An
-      earlier run (outside the script) stopped here at the queue check. With the checks of
-      quarantine removed, the search goes on to an unfenced release: an atomic to peer 1 waits at
-      the head for a VC1 credit, a write W to peer 0 takes entry 0 and is lost, the entry comes at
-      risk, and an atomic A to peer 0 is accepted in the cycle of the expiry. ``FENCE_TIMEOUT``
-      reads 0 in the next cycle, the entry is marked for release, and it is freed one cycle later.
-      Credit comes, the first atomic leaves, and A finds no entry for peer 0 and is released with W
-      never acknowledged. ``DISCARDED_ATOMICS`` stays 0.
-   b. At any time after the expiry, once the queue owes nothing, the entry is freed without the two
-      boundaries. A write sent after the entry came at risk, and before the hold, can still be
-      acknowledged. If another peer has taken the entry by then, that acknowledgment decrements the
-      new peer's count, and an atomic to the new peer can leave before its own write is
-      acknowledged. The trace of our run: a write W1 to peer 0 takes entry 0, and the entry comes at
-      risk at the next boundary. In the window a second write W2 to peer 0 is accepted before the
-      hold lowers ``ready[0]``. The entry expires at the boundary (W1's acknowledgment arrives in
-      that cycle, a cycle too late to save it). ``FENCE_TIMEOUT`` is written to 0, and the entry is
-      marked for release in the next cycle and freed in the cycle after, with W2 still in flight.
+#. ``FENCE_TIMEOUT`` lowered to just above the running period count (R50, fixed). A lower value
+   taken while an entry was at risk could end the period in fewer cycles than the hold needs to stop
+   the lanes, so a write was looked up on the entry in the cycle in which it expired. The present
+   rule takes a smaller value only after a cycle with no entry at risk, and entries come at risk only
+   at a boundary, so the next boundary that can expire an entry is a whole period of the new length
+   away. A larger value is taken at once, which only moves the boundary later and leaves a whole
+   window before it. The bench repeats the trace as ``review_timeout_lowered`` (the tracker's
+   assertion ``no_write_meets_expired_entry``), and ``pipeline_take_ignores_risk`` keeps the first
+   rule and fails as a write meets an expired entry.
 
-   To repeat (a) on the design: set ``FENCE_TIMEOUT`` to a short period that is still longer than
-   the bench's acknowledgment time, and ``HEAD_WAIT`` to 0. Let the far end return no VC1 credit on
-   link ``q mod 4``, and send an atomic to peer P1 with ``peer[3:0]`` equal to ``q``. Send a write W
-   to peer P0 with the same ``peer[3:0]`` and drop its acknowledgment at the far end, then an
-   atomic A to P0. The entry expires at the second boundary after W (``EXPIRED_ENTRIES`` becomes 1).
-   Write ``FENCE_TIMEOUT`` to 0 so that the register reads 0 in the cycle after that boundary (the
-   bench can time the write from the tracker's period count), then return VC1 credit. A should be
-   discarded and counted, but the design releases it. For (b), delay W2's acknowledgment past the
-   expiry instead of dropping W, write ``FENCE_TIMEOUT`` to 0 after the head was discarded, write
-   to a third peer so that it takes the freed entry, and then let W2's acknowledgment through.
+#. ``FENCE_TIMEOUT`` of 0 taken one cycle before a boundary (deadlock on the second rule, fixed).
+   The rule checks the cycle before the edge at which the value is taken, but the boundary register
+   of the cycle after that edge is loaded at the same edge from the old length. A 0 taken at the
+   edge that registers a boundary is therefore followed by that boundary, and every entry in use
+   without an acknowledgment since the last boundary comes at risk there. No later boundary comes,
+   so such an entry stays at risk until an acknowledgment names it. If its writes are lost, none
+   does, no later ``FENCE_TIMEOUT`` is taken, the entry never expires, and the atomics fenced on it
+   never leave their queue until a core reset. A trace of our runs (12 steps):
 
-#. ``FENCE_TIMEOUT`` lowered below the running period count plus the lead. The window before a
-   boundary is 8 cycles only when the period runs to its end. A write that ends the running period
-   within fewer cycles than the hold needs to stop the lanes leaves the lanes open when an entry
-   expires. Writes looked up in the boundary cycle meet the entry as it expires, and writes looked
-   up in the three cycles after hit the expired entry (the tracker's assertion
-   ``no_write_meets_expired_entry``). Their increments are dropped, so the later ones are counted
-   nowhere. By the design's rules, if such a write is then lost, an atomic to its peer accepted
-   after it and looked up only after the entry is freed is released without it, and nothing is
-   counted. The trace of our run: a write to peer 0 takes entry 0 and is not acknowledged in time,
-   and the entry comes at risk at a boundary. ``FENCE_TIMEOUT`` is lowered so that the next boundary
-   is in the next cycle, and a second write to peer 0 is accepted in that cycle and meets the entry
-   as it expires. To repeat it on the design: with an entry at risk and the period count ``c`` below
-   ``FENCE_TIMEOUT - 9`` in the cycle in which the write takes effect, write ``FENCE_TIMEOUT`` to
-   ``c + 3`` while a lane presents writes to the entry's peer in every cycle.
+   a. Lane 0 writes peer 0, which takes entry 0. The write is lost.
+   b. The edge after that cycle registers a boundary for the next cycle and takes 0, because in the
+      cycle before it no entry was at risk or in quarantine and it was no boundary cycle.
+   c. In the boundary cycle lane 0 writes peer 0 again, and entry 0 comes at risk. From then on no
+      boundary comes.
+   d. That write and one more to peer 0 are lost, and the count of entry 0 reaches 3.
+   e. Two atomics to peer 0 are accepted, fenced on entry 0, and fill the queue. No rule can change
+      the state any more.
+
+   The present rule still takes the 0 of step b, since no entry is at risk there. What removes the
+   deadlock is that any value is taken while the period length is 0, so the entries at risk after
+   that boundary no longer keep the length at 0, and the next period ends their risk or expires
+   them. In the tracker this needs no term of its own, because every value is at least a length of
+   0. The present rule also takes a 0 at once while an entry is at risk, and its guard on a
+   period's last cycle keeps that from bringing back finding 1. ``pipeline_off_take_waits_for_risk``
+   keeps the second rule and stops in the same deadlock.
 
 Two more observations, which need no change:
 
-- ``pipeline_expiry`` also passes when an expired entry is released after one boundary instead of
-  two (754,064 states, 162 s, run once outside the script). A write sent before the expiry is
+- On the rules before R29 to R31, ``pipeline_expiry`` also passed when an expired entry was released
+  after one boundary instead of two (754,064 states, 162 s, run once outside the script). A write sent before the expiry is
   acknowledged or lost by the next boundary, so the second boundary is margin on the
   acknowledgment time.
 - The hold for an entry at risk ends two cycles after an acknowledgment takes the entry out of risk,
@@ -471,8 +522,19 @@ Left out of the pipeline model:
 - a second core reset, so an acknowledgment two epochs old (which the 1-bit epoch would accept)
   is not explored, and the hold after two close core resets (R27)
 - the period count. Boundaries are events and only the window is counted, in the model's cycles.
-  Values of ``FENCE_TIMEOUT`` above 0 are not told apart, and an acknowledgment later than the
-  second boundary after its write is not explored.
+  Values of ``FENCE_TIMEOUT`` above 0 are told apart only as lower or higher than the one in use,
+  a write of the same value is not modelled, and an acknowledgment later than the second boundary
+  after its write is not explored.
+- a bound on how long a written ``FENCE_TIMEOUT`` waits. The checker may leave a value untaken, so
+  the runs catch a take that is put off for ever only where that stops the pipeline from draining
+  (finding 3). A smaller value waits for a cycle with no entry at risk. Every entry in use comes at
+  risk at a boundary and leaves it at its next acknowledgment, so under steady traffic with slow
+  acknowledgments a smaller value can wait for long. The model does not bound that wait, nor the
+  two periods for which a quarantine holds back every value.
+- 0 and a lower or higher value in one run. ``pipeline_timeout_off`` switches between 0 and one value
+  above 0, and ``pipeline_timeout_lowered`` never writes 0.
+- the sweep's rotation. A sweep in a cycle chosen by the checker took ``pipeline_expiry`` past the
+  limit, and a later write-off only lengthens the hold.
 - values of ``HEAD_WAIT``, since the wait may end in any cycle
 - ``DROPPED_ACKS`` and ``EXPIRED_ENTRIES``, and ``DISCARDED_ATOMICS`` beyond its count pulse
 - expiry with two lanes, and with two peers together with a core reset or ``HEAD_WAIT``, which ran

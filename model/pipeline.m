@@ -16,22 +16,26 @@ const
   LEAD: 5;                   -- window opening to boundary, in cycles
   TIMEOUT_OFF: false;        -- FENCE_TIMEOUT written to 0 and back while the core runs
   TIMEOUT_LOWERED: false;    -- FENCE_TIMEOUT lowered to end the running period early
+  TIMEOUT_RAISED: false;     -- FENCE_TIMEOUT raised to move the coming boundary later
   HEAD_WAIT: false;          -- HEAD_WAIT above 0
   STREAM: false;             -- all lanes write the head's peer while ready[0] is high
 
   -- Broken variants, each must fail
-  EARLY_LOOKUP: false;       -- head looks up its peer in the cycle it is accepted
+  EARLY_LOOKUP: false;       -- fence misses a write to its peer on a lower lane of its cycle
   FREE_IGNORES_PENDING: false;
   READY_IGNORES_PENDING: false;
   EXPIRED_HEAD_RELEASED: false;
   DISCARD_RELEASES: false;   -- a discarded head is sent as well
   DISCARD_UNCOUNTED: false;  -- a discarded head leaves without a count
-  FREE_IGNORES_QUEUE: false; -- expired entry freed while its queue still owes atomics
-  FREE_IGNORES_AGE: false;   -- expired entry freed once its queue has let go
-  DISCARD_NOT_OWED: false;   -- only releases pay off the owed atomics
+  FREE_IGNORES_QUEUE: false; -- written-off entry freed without waiting for its window
+  FREE_IGNORES_AGE: false;   -- entry written off without its quarantine
+  DISCARD_NOT_OWED: false;   -- only releases shrink the window
   HOLD_IGNORES_WINDOW: false;
   HOLD_IGNORES_HEAD: false;
   WAIT_NEEDS_ELIGIBLE: false; -- a head's wait counts only while it is eligible
+  TAKE_IGNORES_RISK: false;  -- FENCE_TIMEOUT taken at any edge without a quarantine
+  TAKE_WAITS_FOR_RISK: false; -- every new FENCE_TIMEOUT waits until no entry is at risk
+  ZERO_AT_PERIOD_END: false; -- 0 taken with an entry at risk in a period's last cycle
 
 type
   lane_t: 0..1;
@@ -58,11 +62,11 @@ type
     aged: boolean;           -- a boundary has passed since it left
   end;
 
+  -- The fence is cleared when its entry is freed, which stands for the
+  -- design's sticky clear and for the ahead count of a later owner.
   atomic_t: record
     peer: peer_t;
-    eligible: boolean;       -- sticky, no entry held its peer
-    tied: boolean;           -- ghost, waiting when an entry of its peer expired
-    tied_entry: entry_t;     -- ghost
+    fence: 0..ENTRIES;       -- entry fenced on at acceptance, ENTRIES for none
   end;
 
 var
@@ -72,19 +76,20 @@ var
   decrement: array [entry_t] of boolean; -- decoded acknowledgment
   expired: array [entry_t] of boolean;
   age: array [entry_t] of age_t;         -- boundaries without an acknowledgment, or since expiry
-  release: array [entry_t] of boolean;   -- expired entry free at the next edge
+  written_off: array [entry_t] of boolean; -- count holds the window of the queue
+  ahead: array [entry_t] of 0..DEPTH;    -- atomics held when taken, less grants
+  release: array [entry_t] of boolean;   -- written-off entry free at the next edge
   ack_valid: boolean;                    -- tracker input register
   ack_tag: tag_t;
-  timeout_on: boolean;                   -- FENCE_TIMEOUT above 0
+  timeout_on: boolean;                   -- FENCE_TIMEOUT in use above 0
+  take: boolean;                         -- no quarantine or boundary before the last edge
+  risk: boolean;                         -- an entry at risk before the last edge
   window: 0..LEAD;                       -- cycle of the window before a boundary, 0 outside
   expiry_hold: boolean;
 
   queue: array [slot_t] of atomic_t;
   held: 0..DEPTH;
-  owed: 0..DEPTH;
-  expire_queue: boolean;
   granted: boolean;                      -- a head left at the last edge
-  granted_discard: boolean;
   waited: boolean;                       -- head has waited HEAD_WAIT cycles
   overdue: boolean;
 
@@ -132,20 +137,32 @@ begin
   return n;
 end;
 
-function entry_of(p: peer_t): 0..ENTRIES;
-var found: 0..ENTRIES;
-begin
-  found := ENTRIES;
-  for e: entry_t do
-    if found = ENTRIES & valid(e) & owner[e] = p then found := e; end;
-  end;
-  return found;
-end;
-
 function head_eligible(): boolean;
 begin
-  if held = 0 then return false; end;
-  return queue[0].eligible | entry_of(queue[0].peer) = ENTRIES;
+  return held > 0 & queue[0].fence = ENTRIES;
+end;
+
+function quarantine(): boolean;
+begin
+  for e: entry_t do
+    if expired[e] & !written_off[e] then return true; end;
+  end;
+  return false;
+end;
+
+-- The sweep writes an entry off in the first cycle after its quarantine. A
+-- later sweep only lengthens the hold, and it took the expiry run past its limit.
+function sweep_due(e: entry_t): boolean;
+begin
+  return expired[e] & !written_off[e] & (age[e] = 2 | FREE_IGNORES_AGE);
+end;
+
+function any_sweep_due(): boolean;
+begin
+  for e: entry_t do
+    if sweep_due(e) then return true; end;
+  end;
+  return false;
 end;
 
 -- With STREAM, while an atomic is held and ready[0] is high, every lane that
@@ -188,19 +205,20 @@ begin
     decrement[e] := false;
     expired[e] := false;
     age[e] := 0;
+    written_off[e] := false;
+    ahead[e] := 0;
     release[e] := false;
   end;
   ack_valid := false;
   undefine ack_tag;
   timeout_on := EXPIRY;
+  take := false;
+  risk := false;
   window := 0;
   expiry_hold := false;
   undefine queue;
   held := 0;
-  owed := 0;
-  expire_queue := false;
   granted := false;
-  granted_discard := false;
   waited := false;
   overdue := false;
   hold := true;
@@ -274,29 +292,55 @@ begin
 end;
 
 -- REGISTER WRITES
+-- Each rule is the edge at which the tracker takes a value written earlier,
+-- judged by take and risk from the cycle before that edge. The boundary and
+-- window of the next cycle are registered at that edge from the old length, so
+-- no value removes a boundary once window is at LEAD, and a 0 ends the window
+-- only after the next cycle. Window at LEAD also marks the cycle before the
+-- edge as the last of its period.
 
-rule "FENCE_TIMEOUT written to 0"
-  TIMEOUT_OFF & timeout_on
+-- A 0 waits for no entry at risk only in a period's last cycle.
+rule "FENCE_TIMEOUT of 0 taken"
+  TIMEOUT_OFF & take & timeout_on
+  & (!risk | (window < LEAD & !TAKE_WAITS_FOR_RISK) | ZERO_AT_PERIOD_END)
 ==>
 begin
   timeout_on := false;
-  window := 0;
+  take := false;
+  risk := false;
 end;
 
-rule "FENCE_TIMEOUT written above 0"
-  TIMEOUT_OFF & !timeout_on
+-- Any value is larger than a length of 0.
+rule "FENCE_TIMEOUT above 0 taken"
+  TIMEOUT_OFF & take & !timeout_on & (!risk | !TAKE_WAITS_FOR_RISK)
 ==>
 begin
   timeout_on := true;
+  take := false;
+  risk := false;
 end;
 
--- A lower FENCE_TIMEOUT can leave less of the period than the window.
-ruleset w: 1..LEAD do
-rule "FENCE_TIMEOUT lowered"
-  TIMEOUT_LOWERED & timeout_on & window < w
+-- A lower FENCE_TIMEOUT moves the boundary to a later cycle of the window, or
+-- ends the period without a boundary (w of 0). A higher one moves it to an
+-- earlier cycle of the window, or out of it. The model applies either to the
+-- cycle after the edge, one cycle early, which only adds traces.
+ruleset w: 0..LEAD do
+rule "lower FENCE_TIMEOUT taken"
+  TIMEOUT_LOWERED & take & !risk & timeout_on & window < LEAD & (w > window | (w = 0 & window > 0))
 ==>
 begin
   window := w;
+  take := false;
+  risk := false;
+end;
+
+rule "higher FENCE_TIMEOUT taken"
+  TIMEOUT_RAISED & take & (!risk | !TAKE_WAITS_FOR_RISK) & timeout_on & window < LEAD & w < window
+==>
+begin
+  window := w;
+  take := false;
+  risk := false;
 end;
 end;
 
@@ -315,25 +359,28 @@ rule "cycle"
   & (!STREAM | stream_ok(lane0, lane1))
 ==>
 var lanes: array [lane_t] of input_t;
+var sweep: boolean;
 var live: array [entry_t] of boolean;
+var writeoff_now: array [entry_t] of boolean;
 var peer_entry: array [peer_t] of 0..ENTRIES;
 var next_count: array [entry_t] of 0..COUNT_MAX + 2;
 var next_pending: array [entry_t] of 0..2;
 var next_decrement: array [entry_t] of boolean;
 var next_expired: array [entry_t] of boolean;
+var next_written_off: array [entry_t] of boolean;
 var next_age: array [entry_t] of age_t;
-var next_release: array [entry_t] of boolean;
+var next_ahead: array [entry_t] of 0..DEPTH;
 var expire_now: array [entry_t] of boolean;
 var hit: array [lane_t] of 0..ENTRIES;
 var placed: array [lane_t] of 0..NET;
-var eligible_now: array [slot_t] of boolean;
+var fence: 0..ENTRIES;
 var writes: 0..2;
 var n: 0..NET;
 var decoded: 0..ENTRIES;
 var boundary: boolean;
 var at_risk: boolean;
-var any_expired: boolean;
-var any_expiry: boolean;
+var quarantine_before: boolean;
+var any_quarantine: boolean;
 var head_ready: boolean;
 var head_discard: boolean;
 var pick: boolean;
@@ -345,17 +392,22 @@ var granted_before: boolean;
 begin
   lanes[0] := lane0;
   lanes[1] := lane1;
-  boundary := timeout_on & window = LEAD;
+  sweep := any_sweep_due();
+  quarantine_before := quarantine();
+  boundary := window = LEAD;
   held_before := held;
   granted_before := granted;
+
+  -- Lanes pass over written-off entries and those the sweep writes off now.
   for e: entry_t do
     live[e] := valid(e);
+    writeoff_now[e] := sweep & sweep_due(e);
   end;
   for p: peer_t do
     peer_entry[p] := ENTRIES;
   end;
   for e: entry_t do
-    if live[e] then peer_entry[owner[e]] := e; end;
+    if live[e] & !written_off[e] & !writeoff_now[e] then peer_entry[owner[e]] := e; end;
   end;
 
   writes := 0;
@@ -392,8 +444,8 @@ begin
   for e: entry_t do
     expire_now[e] := false;
     next_expired[e] := false;
+    next_written_off[e] := false;
     next_age[e] := 0;
-    next_release[e] := false;
   end;
   if EXPIRY then
     for e: entry_t do
@@ -413,16 +465,14 @@ begin
         next_age[e] := 1;
       end;
 
-      -- The broken variant still waits for the owed count to be loaded, so
-      -- that only late acknowledgments can show it.
-      next_release[e] := expired[e]
-                         & (age[e] = 2 | !timeout_on | (FREE_IGNORES_AGE & !expire_queue))
-                         & (owed = 0 | FREE_IGNORES_QUEUE);
       next_expired[e] := (expired[e] & !release[e]) | expire_now[e];
+      next_written_off[e] := (written_off[e] & !release[e]) | writeoff_now[e];
     end;
   end;
 
   -- COUNT ADD
+  -- An entry in quarantine counts nothing, and a written-off entry counts the
+  -- atomics its queue held at the write-off.
   for e: entry_t do
     if decrement[e] & count[e] + pending[e] = 0 then
       error "acknowledgment takes a count below zero";
@@ -438,7 +488,10 @@ begin
       end;
       next_count[e] := 0;
     end;
-    if expired[e] then next_count[e] := 0; end;
+    if expired[e] & !written_off[e] then next_count[e] := 0; end;
+    if writeoff_now[e] then next_count[e] := held_before; end;
+    if release[e] then next_count[e] := 0; end;
+    next_ahead[e] := ahead[e];
   end;
 
   -- WRITE LOOKUP AND ALLOCATION
@@ -470,26 +523,21 @@ begin
           error "entry taken while its count or pending increments are not zero";
         end;
         owner[hit[l]] := peer_of(lanes[l]);
+        if EXPIRY then next_ahead[hit[l]] := held_before; end;
       end;
       next_pending[hit[l]] := next_pending[hit[l]] + 1;
     end;
   end;
 
-  -- HEAD LOOKUPS
-  -- Every atomic accepted in an earlier cycle looks up its peer, the head and
-  -- the one behind it on their own ports. Eligibility is sticky.
+  -- HEAD
+  -- A head fenced on an entry waits until the entry is freed, and is discarded
+  -- in its release slot once the entry has expired.
   head_ready := false;
   head_discard := false;
-  for s: slot_t do
-    eligible_now[s] := false;
-    if s < held then
-      eligible_now[s] := queue[s].eligible | peer_entry[queue[s].peer] = ENTRIES;
-    end;
-  end;
   if held > 0 then
-    head_ready := eligible_now[0];
+    head_ready := queue[0].fence = ENTRIES;
     if EXPIRY & !head_ready then
-      if expired[peer_entry[queue[0].peer]] then
+      if expired[queue[0].fence] then
         if EXPIRED_HEAD_RELEASED then
           head_ready := true;
         else
@@ -530,9 +578,6 @@ begin
   end;
 
   -- RELEASE OR DISCARD
-  for s: slot_t do
-    if s < held then queue[s].eligible := eligible_now[s]; end;
-  end;
   if pick then
     for i: net_t do
       if net[i].valid then
@@ -550,6 +595,13 @@ begin
     end;
     undefine queue[DEPTH-1];
     held := held - 1;
+
+    for e: entry_t do
+      if next_ahead[e] > 0 then next_ahead[e] := next_ahead[e] - 1; end;
+      if next_written_off[e] & next_count[e] > 0 & (released | !DISCARD_NOT_OWED) then
+        next_count[e] := next_count[e] - 1;
+      end;
+    end;
   end;
 
   -- BOUNDARY
@@ -592,21 +644,22 @@ begin
   end;
 
   -- ATOMIC ACCEPTANCE
+  -- The fence is the entry of its peer, or the entry that a write on the lower
+  -- lane takes for its peer in this cycle.
   for l: lane_t do
     if is_atomic(lanes[l]) then
       if held = DEPTH then
         error "atomic accepted into a full queue";
       end;
-      queue[held].peer := peer_of(lanes[l]);
-      queue[held].eligible := false;
-      queue[held].tied := false;
-      undefine queue[held].tied_entry;
-
-      -- Broken variant: the new head looks up its peer at once and misses
-      -- the writes of this cycle on lower lanes.
-      if EARLY_LOOKUP & held = 0 then
-        queue[held].eligible := peer_entry[peer_of(lanes[l])] = ENTRIES;
+      fence := peer_entry[peer_of(lanes[l])];
+      if l = 1 & !EARLY_LOOKUP then
+        if is_write(lanes[0]) & peer_of(lanes[0]) = peer_of(lanes[1]) then
+          fence := hit[0];
+        end;
       end;
+      queue[held].peer := peer_of(lanes[l]);
+      queue[held].fence := fence;
+
       for i: net_t do
         -- writes on higher lanes of this cycle are not older, and writes from
         -- before a core reset or given up at an expiry are not ordered
@@ -621,14 +674,10 @@ begin
     end;
   end;
 
-  -- GIVE UP AND TIE
-  -- Atomics accepted in the expiry cycle are held at the expiry, as in the
-  -- queue's owed count. An eligible atomic no longer depends on the entry.
-  any_expiry := false;
   if EXPIRY then
+    -- GIVE UP
     for e: entry_t do
       if expire_now[e] then
-        any_expiry := true;
         for i: net_t do
           if net[i].valid then
             if net[i].tag.epoch = epoch & net[i].tag.entry = e then
@@ -636,24 +685,16 @@ begin
             end;
           end;
         end;
-        for s: slot_t do
-          if s < held then
-            if queue[s].peer = owner[e] & !queue[s].eligible then
-              queue[s].tied := true;
-              queue[s].tied_entry := e;
-            end;
-          end;
-        end;
       end;
     end;
 
-    -- QUARANTINE
+    -- QUARANTINE AND WINDOW
     for e: entry_t do
       if expired[e] & release[e] then
         for s: slot_t do
           if s < held then
-            if queue[s].tied & queue[s].tied_entry = e then
-              error "expired entry freed while an atomic that waited on it is queued";
+            if queue[s].fence = e then
+              error "expired entry freed while an atomic fenced on it is queued";
             end;
           end;
         end;
@@ -666,18 +707,8 @@ begin
         end;
       end;
     end;
-
-    -- OWED ATOMICS
-    -- The atomic granted at the last edge has already left the count loaded here.
-    if expire_queue then
-      owed := held_before;
-    elsif granted & owed > 0 & (!granted_discard | !DISCARD_NOT_OWED) then
-      owed := owed - 1;
-    end;
-    expire_queue := any_expiry;
   end;
-  granted := pick & (HEAD_WAIT | owed > 0);
-  granted_discard := DISCARD_NOT_OWED & discarded;
+  granted := HEAD_WAIT & pick;
 
   -- HEAD WAIT
   -- A head that took over at the last edge starts its wait again.
@@ -696,40 +727,57 @@ begin
   end;
 
   -- REGISTERS
-  any_expired := false;
+  -- A freed entry clears the fences on it. The release is judged from the
+  -- write-off of the last cycle, as the design registers it.
+  any_quarantine := false;
   n := 0;
   for e: entry_t do
+    release[e] := written_off[e] & (next_count[e] <= next_ahead[e] | FREE_IGNORES_QUEUE);
     count[e] := next_count[e];
     pending[e] := next_pending[e];
     decrement[e] := next_decrement[e];
     expired[e] := next_expired[e];
+    written_off[e] := next_written_off[e];
     age[e] := next_age[e];
-    release[e] := next_release[e];
+    ahead[e] := next_ahead[e];
     if expired[e] then
-      any_expired := true;
+      if !written_off[e] then any_quarantine := true; end;
     elsif count[e] = 0 & (pending[e] = 0 | FREE_IGNORES_PENDING) then
       undefine owner[e];
       age[e] := 0;
+      ahead[e] := 0;
       release[e] := false;
       n := n + 1;
+      for s: slot_t do
+        if s < held then
+          if queue[s].fence = e then queue[s].fence := ENTRIES; end;
+        end;
+      end;
     end;
   end;
 
   -- READY AND WRITE HOLD
   ready_write := n >= LANES & !hold;
   for e: entry_t do
-    if READY_IGNORES_PENDING then
-      if count[e] + LANES > COUNT_MAX then ready_write := false; end;
-    else
-      if count[e] + pending[e] + LANES > COUNT_MAX then ready_write := false; end;
+    if !expired[e] then
+      if READY_IGNORES_PENDING then
+        if count[e] + LANES > COUNT_MAX then ready_write := false; end;
+      else
+        if count[e] + pending[e] + LANES > COUNT_MAX then ready_write := false; end;
+      end;
     end;
   end;
   hold := expiry_hold | (overdue & !HOLD_IGNORES_HEAD);
-  expiry_hold := any_expired | (window > 0 & at_risk & !HOLD_IGNORES_WINDOW);
+  expiry_hold := any_quarantine | (window > 0 & at_risk & !HOLD_IGNORES_WINDOW);
   overdue := overdue_now;
   ready_atomic := held < DEPTH;
 
-  if boundary then
+  -- FENCE_TIMEOUT TAKE
+  take := (TIMEOUT_OFF | TIMEOUT_LOWERED | TIMEOUT_RAISED) & !quarantine_before
+          & (!boundary | TAKE_IGNORES_RISK);
+  risk := take & at_risk & !TAKE_IGNORES_RISK;
+
+  if boundary | !timeout_on then
     window := 0;
   elsif window > 0 then
     window := window + 1;
@@ -739,6 +787,11 @@ end;
 end;
 
 -- PROPERTIES
+
+-- The window is the atomics at the front of the queue that were held at the
+-- write-off, so it can never exceed the queue.
+invariant "written-off entry counts more atomics than its queue holds"
+  forall e: entry_t do !written_off[e] | count[e] <= held end;
 
 liveness "acknowledgments drain, the queue empties and every entry is free"
   held = 0 & free_net() = NET & ack_valid = false

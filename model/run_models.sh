@@ -93,9 +93,9 @@ expiry pipeline_expiry_head_wait pass 's/PEERS: 2; /PEERS: 1; /' 's/HEAD_WAIT: f
 head_wait pipeline_head_wait pass
 
 # FENCE_TIMEOUT WRITTEN WHILE THE CORE RUNS
-# Both fail on the design as it stands (Protocol models, Findings).
 expiry pipeline_timeout_off pass 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_OFF: false;/TIMEOUT_OFF: true; /'
-expiry pipeline_timeout_lowered pass 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_LOWERED: false;/TIMEOUT_LOWERED: true; /'
+expiry pipeline_timeout_lowered pass 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_LOWERED: false;/TIMEOUT_LOWERED: true; /' \
+    's/TIMEOUT_RAISED: false;/TIMEOUT_RAISED: true; /'
 
 # VARIANTS THAT MUST FAIL
 check link_clear_count model/link.m fail 's/CLEAR_COUNT: false;/CLEAR_COUNT: true; /'
@@ -119,5 +119,13 @@ expiry pipeline_discard_not_owed fail 's/PEERS: 2; /PEERS: 1; /' 's/DISCARD_NOT_
 expiry pipeline_hold_ignores_window fail 's/HOLD_IGNORES_WINDOW: false;/HOLD_IGNORES_WINDOW: true; /'
 head_wait pipeline_hold_ignores_head fail 's/HOLD_IGNORES_HEAD: false;/HOLD_IGNORES_HEAD: true; /'
 head_wait pipeline_wait_needs_eligible fail 's/WAIT_NEEDS_ELIGIBLE: false;/WAIT_NEEDS_ELIGIBLE: true; /'
+expiry pipeline_take_ignores_risk fail 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_LOWERED: false;/TIMEOUT_LOWERED: true; /' \
+    's/TAKE_IGNORES_RISK: false;/TAKE_IGNORES_RISK: true; /'
+expiry pipeline_off_take_ignores_risk fail 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_OFF: false;/TIMEOUT_OFF: true; /' \
+    's/TAKE_IGNORES_RISK: false;/TAKE_IGNORES_RISK: true; /'
+expiry pipeline_off_take_waits_for_risk fail 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_OFF: false;/TIMEOUT_OFF: true; /' \
+    's/TAKE_WAITS_FOR_RISK: false;/TAKE_WAITS_FOR_RISK: true; /'
+expiry pipeline_off_zero_at_period_end fail 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_OFF: false;/TIMEOUT_OFF: true; /' \
+    's/ZERO_AT_PERIOD_END: false;/ZERO_AT_PERIOD_END: true; /'
 
 exit $status

@@ -37,6 +37,11 @@ link-route-6               7b050c2   afq_link   sign-off    +66.5    0         +
 top-route-4                7b050c2   afq_top    sign-off    +41.4    0         +2.7    2 edges   0      47,968
 link-route-7               22514bc   afq_link   sign-off    +67.5    0         +10.7   0         0      10,173
 top-route-5                22514bc   afq_top    sign-off    +46.6    0         +12.3   2 edges   0      55,791
+link-route-8               22514bc   afq_link   sign-off    +67.5    0         +10.7   0         0      10,173
+top-route-6                22514bc   afq_top    sign-off    +46.6    0         +12.3   2 edges   0      55,791
+top-gr-1                   18a10b1   afq_top    global rt.  +16.7    0         n/a     346 edges n/a    55,920
+top-gr-2                   18a10b1   afq_top    global rt.  n/a      n/a       n/a     540 edges n/a    55,920
+top-gr-3                   9ff461a   afq_top    route       +22.7    0         +12.6   2 edges   0      55,920
 =========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
@@ -51,7 +56,12 @@ M7 that the deck allows. ``top-mut-1`` and ``top-ir-2``, ``top-ir-3`` are runs o
 (``--only``), recorded in ``top_route.rst``; ``top-ir-4``, ``top-ir-5`` and ``top-mut-2`` likewise, in
 ``top_ir.rst`` and the commit that added the hold-queue tests. ``link-route-6`` and ``top-route-4``
 come from one ``make signoff`` (signoff-1 in ``make_signoff.rst``), ``link-route-7`` and
-``top-route-5`` from the next (signoff-2), which wrote ``signoff.csv``.
+``top-route-5`` from the next (signoff-2), ``link-route-8`` and ``top-route-6`` from signoff-3,
+which wrote ``signoff.csv`` until signoff-4. The ``top-gr`` runs are the flow's own figures
+(slack from its final report, overflow from global routing): ``top-gr-1`` is the RTL with the R36,
+R50 and R54 fixes, whose placement put the tracker's adders into a channel between two partitions;
+``top-gr-2`` padded the full adders by one site, which moved the cluster into another channel;
+``top-gr-3`` keeps global placement out of the channels by a soft blockage.
 
 Records
 -------
