@@ -78,7 +78,8 @@ POPPY ?= poppy
 BENCH_TESTS := workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
   cfg_reset registers replay_stream write_stream far_held lost_acks cfg_reset_epoch double_reset \
   release_gaps init_echo replay_single tracker_refill hold_walk reset_fill held_flits both_resets_next_count \
-  written_off_window nak_nothing_unacked expiry_off
+  written_off_window nak_nothing_unacked expiry_off old_handshake_in_up large_far_limits bad_headers_after_up \
+  short_replay_timeout
 
 .PHONY: bench-poppy
 bench-poppy:
