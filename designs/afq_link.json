@@ -50,13 +50,13 @@
     "seconds": 40,
     "instance": "dut.u_link0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload,large_far_limits",
       "+test=release_burst,release_gaps",
-      "+test=latency",
-      "+test=link_errors,replay_single",
+      "+test=latency,bad_headers_after_up",
+      "+test=link_errors,replay_single,old_handshake_in_up",
       "+test=credit_one,init_echo,nak_nothing_unacked",
       "+test=full,tracker_refill",
-      "+test=saturate",
+      "+test=saturate,short_replay_timeout",
       "+test=same_peer,double_reset",
       "+test=both_resets_next_count,core_reset",
       "+test=cfg_reset,cfg_reset_epoch",

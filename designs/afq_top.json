@@ -61,13 +61,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,hold_walk",
+      "+test=workload,hold_walk,large_far_limits",
       "+test=release_burst,release_gaps",
-      "+test=latency,reset_fill",
-      "+test=link_errors,replay_single",
+      "+test=latency,reset_fill,bad_headers_after_up",
+      "+test=link_errors,replay_single,old_handshake_in_up",
       "+test=credit_one,init_echo,nak_nothing_unacked",
       "+test=full,tracker_refill,expiry_off",
-      "+test=saturate,held_flits",
+      "+test=saturate,held_flits,short_replay_timeout",
       "+test=same_peer,double_reset",
       "+test=both_resets_next_count,core_reset",
       "+test=cfg_reset,cfg_reset_epoch",

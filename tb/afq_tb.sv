@@ -2952,7 +2952,8 @@ module afq_tb;
       "review_late_write", "review_dead_link", "review_timeout_change", "review_expire_many",
       "review_reset_fence", "review_both_resets", "review_both_epoch", "review_replay_release",
       "review_reset_inflight", "review_nak_edges", "both_resets_next_count", "written_off_window",
-      "nak_nothing_unacked", "expiry_off": return 1'b1;
+      "nak_nothing_unacked", "expiry_off", "old_handshake_in_up", "large_far_limits", "bad_headers_after_up",
+      "short_replay_timeout": return 1'b1;
 `ifdef AFQ_TB_WHITE_BOX
       "review_timeout_lowered", "review_timeout_off_boundary": return 1'b1;
 `endif

@@ -298,6 +298,244 @@
     drain("expiry_off");
   endtask
 
+  // OLD HANDSHAKE HEADERS IN UP
+  // With the link UP and idle, one header of the far end is replaced by an INIT or a READY of the
+  // session the link has taken, with a good CRC. The link must ignore it and stay UP. The header is
+  // replaced after the far end has driven its cycle, so the far end's own state is not touched.
+  function automatic bit mutants_replace_code(int link, logic [1:0] code);
+    header_t header;
+    case (link)
+      0: begin
+        header = gen_link[0].u_far_end.out_hdr;
+        if (gen_link[0].u_far_end.out_valid || header[21:20] != CODE_ACK) return 1'b0;
+        header[21:20] = code;
+        gen_link[0].u_far_end.out_hdr = header;
+        gen_link[0].u_far_end.out_crc = crc32(header, 1'b0, gen_link[0].u_far_end.out_flit);
+      end
+      1: begin
+        header = gen_link[1].u_far_end.out_hdr;
+        if (gen_link[1].u_far_end.out_valid || header[21:20] != CODE_ACK) return 1'b0;
+        header[21:20] = code;
+        gen_link[1].u_far_end.out_hdr = header;
+        gen_link[1].u_far_end.out_crc = crc32(header, 1'b0, gen_link[1].u_far_end.out_flit);
+      end
+      2: begin
+        header = gen_link[2].u_far_end.out_hdr;
+        if (gen_link[2].u_far_end.out_valid || header[21:20] != CODE_ACK) return 1'b0;
+        header[21:20] = code;
+        gen_link[2].u_far_end.out_hdr = header;
+        gen_link[2].u_far_end.out_crc = crc32(header, 1'b0, gen_link[2].u_far_end.out_flit);
+      end
+      default: begin
+        header = gen_link[3].u_far_end.out_hdr;
+        if (gen_link[3].u_far_end.out_valid || header[21:20] != CODE_ACK) return 1'b0;
+        header[21:20] = code;
+        gen_link[3].u_far_end.out_hdr = header;
+        gen_link[3].u_far_end.out_crc = crc32(header, 1'b0, gen_link[3].u_far_end.out_flit);
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  task automatic mutants_old_handshake(int link, logic [1:0] code);
+    session_t session;
+    longint sent_edge;
+    int waited;
+    string name;
+    name = (code == CODE_INIT) ? "INIT" : "READY";
+    session = block_session[link];
+    waited = 0;
+    forever begin
+      @(negedge core_clk);
+      #0.1;
+      if (mutants_replace_code(link, code)) break;
+      if (++waited > 200) fail($sformatf("old_handshake_in_up: far end %0d sent no idle ACK header in 200 cycles", link));
+    end
+    sent_edge = cycle + 1;
+
+    // round trip of the pins, both CRC stages and the header pipeline, with margin
+    while (cycle < sent_edge + 24) begin
+      review_step();
+      if (link_tx_hdr[link][21:20] == CODE_INIT || link_tx_hdr[link][21:20] == CODE_READY ||
+          session_of(link_tx_hdr[link]) !== session)
+        fail($sformatf("old_handshake_in_up: link %0d sends code %0d of session %0d at edge %0d, %0d cycles after an old %s header of the session it had taken; UP must ignore it",
+                       link, link_tx_hdr[link][21:20], session_of(link_tx_hdr[link]), cycle, cycle - sent_edge, name));
+    end
+    if (far_state[link] != 2) fail($sformatf("old_handshake_in_up: far end %0d left UP after an old %s header", link, name));
+    $display("old_handshake_in_up: link %0d stayed UP in session %0d after an old %s header at edge %0d", link, session,
+             name, sent_edge);
+  endtask
+
+  task automatic test_old_handshake_in_up();
+    int waited;
+    bring_up();
+    for (int link = 0; link < 4; link++) begin
+      mutants_old_handshake(link, CODE_READY);
+      mutants_old_handshake(link, CODE_INIT);
+
+      // the link still carries flits both ways
+      for (int n = 0; n < 6; n++) send_directed(link, lane_flit(DATA, 40 + link), cycle + 1);
+      send_directed(-1, lane_flit(ATOMIC, 8 + link), cycle + 1);
+      far_send_count[link] = 6;
+      far_send_pct[link] = 50;
+      waited = 0;
+      while (directed_lane[link].size() != 0 || directed_atomic.size() != 0 || afq_tb_scoreboard::outstanding() != 0 ||
+             far_send_count[link] != 0) begin
+        wait_cycles(1);
+        if (++waited > 400) fail($sformatf("old_handshake_in_up: link %0d did not carry flits after the old headers", link));
+      end
+      far_send_pct[link] = 0;
+      far_send_count[link] = -1;
+    end
+    drain("old_handshake_in_up");
+  endtask
+
+  // FAR-END LIMITS PAST 2048
+  // Every far end offers 2000 credits on VC0 to VC2, so its cumulative limits pass 2048 after 48
+  // returns and set their top bit. The credit is still the limit less the flits spent, modulo
+  // 4096, and must not count as zero. Atomics go to each link by peer, the rest by the lanes.
+  localparam int LARGE_FAR_SIZE = 2000;
+  localparam int LARGE_ATOMICS = 120;
+
+  task automatic test_large_far_limits();
+    int sent_before[4];
+    int waited;
+    for (int i = 0; i < 4; i++) begin
+      for (int v = 0; v < 3; v++) far_size[i][v] = LARGE_FAR_SIZE;
+      far_power_on_request[i] = 1'b1;
+    end
+    wait_cycles(2);
+    bring_up();
+    for (int i = 0; i < 4; i++) sent_before[i] = far_rx_flits[i];
+
+    // atomics first, so that VC1 passes 2048 on every link
+    for (int n = 0; n < LARGE_ATOMICS; n++) begin
+      for (int link = 0; link < 4; link++) send_directed(-1, lane_flit(ATOMIC, link + 4 * (n % 8)), cycle + 1);
+    end
+    waited = 0;
+    while (directed_atomic.size() != 0 || afq_tb_scoreboard::outstanding() != 0) begin
+      wait_cycles(1);
+      if (++waited > 8 * LARGE_ATOMICS + 600) begin
+        for (int link = 0; link < 4; link++)
+          $display("large_far_limits: link %0d delivered %0d atomics", link, far_rx_flits[link] - sent_before[link]);
+        fail($sformatf("large_far_limits: %0d atomics not accepted and %0d flits outstanding %0d cycles after %0d atomics per link were sent; a far-end limit past 2048 must still give credit",
+                       directed_atomic.size(), afq_tb_scoreboard::outstanding(), waited, LARGE_ATOMICS));
+      end
+    end
+    for (int link = 0; link < 4; link++)
+      $display("large_far_limits: link %0d delivered %0d atomics", link, far_rx_flits[link] - sent_before[link]);
+
+    // lane traffic takes VC0 and VC2 past 2048
+    for (int i = 0; i < 4; i++) fab_send_pct[i] = 60;
+    wait_cycles(600);
+    drain("large_far_limits");
+  endtask
+
+  // CORRUPTED HEADERS FROM THE FIRST CYCLE IN UP
+  // The far end restarts the link, and every header that it sends once it is UP again has a bad CRC,
+  // so the link sees no acknowledgment in its new session. It has sent nothing there and has nothing
+  // to replay, so no flit may leave it and no timeout replay may be counted, however long the
+  // corruption lasts. The links are restarted one at a time, so the others keep the lanes ready.
+  task automatic mutants_bad_headers_round(int link);
+    logic [31:0] timeouts_before;
+    logic [31:0] timeouts_after;
+    session_t old_session;
+    longint up_edge;
+    longint watch_end;
+    int waited;
+    reg_read(afq_ref_model::ADDR_LINK_TIMEOUTS + 12'(16 * link), timeouts_before, read_response);
+    old_session = block_session[link];
+    far_errors_after[link] = 0;
+    far_tx_error_pct[link] = 100;
+    block_restarts_allowed[link] = 1;
+    review_relink(link);
+
+    // UP in the new session: the far end is UP and the link sends ACK or NAK of a new session
+    waited = 0;
+    while (far_state[link] != 2 || block_session[link] === old_session ||
+           (link_tx_hdr[link][21:20] != CODE_ACK && link_tx_hdr[link][21:20] != CODE_NAK)) begin
+      review_step();
+      if (++waited > 200) fail($sformatf("bad_headers_after_up: link %0d not UP 200 cycles after its far end restarted", link));
+    end
+    up_edge = cycle;
+    if (block_restarts_allowed[link] != 0) fail($sformatf("bad_headers_after_up: link %0d did not restart", link));
+
+    watch_end = up_edge + 2 * longint'(afq_ref_model::replay_timeout) + 64;
+    while (cycle < watch_end) begin
+      review_step();
+      if (link_tx_valid[link] === 1'b1)
+        fail($sformatf("bad_headers_after_up: link %0d sends a flit of seq %0d at edge %0d, %0d cycles after it came UP in session %0d; it has sent nothing in that session and every header of its far end since was corrupted",
+                       link, link_tx_hdr[link][9:0], cycle, cycle - up_edge, block_session[link]));
+      if (far_state[link] != 2) fail($sformatf("bad_headers_after_up: far end %0d left UP", link));
+    end
+    reg_read(afq_ref_model::ADDR_LINK_TIMEOUTS + 12'(16 * link), timeouts_after, read_response);
+    if (timeouts_after[15:0] != timeouts_before[15:0])
+      fail($sformatf("bad_headers_after_up: LINK%0d_TIMEOUTS rose by %0d with nothing sent", link,
+                     timeouts_after[15:0] - timeouts_before[15:0]));
+    far_tx_error_pct[link] = 0;
+    $display("bad_headers_after_up: link %0d sent no flit in %0d cycles of corrupted headers after UP in session %0d", link,
+             watch_end - up_edge, block_session[link]);
+
+    // the link carries flits once the headers are good again
+    send_directed(-1, lane_flit(ATOMIC, 12 + link), cycle + 1);
+    waited = 0;
+    while (directed_atomic.size() != 0 || afq_tb_scoreboard::outstanding() != 0) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("bad_headers_after_up: link %0d did not carry an atomic after the corruption", link));
+    end
+  endtask
+
+  task automatic test_bad_headers_after_up();
+    bring_up();
+    for (int link = 0; link < 4; link++) mutants_bad_headers_round(link);
+    for (int i = 0; i < 4; i++) begin
+      fab_send_pct[i] = 60;
+      far_send_pct[i] = 40;
+    end
+    wait_cycles(300);
+    drain("bad_headers_after_up");
+  endtask
+
+  // REPLAY TIMEOUT OF 1 AND 2
+  // A limit this short times out every flit before its acknowledgment can return, so each link
+  // replays until it is acknowledged and new flits wait. An idle link has nothing to time out and must
+  // still take new flits, so atomics sent to every link in turn must all leave.
+  task automatic mutants_short_timeout(int limit);
+    int waited;
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, limit);
+    wait_cycles(20);
+    for (int round = 0; round < 3; round++) begin
+      for (int link = 0; link < 4; link++) begin
+        send_directed(-1, lane_flit(ATOMIC, link + 4 * round), cycle + 1);
+        send_directed(link, lane_flit(DATA, 20 + link), cycle + 1);
+        waited = 0;
+        while (directed_atomic.size() != 0 || directed_lane[link].size() != 0 ||
+               afq_tb_scoreboard::outstanding() != 0) begin
+          wait_cycles(1);
+          if (++waited > 300)
+            fail($sformatf("short_replay_timeout: with REPLAY_TIMEOUT %0d an atomic to peer %0d, for idle link %0d, was %0s after %0d cycles",
+                           limit, link + 4 * round, link,
+                           directed_atomic.size() != 0 ? "never accepted" : "not delivered", waited));
+        end
+        wait_cycles(30);
+      end
+    end
+    $display("short_replay_timeout: REPLAY_TIMEOUT %0d, every idle link took and delivered its atomics", limit);
+  endtask
+
+  task automatic test_short_replay_timeout();
+    bring_up();
+    mutants_short_timeout(2);
+    mutants_short_timeout(1);
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 256);
+    for (int i = 0; i < 4; i++) begin
+      fab_send_pct[i] = 60;
+      far_send_pct[i] = 40;
+    end
+    wait_cycles(200);
+    drain("short_replay_timeout");
+  endtask
+
   // TEST SELECTION
   initial begin
     int order;
@@ -339,6 +577,50 @@
       order = plan_index("expiry_off");
       wait (turn == order);
       test_expiry_off();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("old_handshake_in_up")) begin
+      order = plan_index("old_handshake_in_up");
+      wait (turn == order);
+      test_old_handshake_in_up();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("large_far_limits")) begin
+      order = plan_index("large_far_limits");
+      wait (turn == order);
+      test_large_far_limits();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("bad_headers_after_up")) begin
+      order = plan_index("bad_headers_after_up");
+      wait (turn == order);
+      test_bad_headers_after_up();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("short_replay_timeout")) begin
+      order = plan_index("short_replay_timeout");
+      wait (turn == order);
+      test_short_replay_timeout();
       next_test();
     end
   end

@@ -26,7 +26,8 @@ for seed in ${SEEDS:-${SEED:-1}}; do
               review_ack_pool review_late_write review_dead_link review_timeout_change review_expire_many \
               review_reset_fence review_both_resets review_both_epoch review_replay_release \
               review_reset_inflight review_nak_edges both_resets_next_count written_off_window nak_nothing_unacked \
-              expiry_off review_timeout_lowered review_timeout_off_boundary; do
+              expiry_off old_handshake_in_up large_far_limits bad_headers_after_up short_replay_timeout \
+              review_timeout_lowered review_timeout_off_boundary; do
     log=$build/$test.$seed.log
     timeout 300 "$build/obj/Vafq_tb" +test=$test +seed=$seed +period_ns=$period_ns > "$log" 2>&1
     status=$?
