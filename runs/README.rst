@@ -9,40 +9,42 @@ figures are from the sign-off run itself (hold at the fast corner, DRC markers j
 the count of synthesized cells (without macros). Each record below gives the cause and the
 fix.
 
-=========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
-Run                        RTL       Level      Stage       WNS ps   TNS ps    Hold    Overflow  DRC    Cells
-=========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
-first-synthesis            457147a   afq_link   synthesis   -34      n/a       n/a     n/a       n/a    10,064
-first-synthesis            457147a   afq_top    synthesis   -247     n/a       n/a     n/a       n/a    48,734
-first-placement            457147a   afq_link   placement   +77.8    0         n/a     n/a       n/a    10,064
-top-first-placement        5877fea   afq_top    placement   -49.6    -6,860    n/a     n/a       n/a    48,186
-queue-timing               a9be595   afq_top    synthesis   +5 est.  n/a       n/a     n/a       n/a    47,087
-fence-48                   3e0c5df   afq_top    synthesis   +1 est.  n/a       n/a     n/a       n/a    41,394
-pin-band-23                3e0c5df   afq_link   placement   +75.0    0         n/a     n/a       n/a    10,135
-pin-band-23                3e0c5df   afq_top    placement   +31.9    0         n/a     n/a       n/a    41,394
-pin-band-12                a73ca25   afq_link   placement   +86.6    0         n/a     n/a       n/a    10,135
-pin-band-12                a73ca25   afq_top    placement   +35.2    0         n/a     n/a       n/a    41,394
-link-route-1               0b9afd2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
-link-route-2               dfd0bff   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
-link-route-3               871e8a2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
-link-route-4               e12b454   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
-link-route-5               7b050c2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
-top-route-1                e12b454   afq_top    sign-off    +58.6    0         +10.2   4 edges   0      41,618
-top-route-2                7b050c2   afq_top    sign-off    stopped  n/a       n/a     4 edges   74     47,980
-top-route-3                7b050c2   afq_top    sign-off    +19.1    0         +8.1    3 edges   0      47,980
-top-ir-4                   7b050c2   afq_top    ir only     n/a      n/a       n/a     n/a       n/a    47,980
-top-ir-5                   7b050c2   afq_top    ir only     n/a      n/a       n/a     2 edges   n/a    47,968
-top-mut-2                  7b050c2   afq_top    mutants     n/a      n/a       n/a     n/a       n/a    47,968
-link-route-6               7b050c2   afq_link   sign-off    +66.5    0         +7.6    0         0      10,131
-top-route-4                7b050c2   afq_top    sign-off    +41.4    0         +2.7    2 edges   0      47,968
-link-route-7               22514bc   afq_link   sign-off    +67.5    0         +10.7   0         0      10,173
-top-route-5                22514bc   afq_top    sign-off    +46.6    0         +12.3   2 edges   0      55,791
-link-route-8               22514bc   afq_link   sign-off    +67.5    0         +10.7   0         0      10,173
-top-route-6                22514bc   afq_top    sign-off    +46.6    0         +12.3   2 edges   0      55,791
-top-gr-1                   18a10b1   afq_top    global rt.  +16.7    0         n/a     346 edges n/a    55,920
-top-gr-2                   18a10b1   afq_top    global rt.  n/a      n/a       n/a     540 edges n/a    55,920
-top-gr-3                   9ff461a   afq_top    route       +22.7    0         +12.6   2 edges   0      55,920
-=========================  ========  =========  ==========  =======  ========  ======  ========  =====  =============
+=========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
+Run                        RTL       Level      Stage       WNS ps   TNS ps    Hold    Overflow    DRC    Cells
+=========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
+first-synthesis            457147a   afq_link   synthesis   -34      n/a       n/a     n/a         n/a    10,064
+first-synthesis            457147a   afq_top    synthesis   -247     n/a       n/a     n/a         n/a    48,734
+first-placement            457147a   afq_link   placement   +77.8    0         n/a     n/a         n/a    10,064
+top-first-placement        5877fea   afq_top    placement   -49.6    -6,860    n/a     n/a         n/a    48,186
+queue-timing               a9be595   afq_top    synthesis   +5 est.  n/a       n/a     n/a         n/a    47,087
+fence-48                   3e0c5df   afq_top    synthesis   +1 est.  n/a       n/a     n/a         n/a    41,394
+pin-band-23                3e0c5df   afq_link   placement   +75.0    0         n/a     n/a         n/a    10,135
+pin-band-23                3e0c5df   afq_top    placement   +31.9    0         n/a     n/a         n/a    41,394
+pin-band-12                a73ca25   afq_link   placement   +86.6    0         n/a     n/a         n/a    10,135
+pin-band-12                a73ca25   afq_top    placement   +35.2    0         n/a     n/a         n/a    41,394
+link-route-1               0b9afd2   afq_link   sign-off    +66.5    0         +7.6    0           0      10,131
+link-route-2               dfd0bff   afq_link   sign-off    +66.5    0         +7.6    0           0      10,131
+link-route-3               871e8a2   afq_link   sign-off    +66.5    0         +7.6    0           0      10,131
+link-route-4               e12b454   afq_link   sign-off    +66.5    0         +7.6    0           0      10,131
+link-route-5               7b050c2   afq_link   sign-off    +66.5    0         +7.6    0           0      10,131
+top-route-1                e12b454   afq_top    sign-off    +58.6    0         +10.2   4 edges     0      41,618
+top-route-2                7b050c2   afq_top    sign-off    stopped  n/a       n/a     4 edges     74     47,980
+top-route-3                7b050c2   afq_top    sign-off    +19.1    0         +8.1    3 edges     0      47,980
+top-ir-4                   7b050c2   afq_top    ir only     n/a      n/a       n/a     n/a         n/a    47,980
+top-ir-5                   7b050c2   afq_top    ir only     n/a      n/a       n/a     2 edges     n/a    47,968
+top-mut-2                  7b050c2   afq_top    mutants     n/a      n/a       n/a     n/a         n/a    47,968
+link-route-6               7b050c2   afq_link   sign-off    +66.5    0         +7.6    0           0      10,131
+top-route-4                7b050c2   afq_top    sign-off    +41.4    0         +2.7    2 edges     0      47,968
+link-route-7               22514bc   afq_link   sign-off    +67.5    0         +10.7   0           0      10,173
+top-route-5                22514bc   afq_top    sign-off    +46.6    0         +12.3   2 edges     0      55,791
+link-route-8               22514bc   afq_link   sign-off    +67.5    0         +10.7   0           0      10,173
+top-route-6                22514bc   afq_top    sign-off    +46.6    0         +12.3   2 edges     0      55,791
+top-gr-1                   18a10b1   afq_top    global rt.  +16.7    0         n/a     346 edges   n/a    55,920
+top-gr-2                   18a10b1   afq_top    global rt.  n/a      n/a       n/a     540 edges   n/a    55,920
+top-gr-3                   9ff461a   afq_top    route       +22.7    0         +12.6   2 edges     0      55,920
+link-route-9               85f9c48   afq_link   sign-off    +42.4    0         +14.5   0           0      10,190
+top-route-7                85f9c48   afq_top    sign-off    +32.4    0         +12.4   2 edges     0      55,908
+=========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
 that commit before it was committed; the synthesis of ``first-synthesis`` used the 70-bit header
@@ -57,7 +59,7 @@ M7 that the deck allows. ``top-mut-1`` and ``top-ir-2``, ``top-ir-3`` are runs o
 ``top_ir.rst`` and the commit that added the hold-queue tests. ``link-route-6`` and ``top-route-4``
 come from one ``make signoff`` (signoff-1 in ``make_signoff.rst``), ``link-route-7`` and
 ``top-route-5`` from the next (signoff-2), ``link-route-8`` and ``top-route-6`` from signoff-3,
-which wrote ``signoff.csv`` until signoff-4. The ``top-gr`` runs are the flow's own figures
+which wrote ``signoff.csv`` until ``link-route-9`` and ``top-route-7`` (signoff-4) did. The ``top-gr`` runs are the flow's own figures
 (slack from its final report, overflow from global routing): ``top-gr-1`` is the RTL with the R36,
 R50 and R54 fixes, whose placement put the tracker's adders into a channel between two partitions;
 ``top-gr-2`` padded the full adders by one site, which moved the cluster into another channel;

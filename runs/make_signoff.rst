@@ -109,3 +109,70 @@ Both levels gave SIGNOFF PASS, and every own check passed. The layouts came out 
 signoff-2, to the figure: afq_link setup +67.5 ps, hold +10.7 ps (FF), 21.4 mW, drop 0.83%;
 afq_top setup +46.6 ps, hold +12.3 ps (FF), 122.8 mW, drop 1.29% (VDD) and 1.30% (VSS) at
 u_link2's supply pins. Mutants: 26 of 30 and 18 of 20 at each level.
+
+signoff-4 (``85f9c48``)
+-----------------------
+
+The RTL with the fixes of R36, R50 and R54, the new directed tests in both levels' sign-off
+benches, the channel blockage at the top and the port nets of buffered inputs kept from repair.
+The ``make signoff`` of a clean clone rebuilt both levels and passed the partition's sign-off and
+the own checks in 20 minutes, but the top's sign-off step refused to start: an earlier run of the
+same folder, stopped by hand, had left a sign-off process that went on writing into the top's
+report folder. The folder was moved aside and the top's step (``make signoff-top
+SIGNOFF_ARGS=--record``, then ``make target-checks``, which reads its power table) was run again
+in the same clone, on the same layouts.
+
+.. code-block:: text
+
+   SIGNOFF PASS afq_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 1762 s
+   PASS  ir           2 of 2 items passed, 1361 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS afq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   scan_sim afq_link: PASS, 4 chains, 2970 flip-flops, 871 shift cycles
+   scan_sim afq_top: PASS, 20 chains, 20860 flip-flops, 3011 shift cycles
+   xcheck: PASS
+   flat timing slow func: setup 22.7 ps, hold 32.1 ps: PASS
+   flat timing fast func: setup 228.0 ps, hold 12.6 ps: PASS
+   PASS core_clk clock across the levels: insertion 344.7 ps, skew 84.4 ps, partition mean -6.3 ps from the top's (at most 27)
+   PASS SRAM power in build/signoff/afq_top/power/instances.tsv: 8 instances, lowest 3.090 mW (u_queue.u_hq_bank2.u_ram_hi), at least 3 mW
+   check_targets: PASS
+   check_withdrawn: PASS
+
+The partition's setup slack fell from +67.5 to +42.4 ps (``u_tx.timer[1]`` to
+``u_tx.tx_replay_busy``, a path the RTL change did not touch) with a new placement, and its hold
+slack rose from +10.7 to +14.5 ps at FF; 21.4 mW, drop 0.89%. The top's setup slack is +32.4 ps
+(``u_queue.meta_land_queue_q[2]`` to ``u_queue.head_lookup_q[6]``), hold +12.4 ps at FF, 123.0 mW
+with its partitions, drop 1.29% (VDD) and 1.30% (VSS) at u_link2's supply pins; its timing audit
+took 56 minutes. Global routing left 2 gcell edges over at the top and none in the partition.
+
+Mutants. The partition caught 26 of 30 and 18 of 20, as before. After this run, ``220efb9`` added
+tests that kill its survivors #9, #10, #27 and #90 applied by hand (``old_handshake_in_up``,
+``large_far_limits``, ``bad_headers_after_up``, ``short_replay_timeout``); no sign-off run has
+scored them yet. #20 and #102 change nothing at the ports:
+
+- #20 (``used[2]`` stuck at 0 in the held count of atomics) makes ``tx_credit[7:4]`` one too high
+  in the cycle after queue entry 2 holds an atomic. The queue fills from entry 0, so
+  ``tx_replay_busy`` is high in that cycle, and the distributor reads ``tx_credit`` only through
+  terms gated by it.
+- #102 (no reset of ``chk_valid``) lets ``rx_out_flit`` load in the first cycle of a reset, while
+  ``rx_out_valid`` is held low. The fabric's flit register loads only with ``rx_out_valid``, which
+  rises only at an edge that reloads ``rx_out_flit``, so the stale value never reaches a port.
+
+At the top, the tests written for signoff-3's survivors took 27 of 30 and 19 of 20 (signoff-3: 26 and 18). Survivor #28 (``window_two`` with its window
+term stuck at 0) lives on: the test written for it applied the change to every entry, while the
+sign-off changes the cell of one entry, which the test's written-off entry need not be. A new
+survivor in control, #109, drops the core reset of one entry's count. Both need better tests. Two
+of signoff-3's survivors at the top change nothing at the ports:
+
+- #16 (``u_link2.u_tx.u_queue.g_entry[2].next_kind[1]`` stuck at 0 in the write of ``kind[2]``).
+  The queue's ``kind`` feeds only the held-flit counts, which feed only ``tx_credit``. While entry
+  2 or a later one is in use, ``busy_next`` is high, so ``tx_replay_busy`` is high in the cycle in
+  which ``tx_credit`` shows the wrong kind. The distributor reads ``tx_credit`` only through
+  ``usable`` and ``release_ok``, both gated by ``!tx_replay_busy``, so the wrong count never
+  reaches a port.
+- #27 (bit 4 of the constant in ``head_q``'s write, so that a head pointer resets to 16). A head
+  pointer only advances by picks, so the mutant's pointer is always the true one plus 16 modulo
+  64. The bank bits are unchanged, the rows inside the queue's own 16-row region are rotated by
+  four, and every read is of a slot written since the reset, so the data read and the bank
+  arbitration are the same.

@@ -20,18 +20,18 @@ afq_link,bench_restart_credit_vc1,80
 afq_link,bench_restart_credit_vc2,72
 afq_link,bench_restart_credit_vc3,100
 afq_link,bench_write_hold_cycles,4104
-afq_link,cell_area_um2,2177.03
+afq_link,cell_area_um2,2198.24
 afq_link,core_area_um2,8815.88
 afq_link,die_area_um2,9619.07
 afq_link,excepted_endpoints,0
 afq_link,exceptions,2
-afq_link,hold_slack_ns,0.010707
+afq_link,hold_slack_ns,0.014464
 afq_link,period_ns,0.909
-afq_link,power_mw,21.412
-afq_link,setup_slack_ns,0.067472
-afq_link,synth_cells,10173
+afq_link,power_mw,21.4352
+afq_link,setup_slack_ns,0.042428
+afq_link,synth_cells,10190
 afq_link,timed_endpoints,13328
-afq_link,wire_length_um,104186
+afq_link,wire_length_um,105386
 afq_top,bench_ack_to_release_cycles,12
 afq_top,bench_cycles,37239
 afq_top,bench_expired_hold_cycles,2060
@@ -53,16 +53,16 @@ afq_top,bench_restart_credit_vc1,80
 afq_top,bench_restart_credit_vc2,72
 afq_top,bench_restart_credit_vc3,100
 afq_top,bench_write_hold_cycles,4104
-afq_top,cell_area_um2,10134
+afq_top,cell_area_um2,9950.4
 afq_top,core_area_um2,91445.8
 afq_top,die_area_um2,97081.8
 afq_top,excepted_endpoints,20
 afq_top,exceptions,5
-afq_top,hold_slack_ns,0.012268
+afq_top,hold_slack_ns,0.012372
 afq_top,max_delays_ns,2.727
 afq_top,period_ns,0.909
-afq_top,power_mw,122.834
-afq_top,setup_slack_ns,0.046583
-afq_top,synth_cells,55791
-afq_top,timed_endpoints,43636
-afq_top,wire_length_um,868193
+afq_top,power_mw,122.963
+afq_top,setup_slack_ns,0.032443
+afq_top,synth_cells,55908
+afq_top,timed_endpoints,43688
+afq_top,wire_length_um,890522
