@@ -96,10 +96,10 @@ all: 2% for the top's grid and 1% inside a partition.
 Figure                      Value                          Source
 ==========================  =============================  ======================================
 Supply                      0.7 V
-Total power *P*             122.8 mW (estimate)            ``power_mw`` of run ``top-route-5``,
+Total power *P*             123.0 mW (estimate)            ``power_mw`` of run ``top-route-7``,
                                                            each partition counted with its own run
 Current of each rail        *I* = *P* / 0.7 V =            in at the VDD bumps, out at the VSS
-                            175 mA (estimate)              bumps
+                            176 mA (estimate)              bumps
 Current of each bump        *I* / 25 =                     25 bumps on each rail
                             7.0 mA (estimate)
 Static drop at the top      1.29% VDD, 1.30% VSS           ``ir`` check of the same run, worst
@@ -203,16 +203,16 @@ Chains                   Stand in                Clock     Flip-flops  ``scan_ou
 =======================  ======================  ========  ==========  ================
 0, 2 (and 4k, 4k+2)      partitions              core_clk  742 each    true
 1, 3 (and 4k+1, 4k+3)    partitions              core_clk  743 each    inverted
-16                       top                     core_clk  2,878       true
-17, 18                   top                     core_clk  2,879 each  inverted
+16, 17, 18               top                     core_clk  2,883 each  inverted
 19                       top                     cfg_clk   331         inverted
 =======================  ======================  ========  ==========  ================
 
 The counts and inversions are those of the shift simulation on the netlists of run
-``top-route-5``; repair buffers and inverters on a chain can change the inversion from one layout to
+``top-route-7``; repair buffers and inverters on a chain can change the inversion from one layout to
 the next, so the chip's test program must take them from the hand-off netlist it receives.
 
-The chains hold 20,467 flip-flops. The longest takes 2,760 shift cycles, 27.6 us at 100 MHz.
+The chains hold 20,860 flip-flops. A full load of the longest takes 2,883 shift cycles, 28.8 us at
+100 MHz.
 
 Hand-off views
 --------------
