@@ -81,8 +81,8 @@ BENCH_TESTS := workload release_burst latency link_errors credit_one full satura
   written_off_window nak_nothing_unacked expiry_off old_handshake_in_up large_far_limits bad_headers_after_up \
   short_replay_timeout
 
-.PHONY: bench-poppy
-bench-poppy:
+.PHONY: bench-four-state
+bench-four-state:
 	@mkdir -p build/poppy; passed=0; failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  timeout 900 $(POPPY) sim -f tb/afq_tb.f --top afq_tb --seed 1 --threads 4 +test=$$test +period_ns=0.909 \
