@@ -4,7 +4,7 @@ STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:
 .PRECIOUS: build/%/synth.inputs.sha
-.PHONY: synth-link synth-top eq-link ci model bench bench-poppy sram-list signoff handoff handoff-check FORCE
+.PHONY: synth-link synth-top eq-link ci model bench bench-four-state sram-list signoff handoff handoff-check FORCE
 
 synth-link: build/afq_link/1_synth.v
 synth-top: build/afq_top/1_synth.v
