@@ -250,8 +250,8 @@ Power and IR drop
 -----------------
 
 The static IR-drop limit is 3% of the supply per rail, shared between the levels because their drops
-add. A partition keeps 1% and the top 2%. The partition's own drop is 0.85% (run ``link-route-5``)
-with its supply pins held ideal, and the top's analysis feeds each partition at its pins, so the two
+add. A partition keeps 1% and the top 2%. The partition's own drop is 0.89% (run ``link-route-9``,
+signed off in ``signoff-4``) with its supply pins held ideal, and the top's analysis feeds each partition at its pins, so the two
 figures add at a partition's registers. We keep the split of 1% and 2%: the partition has headroom,
 but the top's drop at the hold queue's buffers (below) leaves none to give away.
 
@@ -306,8 +306,9 @@ instead of 33.4 mW, so part of the fall is the SRAMs' corrected power.
 The worst node then moved to the clock and hold buffers beside the hold queue's memories at the
 north edge: 2.01% VDD and 1.81% VSS. There the rails and the M5 straps hold about three quarters of
 the drop. Twice the M5 pairs and 0.216 um M5 straps each crowded the north pins at global route
-(18 and 19 gcell edges over), and so did M7 straps of 0.608 um (14), so the grid stays as above and
-the VDD figure stands as a miss.
+(18 and 19 gcell edges over), and so did M7 straps of 0.608 um (14), so the grid stayed as above.
+That hot spot was gone in the placement of run ``top-route-5`` (``signoff-2``). The sign-off analysis of run ``top-route-7`` (``signoff-4``) gives 1.29% on VDD and
+1.30% on VSS, worst at u_link2's supply pins, inside the top's 2%.
 
 Verification
 ------------
