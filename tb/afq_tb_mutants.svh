@@ -536,6 +536,355 @@
     drain("short_replay_timeout");
   endtask
 
+  // ENTRIES TAKEN BY NEW PEERS
+  // The tracker fills to 44 entries, the most that writes can take, and leaves the last four in the
+  // lanes' pool slots. A later write to a new peer on every lane then takes those four. The entry of
+  // each write is read from the tag that it carries on its link.
+  bit mutants_entry_seen[REVIEW_ENTRIES];
+  int unsigned mutants_write_ids[$];
+  int mutants_write_entries[$];
+
+  function automatic int mutants_entries_seen();
+    int count;
+    count = 0;
+    foreach (mutants_entry_seen[e]) if (mutants_entry_seen[e]) count++;
+    return count;
+  endfunction
+
+  function automatic string mutants_entries_missed();
+    string text;
+    text = "";
+    foreach (mutants_entry_seen[e]) if (!mutants_entry_seen[e]) text = {text, $sformatf(" %0d", e)};
+    return text;
+  endfunction
+
+  task automatic mutants_take_entries(string where, int peers[$], int lanes[$], bit lose_ack);
+    flit_t flit;
+    int waited;
+    int entry;
+    bit open;
+    mutants_write_ids.delete();
+    mutants_write_entries.delete();
+    for (int i = 0; i < 4; i++) far_lose_ack_pct[i] = lose_ack ? 100 : 0;
+    foreach (peers[n]) begin
+      flit = lane_flit(WRITE, peers[n]);
+      mutants_write_ids.push_back(id_of(flit));
+      send_directed(lanes[n], flit, cycle + 1);
+    end
+
+    // accepted and taken by the far ends
+    waited = 0;
+    open = 1'b1;
+    while (open) begin
+      wait_cycles(1);
+      open = 1'b0;
+      foreach (mutants_write_ids[n]) begin
+        if (!afq_ref_model::writes.exists(mutants_write_ids[n]) || afq_tb_scoreboard::pending.exists(mutants_write_ids[n]))
+          open = 1'b1;
+      end
+      waited++;
+      if (open && waited > 600)
+        fail($sformatf("%s: writes to %0d new peers not all taken by the far ends after %0d cycles", where, peers.size(),
+                       waited));
+    end
+    wait_cycles(1);
+    for (int i = 0; i < 4; i++) far_lose_ack_pct[i] = 0;
+
+    foreach (mutants_write_ids[n]) begin
+      if (!review_write_entry.exists(mutants_write_ids[n]))
+        fail($sformatf("%s: the write to peer %0d was not seen on a link", where, peers[n]));
+      entry = review_write_entry[mutants_write_ids[n]];
+      foreach (mutants_write_entries[k]) begin
+        if (mutants_write_entries[k] == entry)
+          fail($sformatf("%s: writes to new peers %0d and %0d both tagged entry %0d", where, peers[k], peers[n], entry));
+      end
+      mutants_write_entries.push_back(entry);
+      if (entry < REVIEW_ENTRIES) mutants_entry_seen[entry] = 1'b1;
+      if (lose_ack) afq_ref_model::writes_lost(peers[n]);
+    end
+  endtask
+
+  // WRITTEN-OFF WINDOWS ON EVERY ENTRY
+  // The case of written_off_window on every tracker entry. Each link keeps one atomic, so it has no
+  // VC1 credit, and every queue of a round holds an atomic to a peer without writes at its head.
+  // Each peer of the round takes an entry with a lost write, and two atomics to it follow. The
+  // entries expire and are written off while the heads wait. Once the credits return, every fenced
+  // atomic must be discarded, and all but the first of each queue are looked up behind their head
+  // only after the write-off.
+  localparam int EVERY_ENTRY_TIMEOUT = 256;
+
+  task automatic mutants_written_off_round(string where, int peers[$], int lanes[$]);
+    int queues[$];
+    int unsigned fillers[$];
+    int unsigned heads[$];
+    int unsigned fenced[$];
+    int fenced_index[$];
+    int entries[$];
+    flit_t flit;
+    logic [31:0] discarded_before;
+    logic [31:0] expired_before;
+    logic [31:0] value;
+    longint taken;
+    longint accepted_by;
+    longint opened;
+    int waited;
+    bit known;
+    bit open;
+    int wrong;
+    review_read(afq_ref_model::ADDR_DISCARDED_ATOMICS, discarded_before);
+    review_read(afq_ref_model::ADDR_EXPIRED_ENTRIES, expired_before);
+
+    // every link keeps one atomic and has no VC1 credit left
+    for (int link = 0; link < 4; link++) begin
+      far_keep[link] = 1'b1;
+      flit = lane_flit(ATOMIC, link + 16 * 31);
+      fillers.push_back(id_of(flit));
+      send_directed(-1, flit, cycle + 1);
+    end
+    waited = 0;
+    open = 1'b1;
+    while (open) begin
+      wait_cycles(1);
+      open = 1'b0;
+      foreach (fillers[k]) if (!afq_ref_model::released_edge.exists(fillers[k]) || afq_tb_scoreboard::pending.exists(fillers[k])) open = 1'b1;
+      for (int link = 0; link < 4; link++) if (far_occupancy[link][ATOMIC] != 1) open = 1'b1;
+      waited++;
+      if (open && waited > 300) fail($sformatf("%s: the far ends did not each keep one atomic", where));
+    end
+
+    // a head without writes in every queue of the round
+    foreach (peers[n]) begin
+      known = 1'b0;
+      foreach (queues[k]) if (queues[k] == peers[n] % 16) known = 1'b1;
+      if (!known) queues.push_back(peers[n] % 16);
+    end
+    foreach (queues[k]) begin
+      flit = lane_flit(ATOMIC, queues[k] + 16 * 30);
+      heads.push_back(id_of(flit));
+      send_directed(-1, flit, cycle + 1);
+    end
+    foreach (heads[k]) wait_until_accepted(heads[k], {where, ", head"});
+
+    // lost writes, then two atomics to each peer
+    mutants_take_entries(where, peers, lanes, 1'b1);
+    entries = mutants_write_entries;
+    taken = cycle;
+    foreach (peers[n]) begin
+      for (int k = 0; k < 2; k++) begin
+        flit = lane_flit(ATOMIC, peers[n]);
+        fenced.push_back(id_of(flit));
+        fenced_index.push_back(n);
+        send_directed(-1, flit, cycle + 1);
+      end
+    end
+    foreach (fenced[k]) wait_until_accepted(fenced[k], {where, ", fenced atomic"});
+    accepted_by = cycle;
+
+    // expiry, quarantine and write-off while the heads wait
+    waited = 0;
+    do begin
+      wait_cycles(16);
+      review_read(afq_ref_model::ADDR_EXPIRED_ENTRIES, value);
+      if (cycle > taken + 3 * EVERY_ENTRY_TIMEOUT + 64)
+        fail($sformatf("%s: EXPIRED_ENTRIES rose by %0d of %0d by %0d cycles after the lost writes", where,
+                       value[15:0] - expired_before[15:0], peers.size(), cycle - taken));
+    end while (value[15:0] - expired_before[15:0] < 16'(peers.size()));
+    if (value[15:0] - expired_before[15:0] != 16'(peers.size()))
+      fail($sformatf("%s: EXPIRED_ENTRIES rose by %0d for %0d lost writes", where, value[15:0] - expired_before[15:0],
+                     peers.size()));
+    foreach (peers[n]) afq_ref_model::entry_expired();
+    review_wait_writes_open(3 * EVERY_ENTRY_TIMEOUT + 64, opened);
+    if (opened < 0) fail($sformatf("%s: writes still held after the quarantine", where));
+    if (accepted_by >= opened)
+      fail($sformatf("%s: the fenced atomics were accepted by %0d, after the quarantine ended at %0d", where, accepted_by,
+                     opened));
+    foreach (peers[n]) afq_tb_scoreboard::writes_written_off(peers[n], opened);
+    wait_cycles(40);
+    review_read(afq_ref_model::ADDR_DISCARDED_ATOMICS, value);
+    if (value[15:0] != discarded_before[15:0])
+      fail($sformatf("%s: DISCARDED_ATOMICS rose by %0d before any head left", where, value[15:0] - discarded_before[15:0]));
+    foreach (heads[k]) begin
+      if (review_atomic_edge.exists(heads[k]))
+        fail($sformatf("%s: the head of queue %0d left at edge %0d with no VC1 credit", where, queues[k],
+                       review_atomic_edge[heads[k]]));
+    end
+    $display("%s: %0d entries expired and written off by %0d, heads still waiting", where, peers.size(), opened + 16);
+
+    // the credits come back; a fenced atomic that leaves is reported with its entry
+    afq_tb_scoreboard::soft_order = 1'b1;
+    for (int link = 0; link < 4; link++) far_keep[link] = 1'b0;
+    waited = 0;
+    open = 1'b1;
+    while (open) begin
+      wait_cycles(1);
+      open = 1'b0;
+      foreach (heads[k]) if (!review_atomic_edge.exists(heads[k])) open = 1'b1;
+      waited++;
+      if (open && waited > 600) fail($sformatf("%s: the heads did not leave once the links had VC1 credit", where));
+    end
+    waited = 0;
+    do begin
+      wait_cycles(16);
+      waited += 16;
+      review_read(afq_ref_model::ADDR_DISCARDED_ATOMICS, value);
+    end while (value[15:0] - discarded_before[15:0] < 16'(fenced.size()) && waited < 600);
+    wait_cycles(60);
+    review_read(afq_ref_model::ADDR_DISCARDED_ATOMICS, value);
+    afq_tb_scoreboard::soft_order = 1'b0;
+    wrong = 0;
+    foreach (fenced[k]) begin
+      if (review_atomic_edge.exists(fenced[k])) begin
+        fault($sformatf("%s: atomic %0d of 2 to peer %0d, fenced on entry %0d whose write was lost, left link %0d at edge %0d after the entry was written off",
+                        where, k % 2 + 1, peers[fenced_index[k]], entries[fenced_index[k]], peers[fenced_index[k]] % 4,
+                        review_atomic_edge[fenced[k]]));
+        wrong++;
+      end
+    end
+    if (value[15:0] - discarded_before[15:0] != 16'(fenced.size()))
+      fault($sformatf("%s: DISCARDED_ATOMICS rose by %0d after the heads left, %0d expected", where,
+                      value[15:0] - discarded_before[15:0], fenced.size()));
+    if (wrong != 0 || value[15:0] - discarded_before[15:0] != 16'(fenced.size()))
+      fail($sformatf("%s: %0d fenced atomics left their links", where, wrong));
+    foreach (peers[n]) afq_ref_model::discard_doomed(peers[n]);
+    afq_tb_scoreboard::collect_discards();
+
+    // the written-off entries are freed
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      review_read(afq_ref_model::ADDR_STATUS, value);
+      if (waited > 300) fail($sformatf("%s: STATUS still shows %0d entries in use", where, value[14:8]));
+    end while (value[14:8] != 7'd0);
+    $display("%s: %0d fenced atomics discarded, entries%s freed", where, fenced.size(),
+             $sformatf("%p", entries));
+  endtask
+
+  task automatic test_written_off_every_entry();
+    int peers[$];
+    int lanes[$];
+    int round;
+    for (int i = 0; i < 4; i++) begin
+      far_size[i][ATOMIC] = 1;
+      far_power_on_request[i] = 1'b1;
+    end
+    wait_cycles(2);
+    bring_up();
+    watchdog_cycles = 12000;
+    reg_write(afq_ref_model::ADDR_FENCE_TIMEOUT, EVERY_ENTRY_TIMEOUT);
+    reg_write(afq_ref_model::ADDR_HEAD_WAIT, 0);
+    review_watch_tags = 1'b1;
+    foreach (mutants_entry_seen[e]) mutants_entry_seen[e] = 1'b0;
+
+    // 44 entries, two or three in each queue
+    for (int n = 0; n < 44; n++) begin
+      peers.push_back(n % 16 + 16 * (20 + n / 16));
+      lanes.push_back(n % 4);
+    end
+    mutants_written_off_round("written_off_every_entry, round 1", peers, lanes);
+
+    // the entries left in the pool slots
+    round = 2;
+    while (mutants_entries_seen() < REVIEW_ENTRIES) begin
+      if (round > 4) fail($sformatf("written_off_every_entry: entries%s never taken", mutants_entries_missed()));
+      peers.delete();
+      lanes.delete();
+      for (int lane = 0; lane < 4; lane++) begin
+        peers.push_back(lane + 16 * (21 + round));
+        lanes.push_back(lane);
+      end
+      mutants_written_off_round($sformatf("written_off_every_entry, round %0d", round), peers, lanes);
+      round++;
+    end
+    review_watch_tags = 1'b0;
+    drain("written_off_every_entry");
+  endtask
+
+  // WRITES OUTSTANDING ON EVERY ENTRY
+  // Acknowledgments are held and expiry is off, so every entry taken keeps a count above zero and
+  // stays in use. New peers fill the tracker, each with an atomic behind its write, then four
+  // entries are freed and a new peer on every lane takes the four left in the pool slots, until
+  // every entry has held a write. STATUS[14:8] must count every peer with a write outstanding, no
+  // atomic may leave before its write is acknowledged, and no acknowledgment may be dropped.
+  task automatic mutants_in_use(string where, int expected);
+    logic [31:0] status;
+    wait_cycles(30);
+    review_read(afq_ref_model::ADDR_STATUS, status);
+    if (int'(status[14:8]) != expected)
+      fail($sformatf("%s: STATUS shows %0d entries in use with writes outstanding to %0d peers", where, status[14:8],
+                     expected));
+  endtask
+
+  task automatic test_count_every_entry();
+    int peers[$];
+    int lanes[$];
+    int unsigned held[$];
+    int held_entries[$];
+    int unsigned freed;
+    int next_peer;
+    int round;
+    int waited;
+    string where;
+    bring_up();
+    watchdog_cycles = 8000;
+    reg_write(afq_ref_model::ADDR_FENCE_TIMEOUT, 0);
+    reg_write(afq_ref_model::ADDR_HEAD_WAIT, 0);
+    review_watch_tags = 1'b1;
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+    foreach (mutants_entry_seen[e]) mutants_entry_seen[e] = 1'b0;
+
+    next_peer = 600;
+    for (int n = 0; n < 44; n++) begin
+      peers.push_back(next_peer++);
+      lanes.push_back(n % 4);
+    end
+    round = 1;
+    forever begin
+      where = $sformatf("count_every_entry, round %0d", round);
+      mutants_take_entries(where, peers, lanes, 1'b0);
+      foreach (mutants_write_ids[n]) begin
+        held.push_back(mutants_write_ids[n]);
+        held_entries.push_back(mutants_write_entries[n]);
+        send_directed(-1, lane_flit(ATOMIC, peers[n]), cycle + 1);
+      end
+      mutants_in_use(where, held.size());
+      wait_cycles(40);
+      mutants_in_use(where, held.size());
+      $display("%s: %0d entries in use, %0d of %0d entries have held a write", where, held.size(), mutants_entries_seen(),
+               REVIEW_ENTRIES);
+      if (mutants_entries_seen() == REVIEW_ENTRIES) break;
+      if (round >= 4) fail($sformatf("count_every_entry: entries%s never taken", mutants_entries_missed()));
+
+      // four entries freed
+      for (int k = 0; k < 4; k++) far_free_acks[held[k]] = 1'b1;
+      waited = 0;
+      for (int k = 0; k < 4; k++) begin
+        freed = held.pop_front();
+        void'(held_entries.pop_front());
+        while (!afq_ref_model::writes[freed].acked) begin
+          wait_cycles(1);
+          if (++waited > 300) fail($sformatf("%s: a released acknowledgment did not arrive", where));
+        end
+      end
+      mutants_in_use(where, held.size());
+
+      // a new peer on every lane
+      peers.delete();
+      lanes.delete();
+      for (int lane = 0; lane < 4; lane++) begin
+        peers.push_back(next_peer++);
+        lanes.push_back(lane);
+      end
+      round++;
+    end
+
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+    drain("count_every_entry");
+    reg_expect(afq_ref_model::ADDR_DROPPED_ACKS, 32'd0, "DROPPED_ACKS");
+    reg_expect(afq_ref_model::ADDR_STATUS, 32'h0000_000F, "STATUS");
+    review_watch_tags = 1'b0;
+  endtask
+
   // TEST SELECTION
   initial begin
     int order;
@@ -621,6 +970,28 @@
       order = plan_index("short_replay_timeout");
       wait (turn == order);
       test_short_replay_timeout();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("written_off_every_entry")) begin
+      order = plan_index("written_off_every_entry");
+      wait (turn == order);
+      test_written_off_every_entry();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("count_every_entry")) begin
+      order = plan_index("count_every_entry");
+      wait (turn == order);
+      test_count_every_entry();
       next_test();
     end
   end
