@@ -389,7 +389,7 @@ assertion or the flow check that covers the row.
        ``core_rst_n`` falls.
      - low
      - Stated in the interface document: every hold counts from the start of the core reset.
-     - none
+     - ``review_reset_late_request`` shows the writes taken after ``core_rst_n`` falls (R53)
    * - R49
      - The interface document says a head leaves within the longest acknowledgment time. With an
        acknowledgment lost, the head leaves only at expiry, up to twice ``FENCE_TIMEOUT`` later, with
@@ -411,7 +411,8 @@ assertion or the flow check that covers the row.
        boundary cycle, so the next boundary at which an entry can expire is a whole period of the new
        length away. The model's counterexample was confirmed on the design first.
      - ``review_timeout_lowered`` (failed before, lookups met the expiring entry in cycles 628 and
-       629; passes); ``pipeline_timeout_lowered``
+       629; passes); ``timeout_lowered_ports``, its port-level form in the sign-off bench (failed
+       before, the hold came 181 cycles early; passes); ``pipeline_timeout_lowered``
    * - R51
      - Three or more atomics enter one queue while it releases a run of eligible atomics. The
        lookahead read gives way once two enqueue writes wait in its bank, and the run misses one
@@ -435,8 +436,10 @@ assertion or the flow check that covers the row.
      - low
      - Open. The interface document, Reset behaviour, now requires the fabric to present no request
        once it asserts ``core_rst_n``. Lowering ``ready`` from the first stage of the core reset
-       pipeline would remove the rule.
-     - reading of ``rtl/afq_top.sv`` (reset pipeline) and ``rtl/afq_distributor.sv``; no test
+       pipeline shortens the window to the first edge that sees ``core_rst_n`` low (tried on a copy
+       of the RTL, not applied), which still needs the rule.
+     - ``review_reset_late_request`` (fails, a listed miss: requests are taken at the first five
+       edges that see ``core_rst_n`` low, and 37 of the 40 taken there are counted nowhere)
    * - R54
      - ``FENCE_TIMEOUT`` written to 0 and taken in the last cycle of a period in which an entry
        expires. The boundary is already set, the entry expires, and no later boundary ends its
@@ -446,4 +449,17 @@ assertion or the flow check that covers the row.
      - Fixed. No value is taken in a boundary cycle, and a 0 is not taken in the last cycle of a
        period. A 0 taken elsewhere stops the periods before any entry can expire.
      - ``review_timeout_off_boundary`` (failed before, writes still held 1,089 cycles after the
-       expiry; passes); ``pipeline_timeout_off``
+       expiry; passes); ``timeout_off_boundary_ports``, its port-level form in the sign-off bench
+       (failed before, writes still held 625 cycles after the expiry; passes);
+       ``pipeline_timeout_off``
+   * - R55
+     - A write taken at the last ``core_clk`` edge before ``core_rst_n`` falls, when the fall lands
+       at a ``cfg_clk`` edge. The loss counts sample while it is in the distributor's link slice,
+       and it reaches the partition only after the reset has cleared the slice, so it is lost and
+       counted nowhere, although the fabric kept the integration rule. Writes in the lane registers
+       and link slices are outside ``LOST_FLITS``, which counts from the partition's input register.
+     - low
+     - Open. The count that ``LOST_FLITS`` samples would have to add the distributor's writes in
+       flight, or the interface document state the exception.
+     - ``review_reset_late_request`` (fails, a listed miss: 3 of 4 writes taken one edge before
+       the fall are counted nowhere)

@@ -289,7 +289,7 @@ Known weaknesses
 ----------------
 
 Rows R29 to R34, R36, R50 and R54 of the design review were fixed after a third review of the plan.
-R51 and R53 are open. R20 is a limit that its fix leaves, shown by the protocol model, and R47 a limit of
+R51, R53 and R55 are open. R20 is a limit that its fix leaves, shown by the protocol model, and R47 a limit of
 the design as it stands.
 
 =====  ==========================================================  ==========================================================
@@ -308,6 +308,10 @@ R51    Three or more atomics entering one queue while it releases  A run of rele
 R53    The lanes take requests for four cycles after the core      The fabric must present no request once it asserts
        sees ``core_rst_n`` low, and a flit taken then is lost      ``core_rst_n``.
        and counted nowhere.
+R55    A write taken in the last cycle before the core sees        ``LOST_FLITS`` can fall short by the writes taken in that
+       ``core_rst_n`` low can be lost and counted nowhere.         cycle (three of four lanes in the testbench's case). The
+                                                                   chip must not rely on the loss counts to account for
+                                                                   every write exactly.
 =====  ==========================================================  ==========================================================
 
 A discarded atomic was fenced on an entry whose acknowledgments were lost, so a write to its peer

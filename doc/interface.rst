@@ -554,6 +554,9 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
     ``ready`` until the reset reaches the distributor, four cycles after the core sees
     ``core_rst_n`` low, so the fabric must present no request once it asserts ``core_rst_n``. A flit
     taken in those cycles is lost and counted nowhere.
+  - Known exception (design review R55, open): a write taken in the last cycle before the core
+    sees ``core_rst_n`` low can be lost and counted nowhere, since ``LOST_FLITS`` does not hold the
+    writes in the lane registers and the distributor's link slices.
 
 Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
   - The AXI slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and ``rvalid``
