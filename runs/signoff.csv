@@ -1,6 +1,6 @@
 name,figure,value
 afq_link,bench_ack_to_release_cycles,12
-afq_link,bench_cycles,1953
+afq_link,bench_cycles,3205
 afq_link,bench_expired_hold_cycles,2060
 afq_link,bench_expiry_after_last_ack_cycles,1826
 afq_link,bench_far_credit_after_return,64
@@ -27,13 +27,13 @@ afq_link,excepted_endpoints,0
 afq_link,exceptions,2
 afq_link,hold_slack_ns,0.014464
 afq_link,period_ns,0.909
-afq_link,power_mw,21.4352
+afq_link,power_mw,20.1315
 afq_link,setup_slack_ns,0.042428
 afq_link,synth_cells,10190
 afq_link,timed_endpoints,13328
 afq_link,wire_length_um,105386
 afq_top,bench_ack_to_release_cycles,12
-afq_top,bench_cycles,37239
+afq_top,bench_cycles,38491
 afq_top,bench_expired_hold_cycles,2060
 afq_top,bench_expiry_after_last_ack_cycles,1826
 afq_top,bench_far_credit_after_return,64
@@ -61,7 +61,7 @@ afq_top,exceptions,5
 afq_top,hold_slack_ns,0.012372
 afq_top,max_delays_ns,2.727
 afq_top,period_ns,0.909
-afq_top,power_mw,122.963
+afq_top,power_mw,117.888
 afq_top,setup_slack_ns,0.032443
 afq_top,synth_cells,55908
 afq_top,timed_endpoints,43688
