@@ -284,18 +284,18 @@ analysis' own current table from the sources to the node and takes each segment'
 the strap widths in the DEF and the sheet resistances that the analysis uses. Its path sum lies
 within 7% of the analysis' figure. At u_link2's supply pins it gave:
 
-==============================  =========  =========  =========  =========
-Term                            VDD before VDD after  VSS before VSS after
-==============================  =========  =========  =========  =========
-M9 and the bumps' points        0.1 mV     0.0 mV     0.0 mV     0.0 mV
-M9 to M8                        0.3 mV     0.0 mV     0.0 mV     0.3 mV
-M8                              10.7 mV    5.3 mV     0.5 mV     4.0 mV
-M8 to M7                        0.5 mV     0.1 mV     0.2 mV     0.1 mV
-M7                              5.4 mV     2.4 mV     4.5 mV     1.3 mV
-M7 to the partition's M6 pins   1.0 mV     0.7 mV     0.2 mV     0.7 mV
-the pin itself (M6)             0.0 mV     0.0 mV     17.8 mV    2.1 mV
-analysis at the pins            2.74%      1.31%      3.44%      1.32%
-==============================  =========  =========  =========  =========
+==============================  ==========  ==========  ==========  ==========
+Term                            VDD before  VDD after   VSS before  VSS after
+==============================  ==========  ==========  ==========  ==========
+M9 and the bumps' points        0.1 mV      0.0 mV      0.0 mV      0.0 mV
+M9 to M8                        0.3 mV      0.0 mV      0.0 mV      0.3 mV
+M8                              10.7 mV     5.3 mV      0.5 mV      4.0 mV
+M8 to M7                        0.5 mV      0.1 mV      0.2 mV      0.1 mV
+M7                              5.4 mV      2.4 mV      4.5 mV      1.3 mV
+M7 to the partition's M6 pins   1.0 mV      0.7 mV      0.2 mV      0.7 mV
+the pin itself (M6)             0.0 mV      0.0 mV      17.8 mV     2.1 mV
+analysis at the pins            2.74%       1.31%       3.44%       1.32%
+==============================  ==========  ==========  ==========  ==========
 
 Before (run ``top-ir-4``), the M7 pair stood 0.99 um west of the partitions' centre lines, so the
 VDD strap met the feed point and the VSS strap stood 1.86 um from it, and the VSS current crossed

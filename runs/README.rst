@@ -44,6 +44,8 @@ top-gr-2                   18a10b1   afq_top    global rt.  n/a      n/a       n
 top-gr-3                   9ff461a   afq_top    route       +22.7    0         +12.6   2 edges     0      55,920
 link-route-9               85f9c48   afq_link   sign-off    +42.4    0         +14.5   0           0      10,190
 top-route-7                85f9c48   afq_top    sign-off    +32.4    0         +12.4   2 edges     0      55,908
+release-1                  85f9c48   afq_link   release     +42.4    0         +14.5   0           0      10,190
+release-1                  85f9c48   afq_top    release     +32.4    0         +12.4   2 edges     0      55,908
 =========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
@@ -59,7 +61,9 @@ M7 that the deck allows. ``top-mut-1`` and ``top-ir-2``, ``top-ir-3`` are runs o
 ``top_ir.rst`` and the commit that added the hold-queue tests. ``link-route-6`` and ``top-route-4``
 come from one ``make signoff`` (signoff-1 in ``make_signoff.rst``), ``link-route-7`` and
 ``top-route-5`` from the next (signoff-2), ``link-route-8`` and ``top-route-6`` from signoff-3,
-which wrote ``signoff.csv`` until ``link-route-9`` and ``top-route-7`` (signoff-4) did. The ``top-gr`` runs are the flow's own figures
+which wrote ``signoff.csv`` until ``link-route-9`` and ``top-route-7`` (signoff-4) did.
+``release-1`` is ``signoff run --release`` of both levels at ``d3c3a24`` on the layouts of
+signoff-4 (release 1.0), after the bench figures were written again with ``--record``. The ``top-gr`` runs are the flow's own figures
 (slack from its final report, overflow from global routing): ``top-gr-1`` is the RTL with the R36,
 R50 and R54 fixes, whose placement put the tracker's adders into a channel between two partitions;
 ``top-gr-2`` padded the full adders by one site, which moved the cluster into another channel;

@@ -176,3 +176,74 @@ of signoff-3's survivors at the top change nothing at the ports:
   64. The bank bits are unchanged, the rows inside the queue's own 16-row region are rotated by
   four, and every read is of a slot written since the reset, so the data read and the bank
   arbitration are the same.
+
+release-1 (``d3c3a24``), release 1.0
+------------------------------------
+
+The commit adds, since signoff-4, bench tests, records and documents only (the partition's tests for its survivors, the
+tests that reach every tracker entry, the port-level ``FENCE_TIMEOUT`` tests and
+``review_reset_late_request``, which is not in the sign-off bench) and the figures that they move.
+The RTL, constraints and layout scripts are those of ``85f9c48``, so the clone of signoff-4 was
+brought forward to ``d3c3a24`` and its layouts kept: ``make signoff-link`` and ``make
+signoff-top`` rebuilt nothing but the partition's SS view, which came out the same to the byte. A
+clean clone of ``d3c3a24`` (the CI rehearsal, then ``make handoff``) rebuilt both levels'
+synthesized netlists, final netlists and DEF identical to the byte to those signed off here.
+
+The new bench moved two recorded figures at each level, so ahead of the release runs the figures
+were written again with ``--record``: a whole run of afq_link, and the top's ``bench`` and
+``power`` checks. The first top power run read 37.4 mW, because the partition's run beside it had
+emptied the report that gives each partition's power; the power check alone, after the partition's
+run had ended, read 117.9 mW, and that is the recorded figure.
+
+Then ``make signoff-link SIGNOFF_ARGS=--release``, ``make signoff-top SIGNOFF_ARGS=--release``
+and the own checks, one after another in the same clone, 8 threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS afq_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 598 s
+   PASS  record       35 of 35 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 2069 s
+   PASS  ir           2 of 2 items passed, 4825 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS afq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan_sim afq_link: PASS, 4 chains, 2970 flip-flops, 871 shift cycles
+   scan_sim afq_top: PASS, 20 chains, 20860 flip-flops, 3011 shift cycles
+   xcheck: PASS
+   flat timing slow func: setup 22.7 ps, hold 32.1 ps: PASS
+   flat timing fast func: setup 228.0 ps, hold 12.6 ps: PASS
+   PASS core_clk clock across the levels: insertion 344.7 ps, skew 84.4 ps, partition mean -6.3 ps from the top's (at most 27)
+   PASS SRAM power in build/signoff/afq_top/power/instances.tsv: 8 instances, lowest 3.090 mW (u_queue.u_hq_bank2.u_ram_hi), at least 3 mW
+   check_targets: PASS
+   check_withdrawn: PASS
+
+Both levels gave SIGNOFF PASS with the release bars, and ``report.json`` of each holds
+``"release": true``. The partition's run took 10 minutes and the top's 90; the top's timing audit
+ended 81 minutes into its run. Timing, routing and DRC are those of signoff-4, since the layouts
+are the same: afq_link setup +42.4 ps, hold +14.5 ps (FF); afq_top setup +32.4 ps, hold +12.4 ps
+(FF). The drop is 0.61% (VDD) and 0.52% (VSS) in the partition and 1.21% and 1.22% at the top, at
+u_link2's supply pins, lower than signoff-4's because the first bench run, whose activity the
+power check reads, now also holds ``large_far_limits``.
+
+Mutants. The partition caught 29 of 30 and 19 of 20: the tests added after signoff-4 kill #9,
+#10, #27 and #90, and #20 and #102 survive as argued under signoff-4. The top caught 28 of 30
+and 19 of 20. ``written_off_every_entry`` kills #28, and #16 and #27 survive as argued under
+signoff-4. #109 survives. Read in the mutated netlist, it inverts the reset term of
+``count_q[7]`` alone, and that term comes ahead of the running update in the same process, which
+overrides it whenever the reset is off. So the mutant changes nothing while the core runs, and in
+a core reset ``count_q[7]`` keeps its old value instead of clearing:
+
+- every reader of ``count_q`` is gated by ``valid_q`` (freeing, the near level) or by
+  ``written_off_q`` (the window terms), and both are cleared by the same reset;
+- in the first cycle after the reset ``counting_q`` is still 0, so ``count_next`` is 0 and the
+  stale count is overwritten before any entry can be valid again.
+
+``count_every_entry`` was written for the form of #109 that clears one entry's count while the
+core runs, and kills it at any of the 48 entries; the form that the sign-off drew is not visible
+at the ports.
+
+The CI rehearsal on a clean clone of ``d3c3a24`` passed (18 passed, 0 failed, 15 minutes), and in
+the same clone ``make handoff`` (3 minutes) and ``make handoff-check`` passed, and ``make
+bench-four-state`` passed all 36 tests of the sign-off bench. The synthesized netlists, final
+netlists and DEF of both levels in that clone equal those signed off here, byte for byte.
