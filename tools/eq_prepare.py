@@ -76,6 +76,9 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    # glitches and crossings between clocks are left to the sign-off's own checks
+    if len(args.clock) > 1:
+        lines.append("control_rule: off")
     if args.scan_enable:
         lines.append(f"constants: {{{args.scan_enable}: 0}}")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")

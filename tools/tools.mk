@@ -72,6 +72,31 @@ build/afq_link/eq/pass: build/afq_link/eq.inputs.sha
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved"; exit 1; fi
 	@touch $@
 
+# The top's placed netlist against its RTL, the partitions and SRAMs compared at their pins. Its
+# two clocks leave glitches and crossings to the sign-off's own checks.
+EQ_TOP_NETLIST ?= $(or $(TOP_LAST_NETLIST),build/afq_top/1_synth.v)
+EQ_TOP_DIR = $(shell readlink -f build)/afq_top/eq
+
+build/afq_top/eq.inputs.sha: FORCE $(EQ_TOP_NETLIST)
+	@python3 $(STAMP) $@ $(EQ_TOP_NETLIST) $$(python3 scripts/design_files.py afq_top --designs $(DESIGNS)) \
+	  build/afq_top/synth_hints/hints.lec tools/eq_prepare.py \
+	  --text "$$($(EQCHECK) --version 2>/dev/null) $(EQ_WALL_S) $(SYNTH_VTS)"
+
+build/afq_top/eq/pass: build/afq_top/eq.inputs.sha
+	@rm -rf $(EQ_TOP_DIR) && mkdir -p $(EQ_TOP_DIR)/in
+	@scan=""; if grep -q "SDFH" $(EQ_TOP_NETLIST); then scan=1; fi; \
+	$(GATESYN) ref --top afq_top $(addprefix --lib ,$(SYNTH_LIBS)) --blackbox afq_link $${scan:+--remove-port scan_out} \
+	  -o $(EQ_TOP_DIR)/in/ref.v --findings $(EQ_TOP_DIR)/in/ref.findings \
+	  $$(python3 scripts/design_files.py afq_top --designs $(DESIGNS)) > $(EQ_TOP_DIR)/ref.log 2>&1 \
+	  || { tail -5 $(EQ_TOP_DIR)/ref.log; exit 1; }; \
+	python3 tools/eq_prepare.py --dir $(EQ_TOP_DIR) --top afq_top --netlist $(EQ_TOP_NETLIST) \
+	  --hints build/afq_top/synth_hints --clock core_clk --clock cfg_clk $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  $${scan:+--scan-enable scan_en --scan-outputs scan_out} --wall $(EQ_WALL_S) --threads $(EQ_THREADS)
+	@echo "equivalence of $(EQ_TOP_NETLIST) against the RTL"
+	@cd $(EQ_TOP_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved"; exit 1; fi
+	@touch $@
+
 # FOUR-STATE RUNS OF THE TESTBENCH
 # Every test of the bench, once, in the four-state simulator.
 POPPY ?= poppy
