@@ -4,17 +4,19 @@ STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:
 .PRECIOUS: build/%/synth.inputs.sha
-.PHONY: synth-link synth-top eq-link ci model bench bench-four-state sram-list signoff handoff handoff-check FORCE
+.PHONY: synth-link synth-top eq-link eq-top ci model bench bench-four-state sram-list signoff handoff handoff-check FORCE
 
 synth-link: build/afq_link/1_synth.v
 synth-top: build/afq_top/1_synth.v
 eq-link: build/afq_link/eq/pass
+eq-top: build/afq_top/eq/pass
 
 FORCE:
 
 # The partition's placed netlist is the one proved. The routed partition's slow
 # view stands in for it when the top is synthesized.
 LINK_LAST_NETLIST = build/afq_link/3_place.v
+TOP_LAST_NETLIST = build/afq_top/3_place.v
 SYNTH_TOP_LIBS ?= build/afq_link/views/afq_link_ss.lib
 
 # PROTOCOL MODELS, BENCH AND MEMORIES
@@ -74,8 +76,8 @@ ci:
 # own checks. Every step runs; the summary counts the failures, which are the next work.
 signoff:
 	@passed=0; failed=0; \
-	for step in "route-link views-link" signoff-link "route-top views-top" signoff-top scan-sim-link scan-sim-top \
-	    xcheck flat-timing target-checks; do \
+	for step in "route-link views-link" signoff-link "route-top views-top" signoff-top eq-link eq-top scan-sim-link \
+	    scan-sim-top xcheck flat-timing target-checks; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step: FAILED"; fi; \
