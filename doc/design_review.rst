@@ -434,12 +434,18 @@ assertion or the flow check that covers the row.
        the core sees ``core_rst_n`` low, while the loss counts describe the first or second of those
        cycles. A flit of any kind taken in the later cycles is lost and counted nowhere.
      - low
-     - Open. The interface document, Reset behaviour, now requires the fabric to present no request
-       once it asserts ``core_rst_n``. Lowering ``ready`` from the first stage of the core reset
-       pipeline shortens the window to the first edge that sees ``core_rst_n`` low (tried on a copy
-       of the RTL, not applied), which still needs the rule.
-     - ``review_reset_late_request`` (fails, a listed miss: requests are taken at the first five
-       edges that see ``core_rst_n`` low, and 37 of the 40 taken there are counted nowhere)
+     - Fixed. ``ready`` now falls with the output of the core reset synchroniser, three cycles
+       ahead of the distributor's reset, so the lanes take a request at the first edge that sees
+       ``core_rst_n`` low and at no later one. The loss counts describe that edge's cycle or the
+       next, and with R55 they hold every request taken. The rule that the fabric present no
+       request once it asserts ``core_rst_n`` is withdrawn from the interface document, Reset
+       behaviour. That synchroniser flops ``core_rst_n`` directly on assertion, so the new path to
+       ``ready`` has one cycle, not two, for a metastable sample to settle.
+     - ``review_reset_late_request`` (failed before: requests were taken at the first five edges
+       that see ``core_rst_n`` low, and 37 of the 40 taken there were counted nowhere, with 36 of
+       82 uncounted when lanes presented through the fall; passes, with requests taken at the
+       first of those edges only, 8 of 8 counted one at a time and 53 of 53 through the fall, none
+       twice)
    * - R54
      - ``FENCE_TIMEOUT`` written to 0 and taken in the last cycle of a period in which an entry
        expires. The boundary is already set, the entry expires, and no later boundary ends its
@@ -459,7 +465,10 @@ assertion or the flow check that covers the row.
        counted nowhere, although the fabric kept the integration rule. Writes in the lane registers
        and link slices are outside ``LOST_FLITS``, which counts from the partition's input register.
      - low
-     - Open. The count that ``LOST_FLITS`` samples would have to add the distributor's writes in
-       flight, or the interface document state the exception.
-     - ``review_reset_late_request`` (fails, a listed miss: 3 of 4 writes taken one edge before
-       the fall are counted nowhere)
+     - Fixed. The distributor keeps a registered count of the writes, data and acknowledgment
+       flits in its lane registers and link slices, and ``LOST_FLITS`` samples it with the
+       partitions' counts, so it describes the same core cycle. A released atomic in a slice stays
+       in ``LOST_ATOMICS``.
+     - ``review_reset_late_request`` (failed before, 3 of 4 writes taken one edge before the fall
+       counted nowhere; passes, the 3 writes and 1 atomic taken there raise ``LOST_FLITS`` by 3
+       and ``LOST_ATOMICS`` by 1 at both ``cfg_clk`` phases)

@@ -437,9 +437,9 @@ Address    Name                    Domain  Access    Reset        Fields
                                                                   reset
 ``0x024``  ``CORE_RESETS``         cfg     RO        0            ``[15:0]`` core resets seen, saturating;
                                                                   ``EPOCH`` advances on past 0xFFFF
-``0x028``  ``LOST_FLITS``          cfg     RO        0            ``[15:0]`` flits lost at core resets that a
-                                                                  partition held unacknowledged or unsent,
-                                                                  all links, saturating
+``0x028``  ``LOST_FLITS``          cfg     RO        0            ``[15:0]`` flits lost at core resets that the
+                                                                  distributor or a partition held unsent or
+                                                                  unacknowledged, all links, saturating
 ``0x02C``  ``LOST_ENTRIES``        cfg     RO        0            ``[15:0]`` tracker entries in use lost,
                                                                   expired ones not yet freed included
 ``0x030``  ``LOST_ATOMICS``        cfg     RO        0            ``[15:0]`` atomics lost at core resets before
@@ -515,18 +515,34 @@ synchronous reset. Its effect therefore begins a few cycles after the port asser
 cycles after it deasserts; the clocks must run throughout.
 
 Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
-  - Every ``fab_req<i>_ready`` is low, ``fab_rx<i>_valid`` is low, every ``link<i>_tx_valid`` is
-    low, and received link flits are dropped. The AXI slave keeps serving ``cfg_clk`` registers and
-    answers ``core_clk`` registers with SLVERR.
+  - We call edge 0 the first ``core_clk`` edge that samples ``core_rst_n`` low. The lanes can take
+    a request at edge 0 but at no later edge, because every ``fab_req<i>_ready`` is low in the
+    cycle after edge 0 and stays low until the reset has ended (First cycle after a reset). The
+    distributor, the tracker, the hold queue, the partitions and the ``core_clk`` registers are
+    cleared at edge 4.
+  - While the reset lasts, ``fab_rx<i>_valid`` is low, every ``link<i>_tx_valid`` is low, and
+    received link flits are dropped. The AXI slave keeps serving ``cfg_clk`` registers and answers
+    ``core_clk`` registers with SLVERR.
   - The tracker, the hold queue, the retransmit buffers and all link state are cleared.
     ``CORE_RESETS`` counts the reset. ``LOST_FLITS``, ``LOST_ENTRIES`` and ``LOST_ATOMICS`` add what
-    was held when the reset began, all three taken in the same core cycle, the first or second after
-    the core sees ``core_rst_n`` low. ``LOST_ATOMICS`` counts the atomics in the hold queue, the lane
-    registers, the release registers and the link slices. From a partition's input register on, an
-    atomic counts in ``LOST_FLITS`` instead, which holds each partition's input register and queue
-    besides its unacknowledged flits, so every atomic lost is counted once. A flit already shown on
-    its link counts in ``LOST_FLITS`` while it is unacknowledged, although the far end may have
-    taken it. ``LOST_ENTRIES`` adds every entry in use, as ``STATUS[14:8]``
+    the core held in one core cycle, all three the same one. That cycle runs from edge 0 to edge 1
+    when ``cfg_clk`` also rises at edge 0, and from edge 1 to edge 2 otherwise. Every request the
+    lanes took, up to and including edge 0, is counted exactly once unless the far end had
+    acknowledged it before that cycle. The counter depends on where the request is in that cycle:
+
+    ========================================================  ==================
+    Request and place                                         Counted in
+    ========================================================  ==================
+    Atomic in a lane register, the hold queue, the release    ``LOST_ATOMICS``
+    grant, the release register or a link slice
+    Write, data or acknowledgment flit in a lane register or  ``LOST_FLITS``
+    a link slice
+    Any flit in a partition's input register or queue, or     ``LOST_FLITS``
+    shown on its link and not yet acknowledged
+    ========================================================  ==================
+
+    A flit already shown on its link counts in ``LOST_FLITS`` while it is unacknowledged, although
+    the far end may have taken it. ``LOST_ENTRIES`` adds every entry in use, as ``STATUS[14:8]``
     counts them, so an expired entry counts there as well as in ``EXPIRED_ENTRIES`` if it had not
     been freed. ``EPOCH`` flips, also once ``CORE_RESETS`` has saturated.
   - ``REPLAY_TIMEOUT``, ``HEAD_WAIT`` and ``FENCE_TIMEOUT`` return to their reset values, and
@@ -550,13 +566,9 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
     With ``ACK_LIFETIME`` at 0 neither hold is set.
   - The far end of each link sees INIT and restarts too. Flits in flight on the link are lost.
   - Integration rules: ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, and the
-    fabric must have drained its receive buffers before ``core_rst_n`` is released. The lanes keep
-    ``ready`` until the reset reaches the distributor, four cycles after the core sees
-    ``core_rst_n`` low, so the fabric must present no request once it asserts ``core_rst_n``. A flit
-    taken in those cycles is lost and counted nowhere.
-  - Known exception (design review R55, open): a write taken in the last cycle before the core
-    sees ``core_rst_n`` low can be lost and counted nowhere, since ``LOST_FLITS`` does not hold the
-    writes in the lane registers and the distributor's link slices.
+    fabric must have drained its receive buffers before ``core_rst_n`` is released. The fabric may
+    keep presenting requests while it asserts ``core_rst_n``, following ``ready`` as in any other
+    cycle, and a request taken at edge 0 is counted like any other.
 
 Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
   - The AXI slave holds ``awready``, ``wready`` and ``arready`` low and ``bvalid`` and ``rvalid``

@@ -38,6 +38,7 @@ module afq_cfg_regs
   // CORE RESET MONITOR
   input  logic                   core_run,       // core_rst_n synchronised to this clock
   input  logic [39:0]            unacked,
+  input  logic [3:0]             unsent_flits,   // in the distributor, not yet in a partition
   input  logic [6:0]             used_entries,
   input  logic [10:0]            held_atomics,
 
@@ -293,19 +294,23 @@ module afq_cfg_regs
   // core_run falls was taken at the edge where it fell, at most four core cycles after the
   // core's own synchroniser saw the reset. The core's reset pipeline reaches its units one
   // cycle later than that, so the sample still holds what was in use when the reset began.
+  // The lanes take no request after the first edge that sees the reset, so every request they
+  // took is still in flight in the core cycle that the sample describes.
   logic        run_seen;
   logic        core_stop;
   logic        reset_start;
   logic [39:0] unacked_sample;
+  logic [3:0]  unsent_sample;
   logic [6:0]  entries_sample;
   logic [10:0] atomics_sample;
-  logic [11:0] flits_sample;
+  logic [12:0] flits_sample;
   logic [16:0] flits_sum;
   logic [16:0] entries_sum;
   logic [16:0] atomics_sum;
 
   always_ff @(posedge clk) begin
     unacked_sample <= unacked;
+    unsent_sample <= unsent_flits;
     entries_sample <= used_entries;
     atomics_sample <= held_atomics;
   end
@@ -318,8 +323,8 @@ module afq_cfg_regs
 
   assign core_stop = run_seen && !core_run;
   assign reset_start = core_stop && rst_early_n;
-  assign flits_sample = 12'(unacked_sample[9:0]) + 12'(unacked_sample[19:10])
-                      + 12'(unacked_sample[29:20]) + 12'(unacked_sample[39:30]);
+  assign flits_sample = 13'(unacked_sample[9:0]) + 13'(unacked_sample[19:10])
+                      + 13'(unacked_sample[29:20]) + 13'(unacked_sample[39:30]) + 13'(unsent_sample);
   assign flits_sum = {1'b0, lost_flits} + 17'(flits_sample);
   assign entries_sum = {1'b0, lost_entries} + 17'(entries_sample);
   assign atomics_sum = {1'b0, lost_atomics} + 17'(atomics_sample);

@@ -4,6 +4,7 @@ module afq_distributor
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_early_n,     // core reset from its synchroniser, three cycles ahead of rst_n
   input  logic          test_en,
   input  logic          epoch,
 
@@ -42,7 +43,10 @@ module afq_distributor
   input  logic          rel_pick_valid,
   input  logic [1:0]    rel_pick_link,
   input  logic          rel_valid,
-  input  logic [127:0]  rel_flit
+  input  logic [127:0]  rel_flit,
+
+  // LOSS COUNT
+  output logic [3:0]    unsent_flits     // lane and slice flits not yet in a partition, registered
 );
 
   localparam int NO_RELEASE = 4;
@@ -53,6 +57,7 @@ module afq_distributor
   logic [3:0][3:0]        lane_ready;    // ready shown while the flit was presented
   logic [3:0][1:0]        lane_link;     // link reserved with that ready
   logic [3:0][3:0]        ready_q;
+  logic [3:0][3:0]        ready_shown;
   logic [3:0][1:0]        resv_link;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
@@ -79,7 +84,7 @@ module afq_distributor
       lane_ready <= '0;
     end else begin
       lane_valid <= fab_req_valid;
-      lane_ready <= ready_q;
+      lane_ready <= ready_shown;
     end
   end
 
@@ -362,7 +367,34 @@ module afq_distributor
     resv_link <= link_next;
   end
 
-  assign fab_req_ready = ready_q;
+  // Ready falls with the synchroniser's output, three cycles ahead of rst_n, so the last request is
+  // taken at the first edge that samples the core reset and the loss counts see it in flight.
+  assign ready_shown = ready_q & {16{rst_early_n}};
+  assign fab_req_ready = ready_shown;
+
+  // FLITS ON THEIR WAY TO A PARTITION
+  // Writes, data and acknowledgments in the lane registers and the link slices. The partitions count
+  // a flit from their input register on, and atomics are counted with the hold queue, so a released
+  // atomic in a slice is left out. The count is registered like the partitions' own.
+  logic [3:0] lane_count;
+  logic [3:0] slice_count;
+
+  always_comb begin
+    lane_count = '0;
+    slice_count = '0;
+    for (int i = 0; i < 4; i++) begin
+      lane_count = lane_count + 4'(lane_to_link[i]);
+      slice_count = slice_count + 4'(slice_spend[i][0] || slice_spend[i][2] || slice_spend[i][3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unsent_flits <= '0;
+    end else begin
+      unsent_flits <= lane_count + slice_count;
+    end
+  end
 
   // RECEIVED PATH
   logic [3:0][3:0] credit_q;

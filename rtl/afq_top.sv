@@ -91,7 +91,8 @@ module afq_top
   // and flips EPOCH. The core leaves reset only after that copy has seen the port high
   // again, so EPOCH has flipped before the core takes it. The three pipeline stages after the
   // synchroniser make the units clear one core cycle after the register block has sampled
-  // their occupancies.
+  // their occupancies. The lanes' ready is taken from the synchroniser's output itself, which
+  // flops core_rst_n directly on assertion, so that path has one flop to settle instead of two.
   logic       core_rst_sync_n;
   logic       core_run_cfg;
   logic       core_rst_stage0_n;
@@ -313,10 +314,12 @@ module afq_top
   logic [1:0]   rel_pick_link;
   logic         rel_valid;
   logic [127:0] rel_flit;
+  logic [3:0]   unsent_flits;
 
   afq_distributor u_dist (
     .clk              (core_clk),
     .rst_n            (core_rst_unit_n[4]),
+    .rst_early_n      (core_rst_sync_n),
     .test_en          (scan_en),
     .epoch            (epoch_core),
     .fab_req_valid    ({fab_req3_valid, fab_req2_valid, fab_req1_valid, fab_req0_valid}),
@@ -347,7 +350,8 @@ module afq_top
     .rel_pick_valid   (rel_pick_valid),
     .rel_pick_link    (rel_pick_link),
     .rel_valid        (rel_valid),
-    .rel_flit         (rel_flit)
+    .rel_flit         (rel_flit),
+    .unsent_flits     (unsent_flits)
   );
 
   // FENCE TRACKER AND HOLD QUEUE
@@ -508,6 +512,7 @@ module afq_top
     .core_up      (core_up),
     .core_run     (core_run_cfg),
     .unacked      (stat_unacked),
+    .unsent_flits (unsent_flits),
     .used_entries (used_entries),
     .held_atomics (unsent_atomics),
     .epoch        (epoch_cfg),
