@@ -622,6 +622,7 @@ module afq_tb;
     longint window;
     real lowest;
     real rate;
+    int accepted[4];
     bring_up();
     for (int i = 0; i < 4; i++) begin
       far_send_pct[i] = 100;
@@ -631,10 +632,20 @@ module afq_tb;
       fab_kind_weight[i] = '{3, 0, 3, 1};
     end
     wait_cycles(300);
+
+    // steady state, bracketed for the power window
+    for (int i = 0; i < 4; i++) begin
+      accepted[i] = 0;
+      for (int v = 0; v < 4; v++) accepted[i] -= fab_accepted[i][v];
+    end
     measuring = 1'b1;
+    $display("FIGURE workload_from_ns %0d", longint'($ceil($realtime)));
     window = 1500;
     wait_cycles(int'(window));
     measuring = 1'b0;
+    $display("FIGURE workload_to_ns %0d", longint'($floor($realtime)));
+    for (int i = 0; i < 4; i++) for (int v = 0; v < 4; v++) accepted[i] += fab_accepted[i][v];
+
     lowest = 2.0;
     for (int i = 0; i < 4; i++) begin
       rate = real'(tx_count[i]) / real'(window);
@@ -643,6 +654,7 @@ module afq_tb;
       if (rate < lowest) lowest = rate;
       $display("link %0d: %0d flits out, %0d flits in over %0d cycles", i, tx_count[i], rx_count[i], window);
     end
+    for (int i = 0; i < 4; i++) $display("lane %0d: %0d requests accepted over %0d cycles", i, accepted[i], window);
     $display("FIGURE link_flits_per_cycle %.3f", lowest);
     drain("workload");
   endtask
@@ -1195,7 +1207,7 @@ module afq_tb;
       wait_cycles(1);
       low_run = (fab_req_ready[0][WRITE] || fab_req_ready[1][WRITE] || fab_req_ready[2][WRITE] ||
                  fab_req_ready[3][WRITE]) ? 0 : low_run + 1;
-      if (cycle > 3000) fail("ready[0] never fell with the tracker filling");
+      if (cycle - test_start_cycle > 3000) fail("ready[0] never fell with the tracker filling");
     end
     for (int i = 0; i < 4; i++) accepted_before[i] = fab_accepted[i][ACK] + fab_accepted[i][DATA];
     wait_cycles(150);
@@ -1286,7 +1298,7 @@ module afq_tb;
       wait_cycles(1);
       low_run = (fab_req_ready[0][WRITE] || fab_req_ready[1][WRITE] || fab_req_ready[2][WRITE] ||
                  fab_req_ready[3][WRITE]) ? 0 : low_run + 1;
-      if (cycle > 4000) fail("ready[0] never fell with the tracker filling");
+      if (cycle - test_start_cycle > 4000) fail("ready[0] never fell with the tracker filling");
     end
     entries = afq_ref_model::outstanding_peers();
     reg_read(afq_ref_model::ADDR_STATUS, status, read_response);
@@ -1328,7 +1340,7 @@ module afq_tb;
       wait_cycles(1);
       low_run = (fab_req_ready[0][WRITE] || fab_req_ready[1][WRITE] || fab_req_ready[2][WRITE] ||
                  fab_req_ready[3][WRITE]) ? 0 : low_run + 1;
-      if (cycle > 2400) fail("ready[0] never fell with one peer's count rising");
+      if (cycle - test_start_cycle > 2400) fail("ready[0] never fell with one peer's count rising");
     end
     $display("peer 9 reached %0d writes outstanding", max_outstanding_peer);
     if (max_outstanding_peer < 4080) fail($sformatf("ready[0] fell at %0d writes outstanding", max_outstanding_peer));
@@ -1453,7 +1465,7 @@ module afq_tb;
     response = afq_ref_model::SLVERR;
     while (response == afq_ref_model::SLVERR) begin
       u_axi.read(afq_ref_model::ADDR_REPLAY_TIMEOUT, value, response);
-      if (cycle > core_reset_cycle + 2000) fail("core registers never answered after the core reset");
+      if (cycle - test_start_cycle > 2000) fail("core registers never answered after the core reset");
     end
     if (response !== afq_ref_model::OKAY || value !== 32'd256)
       fail($sformatf("first REPLAY_TIMEOUT read after core reset: %b %h", response, value));
@@ -2936,8 +2948,10 @@ module afq_tb;
         far_restarts_allowed[i] = 0;
         block_restarts_allowed[i] = 0;
       end
-      wait_cycles(2);
+
+      // the last test may have put the watchdog back to a shorter limit than it ran for
       test_start_cycle = cycle;
+      wait_cycles(2);
       current_test = plan[turn + 1];
       turn = turn + 1;
     end
@@ -2969,6 +2983,7 @@ module afq_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("trace_link=%d", trace_link)) trace_link = -1;
+    far_overrun_after_reset = $test$plusargs("far_overrun_after_reset");
     defaults();
     afq_ref_model::start();
     // One run may hold several tests, named with commas, each from its own bring-up

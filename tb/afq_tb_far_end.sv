@@ -48,6 +48,7 @@ module afq_tb_far_end #(
   longint reset_shown;                 // first cycle that shows the block's core reset, -1 outside it
   bit reset_init_due;                  // the twelfth cycle after the port fell has come
   bit reset_settled;                   // or 8 cycles have passed since the port fell
+  bit power_on_pending;                // powered on between tests, the block's power-on reset still to come
   bit ready_broken;                    // a READY header was corrupted since INIT
   bit judge_up_flit;                   // the first flit sent in UP brought the block up
   bit up_flit_pending;                 // that flit has not been sent again yet
@@ -176,11 +177,24 @@ module afq_tb_far_end #(
     reset_shown = -1;
     reset_init_due = 1'b0;
     reset_settled = 1'b0;
+    power_on_pending = 1'b1;
     drains.delete();
     acks.delete();
     for (int v = 0; v < 4; v++) occupancy[v] = 0;
     enter_init();
     far_init_count[LINK] = 0;
+
+    // tallies restart with the block's own counters
+    far_crc_injected[LINK] = 0;
+    far_dut_naks[LINK] = 0;
+    far_naks_sent[LINK] = 0;
+    far_naks_lost[LINK] = 0;
+    far_rx_flits[LINK] = 0;
+    far_tx_flits[LINK] = 0;
+    far_tx_new[LINK] = 0;
+    far_stale_slots[LINK] = 0;
+    block_session_changes[LINK] = 0;
+    block_unknown_in_reset[LINK] = 0;
   endfunction
 
   // a link restart of this end alone, as on a new session of the block; the block's session is
@@ -199,6 +213,11 @@ module afq_tb_far_end #(
     else far_restarts_allowed[LINK]--;
     restarts = restarts + 2'd1;
     enter_init();
+
+    // Injected fault: the restart forgets the flits still in the buffer, so the limits it advertises
+    // let the block overrun it.
+    if (far_overrun_after_reset)
+      for (int v = 0; v < 4; v++) held_at_init[v] = 0;
   endfunction
 
   initial begin
@@ -414,6 +433,13 @@ module afq_tb_far_end #(
       reset_shown = cycle;
     reset_init_due = block_in_reset && cycle >= block_reset_start + 12;
     reset_settled = reset_init_due;
+
+    // The block's core reset empties the fabric's receive buffers, and its link enters INIT as the reset
+    // ends, with nothing held. A far end that is not UP does not restart for that INIT, so its baseline
+    // follows the fabric through the reset.
+    if (block_in_reset && state != UP)
+      for (int v = 0; v < 4; v++) delivered_at_init[v] = fab_delivered[LINK][v];
+
     if (reset_settled && !good) begin
       if (block_power_on && $isunknown({in_hdr, in_valid, in_crc})) block_unknown_in_reset[LINK]++;
       else fail($sformatf("link %0d sends a header with a bad CRC in core reset", LINK));
@@ -425,8 +451,14 @@ module afq_tb_far_end #(
                in_valid ? $sformatf(" flit %08h kind %0d peer %0d", id_of(in_flit), kind_of(in_flit),
                                     peer_of(in_flit)) : "");
     // Before the power-on reset has acted, the block's registers may hold any value, a valid CRC
-    // among them, so its headers are ignored until INIT of the first session is due.
-    if (block_power_on && !reset_init_due) good = 1'b0;
+    // among them, so its headers are ignored until INIT of the first session is due. Between tests the
+    // block still runs the old test's session until that reset, so nothing is learnt from it either,
+    // and the buffer sizes are taken again as it begins, once the next test has set them.
+    if (block_power_on && power_on_pending) begin
+      power_on_pending = 1'b0;
+      for (int v = 0; v < 4; v++) size[v] = far_size[LINK][v];
+    end
+    if ((block_power_on && !reset_init_due) || power_on_pending) good = 1'b0;
     if (good) begin
       watch_block_session(in_hdr);
       if (in_valid) begin

@@ -55,6 +55,7 @@ package afq_tb_pkg;
   int far_send_count[4];               // new flits still to send, -1 without limit
   bit far_freeze_ack[4];               // headers keep the ack field they had when it was set
   bit far_soft_limits;                 // a wrong advertised limit is reported once and the test goes on
+  bit far_overrun_after_reset;         // +far_overrun_after_reset: a restart after a core reset keeps no held flits
   int far_init_hold[4];                // INIT headers still sent after taking the block's session
   bit far_free_acks[int unsigned];     // held acknowledgments that may leave, by write id
 

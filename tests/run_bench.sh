@@ -42,6 +42,22 @@ for seed in ${SEEDS:-${SEED:-1}}; do
       echo "FAIL $test seed $seed (exit $status): $(grep -m1 'BENCH FAIL' "$log" || echo "$last")"
     fi
   done
+
+  # Expected failure: after the core reset the far ends advertise room for flits they still hold, so
+  # the run passes here only if it stops on the overflow of a far-end receive buffer.
+  log=$build/far_overrun_after_reset.$seed.log
+  timeout 300 "$build/obj/Vafq_tb" +test=core_reset +far_overrun_after_reset +seed=$seed +period_ns=$period_ns \
+      > "$log" 2>&1
+  status=$?
+  message=$(grep -m1 'BENCH FAIL' "$log")
+  if [ $status -ne 0 ] && [ $status -ne 124 ] && echo "$message" | grep -q 'receive buffer overflow' &&
+     ! grep -q 'BENCH PASS' "$log"; then
+    passed=$((passed + 1))
+    echo "PASS far_overrun_after_reset seed $seed (fails as expected): $message"
+  else
+    failed=$((failed + 1))
+    echo "FAIL far_overrun_after_reset seed $seed (exit $status, expected an overflow): ${message:-$(tail -1 "$log")}"
+  fi
 done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
