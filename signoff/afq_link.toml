@@ -42,3 +42,10 @@ output_ns = [0.0, 0.439]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
+
+# Power and drop over the steady state of the workload test, whose lanes and links run at one flit a
+# cycle; the run's other test and the bring-up are left out.
+[power]
+workload = "test=workload,large_far_limits"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -111,3 +111,9 @@ sources.VSS = [
   ["M9", 331.02, 190.56], ["M9", 331.02, 193.56], ["M9", 331.02, 196.56], ["M9", 331.02, 199.56], ["M9", 331.02, 202.56],
   ["M9", 417.42, 190.56], ["M9", 417.42, 193.56], ["M9", 417.42, 196.56], ["M9", 417.42, 199.56], ["M9", 417.42, 202.56],
 ]
+
+# Power and drop over the steady state of the workload test, whose lanes and links run at one flit a
+# cycle; the run's other tests and the bring-up are left out.
+workload = "test=workload,hold_walk,large_far_limits"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
