@@ -418,8 +418,22 @@ assertion or the flow check that covers the row.
        lookahead read gives way once two enqueue writes wait in its bank, and the run misses one
        cycle, while the interface document promises one release a cycle.
      - low
-     - Open. Either the interface document states the exception or the bank arbitration changes.
-     - seen in development of ``hold_walk``, which keeps to two arrivals
+     - Fixed. The lookahead read no longer gives way to waiting enqueue writes, so both reads of a
+       releasing queue take their banks first. The writes wait in the staging registers, now six
+       instead of four. During a run of one queue a staged write waits at most two cycles at the
+       front (pipeline model), so atomics entering the releasing queue one per cycle in an unbroken
+       run leave at most three waiting, and with the three that ``ready[1]`` may still bring, six
+       keep ``ready[1]`` high for them. The staging cannot overflow. A ``ready[1]`` registered at an
+       edge brings at most one atomic, at the third edge after it, and it is registered high only
+       when the writes waiting after that edge, the two readies still on their way and the new one
+       fit in six. The model's shortest trace on the old rule needs only two staged writes, the
+       older one in the bank of the run's new head. The 12 cycles from acknowledgment to release and
+       the 1.000 flits per cycle of ``workload`` are unchanged.
+     - ``review_release_rate`` (failed before: queue 6 released no atomic at edges 202 to 204, 25
+       to 27 cycles after the acknowledgment, and at 24 later edges, so its 44 atomics took 71
+       edges; passes, 44 edges from 189 to 232); ``pipeline_banks``; ``pipeline_read_gives_way``,
+       the old rule with four registers (fails, the run misses a release); assertion
+       ``staging_never_overflows``
    * - R52
      - The interface document says the hold before a boundary ends at the boundary when an
        acknowledgment saved the entry; the design ends it two cycles after that acknowledgment.

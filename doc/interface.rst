@@ -264,7 +264,9 @@ Request lanes
   quarantine (Fence tracker), and while writes are held after a core reset (Reset behaviour).
 - Atomics go into the hold queue. At most one lane has ``ready[1]`` high in a cycle, in rotating
   order, and only while every one of the 16 queues has room for the atomics already accepted and
-  one more, and while atomics are not held after a core reset (Reset behaviour).
+  one more, while the six registers in which atomics wait for an SRAM bank (Hold queue) have room
+  for the atomics already accepted and one more, and while atomics are not held after a core reset
+  (Reset behaviour).
 - An atomic to peer *p* leaves on link ``p mod 4``, so atomics to one peer leave in the order in
   which they were accepted.
 
@@ -362,7 +364,11 @@ The queue holds 1,024 atomics in 16 in-order queues of 64, selected by ``peer[3:
 eligible once it is fenced on no entry or has seen the count of its entry at zero (Fence tracker).
 The head of a queue is released once it is eligible and link ``peer mod 4`` has a VC1 credit. When
 several heads are eligible in one cycle, they are released one per cycle in rotating order. A run
-of eligible atomics in one queue is released at one per cycle.
+of eligible atomics in one queue is released at one per cycle, also while further atomics are
+accepted into that queue or into others. A releasing queue reads its next head and the peers ahead
+of it from the SRAM banks, and these reads take a bank before any accepted atomic is written there.
+An atomic waits for its bank in one of six registers, and ``ready[1]`` falls while they could fill
+(Request lanes).
 
 A fenced atomic may wait for writes accepted after it (Ordering), so a steady stream of writes to
 its peer could hold it for ever. Each queue counts the cycles for which its head has waited for its
@@ -638,8 +644,9 @@ Count near 4095                                   ``ready[0]`` low on every lane
                                                   bring it down. A count never wraps.
 One hold queue full                               ``ready[1]`` low on every lane. Writes, data and
                                                   acknowledgments still flow.
-Enqueue and release want one SRAM bank            The release read wins; the enqueue waits in a register
-                                                  inside the queue and is never lost or reordered.
+Enqueue and release want one SRAM bank            The reads of the releasing queue win. The enqueue
+                                                  waits in one of six registers inside the queue and
+                                                  is never lost or reordered.
 Release and lanes want one link                   The release takes the link first; lanes get the others.
 Replay in progress and new flits                  New flits wait in the partition until the replay ends.
 NAK and timeout in one cycle                      One replay, counted as a NAK replay.

@@ -19,6 +19,8 @@ const
   TIMEOUT_RAISED: false;     -- FENCE_TIMEOUT raised to move the coming boundary later
   HEAD_WAIT: false;          -- HEAD_WAIT above 0
   STREAM: false;             -- all lanes write the head's peer while ready[0] is high
+  BANKS: false;              -- the hold queue's banks alone, below, in place of the rest
+  STAGING: 6;                -- enqueue writes waiting for their bank
 
   -- Broken variants, each must fail
   EARLY_LOOKUP: false;       -- fence misses a write to its peer on a lower lane of its cycle
@@ -36,6 +38,7 @@ const
   TAKE_IGNORES_RISK: false;  -- FENCE_TIMEOUT taken at any edge without a quarantine
   TAKE_WAITS_FOR_RISK: false; -- every new FENCE_TIMEOUT waits until no entry is at risk
   ZERO_AT_PERIOD_END: false; -- 0 taken with an entry at risk in a period's last cycle
+  READ_GIVES_WAY: false;     -- the lookahead read yields to two waiting writes
 
 type
   lane_t: 0..1;
@@ -46,6 +49,9 @@ type
   net_t: 0..NET-1;
   age_t: 0..2;
   input_t: enum { IDLE, WRITE0, WRITE1, ATOMIC0, ATOMIC1 };
+  bank_t: 0..3;
+  stage_t: 0..STAGING-1;
+  position_t: 1..3;
 
   tag_t: record
     entry: entry_t;
@@ -100,6 +106,20 @@ var
   net: array [net_t] of write_t;
   resets: 0..RESETS;
   overdue_cycles: 0..3;                  -- ghost
+
+  -- hold-queue banks
+  staged: array [stage_t] of bank_t;     -- waiting writes, oldest first, 0 beyond the count
+  staged_count: 0..STAGING;
+  staged_wait: 0..2;                     -- cycles the oldest has waited
+  room: boolean;                         -- ready[1] of the next cycle
+  room_shown: boolean;                   -- ready[1] shown in this cycle
+  lane_atomic: boolean;                  -- an atomic in a lane register
+  run: boolean;                          -- one queue releases a run
+  run_granted: boolean;                  -- and released at the last edge
+  head_bank: bank_t;
+  head_done: boolean;                    -- head looked up
+  next_done: boolean;                    -- atom behind it looked up by the next edge
+  known: array [position_t] of boolean;  -- peers read ahead of the head
 
 -- HELPERS
 
@@ -227,9 +247,26 @@ begin
   overdue_cycles := 0;
 end;
 
+procedure clear_banks();
+begin
+  for i: stage_t do staged[i] := 0; end;
+  staged_count := 0;
+  staged_wait := 0;
+  room := false;
+  room_shown := false;
+  lane_atomic := false;
+  run := false;
+  run_granted := false;
+  head_bank := 0;
+  head_done := false;
+  next_done := false;
+  for k: position_t do known[k] := false; end;
+end;
+
 startstate
 begin
   clear_core();
+  clear_banks();
   epoch := false;
   resets := 0;
   for i: net_t do
@@ -243,7 +280,7 @@ end;
 -- Writes already sent stay in the network, and their acknowledgments come
 -- back with the old epoch.
 rule "core reset"
-  resets < RESETS
+  !BANKS & resets < RESETS
 ==>
 begin
   resets := resets + 1;
@@ -350,7 +387,7 @@ ruleset lane0: input_t; lane1: input_t; arrival: 0..NET; credit: boolean do
 rule "cycle"
   -- Lanes present only with ready, and the network takes every write. A lone
   -- flit is always on lane 0, and credit is offered only to a head.
-  (lane0 != IDLE | lane1 = IDLE) & (!credit | held > 0) & (LANES = 2 | lane1 = IDLE)
+  !BANKS & (lane0 != IDLE | lane1 = IDLE) & (!credit | held > 0) & (LANES = 2 | lane1 = IDLE)
   & !((lane0 = ATOMIC0 | lane0 = ATOMIC1) & (lane1 = ATOMIC0 | lane1 = ATOMIC1))
   & (ready_write | (lane0 != WRITE0 & lane0 != WRITE1 & lane1 != WRITE0 & lane1 != WRITE1))
   & (ready_atomic | (lane0 != ATOMIC0 & lane0 != ATOMIC1 & lane1 != ATOMIC0 & lane1 != ATOMIC1))
@@ -783,6 +820,113 @@ begin
     window := window + 1;
   end;
   if EXPIRY then tidy(); end;
+end;
+end;
+
+-- HOLD-QUEUE BANKS
+-- One queue releases a run while atomics are staged into any bank, one per
+-- cycle at most, as ready[1] allows. In the cycle after each release of the
+-- run, the queue reads its new head from bank head_bank and the nearest peer
+-- it does not know, at most three ahead. Both reads take their banks ahead of
+-- the oldest staged write. An atom's lookup is chosen at the edge that makes
+-- it the one behind the head, from the peer read by the cycle before, so a
+-- peer read late costs the run a release two edges later. A run starts with a
+-- head that has waited, whose lookahead is complete. Reads of other queues,
+-- and the room of each queue, are left out.
+
+ruleset present: boolean; target: bank_t; start: boolean; last: boolean do
+rule "bank cycle"
+  BANKS & (room_shown | !present) & (run | start | !last) & !(run & start)
+==>
+var offset: 0..3;                        -- lookahead read, 0 for none
+var read_bank: bank_t;
+var write: boolean;
+var count: 0..STAGING + 1;
+var shown: 0..2;
+var pick: boolean;
+begin
+  -- READS
+  offset := 0;
+  if run_granted then
+    for k: position_t do
+      if offset = 0 & !known[k] then offset := k; end;
+    end;
+  end;
+  read_bank := (head_bank + offset) % 4;
+
+  -- WRITE OF THE OLDEST
+  write := staged_count > 0;
+  if write & run_granted then
+    if staged[0] = head_bank then
+      write := false;
+    elsif offset > 0 & staged[0] = read_bank then
+      if READ_GIVES_WAY & staged_count >= 2 then
+        offset := 0;
+      else
+        write := false;
+      end;
+    end;
+  end;
+  if staged_count > 0 & !write then
+    if staged_wait = 2 then
+      error "a staged write waits a third cycle for its bank";
+    end;
+    staged_wait := staged_wait + 1;
+  else
+    staged_wait := 0;
+  end;
+
+  -- RELEASE
+  if run then
+    if !head_done then
+      error "the run misses a release";
+    end;
+  elsif start then
+    head_done := true;
+    next_done := true;
+    for k: position_t do known[k] := true; end;
+  end;
+  pick := run | start;
+  if pick then
+    head_done := next_done;
+    next_done := known[2];
+    known[1] := known[2] | offset = 2;
+    known[2] := known[3] | offset = 3;
+    known[3] := false;
+    head_bank := (head_bank + 1) % 4;
+  else
+    for k: position_t do
+      if offset = k then known[k] := true; end;
+    end;
+  end;
+  run_granted := pick;
+  run := pick & !last;
+
+  -- STAGING
+  count := staged_count;
+  if write then
+    for i: stage_t do
+      if i < STAGING - 1 then staged[i] := staged[i+1]; end;
+    end;
+    staged[STAGING-1] := 0;
+    count := count - 1;
+  end;
+  if lane_atomic then
+    if count = STAGING then
+      error "an atomic is staged into a full buffer";
+    end;
+    staged[count] := target;
+    count := count + 1;
+  end;
+  staged_count := count;
+
+  -- READY
+  -- ready[1] falls once the writes waiting and the atomics that the ready
+  -- already shown can bring fill the buffer.
+  shown := (room ? 1 : 0) + (room_shown ? 1 : 0);
+  lane_atomic := present;
+  room_shown := room;
+  room := count + shown <= STAGING - 1;
 end;
 end;
 

@@ -81,6 +81,13 @@ head_wait() {
         's/STREAM: false;/STREAM: true; /' "$@"
 }
 
+# NAME EXPECT [SED...] with the hold queue's banks alone
+banks() {
+    name=$1 expect=$2
+    shift 2
+    check "$name" model/pipeline.m "$expect" 's/BANKS: false;/BANKS: true; /' "$@"
+}
+
 # MODELS
 check link model/link.m pass
 check link_one_reset_each model/link.m pass 's/RESETS: 3;/RESETS: 2;/' 's/RESETS_PER_END: 3;/RESETS_PER_END: 1;/'
@@ -91,6 +98,7 @@ expiry pipeline_expiry pass
 expiry pipeline_expiry_reset pass 's/PEERS: 2; /PEERS: 1; /' 's/RESETS: 0;/RESETS: 1;/'
 expiry pipeline_expiry_head_wait pass 's/PEERS: 2; /PEERS: 1; /' 's/HEAD_WAIT: false;/HEAD_WAIT: true; /'
 head_wait pipeline_head_wait pass
+banks pipeline_banks pass
 
 # FENCE_TIMEOUT WRITTEN WHILE THE CORE RUNS
 expiry pipeline_timeout_off pass 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_OFF: false;/TIMEOUT_OFF: true; /'
@@ -127,5 +135,6 @@ expiry pipeline_off_take_waits_for_risk fail 's/PEERS: 2; /PEERS: 1; /' 's/TIMEO
     's/TAKE_WAITS_FOR_RISK: false;/TAKE_WAITS_FOR_RISK: true; /'
 expiry pipeline_off_zero_at_period_end fail 's/PEERS: 2; /PEERS: 1; /' 's/TIMEOUT_OFF: false;/TIMEOUT_OFF: true; /' \
     's/ZERO_AT_PERIOD_END: false;/ZERO_AT_PERIOD_END: true; /'
+banks pipeline_read_gives_way fail 's/READ_GIVES_WAY: false;/READ_GIVES_WAY: true; /' 's/STAGING: 6;/STAGING: 4;/'
 
 exit $status

@@ -34,7 +34,10 @@ module afq_hold_queue #(
 
   localparam int Q = 16;
   localparam int EW = 7;
-  localparam int STAGING = 4;  // enqueue writes waiting for their bank
+  // A run keeps its banks, so a staged write can wait two cycles at the front. Atomics entering the
+  // releasing queue one per cycle then leave three writes waiting, and ready[1] counts three more on
+  // their way, so six entries keep ready[1] up for them.
+  localparam int STAGING = 6;  // enqueue writes waiting for their bank
 
   // QUEUE STATE
   logic [6:0] count_q [Q];
@@ -70,8 +73,8 @@ module afq_hold_queue #(
   logic [3:0] stage_queue_q [STAGING];
   logic [5:0] stage_slot_q [STAGING];
   logic [127:0] stage_data_q [STAGING];
-  logic [1:0] stage_read_q;
-  logic [1:0] stage_write_q;
+  logic [2:0] stage_read_q;
+  logic [2:0] stage_write_q;
   logic [2:0] stage_count_q;
 
   // READS IN FLIGHT
@@ -130,6 +133,10 @@ module afq_hold_queue #(
     upper_first = upper & (~upper + Q'(1));
     any_first = request & (~request + Q'(1));
     return (|upper) ? upper_first : any_first;
+  endfunction
+
+  function automatic logic [2:0] stage_after(input logic [2:0] index);
+    return (index == 3'(STAGING - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
   function automatic logic [3:0] encode(input logic [Q-1:0] onehot);
@@ -240,9 +247,9 @@ module afq_hold_queue #(
       end
     end
     meta_bank = meta_slot[1:0];
-    // Staged writes must drain, so an optional read gives way to them once two are waiting.
-    meta_read = (|meta_choice) && !(word_read && meta_bank == word_bank)
-                && !(stage_count_q >= 3'd2 && meta_bank == stage_slot_q[stage_read_q][1:0]);
+    // Staged writes wait for both reads, so a run keeps one release a cycle. A run leaves each bank
+    // free two cycles in four, and ready[1] keeps the staging from filling.
+    meta_read = (|meta_choice) && !(word_read && meta_bank == word_bank);
   end
 
   // BANK PORTS
@@ -676,8 +683,12 @@ module afq_hold_queue #(
       next_lookup_q <= next_lookup_next;
       lookup_rotate_q <= lookup_rotate_next;
 
-      stage_read_q <= stage_read_q + {1'b0, stage_write};
-      stage_write_q <= stage_write_q + {1'b0, enq_stage};
+      if (stage_write) begin
+        stage_read_q <= stage_after(stage_read_q);
+      end
+      if (enq_stage) begin
+        stage_write_q <= stage_after(stage_write_q);
+      end
       stage_count_q <= stage_count_next;
 
       // A head read in the cycle of its own grant goes straight to the release register.
@@ -762,7 +773,7 @@ module afq_hold_queue #(
 
     afq_clock_gate u_cg (
       .clk(clk),
-      .en(enq_stage && stage_write_q == 2'(s)),
+      .en(enq_stage && stage_write_q == 3'(s)),
       .test_en(test_en),
       .gclk(gclk)
     );

@@ -2968,7 +2968,7 @@ module afq_tb;
       "review_reset_inflight", "review_nak_edges", "both_resets_next_count", "written_off_window",
       "nak_nothing_unacked", "expiry_off", "old_handshake_in_up", "large_far_limits", "bad_headers_after_up",
       "short_replay_timeout", "written_off_every_entry", "count_every_entry", "timeout_lowered_ports",
-      "timeout_off_boundary_ports", "review_reset_late_request": return 1'b1;
+      "timeout_off_boundary_ports", "review_reset_late_request", "review_release_rate": return 1'b1;
 `ifdef AFQ_TB_WHITE_BOX
       "review_timeout_lowered", "review_timeout_off_boundary": return 1'b1;
 `endif
@@ -3285,6 +3285,7 @@ module afq_tb;
   `include "afq_tb_review_tracker.svh"
   `include "afq_tb_review_reset.svh"
   `include "afq_tb_review_late.svh"
+  `include "afq_tb_review_release.svh"
   `include "afq_tb_mutants.svh"
   `include "afq_tb_timeout_ports.svh"
   // These two time their FENCE_TIMEOUT writes by the tracker's period count, read inside the design,

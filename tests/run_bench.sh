@@ -28,7 +28,8 @@ for seed in ${SEEDS:-${SEED:-1}}; do
               review_reset_inflight review_nak_edges both_resets_next_count written_off_window nak_nothing_unacked \
               expiry_off old_handshake_in_up large_far_limits bad_headers_after_up short_replay_timeout \
               written_off_every_entry count_every_entry timeout_lowered_ports timeout_off_boundary_ports \
-              review_timeout_lowered review_timeout_off_boundary review_reset_late_request; do
+              review_timeout_lowered review_timeout_off_boundary review_reset_late_request \
+              review_release_rate; do
     log=$build/$test.$seed.log
     timeout 300 "$build/obj/Vafq_tb" +test=$test +seed=$seed +period_ns=$period_ns > "$log" 2>&1
     status=$?
