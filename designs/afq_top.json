@@ -62,14 +62,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload,hold_walk,large_far_limits",
-      "+test=release_burst,release_gaps,written_off_every_entry",
+      "+test=release_burst,release_gaps,written_off_every_entry,review_release_rate",
       "+test=latency,reset_fill,bad_headers_after_up",
       "+test=link_errors,replay_single,old_handshake_in_up",
       "+test=credit_one,init_echo,nak_nothing_unacked",
       "+test=full,tracker_refill,expiry_off,count_every_entry",
       "+test=saturate,held_flits,short_replay_timeout",
       "+test=same_peer,double_reset",
-      "+test=both_resets_next_count,core_reset",
+      "+test=both_resets_next_count,core_reset,review_reset_late_request",
       "+test=cfg_reset,cfg_reset_epoch",
       "+test=registers,far_held,written_off_window,timeout_lowered_ports",
       "+test=replay_stream,write_stream,lost_acks,timeout_off_boundary_ports"
