@@ -24,53 +24,54 @@ faults on two earlier rules (pipeline findings below), and the present rule fixe
 Results
 -------
 
-Run model-4 is one run of ``sh model/run_models.sh``, on a machine shared with other jobs, after the
-pipeline model took the tracker's present rule for ``FENCE_TIMEOUT`` and a higher value
-(``TIMEOUT_RAISED``) was added to ``pipeline_timeout_lowered``. It took 1,339 s in all and exited 0:
+Run model-5 is one run of ``sh model/run_models.sh``, on a machine shared with other jobs, after the
+hold queue's banks were added to the pipeline model (``BANKS``, below) for the bank arbitration of
+R51. It took 1,432 s in all and exited 0:
 
 =====================================  ==========  ======  ============================================================
 Run                                    States      Time    Verdict
 =====================================  ==========  ======  ============================================================
-``link``                               8,364,143   97 s    passes, liveness included
+``link``                               8,364,143   98 s    passes, liveness included
 ``link_one_reset_each``                1,087,613   12 s    passes, liveness included
-``link_keep_count``                    7,645,821   82 s    passes, liveness included
-``link_repeat_session``                6,943,224   71 s    passes, liveness included
-``pipeline``                           311,662     123 s   passes, liveness included
-``pipeline_expiry``                    1,016,512   170 s   passes, liveness included
-``pipeline_expiry_reset``              237,252     45 s    passes, liveness included
-``pipeline_expiry_head_wait``          573,767     123 s   passes, liveness included
-``pipeline_head_wait``                 48,797      14 s    passes, liveness included
-``pipeline_timeout_off``               348,308     61 s    passes, liveness included
-``pipeline_timeout_lowered``           303,933     51 s    passes, liveness included
-``link_clear_count``                   14,123      < 1 s   fails as expected (both UP in stale sessions)
-``link_count_wraps``                   47,162      < 1 s   fails as expected (four resets of one end)
-``link_first_handshake``               6,527       < 1 s   fails as expected
-``link_three_code``                    139         < 1 s   fails as expected (restart without a reset)
-``link_full_limit``                    142,581     1 s     fails as expected (receive buffer overrun)
-``link_no_replay_timer``               5,341,732   51 s    fails as expected (flits do not drain)
-``link_no_renew``                      6,378,573   69 s    fails as expected (an end stays in INIT)
-``link_repeat_no_renew``               4,870,946   58 s    fails as expected (an end stays in INIT)
-``pipeline_early_lookup``              254         < 1 s   fails as expected (R1)
+``link_keep_count``                    7,645,821   94 s    passes, liveness included
+``link_repeat_session``                6,943,224   83 s    passes, liveness included
+``pipeline``                           311,662     142 s   passes, liveness included
+``pipeline_expiry``                    1,016,512   180 s   passes, liveness included
+``pipeline_expiry_reset``              237,252     44 s    passes, liveness included
+``pipeline_expiry_head_wait``          573,767     129 s   passes, liveness included
+``pipeline_head_wait``                 48,797      16 s    passes, liveness included
+``pipeline_timeout_off``               348,308     65 s    passes, liveness included
+``pipeline_timeout_lowered``           303,933     60 s    passes, liveness included
+``pipeline_banks``                     46,574      1 s     passes
+``link_clear_count``                   2,065       < 1 s   fails as expected (both UP in stale sessions)
+``link_count_wraps``                   28,799      < 1 s   fails as expected (four resets of one end)
+``link_first_handshake``               8,048       < 1 s   fails as expected
+``link_three_code``                    130         < 1 s   fails as expected (restart without a reset)
+``link_full_limit``                    191,378     < 1 s   fails as expected (receive buffer overrun)
+``link_no_replay_timer``               5,341,732   59 s    fails as expected (flits do not drain)
+``link_no_renew``                      6,378,573   78 s    fails as expected (an end stays in INIT)
+``link_repeat_no_renew``               4,870,946   55 s    fails as expected (an end stays in INIT)
+``pipeline_early_lookup``              221         < 1 s   fails as expected (R1)
 ``pipeline_free_ignores_pending``      84          < 1 s   fails as expected (R2)
-``pipeline_ready_ignores_pending``     2,144       1 s     fails as expected (R3)
-``pipeline_expired_head_released``     208,898     5 s     fails as expected (released before its write)
-``pipeline_discard_released``          207,452     5 s     fails as expected (discarded and released)
-``pipeline_discard_uncounted``         126,019     2 s     fails as expected (neither released nor counted)
-``pipeline_free_ignores_queue``        753,566     25 s    fails as expected (freed with a fenced atomic)
-``pipeline_free_ignores_age``          399,974     11 s    fails as expected (freed with a write in flight)
-``pipeline_discard_not_owed``          13,934      < 1 s   fails as expected (window larger than the queue)
-``pipeline_hold_ignores_window``       46,800      1 s     fails as expected (write meets an expired entry)
-``pipeline_hold_ignores_head``         1,777       < 1 s   fails as expected (write while a head is overdue)
+``pipeline_ready_ignores_pending``     1,147       < 1 s   fails as expected (R3)
+``pipeline_expired_head_released``     236,067     5 s     fails as expected (released before its write)
+``pipeline_discard_released``          207,746     4 s     fails as expected (discarded and released)
+``pipeline_discard_uncounted``         210,219     5 s     fails as expected (neither released nor counted)
+``pipeline_free_ignores_queue``        810,690     27 s    fails as expected (freed with a fenced atomic)
+``pipeline_free_ignores_age``          437,592     13 s    fails as expected (freed with a write in flight)
+``pipeline_discard_not_owed``          12,438      < 1 s   fails as expected (window larger than the queue)
+``pipeline_hold_ignores_window``       109,979     3 s     fails as expected (write meets an expired entry)
+``pipeline_hold_ignores_head``         3,034       < 1 s   fails as expected (write while a head is overdue)
 ``pipeline_wait_needs_eligible``       34,901      16 s    fails as expected (the head never leaves)
-``pipeline_take_ignores_risk``         2,225       < 1 s   fails as expected (finding 2, write meets an expired entry)
+``pipeline_take_ignores_risk``         1,761       < 1 s   fails as expected (finding 2, write meets an expired entry)
 ``pipeline_off_take_ignores_risk``     354,290     68 s    fails as expected (finding 1, liveness)
-``pipeline_off_take_waits_for_risk``   20,115      < 1 s   fails as expected (finding 3, deadlock)
-``pipeline_off_zero_at_period_end``    356,461     86 s    fails as expected (finding 1, liveness)
+``pipeline_off_take_waits_for_risk``   45,154      1 s     fails as expected (finding 3, deadlock)
+``pipeline_off_zero_at_period_end``    356,461     70 s    fails as expected (finding 1, liveness)
+``pipeline_read_gives_way``            3,870       < 1 s   fails as expected (R51, the run misses a release)
 =====================================  ==========  ======  ============================================================
 
-Against run model-3, ``pipeline_timeout_off`` passes where it stopped in the deadlock of finding 3
-(34,622 states), and ``pipeline_timeout_lowered`` grew from 171,247 states with the higher value.
-The runs without ``FENCE_TIMEOUT`` writes explore the same states as in model-3.
+The passing runs of model-4 explore the same states in model-5, since ``BANKS`` switches the rest
+of the model off.
 
 The state count of a failing run changes from run to run with the timing of the threads. ``pipeline_expiry`` is the run closest to the limit. An earlier run on a busier machine reached
 the limit with it.
@@ -254,6 +255,7 @@ Run                             Lanes  Peers  Entries  Net  Resets  Features
 ``pipeline_timeout_off``        1      1      2        3    0       ``EXPIRY``, ``TIMEOUT_OFF``
 ``pipeline_timeout_lowered``    1      1      2        3    0       ``EXPIRY``, ``TIMEOUT_LOWERED``,
                                                                      ``TIMEOUT_RAISED``
+``pipeline_banks``              n/a    n/a    n/a      n/a  0       ``BANKS`` alone, ``STAGING`` 6
 ==============================  =====  =====  =======  ===  ======  ====================================
 
 Every run has a 2-bit count (``COUNT_MAX`` 3), a hold queue of depth 2 and a window (``LEAD``) of
@@ -270,6 +272,18 @@ Every run has a 2-bit count (``COUNT_MAX`` 3), a hold queue of depth 2 and a win
   241 s (959,920 states, three writes in the network, no core reset), too close to the limit to
   be kept.
 - A core reset took the head-wait run beyond the limit, and the head wait does not depend on it.
+
+``BANKS`` replaces the rest of the pipeline with the hold queue's four SRAM banks under one queue
+that releases a run. After each release the queue reads its new head from one bank and, from
+another, the nearest peer ahead that it does not know yet, and both reads take their banks before
+the oldest staged enqueue write. Atomics are staged into any bank at most one a cycle, as
+``ready[1]`` allows, and ``ready[1]`` falls once the writes waiting and those that the readies
+already shown can bring would fill the ``STAGING`` registers. The run checks that the run misses no
+release, that no write is staged into a full buffer, and that the oldest write waits at most two
+cycles. ``pipeline_read_gives_way`` puts back the earlier rule, under which the lookahead read gave
+way to two waiting writes, with four registers, and misses a release with only two writes staged.
+Reads of other queues and each queue's room are left out, so the bound on the wait holds for one
+releasing queue.
 
 The pipeline in the model:
 
@@ -514,9 +528,9 @@ Two more observations, which need no change:
 Left out of the pipeline model:
 
 - more than one acknowledgment per cycle, and the two slots of an acknowledgment flit
-- the 16 queues with their rotating release and lookups, the SRAM banks and the enqueue register,
-  so a lookup is never delayed, and the design's registered lookup is folded into the release
-  cycle
+- the 16 queues with their rotating release and lookups, so a lookup is never delayed, and the
+  design's registered lookup is folded into the release cycle. The SRAM banks and the staging of
+  enqueue writes are checked apart, by ``pipeline_banks`` (below), for one releasing queue only.
 - rotating ``ready[1]`` among lanes (either lane may carry the atomic)
 - link choice and credit of writes, which never stall
 - a second core reset, so an acknowledgment two epochs old (which the 1-bit epoch would accept)
