@@ -389,7 +389,8 @@ assertion or the flow check that covers the row.
        ``core_rst_n`` falls.
      - low
      - Stated in the interface document: every hold counts from the start of the core reset.
-     - ``review_reset_late_request`` shows the writes taken after ``core_rst_n`` falls (R53)
+     - ``review_reset_late_request`` (every request taken up to the first edge that sees
+       ``core_rst_n`` low is counted, R53 and R55)
    * - R49
      - The interface document says a head leaves within the longest acknowledgment time. With an
        acknowledgment lost, the head leaves only at expiry, up to twice ``FENCE_TIMEOUT`` later, with
@@ -486,3 +487,23 @@ assertion or the flow check that covers the row.
      - ``review_reset_late_request`` (failed before, 3 of 4 writes taken one edge before the fall
        counted nowhere; passes, the 3 writes and 1 atomic taken there raise ``LOST_FLITS`` by 3
        and ``LOST_ATOMICS`` by 1 at both ``cfg_clk`` phases)
+   * - R56
+     - Since the R53 fix, ``fab_req<i>_ready`` falls with the core reset synchroniser's output, whose
+       flip-flop samples ``core_rst_n`` directly on assertion. A sample that goes metastable at edge 0
+       has the rest of that cycle to settle before ``ready`` and the lane registers use it, where
+       the distributor's reset had three more flip-flops behind it.
+     - low
+     - Open. The assertion of ``core_rst_n`` is asynchronous at the port, so a metastable first stage
+       cannot be ruled out. ``ready`` leaves through one AND gate after that flip-flop, and the
+       sign-off timing covers the path within the cycle. A second flip-flop would move the last
+       edge that takes a request to edge 1, which the loss counts would then have to cover.
+     - reading of ``rtl/afq_reset_sync.sv`` and ``rtl/afq_distributor.sv``; sign-off ``crossings``
+       (the reset scheme of both ports)
+   * - R57
+     - The loss counts at a core reset are checked for writes and atomics only. Data and
+       acknowledgment flits in the lane registers and link slices, and ``LOST_ENTRIES`` for a write
+       taken at edge 0, are counted by the same logic but no test checks them.
+     - low
+     - Open, a gap in the tests.
+     - reading of ``rtl/afq_distributor.sv`` (``unsent_flits``); ``review_reset_late_request`` prints
+       ``LOST_ENTRIES`` without checking it

@@ -288,9 +288,9 @@ Registers to program
 Known weaknesses
 ----------------
 
-Rows R29 to R34, R36, R50 and R54 of the design review were fixed after a third review of the plan.
-R51, R53 and R55 are open. R20 is a limit that its fix leaves, shown by the protocol model, and R47 a limit of
-the design as it stands.
+Rows R29 to R34, R36, R50 and R54 of the design review were fixed after a third review of the plan,
+and R51, R53 and R55 in release 1.1. R20 is a limit that its fix leaves, shown by the protocol
+model, R47 a limit of the design as it stands, and R56 the cost of the R53 fix.
 
 =====  ==========================================================  ==========================================================
 Row    Weakness                                                    Consequence for the chip
@@ -303,15 +303,11 @@ R47    A discarded atomic is never sent and gives the fabric no    Its requester
                                                                    ``EXPIRED_ENTRIES`` after any reset of a far end, before
                                                                    the next core reset clears them, and time out the
                                                                    requests itself.
-R51    Three or more atomics entering one queue while it releases  A run of releases can take one cycle more than the one a
-       a run miss one release cycle.                               cycle that the interface document gives.
-R53    The lanes take requests for four cycles after the core      The fabric must present no request once it asserts
-       sees ``core_rst_n`` low, and a flit taken then is lost      ``core_rst_n``.
-       and counted nowhere.
-R55    A write taken in the last cycle before the core sees        ``LOST_FLITS`` can fall short by the writes taken in that
-       ``core_rst_n`` low can be lost and counted nowhere.         cycle (three of four lanes in the testbench's case). The
-                                                                   chip must not rely on the loss counts to account for
-                                                                   every write exactly.
+R56    ``fab_req<i>_ready`` falls from the first flip-flop of      A metastable sample at the first edge that sees the reset
+       the core reset synchroniser, which samples ``core_rst_n``   has less than a cycle to settle before ``ready`` and the
+       directly when it asserts.                                   lane registers use it. The chip should assert
+                                                                   ``core_rst_n`` from a register of the ``core_clk`` domain
+                                                                   where it can.
 =====  ==========================================================  ==========================================================
 
 A discarded atomic was fenced on an entry whose acknowledgments were lost, so a write to its peer

@@ -251,7 +251,9 @@ Receiver
 Request lanes
 -------------
 
-- ``fab_req<i>_ready[v]`` is registered. A lane may present a flit of kind *v* (``valid`` high)
+- ``fab_req<i>_ready[v]`` comes from a register, gated by the output of the core reset
+  synchroniser so that it falls in the cycle after the first edge that sees ``core_rst_n`` low
+  (Reset behaviour). A lane may present a flit of kind *v* (``valid`` high)
   only in a cycle in which ``ready[v]`` is high; the block accepts every flit so presented. A flit
   presented without its ready is a protocol error of the fabric; the block ignores it.
 - A flit accepted by a lane never waits inside the block. Writes, data and acknowledgments are

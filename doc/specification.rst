@@ -124,7 +124,10 @@ Each reset is synchronised by two flip-flops in its own domain and then distribu
 synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset. The partitions receive
 the core reset from the top's pipeline. The register domain learns of a core reset through a
 synchroniser of the raw ``core_rst_n``, and samples the occupancies that it adds to the loss
-counters before the core's distributed reset clears them.
+counters before the core's distributed reset clears them. The lanes' ``ready`` is gated by the core
+synchroniser's output, three cycles ahead of the distributed reset, so no request is taken after
+the first edge that sees the reset, and the distributor's own count of the flits in its lane
+registers and link slices joins the occupancies sampled.
 
 Every flip-flop is a scan flip-flop. Chains never mix clocks. Each partition has four chains, and
 the top has three on ``core_clk`` and one on ``cfg_clk``. Clock gates are integrated clock-gating
