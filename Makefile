@@ -4,7 +4,7 @@ STAMP = scripts/stamp.py
 
 .DELETE_ON_ERROR:
 .PRECIOUS: build/%/synth.inputs.sha
-.PHONY: synth-link synth-top eq-link eq-top ci model bench bench-four-state sram-list signoff handoff handoff-check FORCE
+.PHONY: synth-link synth-top eq-link eq-top eq-link-final eq-top-final ci model bench bench-four-state sram-list signoff handoff handoff-check FORCE
 
 synth-link: build/afq_link/1_synth.v
 synth-top: build/afq_top/1_synth.v
@@ -13,10 +13,15 @@ eq-top: build/afq_top/eq/pass
 
 FORCE:
 
-# The partition's placed netlist is the one proved. The routed partition's slow
-# view stands in for it when the top is synthesized.
+# The placed netlists are the ones proved in CI, which routes no top. The whole sign-off proves the
+# routed netlists, which are the ones handed off. The routed partition's slow view stands in for
+# the partition when the top is synthesized.
 LINK_LAST_NETLIST = build/afq_link/3_place.v
 TOP_LAST_NETLIST = build/afq_top/3_place.v
+eq-link-final:
+	@$(MAKE) --no-print-directory eq-link LINK_LAST_NETLIST=build/afq_link/6_final.v
+eq-top-final:
+	@$(MAKE) --no-print-directory eq-top TOP_LAST_NETLIST=build/afq_top/6_final.v
 SYNTH_TOP_LIBS ?= build/afq_link/views/afq_link_ss.lib
 
 # PROTOCOL MODELS, BENCH AND MEMORIES
@@ -76,7 +81,7 @@ ci:
 # own checks. Every step runs; the summary counts the failures, which are the next work.
 signoff:
 	@passed=0; failed=0; \
-	for step in "route-link views-link" signoff-link "route-top views-top" signoff-top eq-link eq-top scan-sim-link \
+	for step in "route-link views-link" signoff-link "route-top views-top" signoff-top eq-link-final eq-top-final scan-sim-link \
 	    scan-sim-top xcheck flat-timing target-checks; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
