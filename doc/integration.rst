@@ -136,10 +136,11 @@ after power-on the holds may stand until software writes ``ACK_LIFETIME``.
 =======================  ===================================================  ==========================================
 Reset                    What the chip sees                                   Rule
 =======================  ===================================================  ==========================================
-``core_rst_n`` alone     every ``ready`` low, no ``fab_rx`` or link flits;    low for at least 8 ``core_clk`` cycles;
-                         the links restart with the INIT exchange, and        no request presented while it is low;
-                         their far ends restart too; ``core_clk`` registers   the fabric must have drained its receive
-                         answer SLVERR; afterwards ``ready[1]`` stays low     buffers before it is released
+``core_rst_n`` alone     every ``ready`` low after the first edge that       low for at least 8 ``core_clk`` cycles;
+                         samples it; no ``fab_rx`` or link flits; the links   the fabric must have drained its receive
+                         restart with the INIT exchange, and their far ends   buffers before it is released; requests
+                         restart too; ``core_clk`` registers answer SLVERR;   may follow ``ready`` through the fall
+                         afterwards ``ready[1]`` stays low
                          for ``ACK_LIFETIME`` if writes were outstanding,
                          and ``ready[0]`` too after a second reset within
                          ``ACK_LIFETIME``
