@@ -19,6 +19,8 @@ afq_link,bench_restart_credit_vc0,96
 afq_link,bench_restart_credit_vc1,80
 afq_link,bench_restart_credit_vc2,72
 afq_link,bench_restart_credit_vc3,100
+afq_link,bench_workload_from_ns,352
+afq_link,bench_workload_to_ns,1715
 afq_link,bench_write_hold_cycles,4104
 afq_link,cell_area_um2,2198.24
 afq_link,core_area_um2,8815.88
@@ -27,7 +29,7 @@ afq_link,excepted_endpoints,0
 afq_link,exceptions,2
 afq_link,hold_slack_ns,0.014464
 afq_link,period_ns,0.909
-afq_link,power_mw,20.1315
+afq_link,power_mw,21.875
 afq_link,setup_slack_ns,0.042428
 afq_link,synth_cells,10190
 afq_link,timed_endpoints,13328
@@ -52,17 +54,19 @@ afq_top,bench_restart_credit_vc0,96
 afq_top,bench_restart_credit_vc1,80
 afq_top,bench_restart_credit_vc2,72
 afq_top,bench_restart_credit_vc3,100
+afq_top,bench_workload_from_ns,352
+afq_top,bench_workload_to_ns,1715
 afq_top,bench_write_hold_cycles,4104
-afq_top,cell_area_um2,9950.4
+afq_top,cell_area_um2,10117.5
 afq_top,core_area_um2,91445.8
 afq_top,die_area_um2,97081.8
 afq_top,excepted_endpoints,20
 afq_top,exceptions,5
-afq_top,hold_slack_ns,0.012372
+afq_top,hold_slack_ns,0.009384
 afq_top,max_delays_ns,2.727
 afq_top,period_ns,0.909
-afq_top,power_mw,117.888
-afq_top,setup_slack_ns,0.032443
-afq_top,synth_cells,55908
-afq_top,timed_endpoints,43688
-afq_top,wire_length_um,890522
+afq_top,power_mw,138.513
+afq_top,setup_slack_ns,0.037908
+afq_top,synth_cells,55585
+afq_top,timed_endpoints,44836
+afq_top,wire_length_um,876032
