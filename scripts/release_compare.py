@@ -4,30 +4,45 @@ import argparse
 import json
 import sys
 
-# figure, label, unit, scale
+# figure, label, unit, scale. The keys are those that both report.json and runs/signoff.csv hold,
+# so that a release whose reports are gone can be compared from its committed record.
 FIGURES = [
-    ("setup_slack_func_SS_ns", "Setup slack, func, SS", "ps", 1000.0),
-    ("hold_slack_func_FF_ns", "Hold slack, func, FF", "ps", 1000.0),
-    ("hold_slack_func_SS_ns", "Hold slack, func, SS", "ps", 1000.0),
-    ("setup_slack_shift_SS_ns", "Setup slack, shift, SS", "ps", 1000.0),
+    ("setup_slack_ns", "Setup slack, worst (SS)", "ps", 1000.0),
+    ("hold_slack_ns", "Hold slack, worst (FF)", "ps", 1000.0),
     ("power_mw", "Power at TT", "mW", 1.0),
-    ("macro_power_mw", "of it in SRAMs and partitions", "mW", 1.0),
     ("ir_drop_pct", "Static drop, worse rail", "%", 1.0),
     ("synth_cells", "Synthesized cells", "", 1.0),
-    ("registers", "Registers", "", 1.0),
-    ("placed_cells", "Placed cells", "", 1.0),
     ("cell_area_um2", "Cell area", "um2", 1.0),
     ("utilisation_pct", "Utilization, routed", "%", 1.0),
     ("wire_length_um", "Wire length", "um", 1.0),
-    ("clock_latency_ns", "Clock insertion, SS", "ps", 1000.0),
-    ("clock_skew_ns", "Clock skew, SS", "ps", 1000.0),
-    ("mutants_percent", "Mutants caught", "%", 1.0),
-    ("control_mutants_percent", "Control mutants caught", "%", 1.0),
-    ("drc_violations", "DRC markers judged", "", 1.0),
+    ("timed_endpoints", "Timed endpoints", "", 1.0),
+    ("bench_cycles", "Bench cycles, first run", "", 1.0),
 ]
 
 
-def load(path):
+def load(path, level):
+    """A report.json, or the rows of one level in a signoff.csv."""
+    if path.endswith(".csv"):
+        figures = {}
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            sys.exit(f"release_compare: {path}: {error}")
+        if not lines or lines[0] != "name,figure,value":
+            sys.exit(f"release_compare: {path} is not a sign-off record")
+        for number, line in enumerate(lines[1:], 2):
+            fields = line.split(",")
+            if len(fields) != 3:
+                sys.exit(f"release_compare: {path} line {number} unread: {line}")
+            if fields[0] == level:
+                try:
+                    figures[fields[1]] = float(fields[2])
+                except ValueError:
+                    sys.exit(f"release_compare: {path} line {number} unread: {line}")
+        if not figures:
+            sys.exit(f"release_compare: {path} holds no row of {level}")
+        return {"top": level, "verdict": "(record)", "figures": figures}
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -55,12 +70,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="NAME=report.json")
     parser.add_argument("--after", required=True, help="NAME=report.json")
+    parser.add_argument("--level", required=True, help="the level whose rows a signoff.csv gives")
+    parser.add_argument("--set", action="append", default=[],
+                        help="before|after:FIGURE=VALUE, a figure that the file lacks, from a record")
     args = parser.parse_args()
 
     before_name, _, before_path = args.before.partition("=")
     after_name, _, after_path = args.after.partition("=")
-    before = load(before_path)
-    after = load(after_path)
+    before = load(before_path, args.level)
+    after = load(after_path, args.level)
+    for entry in args.set:
+        side, _, assignment = entry.partition(":")
+        key, _, value = assignment.partition("=")
+        if side not in ("before", "after") or not key or not value:
+            sys.exit(f"release_compare: --set {entry} unread")
+        try:
+            (before if side == "before" else after)["figures"][key] = float(value)
+        except ValueError:
+            sys.exit(f"release_compare: --set {entry} unread")
     if before.get("top") != after.get("top"):
         sys.exit(f"release_compare: the reports are of {before.get('top')} and {after.get('top')}")
 
@@ -74,7 +101,12 @@ def main():
         change = ""
         if old is not None and new is not None:
             delta = (new - old) * scale
-            change = f"{delta:+,.1f}" if unit else f"{delta:+,.0f}"
+            if unit == "ps":
+                change = f"{delta:+.1f}"
+            elif unit in ("mW", "%"):
+                change = f"{delta:+.2f}"
+            else:
+                change = f"{delta:+,.0f}"
         label = f"{label} ({unit})" if unit else label
         rows.append((label, show(key, old, unit, scale), show(key, new, unit, scale), change))
 
