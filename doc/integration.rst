@@ -96,18 +96,24 @@ all: 2% for the top's grid and 1% inside a partition.
 Figure                      Value                          Source
 ==========================  =============================  ======================================
 Supply                      0.7 V
-Total power *P*             123.0 mW (estimate)            ``power_mw`` of run ``top-route-7``,
-                                                           each partition counted with its own run
+Total power *P*             138.5 mW (estimate)            ``power_mw`` of run ``top-route-8``
+                                                           (signoff-5) on the steady state of
+                                                           ``workload``, each partition counted
+                                                           with its own run (21.9 mW)
 Current of each rail        *I* = *P* / 0.7 V =            in at the VDD bumps, out at the VSS
-                            176 mA (estimate)              bumps
+                            198 mA (estimate)              bumps
 Current of each bump        *I* / 25 =                     25 bumps on each rail
-                            7.0 mA (estimate)
-Static drop at the top      1.29% VDD, 1.30% VSS           ``ir`` check of the same run, worst
-                            (estimate)                     at u_link2's supply pins
+                            7.9 mA (estimate)
+Static drop at the top      1.68% VDD, 1.57% VSS           ``ir`` check of the same run, worst
+                            (estimate)                     VDD node at the hold buffers by the
+                                                           north edge
 ==========================  =============================  ======================================
 
 The 24 SRAMs (four in each partition, eight in the hold queue) take most of the power, and their
-power is the typical view's, so all four figures above are estimates. The grid before its last
+power is the typical view's, so all four figures above are estimates. Run ``top-route-7`` of
+release 1.0 gave 123.0 mW, 1.29% and 1.30% over the whole first bench run, which holds reset and
+quieter tests; since 1.1 the activity is that of ``workload``'s steady state, in which every lane
+and link runs at full rate. The grid before its last
 change (M7 pairs centred on the partitions, M8 straps widened to 2 um) read 2.8% (VDD) and 3.5%
 (VSS) at the partitions, over the top's 2%.
 
@@ -136,7 +142,7 @@ after power-on the holds may stand until software writes ``ACK_LIFETIME``.
 =======================  ===================================================  ==========================================
 Reset                    What the chip sees                                   Rule
 =======================  ===================================================  ==========================================
-``core_rst_n`` alone     every ``ready`` low after the first edge that       low for at least 8 ``core_clk`` cycles;
+``core_rst_n`` alone     every ``ready`` low after the first edge that        low for at least 8 ``core_clk`` cycles;
                          samples it; no ``fab_rx`` or link flits; the links   the fabric must have drained its receive
                          restart with the INIT exchange, and their far ends   buffers before it is released; requests
                          restart too; ``core_clk`` registers answer SLVERR;   may follow ``ready`` through the fall
@@ -204,16 +210,16 @@ Chains                   Stand in                Clock     Flip-flops  ``scan_ou
 =======================  ======================  ========  ==========  ================
 0, 2 (and 4k, 4k+2)      partitions              core_clk  742 each    true
 1, 3 (and 4k+1, 4k+3)    partitions              core_clk  743 each    inverted
-16, 17, 18               top                     core_clk  2,883 each  inverted
-19                       top                     cfg_clk   331         inverted
+16, 17, 18               top                     core_clk  2,977 each  inverted
+19                       top                     cfg_clk   335         inverted
 =======================  ======================  ========  ==========  ================
 
 The counts and inversions are those of the shift simulation on the netlists of run
-``top-route-7``; repair buffers and inverters on a chain can change the inversion from one layout to
+``top-route-8`` (release 1.1 candidate); repair buffers and inverters on a chain can change the inversion from one layout to
 the next, so the chip's test program must take them from the hand-off netlist it receives.
 
-The chains hold 20,860 flip-flops. A full load of the longest takes 2,883 shift cycles, 28.8 us at
-100 MHz.
+The chains hold 21,146 flip-flops (20,860 in 1.0). A full load of the longest takes 2,977 shift
+cycles, 29.8 us at 100 MHz.
 
 Hand-off views
 --------------
@@ -248,13 +254,13 @@ hand-off SDC sourced the helper, and a plain session stopped at that line.
 only the hand-off folder and the kit: the slow Liberty files of the three threshold voltages, the
 SRAM's view, ``afq_link_ss.lib`` and ``afq_top.v``. It fails on any error, on any warning while the
 constraints are read (a command that matched nothing among them), and on any ``source``. We ran it
-on a hand-off folder collected from the routed layouts, without rebuilding them:
+on the hand-off folder of the 1.1 candidate's layouts (signoff-5), after ``make handoff``:
 
 .. code-block:: text
 
-   $ make -o handoff handoff-check HANDOFF=<folder>
-   handoff check: afq_top_func worst setup slack 100.4 ps, clocks ideal
-   handoff check: afq_top_shift worst setup slack 803.8 ps, clocks ideal
+   $ make handoff handoff-check
+   handoff check: afq_top_func worst setup slack 97.0 ps, clocks ideal
+   handoff check: afq_top_shift worst setup slack 818.0 ps, clocks ideal
    handoff check: PASS, 2 constraint files read without error or warning
 
 The session reads no parasitics and keeps the clocks ideal, as the constraints say when no clock
@@ -269,6 +275,40 @@ passes only if the read fails on both:
    hand-off SDC check: fails on its bad input (handoff check: FAIL, reading tests/cases/handoff_sdc/bad.sdc: Error: bad.sdc, 4 sources /opt/signoff/sdc.tcl, which is not in the hand-off)
 
 Neither target runs in CI, because both need the routed top.
+
+What the sign-off covers
+------------------------
+
+Release 1.1 passed ``signoff run --release`` at both levels. Each check's pass holds within the
+reach that its notes state, and the chip team should know where that reach ends:
+
+=============================  ==============================================================
+Check                          Reach of a pass
+=============================  ==============================================================
+``rtl`` (netlist against RTL)  A proof except for compare points left to 64 random runs of
+                               20,000 cycles: 9 of 9,626 in the partition (the CRC terms
+                               ``u_rx.chk_part[*]`` and ``u_tx.h1_part[*]``), 28 of 31,647 at
+                               the top (``u_cfg_regs.lost_flits[*]``,
+                               ``u_tracker.expired_count[*]``, ``u_tracker.freed_count_q[*]``).
+                               The equivalence checker proves both routed netlists equal to
+                               their RTL (``make eq-link-final``, ``make eq-top-final``), with
+                               ``scan_en`` at 0 and the SRAMs and partitions compared at their
+                               pins.
+``equiv`` (netlist against     Compared with ``scan_en`` at 0; the ``scan_out`` ports are not
+synthesis)                     compared. Shift is checked by the scan shift simulations.
+``drc``                        The deck runs on a sample of 10 um windows in each run. Release
+                               1.1's runs reached @DRC_REACH@. Windows wholly over an SRAM are
+                               never drawn. About 10,000 to 12,000 markers a run lie in rules
+                               that stock blocks break too, and are not judged.
+``lvs``                        The GDS's metal and vias traced to the cells' pins. No device is
+                               extracted (the kit has no LVS deck), the SRAM is a black box taken
+                               as its LEF pins, and at the top the partitions are traced to their
+                               pins and not inside.
+Timing, power and drop         Every path through the SRAM, its power, and so the static drop,
+through the SRAM               rest on its typical-only view (*estimate*).
+``power``, ``ir``              Activity from a simulation without cell delays (no glitch power),
+                               over the steady state of ``workload``, 352 to 1,715 ns.
+=============================  ==============================================================
 
 Registers to program
 --------------------

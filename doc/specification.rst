@@ -253,15 +253,28 @@ Power and IR drop
 -----------------
 
 The static IR-drop limit is 3% of the supply per rail, shared between the levels because their drops
-add. A partition keeps 1% and the top 2%. The partition's own drop is 0.89% (run ``link-route-9``,
-signed off in ``signoff-4``) with its supply pins held ideal, and the top's analysis feeds each partition at its pins, so the two
-figures add at a partition's registers. We keep the split of 1% and 2%: the partition has headroom,
-but the top's drop at the hold queue's buffers (below) leaves none to give away.
+add. A partition keeps 1% and the top 2%. The partition's own drop is 0.96% on VDD and 0.52% on VSS
+(run ``link-route-10``, release 1.1) with its supply pins held ideal, and the top's analysis feeds
+each partition at its pins, so the two figures add at a partition's registers. We keep the split
+of 1% and 2%. The partition's VDD figure leaves it little headroom on the workload below, and the
+top's drop at its partitions' pins leaves none to give away.
 
 Each SRAM counts at its Liberty power, about 3.1 mW at 1.1 GHz, because its clock pin alone takes
 1.345 pJ an edge and its clock is not gated. The targets check fails if any SRAM stands below 3 mW
-in either level's power table. With that, a partition draws 21.4 mW (TT, its own sign-off run),
-12.4 mW of it in its four SRAMs.
+in either level's power table. With that, a partition draws 21.9 mW (TT, its own sign-off run
+``link-route-10``), 12.4 mW of it in its four SRAMs.
+
+Power and drop are read on a named workload, the steady state of the bench's ``workload`` test,
+which has the highest sustained activity of the bench: each of the four lanes presents a request
+in every cycle (1.000 a cycle), and each link carries 1.000 flits a cycle out and back. Both
+sign-off configurations set ``[power] workload`` to the bench run that starts with that test
+(``workload`` then ``large_far_limits`` at the partition, which the top's bench drives as
+``u_link0`` to ``u_link3``; ``workload``, ``hold_walk`` and ``large_far_limits`` at the top), and
+read the activity only between the two FIGURE lines that the test prints around its steady state,
+``workload_from_ns`` and ``workload_to_ns``: 352 to 1,715 ns of the run's 2,913 ns, 1,500 cycles of
+``core_clk``. Before release 1.1 the activity was that of the whole first bench run, reset and the
+later tests' quiet stretches included, which gave lower figures (20.1 mW and 0.61% at the
+partition, 117.9 mW and 1.22% at the top, release 1.0).
 
 The top's sign-off analysis takes bumps of 16 um on a 43.2 um grid, VDD and VSS alternating along
 both axes, so that each rail has a bump for every 3,730 um2. ``scripts/bump_sources.py`` writes them
@@ -310,8 +323,13 @@ The worst node then moved to the clock and hold buffers beside the hold queue's 
 north edge: 2.01% VDD and 1.81% VSS. There the rails and the M5 straps hold about three quarters of
 the drop. Twice the M5 pairs and 0.216 um M5 straps each crowded the north pins at global route
 (18 and 19 gcell edges over), and so did M7 straps of 0.608 um (14), so the grid stayed as above.
-That hot spot was gone in the placement of run ``top-route-5`` (``signoff-2``). The sign-off analysis of run ``top-route-7`` (``signoff-4``) gives 1.29% on VDD and
-1.30% on VSS, worst at u_link2's supply pins, inside the top's 2%.
+That hot spot was gone in the placement of run ``top-route-5`` (``signoff-2``). The sign-off
+analysis of run ``top-route-7`` (``signoff-4``, release 1.0) gave 1.29% on VDD and 1.30% on VSS,
+worst at u_link2's supply pins, over the whole first bench run. On the workload's steady state,
+run ``top-route-8`` (``signoff-5``, the 1.1 candidate) gives 1.68% on VDD, worst at the hold
+buffers by the north edge (``hold31394``, 163.1 um, 215.2 um), and 1.57% on VSS, inside the top's
+2%. The north edge, where the lanes' registers and the hold queue's memories stand, is again the
+worst place for VDD once every lane runs at full rate.
 
 Verification
 ------------
@@ -325,3 +343,15 @@ they stand, inside the top.
 
 The link protocol and the tracker and hold-queue pipeline were model-checked in Murphi before their
 RTL was written (``doc/models.rst``).
+
+Sign-off reach
+--------------
+
+Both levels are signed off by the sign-off command, whose checks each state what they leave out.
+In short: the netlist-to-RTL comparison leaves 9 of the partition's 9,626 compare points and 28 of
+the top's 31,647 to random simulation, and the equivalence checker proves both routed netlists
+instead; every equivalence is taken with ``scan_en`` at 0; DRC runs on a sample of 10 um windows,
+and the windows wholly over an SRAM are never drawn; LVS traces metal and vias with no device
+extraction and the SRAM as a black box; and the SRAM's timing and power rest on its typical-only
+view. The integration notes (What the sign-off covers) give each with its figures, and
+``runs/release_1_1.rst`` the DRC windows reached.
