@@ -279,8 +279,9 @@ Neither target runs in CI, because both need the routed top.
 What the sign-off covers
 ------------------------
 
-Release 1.1 passed ``signoff run --release`` at both levels. Each check's pass holds within the
-reach that its notes state, and the chip team should know where that reach ends:
+The 1.1 candidate passed the sign-off command at both levels (signoff-5), the partition under
+``--release`` too. Each check's pass holds within the reach that its notes state, and the chip
+team should know where that reach ends:
 
 =============================  ==============================================================
 Check                          Reach of a pass

@@ -46,6 +46,10 @@ link-route-9               85f9c48   afq_link   sign-off    +42.4    0         +
 top-route-7                85f9c48   afq_top    sign-off    +32.4    0         +12.4   2 edges     0      55,908
 release-1                  85f9c48   afq_link   release     +42.4    0         +14.5   0           0      10,190
 release-1                  85f9c48   afq_top    release     +32.4    0         +12.4   2 edges     0      55,908
+top-gr-4                   a115518   afq_top    global rt.  n/a      n/a       n/a     27 edges    n/a    n/a
+link-route-10              622d899   afq_link   sign-off    +42.4    0         +14.5   0           0      10,190
+top-route-8                622d899   afq_top    sign-off    +37.9    0         +9.4    2 edges     0      55,585
+release-2                  622d899   afq_link   release     @REL2@
 =========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
@@ -67,7 +71,12 @@ signoff-4 (release 1.0), after the bench figures were written again with ``--rec
 (slack from its final report, overflow from global routing): ``top-gr-1`` is the RTL with the R36,
 R50 and R54 fixes, whose placement put the tracker's adders into a channel between two partitions;
 ``top-gr-2`` padded the full adders by one site, which moved the cluster into another channel;
-``top-gr-3`` keeps global placement out of the channels by a soft blockage.
+``top-gr-3`` keeps global placement out of the channels by a soft blockage. ``top-gr-4`` and
+``top-route-8`` are release 1.1's trial layouts (``release_1_1.rst``): ``top-gr-4`` had the R53 and
+R55 change alone and stopped at global route; ``top-route-8`` is the release candidate's RTL, and
+the clean clone of signoff-5 rebuilt it to the same DEF. ``link-route-10`` is the partition of
+signoff-5, the same layout as ``link-route-9``. ``release-2`` is ``signoff run --release`` of the
+partition on the 1.1 candidate ``81791bb``; the top's release run was not made.
 
 Records
 -------
@@ -82,3 +91,5 @@ Records
 - ``top_ir.rst``: the top's static drop split by layer, and the grid that followed
 - ``clock_tree.rst``: where the clock insertion is spent at both levels
 - ``make_signoff.rst``: whole sign-off of both levels from a clean clone
+- ``release_1_1.rst``: release 1.1: trial layouts, the kept partition, comparison with 1.0, the
+  top's worst path, equivalence of the routed netlists and the DRC windows of further draws
