@@ -49,7 +49,7 @@ release-1                  85f9c48   afq_top    release     +32.4    0         +
 top-gr-4                   a115518   afq_top    global rt.  n/a      n/a       n/a     27 edges    n/a    n/a
 link-route-10              622d899   afq_link   sign-off    +42.4    0         +14.5   0           0      10,190
 top-route-8                622d899   afq_top    sign-off    +37.9    0         +9.4    2 edges     0      55,585
-release-2                  622d899   afq_link   release     @REL2@
+release-2                  622d899   afq_link   release     +42.4    0         +14.5   0           0      10,190
 =========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of

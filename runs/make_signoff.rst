@@ -247,3 +247,59 @@ The CI rehearsal on a clean clone of ``d3c3a24`` passed (18 passed, 0 failed, 15
 the same clone ``make handoff`` (3 minutes) and ``make handoff-check`` passed, and ``make
 bench-four-state`` passed all 36 tests of the sign-off bench. The synthesized netlists, final
 netlists and DEF of both levels in that clone equal those signed off here, byte for byte.
+
+signoff-5 (``622d899``), release 1.1 candidate
+----------------------------------------------
+
+The RTL of release 1.1 (R51, R53, R55), the named power workload, the far-end model that follows a
+core reset, and ``make signoff`` proving the routed netlists (``eq-link-final``,
+``eq-top-final``). One ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, ``build/`` a new
+link to an empty folder, 8 threads for the flow and for sign-off. The clone's layouts are runs
+``link-route-10`` and ``top-route-8``. It took 3 h 46 min, 3 h 8 min of it the top's sign-off,
+whose functional and shift timing audits at SS ran from 51 minutes into the run to 177; the
+command's time-out for them (patience 5) was not reached. Spare cores ran further DRC draws beside
+it (``release_1_1.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS afq_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 2036 s
+   PASS  power        4 of 4 items passed, 2807 s
+   PASS  ir           2 of 2 items passed, 3477 s
+   PASS  drc          3 of 3 items passed, 3785 s
+   PASS  sdc          21 of 21 items passed, 10619 s
+   PASS  routing      6 of 6 items passed, 11297 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS afq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   == eq-link-final
+   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 4
+   == eq-top-final
+   Verdict: EQUIVALENT (exit 0) ... control_rule: off ... boxes, compared at their pins alone: 12
+   scan_sim afq_link: PASS, 4 chains, 2970 flip-flops, 871 shift cycles
+   scan_sim afq_top: PASS, 20 chains, 21146 flip-flops, 3105 shift cycles
+   XCHECK PASS: control outputs known from core cycle 24 to 120
+   flat timing slow func: setup 29.9 ps, hold 28.5 ps: PASS
+   flat timing fast func: setup 218.9 ps, hold 7.0 ps: PASS
+   PASS core_clk clock across the levels: insertion 361.0 ps, skew 88.0 ps, partition mean -17.1 ps from the top's (at most 27)
+   PASS SRAM power in build/signoff/afq_top/power/instances.tsv: 8 instances, lowest 3.088 mW (u_queue.u_hq_bank0.u_ram_hi), at least 3 mW
+   check_targets: PASS
+   check_withdrawn: PASS
+   11 passed, 0 failed
+
+afq_link: setup +42.4 ps, hold +14.5 ps (FF), as in 1.0 on the same layout; 21.87 mW and a drop
+of 0.96% (VDD) and 0.52% (VSS) on the workload window, against 20.1 mW and 0.61% over 1.0's whole
+first bench run. Mutants 29 of 30 and 19 of 20; #20 and #102 survive as argued under signoff-4.
+
+afq_top: setup +37.9 ps (``u_tracker.freed_q[24]`` to ``u_tracker.freed_count_q[4]``), hold
++9.4 ps at FF (``fab_req2_flit[80]`` to ``u_dist.g_lane[2].flit_q[80]``), 138.5 mW with its
+partitions, drop 1.68% (VDD, at ``hold31394`` by the north edge) and 1.57% (VSS). Mutants 28 of 30
+and 20 of 20 (one proved equivalent, one set aside); #16 and #27 survive as argued under signoff-4,
+and R51 left the hold queue's addressing, on which the argument for #27 rests (bank from
+``head_q[1:0]``, row from ``head_q[5:2]``), as it was. Flat timing's FF hold fell from +12.6 ps
+(1.0) to +7.0 ps; it reads a partition's hold 4 to 6 ps worse than the partition alone, and stays
+met.
+
+The timing audit is slow on this machine for 1.0's layout too: the same check on the 1.0 top,
+rebuilt from ``release-1.0``, had passed 1,165 of the 3,105 ports of its first sweep after 28
+minutes, when it was stopped. 1.1's audit took about two hours; in its last hour it judged about
+34 ports a minute among the lanes' flit ports and about 80 among the links' ports.
