@@ -297,10 +297,13 @@ Check                          Reach of a pass
                                pins.
 ``equiv`` (netlist against     Compared with ``scan_en`` at 0; the ``scan_out`` ports are not
 synthesis)                     compared. Shift is checked by the scan shift simulations.
-``drc``                        The deck runs on a sample of 10 um windows in each run. Release
-                               1.1's runs reached @DRC_REACH@. Windows wholly over an SRAM are
-                               never drawn. About 10,000 to 12,000 markers a run lie in rules
-                               that stock blocks break too, and are not judged.
+``drc``                        The deck runs on a sample of 10 um windows in each run.
+                               The 1.1 candidate's runs reached 69 of 108 windows in the
+                               partition and 473 of 1,012 at the top (46.7%). The
+                               partition's windows never drawn cluster over its SRAMs.
+                               Markers in rules that stock blocks break too are not
+                               judged: about 10,000 to 11,500 a run in the partition and
+                               160,000 to 166,000 at the top.
 ``lvs``                        The GDS's metal and vias traced to the cells' pins. No device is
                                extracted (the kit has no LVS deck), the SRAM is a black box taken
                                as its LEF pins, and at the top the partitions are traced to their
