@@ -305,7 +305,7 @@ seed 4     3,032    162,110           0
 The draw is not uniform: most of the windows drawn lie in the band north of the partitions, and
 fewer over the partitions, whose own layout the partition's runs check. The new windows that a
 draw added fell from 74 to between 22 and 33 in the last four. At 50 to 92 minutes a draw on 3
-to 6 cores, covering every window would take many more draws than the session's spare cores
-allowed, so 473 of 1,012 (46.7%) is what was reached, not all that the check could reach; the
-other 539 windows of the top, most of them over the partitions and the hold queue's SRAMs, were
-not checked at the top level.
+to 6 cores, covering every window would take many more draws than the spare cores allowed in the
+time of the release, so 473 of 1,012 (46.7%) is what was reached, not all that the check could
+reach. The other 539 windows of the top, most of them over the partitions and the hold queue's
+SRAMs, were not checked at the top level.
