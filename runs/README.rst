@@ -50,6 +50,7 @@ top-gr-4                   a115518   afq_top    global rt.  n/a      n/a       n
 link-route-10              622d899   afq_link   sign-off    +42.4    0         +14.5   0           0      10,190
 top-route-8                622d899   afq_top    sign-off    +37.9    0         +9.4    2 edges     0      55,585
 release-2                  622d899   afq_link   release     +42.4    0         +14.5   0           0      10,190
+release-3                  622d899   afq_top    release     +37.9    0         +9.4    2 edges     0      55,585
 =========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
@@ -76,7 +77,8 @@ R50 and R54 fixes, whose placement put the tracker's adders into a channel betwe
 R55 change alone and stopped at global route; ``top-route-8`` is the release candidate's RTL, and
 the clean clone of signoff-5 rebuilt it to the same DEF. ``link-route-10`` is the partition of
 signoff-5, the same layout as ``link-route-9``. ``release-2`` is ``signoff run --release`` of the
-partition on the 1.1 candidate ``81791bb``; the top's release run was not made.
+partition on the 1.1 candidate ``81791bb``, and ``release-3`` that of the top, in the same clone
+after it (release 1.1, tag ``release-1.1``; ``release_1_1.rst``).
 
 Records
 -------

@@ -303,3 +303,22 @@ The timing audit is slow on this machine for 1.0's layout too: the same check on
 rebuilt from ``release-1.0``, had passed 1,165 of the 3,105 ports of its first sweep after 28
 minutes, when it was stopped. 1.1's audit took about two hours; in its last hour it judged about
 34 ports a minute among the lanes' flit ports and about 80 among the links' ports.
+
+release-2 and release-3 (``81791bb``), release 1.1
+--------------------------------------------------
+
+The clone of signoff-5 at ``81791bb`` (its record committed), its layouts kept:
+``signoff run signoff/afq_link.toml -j 8 --release`` (release-2, 16 minutes), then ``signoff run
+signoff/afq_top.toml -j 8 --release`` (release-3, 2 h 53 min; the timing audit from 57 to 157
+minutes into the run). The top's run came after the partition's, since its ``power`` and
+``levels`` checks read the partition's run folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS afq_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS afq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       38 of 38 items passed, 0 s
+
+Both ``report.json`` hold ``"release": true`` and the figures of signoff-5. Details and the
+inputs that each run read are in ``release_1_1.rst``.

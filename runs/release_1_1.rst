@@ -65,9 +65,70 @@ Whole sign-off and release runs
      SIGNOFF PASS afq_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
   ``report.json`` holds ``"release": true``.
-- The top's ``--release`` run was not made. Its record run took 3 h 8 min, and a release run reads
-  every check again, so it did not fit in the time left after signoff-5. Release 1.1 stays a
-  candidate until it passes.
+- release-3: ``signoff run signoff/afq_top.toml -j 8 --release`` in the same clone at
+  ``81791bb``, on the layouts of signoff-5 (top DEF ``f2892989bb890db8...``, partition DEF
+  ``515d0cdeeae91551...``) and after release-2, whose partition run the top's ``power`` and
+  ``levels`` checks read. 2 h 53 min, of it about 1 h 40 min in the timing audit (``exceptions``
+  to ``sdc``), with a DRC draw of further seeds on 6 cores beside it:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 3433 s
+     PASS  exceptions   3 of 3 items passed, 9443 s
+     PASS  clocks       16 of 16 items passed, 9444 s
+     PASS  constrained  19 of 19 items passed, 9444 s
+     PASS  sdc          21 of 21 items passed, 9449 s
+     PASS  ir           2 of 2 items passed, 9632 s
+     PASS  routing      6 of 6 items passed, 10355 s
+     PASS  levels       1 of 1 items passed, 0 s
+     PASS  goals        5 of 5 items passed, 0 s
+     PASS  record       38 of 38 items passed, 0 s
+     SIGNOFF PASS afq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  ``report.json`` holds ``"release": true``, setup +37.9 ps, hold +9.4 ps, 138.51 mW and 55,585
+  synthesized cells, the figures of signoff-5.
+
+Both levels have passed ``--release`` on ``81791bb``, and release 1.1 is tagged. The tag
+``release-1.1`` stands on the commit that records these runs. Against ``81791bb`` it changes run
+records and documents, the layout picture, ``flow/path.tcl`` (a report of one named path, which no
+stage runs), ``scripts/release_compare.py`` and ``scripts/release_inputs.py``; no file that either
+release run read.
+
+Inputs of the release runs
+--------------------------
+
+Each ``report.json`` lists under ``inputs`` every file that its run read, with its SHA-256: 33
+for the partition (RTL, constraints, bench, model, configuration and the layout files) and 38 for
+the top (with the partition's views and GDS). ``scripts/release_inputs.py`` hashes the same paths
+in another checkout. A clean clone of ``97ce211`` (main before the release records) rebuilt both
+levels with ``make route-link views-link route-top views-top`` (7 minutes at 8 threads), and every
+input came out the same; a GDS file carries its writing dates, so the script compares a rebuilt GDS
+with the one the run read, both with their dates cleared:
+
+.. code-block:: text
+
+   $ scripts/release_inputs.py --root <clone of 97ce211> --dated-root <clone of release-3> \
+         link_report.json top_report.json
+   same but for its dates: afq_link build/afq_link/6_final.gds
+   afq_link: 33 of 33 inputs hash the same (verdict PASS, release True)
+   same but for its dates: afq_top build/afq_link/6_final.gds
+   same but for its dates: afq_top build/afq_top/6_final.gds
+   afq_top: 38 of 38 inputs hash the same (verdict PASS, release True)
+   release inputs: PASS
+
+On a bad input, the clean clone of ``release-1.0`` with its layouts, the script fails on the top
+(the partition's GDS is the same but for its dates there too):
+
+.. code-block:: text
+
+   FAIL afq_top build/afq_top/1_synth.v: daa4380fa54781ad against cb3d7e50b34ca93a
+   FAIL afq_top build/afq_top/6_final.def: bed8f6e65c1fddd0 against f2892989bb890db8
+   FAIL afq_top build/afq_top/6_final.gds: 6d1946bd62d8499e against 4fa83571bf0d6753
+   FAIL afq_top rtl/afq_hold_queue.sv: 30097f972416a1c7 against 685f61a447c0a5a1
+   ...
+   afq_top: 27 of 38 inputs hash the same (verdict PASS, release True)
+   release inputs: FAIL, 11 differences
+
 
 Comparison with 1.0
 -------------------
@@ -249,12 +310,13 @@ boxes and the supply straps and wires over them. Seed 4 added no window, so furt
 not run; 69 of 108 is the partition's reach, and what lies over its SRAMs is not checked by any
 run.
 
-afq_top (the record run's draw, then seeds 1, 2, 9, 3, 10, 13, 4, each 203 windows, on 3 to 8
-cores beside the other runs; the table gives each run's time):
+afq_top (the record run's draw, then seeds 1, 2, 9, 3, 10, 13, 4, and after the release
+candidate's record seeds 5 to 8, each 203 windows, on 3 to 8 cores beside the other runs; the
+release run release-3 drew the record's windows again; the table gives each run's time):
 
 .. code-block:: text
 
-   $ scripts/drc_windows.py --die 440.64 220.32 --windows 1012 record=... s1=... s2=... ...
+   $ scripts/drc_windows.py --die 440.64 220.32 --windows 1012 record=... s1=... ... release3=...
    record: 203 windows, 203 distinct, 203 new, 203 in all
    s1: 203 windows, 203 distinct, 74 new, 277 in all
    s2: 203 windows, 203 distinct, 45 new, 322 in all
@@ -263,49 +325,59 @@ cores beside the other runs; the table gives each run's time):
    s10: 203 windows, 203 distinct, 32 new, 418 in all
    s13: 203 windows, 203 distinct, 22 new, 440 in all
    s4: 203 windows, 203 distinct, 33 new, 473 in all
+   s5: 203 windows, 203 distinct, 23 new, 496 in all
+   s6: 203 windows, 203 distinct, 28 new, 524 in all
+   s7: 203 windows, 203 distinct, 15 new, 539 in all
+   s8: 203 windows, 203 distinct, 17 new, 556 in all
+   release3: 203 windows, 203 distinct, 0 new, 556 in all
    map (45 x 23 tiles, north up; # holds the centre of a drawn window):
-     .#.#..#.#.#####..#.##.##.#..#.##..###..#.##..
-     .#......####.##.##.#####.#.#..####..#..#.##.#
-     #..#....#######..#.##.#.##.##.###.#.#.##.....
-     ..#...#..######..#.####.##.##.###.##..##.#.#.
-     .#.#..#.#######.##.####.##..#.###..##..#.....
-     ....#.#########.###.#.###########...####..###
+     .###..#.#.#####.##.##.##.#..#.##..###..#.##..
+     .#......####.##.##.#####.#.##.####.##..#.##.#
+     #..#..#.#######..#.##.#.##.##.###.#.#.##....#
+     #.#..##..######..#.####.##.##.###.###.##.#.#.
+     ##.#..#.#######.##.####.##..#.###.###..#....#
+     ...##.#########.###.#.###########.###########
      ....#..######.#.###.#.########.###.#.#.#.#.#.
-     #....########.#.#####.########.##....#.#.....
-     ....####.####.#.###.#.#.######.##..#...#.#..#
-     .......###########.###.##.##.#####.#.#.#..#..
-     .........#.#.................................
-     ...........#...##..#........###.#..##..#...#.
-     .#.#....##..........#.#..#...#..#....#.#.#...
-     ......#..#...#..###.#.#...............#......
-     ...#.....#.......#.........##..#..#..#.....#.
-     .......#.#............#....#........#......#.
-     ..#....#....#...#...#......#........###....#.
-     .#.....#....................##.#...#.........
-     ..#..#.#.#......#.#.#.#....#..........##.....
-     .......#.#...#..#......#.#...........###.....
-     .........##.#......#.#..............##......#
-     ##.##.##.#.....#...#.....#....#.##...#.##.#..
-     ...###..#.#...#.#.#.##.##.#.###..#.#.#.#.###.
-   covered: 473 of 1012 windows (46.7%)
+     #....########.#.#####.########.##....#.#.#...
+     .#..####.####.#.###.#.#.######.##..#...#.#..#
+     #......###########.###.##.##.#####.#.#.#..##.
+     .......#.###..#...............#.....##.......
+     .......#.#.#...##..#.....#..###.#..###.#.#.#.
+     .#.#..####......#...#.#..#.#.#..#.#.##.#.#...
+     ......#..#...#..#####.#...............#...#..
+     ..##.....##.#....#.........###.#..#..#.....#.
+     #......#.##.#.....#...#....#........###....#.
+     #.#...##.#..#..##...#......#....#...###....#.
+     .#.....#.....#..#.#.........##.#...#.........
+     ..#..#.#.#......#.#.#.#....##..#..#...##.....
+     .......#.#...#..#.....##.#...........###.....
+     .....#.#.##.#....#.#.#..............##......#
+     ##.##.##.##....#...##....#....#.##.#.#.##.#..
+     ...###..#.##..#.#.#.##.####.###..#.#.#.#.###.
+   covered: 556 of 1012 windows (54.9%)
 
-=========  =======  ================  =============
-Run        Seconds  Stock markers     Judged
-=========  =======  ================  =============
-record     3,785    163,621           0
-seed 1     4,443    162,266           0
-seed 2     4,342    165,383           0
-seed 9     5,528    163,578           0
-seed 3     4,274    160,631           0
-seed 10    5,220    162,050           0
-seed 13    2,988    162,295           0
-seed 4     3,032    162,110           0
-=========  =======  ================  =============
+=========  ========  ================  =============
+Run        Seconds   Stock markers     Judged
+=========  ========  ================  =============
+record     3,785     163,621           0
+seed 1     4,443     162,266           0
+seed 2     4,342     165,383           0
+seed 9     5,528     163,578           0
+seed 3     4,274     160,631           0
+seed 10    5,220     162,050           0
+seed 13    2,988     162,295           0
+seed 4     3,032     162,110           0
+seed 5     3,060     161,885           0
+seed 6     2,954     164,809           0
+seed 7     2,661     160,879           0
+seed 8     2,717     158,945           0
+release-3  in run    163,621           0
+=========  ========  ================  =============
 
 The draw is not uniform: most of the windows drawn lie in the band north of the partitions, and
 fewer over the partitions, whose own layout the partition's runs check. The new windows that a
-draw added fell from 74 to between 22 and 33 in the last four. At 50 to 92 minutes a draw on 3
+draw added fell from 74 to between 15 and 28 in the last four. At 45 to 92 minutes a draw on 3
 to 6 cores, covering every window would take many more draws than the spare cores allowed in the
-time of the release, so 473 of 1,012 (46.7%) is what was reached, not all that the check could
-reach. The other 539 windows of the top, most of them over the partitions and the hold queue's
-SRAMs, were not checked at the top level.
+time of the release, so 556 of 1,012 (54.9%, twelve draws) is what was reached, not all that the
+check could reach. The other 456 windows of the top, most of them over the partitions and the hold
+queue's SRAMs, were not checked at the top level.
