@@ -215,7 +215,7 @@ Chains                   Stand in                Clock     Flip-flops  ``scan_ou
 =======================  ======================  ========  ==========  ================
 
 The counts and inversions are those of the shift simulation on the netlists of run
-``top-route-8`` (release 1.1 candidate); repair buffers and inverters on a chain can change the inversion from one layout to
+``top-route-8`` (release 1.1); repair buffers and inverters on a chain can change the inversion from one layout to
 the next, so the chip's test program must take them from the hand-off netlist it receives.
 
 The chains hold 21,146 flip-flops (20,860 in 1.0). A full load of the longest takes 2,977 shift
@@ -254,7 +254,7 @@ hand-off SDC sourced the helper, and a plain session stopped at that line.
 only the hand-off folder and the kit: the slow Liberty files of the three threshold voltages, the
 SRAM's view, ``afq_link_ss.lib`` and ``afq_top.v``. It fails on any error, on any warning while the
 constraints are read (a command that matched nothing among them), and on any ``source``. We ran it
-on the hand-off folder of the 1.1 candidate's layouts (signoff-5), after ``make handoff``:
+on the hand-off folder of release 1.1's layouts (signoff-5), after ``make handoff``:
 
 .. code-block:: text
 
@@ -279,9 +279,9 @@ Neither target runs in CI, because both need the routed top.
 What the sign-off covers
 ------------------------
 
-The 1.1 candidate passed the sign-off command at both levels (signoff-5), the partition under
-``--release`` too. Each check's pass holds within the reach that its notes state, and the chip
-team should know where that reach ends:
+Release 1.1 passed the sign-off command at both levels (signoff-5), and both levels under
+``--release`` (release-2 and release-3). Each check's pass holds within the reach that its notes
+state, and the chip team should know where that reach ends:
 
 =============================  ==============================================================
 Check                          Reach of a pass
@@ -298,8 +298,8 @@ Check                          Reach of a pass
 ``equiv`` (netlist against     Compared with ``scan_en`` at 0; the ``scan_out`` ports are not
 synthesis)                     compared. Shift is checked by the scan shift simulations.
 ``drc``                        The deck runs on a sample of 10 um windows in each run.
-                               The 1.1 candidate's runs reached 69 of 108 windows in the
-                               partition and 473 of 1,012 at the top (46.7%). The
+                               Release 1.1's runs reached 69 of 108 windows in the
+                               partition and 556 of 1,012 at the top (54.9%). The
                                partition's windows never drawn cluster over its SRAMs.
                                Markers in rules that stock blocks break too are not
                                judged: about 10,000 to 11,500 a run in the partition and

@@ -5,17 +5,18 @@ Each release is a commit of the repository, tagged ``release-<version>``, whose 
 ``signoff run --release`` on layouts that a clean clone of that commit rebuilds. A release is never
 rewritten: 1.0 stays buildable from its tag, with its own RTL, bench and layout scripts.
 
-Release 1.1 is not tagged yet. Its candidate ``81791bb`` passed the whole sign-off of both levels
-and the partition's release run; the top's release run, which takes about three hours on this
-machine, has not been made. The columns below give the candidate's state.
+Release 1.1 is tagged ``release-1.1``. Its candidate ``81791bb`` passed the whole sign-off of both
+levels (signoff-5) and then ``signoff run --release`` of both levels on the same layouts
+(release-2, release-3). The tag stands on the commit that records those runs, which changes no
+file that they read (``runs/release_1_1.rst``).
 
 ========================  ==============================================  ==============================================
                           1.0                                             1.1
 ========================  ==============================================  ==============================================
-Commit and tag            ``d3c3a24``, ``release-1.0``                    candidate ``81791bb``, not tagged
+Commit and tag            ``d3c3a24``, ``release-1.0``                    ``release-1.1`` (signed off at ``81791bb``)
 Sign-off runs             release-1 (``--release`` of both levels on the  signoff-5 (whole sign-off of both levels,
-                          layouts of signoff-4)                           ``--record``); release-2 (``--release``
-                                                                          of afq_link only)
+                          layouts of signoff-4)                           ``--record``); release-2 and release-3
+                                                                          (``--release`` of afq_link, afq_top)
 RTL changed               (first release)                                 ``afq_distributor``, ``afq_cfg_regs``,
                                                                           ``afq_top`` (R53, R55), ``afq_hold_queue``
                                                                           (R51); ``afq_link`` unchanged
@@ -80,8 +81,12 @@ partition was rebuilt to show that it is unchanged:
   (signoff-5, ``runs/make_signoff.rst``): both layouts from the RTL, both sign-offs, the
   equivalence proofs of the routed netlists, the scan shift simulations, the four-state reset
   check, flat timing and the target checks;
-- ``signoff run --release`` of the partition on the candidate ``81791bb`` (release-2); the top's
-  release run was not made, so 1.1 is not tagged;
+- ``signoff run --release`` of the partition (release-2) and then of the top (release-3) on the
+  candidate ``81791bb``, on the layouts of signoff-5: SIGNOFF PASS, 29 and 30 checks passed,
+  nothing pending;
+- ``make route-link views-link route-top views-top`` on a clean clone of ``97ce211``, whose
+  files read by the sign-off are those of ``81791bb``: ``scripts/release_inputs.py`` found all 33
+  and 38 inputs of the two release runs the same (the GDS files but for their dates);
 - ``signoff run --only drc --seed N`` on both layouts, for the DRC windows that the default draw
   leaves out (``runs/release_1_1.rst``);
 - ``make handoff`` and ``make handoff-check``, and the CI command on a clean clone.
@@ -98,12 +103,12 @@ Each figure names its run. 1.0's come from release-1 and its record (``runs/sign
 explains each change.
 
 ==============================  ===============================  ===============================
-Figure                          1.0 (release-1)                  1.1 candidate (signoff-5)
+Figure                          1.0 (release-1)                  1.1 (signoff-5, release-2, -3)
 ==============================  ===============================  ===============================
-Verdict, afq_link               SIGNOFF PASS, ``--release``      SIGNOFF PASS; under ``--release``
-                                                                 too (release-2)
-Verdict, afq_top                SIGNOFF PASS, ``--release``      SIGNOFF PASS; ``--release`` not
-                                                                 run
+Verdict, afq_link               SIGNOFF PASS, ``--release``      SIGNOFF PASS, ``--release``
+                                                                 (release-2)
+Verdict, afq_top                SIGNOFF PASS, ``--release``      SIGNOFF PASS, ``--release``
+                                                                 (release-3)
 Setup at SS, afq_link           +42.4 ps                         +42.4 ps (same layout)
 Setup at SS, afq_top            +32.4 ps                         +37.9 ps
 Hold at FF, afq_link            +14.5 ps                         +14.5 ps
@@ -123,7 +128,7 @@ Sign-off bench tests            36                               38
 ``rtl`` points left to random   9 of 9,626; 12 of 30,789         9 of 9,626; 28 of 31,647
 cycles                                                           (proved by the equivalence
                                                                  checker on the routed netlists)
-DRC windows checked             36 of 108; 203 of 1,012          69 of 108; 473 of 1,012
+DRC windows checked             36 of 108; 203 of 1,012          69 of 108; 556 of 1,012
                                 (one draw each)                  (several draws)
 ==============================  ===============================  ===============================
 

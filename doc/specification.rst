@@ -326,7 +326,7 @@ the drop. Twice the M5 pairs and 0.216 um M5 straps each crowded the north pins 
 That hot spot was gone in the placement of run ``top-route-5`` (``signoff-2``). The sign-off
 analysis of run ``top-route-7`` (``signoff-4``, release 1.0) gave 1.29% on VDD and 1.30% on VSS,
 worst at u_link2's supply pins, over the whole first bench run. On the workload's steady state,
-run ``top-route-8`` (``signoff-5``, the 1.1 candidate) gives 1.68% on VDD, worst at the hold
+run ``top-route-8`` (``signoff-5``, release 1.1) gives 1.68% on VDD, worst at the hold
 buffers by the north edge (``hold31394``, 163.1 um, 215.2 um), and 1.57% on VSS, inside the top's
 2%. The north edge, where the lanes' registers and the hold queue's memories stand, is again the
 worst place for VDD once every lane runs at full rate.
@@ -351,8 +351,8 @@ Both levels are signed off by the sign-off command, whose checks each state what
 In short: the netlist-to-RTL comparison leaves 9 of the partition's 9,626 compare points and 28 of
 the top's 31,647 to random simulation, and the equivalence checker proves both routed netlists
 instead; every equivalence is taken with ``scan_en`` at 0; DRC runs on a sample of 10 um windows, of
-which further draws reached 69 of the partition's 108, the rest clustered over its SRAMs, and a
-part of the top's; LVS traces metal and vias with no device
+which further draws reached 69 of the partition's 108, the rest clustered over its SRAMs, and 556 of
+the top's 1,012; LVS traces metal and vias with no device
 extraction and the SRAM as a black box; and the SRAM's timing and power rest on its typical-only
 view. The integration notes (What the sign-off covers) give each with its figures, and
 ``runs/release_1_1.rst`` the DRC windows reached.
