@@ -299,7 +299,7 @@ Check                          Reach of a pass
 synthesis)                     compared. Shift is checked by the scan shift simulations.
 ``drc``                        The deck runs on a sample of 10 um windows in each run.
                                Release 1.1's runs reached 69 of 108 windows in the
-                               partition and 556 of 1,012 at the top (54.9%). The
+                               partition and 592 of 1,012 at the top (58.5%). The
                                partition's windows never drawn cluster over its SRAMs.
                                Markers in rules that stock blocks break too are not
                                judged: about 10,000 to 11,500 a run in the partition and

@@ -128,7 +128,7 @@ Sign-off bench tests            36                               38
 ``rtl`` points left to random   9 of 9,626; 12 of 30,789         9 of 9,626; 28 of 31,647
 cycles                                                           (proved by the equivalence
                                                                  checker on the routed netlists)
-DRC windows checked             36 of 108; 203 of 1,012          69 of 108; 556 of 1,012
+DRC windows checked             36 of 108; 203 of 1,012          69 of 108; 592 of 1,012
                                 (one draw each)                  (several draws)
 ==============================  ===============================  ===============================
 

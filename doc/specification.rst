@@ -351,7 +351,7 @@ Both levels are signed off by the sign-off command, whose checks each state what
 In short: the netlist-to-RTL comparison leaves 9 of the partition's 9,626 compare points and 28 of
 the top's 31,647 to random simulation, and the equivalence checker proves both routed netlists
 instead; every equivalence is taken with ``scan_en`` at 0; DRC runs on a sample of 10 um windows, of
-which further draws reached 69 of the partition's 108, the rest clustered over its SRAMs, and 556 of
+which further draws reached 69 of the partition's 108, the rest clustered over its SRAMs, and 592 of
 the top's 1,012; LVS traces metal and vias with no device
 extraction and the SRAM as a black box; and the SRAM's timing and power rest on its typical-only
 view. The integration notes (What the sign-off covers) give each with its figures, and

@@ -312,11 +312,12 @@ run.
 
 afq_top (the record run's draw, then seeds 1, 2, 9, 3, 10, 13, 4, and after the release
 candidate's record seeds 5 to 8, each 203 windows, on 3 to 8 cores beside the other runs; the
-release run release-3 drew the record's windows again; the table gives each run's time):
+release run release-3 drew the record's windows again; seeds 11 and 12 ran after the tag, on the
+same layout; the table gives each run's time):
 
 .. code-block:: text
 
-   $ scripts/drc_windows.py --die 440.64 220.32 --windows 1012 record=... s1=... ... release3=...
+   $ scripts/drc_windows.py --die 440.64 220.32 --windows 1012 record=... s1=... ... s12=...
    record: 203 windows, 203 distinct, 203 new, 203 in all
    s1: 203 windows, 203 distinct, 74 new, 277 in all
    s2: 203 windows, 203 distinct, 45 new, 322 in all
@@ -330,31 +331,33 @@ release run release-3 drew the record's windows again; the table gives each run'
    s7: 203 windows, 203 distinct, 15 new, 539 in all
    s8: 203 windows, 203 distinct, 17 new, 556 in all
    release3: 203 windows, 203 distinct, 0 new, 556 in all
+   s11: 203 windows, 203 distinct, 17 new, 573 in all
+   s12: 203 windows, 203 distinct, 19 new, 592 in all
    map (45 x 23 tiles, north up; # holds the centre of a drawn window):
      .###..#.#.#####.##.##.##.#..#.##..###..#.##..
      .#......####.##.##.#####.#.##.####.##..#.##.#
-     #..#..#.#######..#.##.#.##.##.###.#.#.##....#
-     #.#..##..######..#.####.##.##.###.###.##.#.#.
+     #..#..#.#######.##.##.#.##.##.###.#.#.##...##
+     #.#..##.#######..#.####.##.##.###.###.##.#.#.
      ##.#..#.#######.##.####.##..#.###.###..#....#
      ...##.#########.###.#.###########.###########
-     ....#..######.#.###.#.########.###.#.#.#.#.#.
+     ...##..######.#.###.#.########.###.#.#.#.#.##
      #....########.#.#####.########.##....#.#.#...
      .#..####.####.#.###.#.#.######.##..#...#.#..#
      #......###########.###.##.##.#####.#.#.#..##.
-     .......#.###..#...............#.....##.......
-     .......#.#.#...##..#.....#..###.#..###.#.#.#.
-     .#.#..####......#...#.#..#.#.#..#.#.##.#.#...
+     .......#.###..#..#.........#..#.....##.......
+     .......#.#.#...##..#.....##.###.#..###.#.#.#.
+     .###..####.....##...#.#..#.###..#.#.##.#.#...
      ......#..#...#..#####.#...............#...#..
-     ..##.....##.#....#.........###.#..#..#.....#.
-     #......#.##.#.....#...#....#........###....#.
+     ..##..##.##.##..##.........###.#..#..#.....#.
+     #......#.##.#....##...#....#........###...##.
      #.#...##.#..#..##...#......#....#...###....#.
-     .#.....#.....#..#.#.........##.#...#.........
-     ..#..#.#.#......#.#.#.#....##..#..#...##.....
-     .......#.#...#..#.....##.#...........###.....
+     .#.#...#.....#..#.##.....#..##.#...#.........
+     ..#..#.#.#..#...#.#.#.#....##..#..#...##.....
+     ...#...#.#...#..##....##.#...........###.....
      .....#.#.##.#....#.#.#..............##......#
-     ##.##.##.##....#...##....#....#.##.#.#.##.#..
-     ...###..#.##..#.#.#.##.####.###..#.#.#.#.###.
-   covered: 556 of 1012 windows (54.9%)
+     ##.##.##.##....#...##..#.##...#.##.#.#.##.#.#
+     .#.###..#.##..#.#.#.##.####.####.#.#.#.#.###.
+   covered: 592 of 1012 windows (58.5%)
 
 =========  ========  ================  =============
 Run        Seconds   Stock markers     Judged
@@ -372,12 +375,14 @@ seed 6     2,954     164,809           0
 seed 7     2,661     160,879           0
 seed 8     2,717     158,945           0
 release-3  in run    163,621           0
+seed 11    2,776     163,194           0
+seed 12    2,697     163,508           0
 =========  ========  ================  =============
 
 The draw is not uniform: most of the windows drawn lie in the band north of the partitions, and
 fewer over the partitions, whose own layout the partition's runs check. The new windows that a
-draw added fell from 74 to between 15 and 28 in the last four. At 45 to 92 minutes a draw on 3
-to 6 cores, covering every window would take many more draws than the spare cores allowed in the
-time of the release, so 556 of 1,012 (54.9%, twelve draws) is what was reached, not all that the
-check could reach. The other 456 windows of the top, most of them over the partitions and the hold
-queue's SRAMs, were not checked at the top level.
+draw added fell from 74 to between 15 and 28 in the last six. At 45 to 92 minutes a draw on 3
+to 6 cores, covering every window would take many more draws than the spare cores allowed, so 592
+of 1,012 (58.5%, fourteen draws; 556 at the tag) is what was reached, not all that the check could
+reach. The other 420 windows of the top, most of them over the partitions and the hold queue's
+SRAMs, were not checked at the top level.
