@@ -164,8 +164,16 @@ module afq_hold_queue #(
   // WORD READS
   // The queue granted at the last edge reads its new head first, so a run releases one per cycle.
   // Other reads take a candidate chosen a cycle ahead, which keeps arbiters off the bank address path.
+  // A candidate that loses the port to a grant keeps it and goes first in the next cycle, and
+  // candidates take turns in an order of their own, so no read waits for ever behind a run.
   logic [Q-1:0] word_candidate_q;
   logic [Q-1:0] meta_candidate_q;
+  logic word_wait_q;                // the candidate lost the port to a grant at the last edge
+  logic meta_wait_q;
+  logic [3:0] word_turn_q;
+  logic [3:0] meta_turn_q;
+  logic word_grant_first;
+  logic meta_grant_first;
   logic [Q-1:0] present;
   logic [Q-1:0] landing;
   logic [Q-1:0] word_issue;
@@ -179,7 +187,8 @@ module afq_hold_queue #(
       present[q] = count_q[q] != '0;
       landing[q] = word_land_q && word_land_queue_q == 4'(q);
     end
-    if (grant_word_q) begin
+    word_grant_first = grant_word_q && !word_wait_q;
+    if (word_grant_first) begin
       word_issue = grant_onehot_q;
     end else begin
       word_issue = word_candidate_q & word_request_q;
@@ -234,7 +243,8 @@ module afq_hold_queue #(
   logic [1:0] meta_bank;
 
   always_comb begin
-    if (grant_meta_q) begin
+    meta_grant_first = grant_meta_q && !meta_wait_q;
+    if (meta_grant_first) begin
       meta_choice = grant_onehot_q;
     end else begin
       meta_choice = meta_candidate_q & meta_request_q;
@@ -398,6 +408,10 @@ module afq_hold_queue #(
   logic [Q-1:0] next_entering;
   logic [Q-1:0] word_candidate_next;
   logic [Q-1:0] meta_candidate_next;
+  logic word_lost;
+  logic meta_lost;
+  logic [3:0] word_turn_next;
+  logic [3:0] meta_turn_next;
   logic [7:0] room_limit;
 
   // queues met before the first requester, from the start of the rotation
@@ -528,14 +542,28 @@ module afq_hold_queue #(
     end
 
     // With no other request, queue 0 stands as candidate.
-    word_candidate_next = first_from(word_request_q & ~word_issue, rotate_q);
+    word_lost = word_grant_first && (|(word_candidate_q & word_request_q & ~grant_onehot_q));
+    meta_lost = (meta_grant_first && (|(meta_candidate_q & meta_request_q & ~grant_onehot_q)))
+                || (meta_wait_q && (|(meta_candidate_q & meta_request_q)) && !meta_read);
+    if (word_lost) begin
+      word_candidate_next = word_candidate_q;
+    end else begin
+      word_candidate_next = first_from(word_request_q & ~word_issue, word_turn_q);
+    end
     if (word_candidate_next == '0) begin
       word_candidate_next = Q'(1);
     end
-    meta_candidate_next = first_from(meta_request_q & ~meta_choice, rotate_q);
+    if (meta_lost) begin
+      meta_candidate_next = meta_candidate_q;
+    end else begin
+      meta_candidate_next = first_from(meta_request_q & ~meta_choice, meta_turn_q);
+    end
     if (meta_candidate_next == '0) begin
       meta_candidate_next = Q'(1);
     end
+    word_turn_next = (!word_grant_first && (|(word_candidate_q & word_request_q)))
+                     ? encode(word_candidate_q) + 4'd1 : word_turn_q;
+    meta_turn_next = (!meta_grant_first && meta_read) ? encode(meta_candidate_q) + 4'd1 : meta_turn_q;
   end
 
   // HEAD WAIT
@@ -583,6 +611,10 @@ module afq_hold_queue #(
       lookup_rotate_q <= '0;
       word_candidate_q <= '0;
       meta_candidate_q <= '0;
+      word_wait_q <= 1'b0;
+      meta_wait_q <= 1'b0;
+      word_turn_q <= '0;
+      meta_turn_q <= '0;
       rel_valid_q <= 1'b0;
       room_q <= 1'b0;
       room_prev_q <= 1'b0;
@@ -705,6 +737,10 @@ module afq_hold_queue #(
       end
       word_candidate_q <= word_candidate_next;
       meta_candidate_q <= meta_candidate_next;
+      word_wait_q <= word_lost;
+      meta_wait_q <= meta_lost;
+      word_turn_q <= word_turn_next;
+      meta_turn_q <= meta_turn_next;
       rel_valid_q <= grant_q && !grant_discard_q;
       room_q <= room_next;
       room_prev_q <= room_q;

@@ -49,12 +49,10 @@ module afq_link_rx
   logic [HDR_W-1:0]      pin_hdr;
   logic [CRC_W-1:0]      pin_crc;
 
+  // pin_valid has no reset, so the cycle taken at the last edge of a reset keeps the valid bit
+  // that its CRC covers. The link state keeps that flit from being accepted.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pin_valid <= 1'b0;
-    end else begin
-      pin_valid <= link_rx_valid;
-    end
+    pin_valid <= link_rx_valid;
     pin_flit <= link_rx_flit;
     pin_hdr <= link_rx_hdr;
     pin_crc <= link_rx_crc;

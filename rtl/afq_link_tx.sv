@@ -169,7 +169,7 @@ module afq_link_tx
       timeout_hit <= 1'b0;
     end else if (!timeout_hit) begin
       timer <= timer + 1'b1;
-      timeout_hit <= (timer + 1'b1) == timeout_q;
+      timeout_hit <= {1'b0, timer} + (TIMEOUT_W + 1)'(1) >= {1'b0, timeout_q};
     end
   end
 
@@ -285,8 +285,12 @@ module afq_link_tx
   crc_part_t           h1_part;
 
   always_comb begin
-    h1_in_valid = data_valid || issue;
-    if (data_valid) begin
+    // The replay and sequence registers leave UP an edge after link_up falls.
+    h1_in_valid = link_up && (data_valid || issue);
+    if (!link_up) begin
+      h1_in_flit = '0;
+      h1_in_seq = '0;
+    end else if (data_valid) begin
       h1_in_flit = data_flit;
       h1_in_seq = data_seq;
     end else begin
