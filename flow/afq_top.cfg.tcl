@@ -21,6 +21,7 @@ set core_margin {4.32 4.32 4.32 4.32} ;# bottom top left right
 set partition_pattern u_link*
 set partition_channel 10.8
 set partition_channel_max 12.0 ;# widened to this where the die leaves room
+set partition_side_halo 0.216 ;# core straps stop this far from a partition's sides
 # Global placement had put tracker logic into a channel's upper end, where the wires from the band
 # enter it, and global routing left 346 gcell edges over there. The channels keep out placement.
 set channel_blockage 1

@@ -80,8 +80,10 @@ if {$level_kind eq "top"} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # Partitions are joined from the M7 straps onto their M6 supply pins
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo {0 0 0 0}
+  # Partitions are joined from the M7 straps onto their M6 supply pins. The side halo keeps the
+  # channel's M6 straps clear of a partition's edge, which moves by a site as its cell area changes.
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
+    -halo [list $partition_side_halo 0 $partition_side_halo 0]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 
