@@ -102,10 +102,12 @@ build/afq_top/eq/pass: build/afq_top/eq.inputs.sha
 POPPY ?= poppy
 BENCH_TESTS := workload release_burst latency link_errors credit_one full saturate same_peer core_reset \
   cfg_reset registers replay_stream write_stream far_held lost_acks cfg_reset_epoch double_reset \
-  release_gaps init_echo replay_single tracker_refill hold_walk reset_fill held_flits both_resets_next_count \
-  written_off_window nak_nothing_unacked expiry_off old_handshake_in_up large_far_limits bad_headers_after_up \
-  short_replay_timeout written_off_every_entry count_every_entry timeout_lowered_ports timeout_off_boundary_ports \
-  review_release_rate review_reset_late_request
+  release_gaps init_echo replay_single tracker_refill hold_walk reset_fill held_flits \
+  review_ack_pool review_late_write review_dead_link review_timeout_change review_expire_many \
+  review_reset_fence review_both_resets review_both_epoch review_replay_release review_reset_inflight \
+  review_nak_edges both_resets_next_count written_off_window nak_nothing_unacked expiry_off old_handshake_in_up \
+  large_far_limits bad_headers_after_up short_replay_timeout written_off_every_entry count_every_entry \
+  timeout_lowered_ports timeout_off_boundary_ports review_release_rate review_reset_late_request
 
 .PHONY: bench-four-state
 bench-four-state:
