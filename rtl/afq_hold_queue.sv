@@ -76,6 +76,8 @@ module afq_hold_queue #(
   logic [2:0] stage_read_q;
   logic [2:0] stage_write_q;
   logic [2:0] stage_count_q;
+  logic [1:0] stage_wait_q;         // cycles the oldest write has found its bank taken
+  logic stage_force_q;              // it takes its bank ahead of every read in this cycle
 
   // READS IN FLIGHT
   logic word_land_q;
@@ -164,11 +166,13 @@ module afq_hold_queue #(
   // WORD READS
   // The queue granted at the last edge reads its new head first, so a run releases one per cycle.
   // Other reads take a candidate chosen a cycle ahead, which keeps arbiters off the bank address path.
-  // A candidate that loses the port to a grant keeps it and goes first in the next cycle, and
-  // candidates take turns in an order of their own, so no read waits for ever behind a run.
+  // A candidate whose head can leave goes ahead of the grant, since the granted queue is last in
+  // the rotation. Any other candidate that loses the port to a grant keeps it and goes first in the
+  // next cycle, and candidates take turns in an order of their own, so no read waits for ever.
   logic [Q-1:0] word_candidate_q;
   logic [Q-1:0] meta_candidate_q;
   logic word_wait_q;                // the candidate lost the port to a grant at the last edge
+  logic word_ready_q;               // the candidate's head was eligible at the last edge
   logic meta_wait_q;
   logic [3:0] word_turn_q;
   logic [3:0] meta_turn_q;
@@ -187,8 +191,10 @@ module afq_hold_queue #(
       present[q] = count_q[q] != '0;
       landing[q] = word_land_q && word_land_queue_q == 4'(q);
     end
-    word_grant_first = grant_word_q && !word_wait_q;
-    if (word_grant_first) begin
+    word_grant_first = grant_word_q && !word_wait_q && !word_ready_q;
+    if (stage_force_q) begin
+      word_issue = '0;
+    end else if (word_grant_first) begin
       word_issue = grant_onehot_q;
     end else begin
       word_issue = word_candidate_q & word_request_q;
@@ -228,6 +234,7 @@ module afq_hold_queue #(
       head_discard[q] = head_done_q[q] && (head_doom_q[q] || (head_hit_q[q] && !head_clear_q[q] && head_expired[q]));
       pickable[q] = present[q] && ((head_ready[q] && rel_link_ok[q[1:0]]) || head_discard[q])
                     && (word_valid_q[q] || landing[q] || word_issue[q]);
+      word_request_next_ok[q] = (head_ready[q] && rel_link_ok[q[1:0]]) || head_discard[q];
     end
     pick = first_from_fast(pickable, rotate_q);
     pick_queue = encode(pick);
@@ -244,7 +251,9 @@ module afq_hold_queue #(
 
   always_comb begin
     meta_grant_first = grant_meta_q && !meta_wait_q;
-    if (meta_grant_first) begin
+    if (stage_force_q) begin
+      meta_choice = '0;
+    end else if (meta_grant_first) begin
       meta_choice = grant_onehot_q;
     end else begin
       meta_choice = meta_candidate_q & meta_request_q;
@@ -409,6 +418,8 @@ module afq_hold_queue #(
   logic [Q-1:0] word_candidate_next;
   logic [Q-1:0] meta_candidate_next;
   logic word_lost;
+  logic word_ready_next;
+  logic [Q-1:0] word_request_next_ok;   // heads that could leave once their word is read
   logic meta_lost;
   logic [3:0] word_turn_next;
   logic [3:0] meta_turn_next;
@@ -542,9 +553,12 @@ module afq_hold_queue #(
     end
 
     // With no other request, queue 0 stands as candidate.
-    word_lost = word_grant_first && (|(word_candidate_q & word_request_q & ~grant_onehot_q));
-    meta_lost = (meta_grant_first && (|(meta_candidate_q & meta_request_q & ~grant_onehot_q)))
-                || (meta_wait_q && (|(meta_candidate_q & meta_request_q)) && !meta_read);
+    // A cycle given to a staged write keeps a waiting candidate where it stands.
+    word_lost = stage_force_q ? word_wait_q
+                : word_grant_first && (|(word_candidate_q & word_request_q & ~grant_onehot_q));
+    meta_lost = stage_force_q ? meta_wait_q
+                : (meta_grant_first && (|(meta_candidate_q & meta_request_q & ~grant_onehot_q)))
+                  || (meta_wait_q && (|(meta_candidate_q & meta_request_q)) && !meta_read);
     if (word_lost) begin
       word_candidate_next = word_candidate_q;
     end else begin
@@ -553,6 +567,7 @@ module afq_hold_queue #(
     if (word_candidate_next == '0) begin
       word_candidate_next = Q'(1);
     end
+    word_ready_next = |(word_candidate_next & word_request_next_ok);
     if (meta_lost) begin
       meta_candidate_next = meta_candidate_q;
     end else begin
@@ -561,7 +576,7 @@ module afq_hold_queue #(
     if (meta_candidate_next == '0) begin
       meta_candidate_next = Q'(1);
     end
-    word_turn_next = (!word_grant_first && (|(word_candidate_q & word_request_q)))
+    word_turn_next = (!stage_force_q && !word_grant_first && (|(word_candidate_q & word_request_q)))
                      ? encode(word_candidate_q) + 4'd1 : word_turn_q;
     meta_turn_next = (!meta_grant_first && meta_read) ? encode(meta_candidate_q) + 4'd1 : meta_turn_q;
   end
@@ -600,6 +615,8 @@ module afq_hold_queue #(
       stage_read_q <= '0;
       stage_write_q <= '0;
       stage_count_q <= '0;
+      stage_wait_q <= '0;
+      stage_force_q <= 1'b0;
       word_land_q <= 1'b0;
       meta_land_q <= 1'b0;
       grant_q <= 1'b0;
@@ -612,6 +629,7 @@ module afq_hold_queue #(
       word_candidate_q <= '0;
       meta_candidate_q <= '0;
       word_wait_q <= 1'b0;
+      word_ready_q <= 1'b0;
       meta_wait_q <= 1'b0;
       word_turn_q <= '0;
       meta_turn_q <= '0;
@@ -723,6 +741,16 @@ module afq_hold_queue #(
       end
       stage_count_q <= stage_count_next;
 
+      // Releases of many queues can keep the oldest write's bank busy for a whole rotation. After
+      // three cycles without its bank the write takes it, and the reads wait one cycle. One run
+      // alone never keeps a write out of its bank that long.
+      if (stage_count_q != '0 && !stage_write) begin
+        stage_wait_q <= (stage_wait_q == 2'd3) ? 2'd3 : stage_wait_q + 2'd1;
+      end else begin
+        stage_wait_q <= '0;
+      end
+      stage_force_q <= stage_count_q != '0 && !stage_write && stage_wait_q >= 2'd2;
+
       // A head read in the cycle of its own grant goes straight to the release register.
       word_land_q <= word_read && !(|(pick & word_issue));
       meta_land_q <= meta_read;
@@ -738,6 +766,7 @@ module afq_hold_queue #(
       word_candidate_q <= word_candidate_next;
       meta_candidate_q <= meta_candidate_next;
       word_wait_q <= word_lost;
+      word_ready_q <= word_ready_next;
       meta_wait_q <= meta_lost;
       word_turn_q <= word_turn_next;
       meta_turn_q <= meta_turn_next;
