@@ -52,11 +52,11 @@
     "plusargs": [
       "+test=workload,large_far_limits",
       "+test=release_burst,release_gaps",
-      "+test=latency,bad_headers_after_up",
+      "+test=latency,bad_headers_after_up,review_crc_after_reset",
       "+test=link_errors,replay_single,old_handshake_in_up",
-      "+test=credit_one,init_echo,nak_nothing_unacked",
+      "+test=credit_one,init_echo,nak_nothing_unacked,review_init_header",
       "+test=full,tracker_refill",
-      "+test=saturate,short_replay_timeout",
+      "+test=saturate,short_replay_timeout,review_timeout_below_count",
       "+test=same_peer,double_reset",
       "+test=both_resets_next_count,core_reset",
       "+test=cfg_reset,cfg_reset_epoch",

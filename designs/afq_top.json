@@ -63,12 +63,12 @@
     "plusargs": [
       "+test=workload,hold_walk,large_far_limits",
       "+test=release_burst,release_gaps,written_off_every_entry,review_release_rate,review_late_write",
-      "+test=latency,reset_fill,bad_headers_after_up,review_reset_inflight",
+      "+test=latency,reset_fill,bad_headers_after_up,review_reset_inflight,review_crc_after_reset",
       "+test=link_errors,replay_single,old_handshake_in_up,review_replay_release",
-      "+test=credit_one,init_echo,nak_nothing_unacked,review_nak_edges",
+      "+test=credit_one,init_echo,nak_nothing_unacked,review_nak_edges,review_init_header",
       "+test=full,tracker_refill,expiry_off,count_every_entry",
-      "+test=saturate,held_flits,short_replay_timeout,review_timeout_change",
-      "+test=same_peer,double_reset,review_ack_pool,review_expire_many",
+      "+test=saturate,held_flits,short_replay_timeout,review_timeout_change,review_timeout_below_count",
+      "+test=same_peer,double_reset,review_ack_pool,review_expire_many,review_head_read_starved",
       "+test=both_resets_next_count,core_reset,review_reset_late_request,review_reset_fence",
       "+test=cfg_reset,cfg_reset_epoch,review_both_resets,review_both_epoch",
       "+test=registers,far_held,written_off_window,timeout_lowered_ports,review_dead_link",

@@ -381,6 +381,9 @@ module afq_tb;
       far_drain_max[i] = 6;
       far_keep[i] = 1'b0;
       far_nak_at[i] = -1;
+      far_reset_at[i] = -1;
+      far_send_at[i] = -1;
+      far_blind_until[i] = 0;
       far_ack_delay[i] = 24;
       far_hold_acks[i] = 1'b0;
       far_ack_release[i] = 0;
@@ -443,6 +446,8 @@ module afq_tb;
     block_in_reset = 1'b1;
     block_power_on = !started;
     block_reset_start = cycle;
+    // a far-end restart seen before the reset says nothing of the sessions after it
+    for (int i = 0; i < 4; i++) afq_tb_scoreboard::dead_session[i] = -1;
     if (trace) $display("%0d: core_rst_n falls", cycle);
     if (started) for (int i = 0; i < 4; i++) far_restarts_allowed[i]++;
   endfunction
@@ -2968,7 +2973,8 @@ module afq_tb;
       "review_reset_inflight", "review_nak_edges", "both_resets_next_count", "written_off_window",
       "nak_nothing_unacked", "expiry_off", "old_handshake_in_up", "large_far_limits", "bad_headers_after_up",
       "short_replay_timeout", "written_off_every_entry", "count_every_entry", "timeout_lowered_ports",
-      "timeout_off_boundary_ports", "review_reset_late_request", "review_release_rate": return 1'b1;
+      "timeout_off_boundary_ports", "review_reset_late_request", "review_release_rate", "review_init_header",
+      "review_crc_after_reset", "review_timeout_below_count", "review_head_read_starved": return 1'b1;
 `ifdef AFQ_TB_WHITE_BOX
       "review_timeout_lowered", "review_timeout_off_boundary": return 1'b1;
 `endif
@@ -3288,6 +3294,7 @@ module afq_tb;
   `include "afq_tb_review_release.svh"
   `include "afq_tb_mutants.svh"
   `include "afq_tb_timeout_ports.svh"
+  `include "afq_tb_review_faults.svh"
   // These two time their FENCE_TIMEOUT writes by the tracker's period count, read inside the design,
   // so they run on the RTL alone. Their port-level forms above are in the sign-off bench.
 `ifdef AFQ_TB_WHITE_BOX

@@ -163,6 +163,7 @@ module afq_tb_far_end #(
     acks.delete();
     for (int v = 0; v < 4; v++) occupancy[v] = 0;
     block_restarts_allowed[LINK]++;
+    if (state == UP) afq_tb_scoreboard::far_reset_alone(LINK, block_session[LINK]);
     enter_init();
   endfunction
 
@@ -202,6 +203,7 @@ module afq_tb_far_end #(
   function automatic void relink();
     restarts = restarts + 2'd1;
     block_session_known = 1'b0;
+    if (state == UP) afq_tb_scoreboard::far_reset_alone(LINK, block_session[LINK]);
     enter_init();
   endfunction
 
@@ -324,6 +326,15 @@ module afq_tb_far_end #(
     end
   endfunction
 
+  function automatic string code_text(logic [1:0] code);
+    case (code)
+      CODE_ACK: return "ACK";
+      CODE_NAK: return "NAK";
+      CODE_INIT: return "INIT";
+      default: return "READY";
+    endcase
+  endfunction
+
   // SESSIONS THE BLOCK SENDS
   function automatic void watch_block_session(header_t header);
     session_t session;
@@ -387,6 +398,7 @@ module afq_tb_far_end #(
     int kind;
     int total;
     logic shift_ack;
+    logic blind;
 
     @(negedge clk);
 
@@ -401,7 +413,7 @@ module afq_tb_far_end #(
       far_power_on_request[LINK] = 1'b0;
       power_on();
     end
-    if (far_reset_request[LINK]) begin
+    if (far_reset_request[LINK] || cycle == far_reset_at[LINK]) begin
       far_reset_request[LINK] = 1'b0;
       reset_end();
     end
@@ -469,6 +481,13 @@ module afq_tb_far_end #(
         dut_next = header_seq;
       end
       if (code == CODE_NAK && state == UP) far_dut_naks[LINK]++;
+
+      // INIT and READY carry no flit, and seq is 0 until the first new flit of the session
+      if ((code == CODE_INIT || code == CODE_READY) && (in_valid !== 1'b0 || in_flit !== '0 || header_seq != 10'd0))
+        fault($sformatf("link %0d sends %s seq %0d ack %0d session %0d echo %0d with valid %b%s", LINK,
+                        code_text(code), header_seq, header_ack, header_session,
+                        echo_of(in_hdr), in_valid,
+                        (in_flit !== '0) ? $sformatf(" and flit %08h kind %0d", id_of(in_flit), kind_of(in_flit)) : ""));
       if (trace && in_valid && kind_of(in_flit) == ATOMIC)
         $display("%0d: link %0d sends seq %0d atomic %08h%s", cycle, LINK, header_seq, id_of(in_flit),
                  (10'(dut_next - header_seq - 10'd1) < 10'd512 && header_seq + 10'd1 != dut_next) ? " (replay)" : "");
@@ -498,7 +517,9 @@ module afq_tb_far_end #(
       corrupted = 1'b1;
     end
 
-    if (good && !corrupted) begin
+    // what the block sends while this end is blind reaches it later, after the window
+    blind = cycle < far_blind_until[LINK];
+    if (good && !corrupted && !blind) begin
       // link state
       came_up = 1'b0;
       case (state)
@@ -578,7 +599,7 @@ module afq_tb_far_end #(
           end
         end
       end
-    end else if (state == UP && !far_deaf[LINK]) begin
+    end else if (state == UP && !far_deaf[LINK] && !blind) begin
       if (!nak_blocked) begin
         nak_pending = 1'b1;
         nak_blocked = 1'b1;
@@ -666,9 +687,9 @@ module afq_tb_far_end #(
               if (stale(second_slot)) far_stale_slots[LINK]++;
               else afq_tb_scoreboard::write_acked(second_slot.id, cycle + 1);
             end
-          end else if (far_send_pct[LINK] > 0 && far_send_count[LINK] != 0) begin
+          end else if ((far_send_pct[LINK] > 0 && far_send_count[LINK] != 0) || cycle == far_send_at[LINK]) begin
             draw = pick(0, 99);
-            if (draw < far_send_pct[LINK]) begin
+            if (draw < far_send_pct[LINK] || cycle == far_send_at[LINK]) begin
               total = far_kind_weight[LINK][0] + far_kind_weight[LINK][1] + far_kind_weight[LINK][2];
               draw = pick(0, total - 1);
               kind = (draw < far_kind_weight[LINK][0]) ? WRITE :

@@ -45,6 +45,9 @@ package afq_tb_pkg;
   bit far_deaf[4];                     // take no flit and send no NAK
   bit far_force_nak[4];
   longint far_nak_at[4];               // cycle in which to stop being deaf and send a NAK, -1 none
+  longint far_reset_at[4];             // cycle in which the far end takes its own core reset, -1 none
+  longint far_send_at[4];              // cycle in which to send one new flit of far_kind_weight, -1 none
+  longint far_blind_until[4];          // the block's cycles before this one are still in flight and not taken
   int far_timeout[4];
   int far_errors_after[4];             // cycle before which no error is injected
   bit far_reset_request[4];            // the far end's own core reset, taken at its next cycle

@@ -22,6 +22,7 @@ package afq_tb_scoreboard;
   bit rogue_ids[int unsigned];
   bit old_session_ids[int unsigned];   // lane flits lost with the session that carried them
   int lost_at_restart;
+  int dead_session[4] = '{-1, -1, -1, -1};  // block session whose far end has restarted on its own
   int delivered[4];                    // per kind
   int lost_at_reset;
   int discarded;                       // atomics the block dropped at a queue head
@@ -137,7 +138,8 @@ package afq_tb_scoreboard;
     sent_edge[id] = edge_number;
     sent_link[id] = link;
     pending[id].session = session;
-    link_order[link].push_back(id);
+    if (dead_session[link] >= 0 && int'(session) != dead_session[link]) dead_session[link] = -1;
+    if (dead_session[link] < 0) link_order[link].push_back(id);
     case (kind_of(flit))
       ATOMIC: begin
         if (trace) $display("%0d: atomic %08h to peer %0d first sent on link %0d", edge_number, id, peer_of(flit), link);
@@ -156,6 +158,14 @@ package afq_tb_scoreboard;
       end
       default: ;
     endcase
+
+    // sent after the far end restarted and before the link saw it, so never taken
+    if (dead_session[link] >= 0) begin
+      if (!block_in_reset) $display("lane flit %08h lost when link %0d restarted", id, link);
+      old_session_ids[id] = 1'b1;
+      pending.delete(id);
+      lost_at_restart++;
+    end
   endfunction
 
   // a flit taken in order by the far end of a link
@@ -244,6 +254,7 @@ package afq_tb_scoreboard;
       far_old[link].delete();
       far_expected[link].delete();
       link_order[link].delete();
+      dead_session[link] = -1;
     end
     tag_unacked.delete();
     tag_last_ack.delete();
@@ -259,6 +270,11 @@ package afq_tb_scoreboard;
     count = 0;
     foreach (pending[id]) if (kind_of(pending[id].flit) == ATOMIC && !pending[id].seen) count++;
     return count;
+  endfunction
+
+  // the far end restarts on its own while the link is UP in this session
+  function automatic void far_reset_alone(int link, session_t session);
+    dead_session[link] = int'(session);
   endfunction
 
   // FAR-END FLITS TOWARDS fab_rx

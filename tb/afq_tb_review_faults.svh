@@ -1,0 +1,432 @@
+  // TRANSMIT PORT WATCH
+  // Lane flits are followed by id just after each rising edge, as the ports show the edge's value. A
+  // flit shown again on its link under its first sequence number is a replay.
+  localparam longint FAULTS_REPLAY_BOUND = 40;   // REPLAY_TIMEOUT write to the timeout replay
+  localparam longint FAULTS_NEW_BOUND = 40;      // acceptance to the first showing of a new flit
+  localparam longint FAULTS_HEAD_BOUND = 64;     // eligible head to its release
+
+  longint faults_shown_edge[int unsigned];
+  int faults_shown_link[int unsigned];
+  logic [9:0] faults_shown_seq[int unsigned];
+  longint faults_again_edge[int unsigned];       // first showing again, as a replay
+  bit faults_last_replay[4];                     // the last cycle in UP showed a replayed flit
+  logic [1:0] faults_last_code[4];
+  int faults_restarts[4];                        // INIT headers that follow ACK or NAK
+  int faults_restarts_in_replay[4];
+  longint faults_restart_edge[4];                // edge of the last such INIT header
+  longint faults_timeout_handshake;              // last AW handshake at REPLAY_TIMEOUT
+  bit faults_aw_seen;
+
+  function automatic void faults_watch(int link);
+    logic [1:0] code;
+    int unsigned id;
+    code = link_tx_hdr[link][21:20];
+    if (core_rst_n !== 1'b1) begin
+      faults_last_code[link] = CODE_INIT;
+      faults_last_replay[link] = 1'b0;
+      return;
+    end
+    if (code == CODE_INIT && (faults_last_code[link] == CODE_ACK || faults_last_code[link] == CODE_NAK)) begin
+      faults_restarts[link]++;
+      faults_restart_edge[link] = cycle;
+      if (faults_last_replay[link]) faults_restarts_in_replay[link]++;
+    end
+    faults_last_code[link] = code;
+    faults_last_replay[link] = 1'b0;
+    if (link_tx_valid[link] !== 1'b1 || (code != CODE_ACK && code != CODE_NAK)) return;
+    id = id_of(link_tx_flit[link]);
+    if (!faults_shown_edge.exists(id)) begin
+      faults_shown_edge[id] = cycle;
+      faults_shown_link[id] = link;
+      faults_shown_seq[id] = link_tx_hdr[link][9:0];
+    end else if (faults_shown_link[id] == link && faults_shown_seq[id] == link_tx_hdr[link][9:0]) begin
+      faults_last_replay[link] = 1'b1;
+      if (!faults_again_edge.exists(id)) faults_again_edge[id] = cycle;
+    end
+  endfunction
+
+  initial begin
+    faults_timeout_handshake = -1;
+    for (int i = 0; i < 4; i++) faults_last_code[i] = CODE_INIT;
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      for (int i = 0; i < 4; i++) faults_watch(i);
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (axil_awvalid === 1'b1 && axil_awready === 1'b1) begin
+      if (!faults_aw_seen && axil_awaddr == afq_ref_model::ADDR_REPLAY_TIMEOUT) faults_timeout_handshake = cycle;
+      faults_aw_seen = 1'b1;
+    end else begin
+      faults_aw_seen = 1'b0;
+    end
+  end
+
+  // FIRST INIT HEADER AFTER A FAR-END RESTART
+  // Link 0 carries a data flit in nearly every cycle when its far end restarts, first alone and then
+  // 1 to 12 cycles after a NAK, so that the restart meets the replay. The far-end model checks that
+  // every INIT and READY header has seq 0 and no flit.
+  task automatic faults_far_restart(string where, int link, longint at);
+    int waited;
+    int unsigned dropped[$];
+    far_reset_at[link] = at;
+    review_wait_until(at + 1);
+    waited = 0;
+    while (block_restarts_allowed[link] != 0) begin
+      wait_cycles(1);
+      if (++waited > 300) fail($sformatf("%s: link %0d did not restart after its far end reset at cycle %0d", where, link, at));
+    end
+    wait_links_up(where);
+    wait_cycles(40);
+
+    // The restart drops up to five flits given to the link and not yet sent. Any other link has
+    // long since sent what was accepted around the restart.
+    foreach (afq_tb_scoreboard::pending[id]) begin
+      if (!afq_tb_scoreboard::pending[id].seen && afq_tb_scoreboard::pending[id].accept_edge <= faults_restart_edge[link] + 8)
+        dropped.push_back(id);
+    end
+    if (dropped.size() > 5)
+      fail($sformatf("%s: %0d lane flits accepted by edge %0d never sent, five at most may be dropped by the restart of link %0d at edge %0d",
+                     where, dropped.size(), faults_restart_edge[link] + 8, link, faults_restart_edge[link]));
+    foreach (dropped[n]) begin
+      afq_tb_scoreboard::old_session_ids[dropped[n]] = 1'b1;
+      afq_tb_scoreboard::pending.delete(dropped[n]);
+    end
+  endtask
+
+  task automatic test_review_init_header();
+    string where;
+    int link;
+    int met_before;
+    longint nak;
+    where = "review_init_header";
+    link = 0;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      fab_send_pct[i] = 100;
+      fab_kind_weight[i] = '{0, 0, 1, 0};
+    end
+    wait_cycles(100);
+
+    // restart alone
+    for (int n = 0; n < 4; n++) faults_far_restart(where, link, cycle + 2 + longint'(n));
+    $display("%s: %0d restarts of link %0d without a NAK", where, faults_restarts[link], link);
+
+    // restart after a NAK for one flit that the far end did not take
+    met_before = faults_restarts_in_replay[link];
+    for (int offset = 0; offset < 12; offset++) begin
+      far_deaf[link] = 1'b1;
+      nak = cycle + 2;
+      far_nak_at[link] = nak;
+      faults_far_restart(where, link, nak + 1 + longint'(offset));
+      if (far_nak_drive_cycle[link] != nak)
+        fail($sformatf("%s: far end %0d sent no NAK at cycle %0d", where, link, nak));
+    end
+    $display("%s: %0d restarts of link %0d in all, %0d of them in the cycle after a replayed flit", where,
+             faults_restarts[link], link, faults_restarts_in_replay[link]);
+    if (faults_restarts_in_replay[link] == met_before)
+      fail($sformatf("%s: no restart of link %0d met its replay", where, link));
+    drain(where);
+  endtask
+
+  // CRC COUNT AFTER A CORE RESET
+  // Far end 1 takes none of the block's cycles for a while, so it stays UP through a core reset of 10
+  // cycles and sends one data flit with a good CRC, captured at link1_rx at edge r + k, where r is the
+  // first edge that samples core_rst_n high. No cycle carries a bad CRC, so every LINK<i>_CRC must
+  // read 0. Both phases of cfg_clk are swept.
+  task automatic test_review_crc_after_reset();
+    string where;
+    logic [31:0] value;
+    longint start;
+    longint release_edge;
+    int sent;
+    string edge_name;
+    where = "review_crc_after_reset";
+    bring_up();
+    far_kind_weight[1] = '{0, 0, 1};
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k <= 12; k++) begin
+        if ((cycle + 11) % 2 != longint'(phase)) wait_cycles(1);
+        if (phase == 1) edge_name = "rising";
+        else edge_name = "falling";
+        sent = far_tx_new[1];
+        core_reset_assert();
+        afq_ref_model::core_reset_begin(0, cycle);
+        start = cycle;
+        release_edge = start + 11;
+        far_send_at[1] = release_edge - 1 + longint'(k);
+        far_blind_until[1] = release_edge + 16;
+        wait_cycles(10);
+        void'(afq_tb_scoreboard::core_reset_done());
+        afq_ref_model::core_reset_end();
+        core_reset_release();
+        wait_links_up(where);
+        check_sessions(where);
+        if (far_tx_new[1] != sent + 1)
+          fail($sformatf("%s: far end 1 sent %0d flits around the reset released at edge %0d, one intended", where,
+                         far_tx_new[1] - sent, release_edge));
+        for (int i = 0; i < 4; i++) begin
+          review_read(afq_ref_model::ADDR_LINK_CRC + 12'(16 * i), value);
+          if (value[15:0] != 16'd0)
+            fault($sformatf("%s: LINK%0d_CRC reads %0d after the core reset released at edge %0d (cfg_clk %s at r), good flit at link1_rx at edge r + %0d",
+                            where, i, value[15:0], release_edge, edge_name, k));
+        end
+      end
+    end
+    drain(where);
+  endtask
+
+  // REPLAY_TIMEOUT LOWERED BELOW THE RUNNING COUNT
+  // One atomic leaves on link 0 with REPLAY_TIMEOUT at 400, and its far end keeps its acknowledgment
+  // field. Once the timer has counted past the new value, REPLAY_TIMEOUT is lowered. The timeout
+  // replay must follow within the timer's own pipeline, and a new atomic for link 0 after it.
+  task automatic faults_timeout_round(string where, int round, int limit, int count);
+    flit_t first;
+    flit_t second;
+    int unsigned first_id;
+    int unsigned second_id;
+    longint first_edge;
+    longint handshake;
+    longint replay_edge;
+    longint accept;
+    int waited;
+
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 400);
+    far_freeze_ack[0] = 1'b1;
+    wait_cycles(4);
+    first = lane_flit(ATOMIC, 32 * round);
+    first_id = id_of(first);
+    send_directed(-1, first, cycle + 1);
+    waited = 0;
+    while (!faults_shown_edge.exists(first_id)) begin
+      wait_cycles(1);
+      if (++waited > 100) fail($sformatf("%s: atomic to peer %0d not sent", where, 32 * round));
+    end
+    first_edge = faults_shown_edge[first_id];
+    if (faults_shown_link[first_id] != 0) fail($sformatf("%s: atomic to peer %0d left on link %0d", where, 32 * round,
+                                                         faults_shown_link[first_id]));
+
+    // the handshake comes some four cycles after the call
+    review_wait_until(first_edge + longint'(count) - 4);
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, limit);
+    handshake = faults_timeout_handshake;
+    if (handshake < first_edge) fail($sformatf("%s: no AW handshake seen for REPLAY_TIMEOUT", where));
+    if (faults_again_edge.exists(first_id) && faults_again_edge[first_id] < handshake)
+      fail($sformatf("%s: atomic replayed at edge %0d, before REPLAY_TIMEOUT was lowered at %0d", where,
+                     faults_again_edge[first_id], handshake));
+
+    second = lane_flit(ATOMIC, 32 * round + 16);
+    second_id = id_of(second);
+    send_directed(-1, second, cycle + 1);
+    while (!faults_again_edge.exists(first_id)) begin
+      wait_cycles(1);
+      if (cycle > handshake + FAULTS_REPLAY_BOUND)
+        fail($sformatf("%s: no replay on link 0 by edge %0d, %0d cycles after REPLAY_TIMEOUT went from 400 to %0d at edge %0d; the atomic left at edge %0d, so the timer had counted about %0d",
+                       where, cycle, cycle - handshake, limit, handshake, first_edge, handshake - first_edge));
+    end
+    replay_edge = faults_again_edge[first_id];
+    wait_until_accepted(second_id, where);
+    accept = afq_ref_model::accepted_edge[second_id];
+    while (!faults_shown_edge.exists(second_id)) begin
+      wait_cycles(1);
+      if (cycle > accept + FAULTS_NEW_BOUND)
+        fail($sformatf("%s: atomic to peer %0d, accepted at edge %0d, not sent on link 0 by edge %0d; the replay came at edge %0d",
+                       where, 32 * round + 16, accept, cycle, replay_edge));
+    end
+    if (faults_shown_edge[second_id] <= replay_edge)
+      fail($sformatf("%s: new atomic sent at edge %0d, ahead of the replay at edge %0d", where,
+                     faults_shown_edge[second_id], replay_edge));
+    $display("%s: REPLAY_TIMEOUT 400 to %0d at edge %0d with the timer at about %0d, replay at edge %0d (%0d cycles later), new atomic at edge %0d",
+             where, limit, handshake, handshake - first_edge, replay_edge, replay_edge - handshake,
+             faults_shown_edge[second_id]);
+    if (round == 0) $display("FIGURE timeout_lowered_to_replay_cycles %0d", replay_edge - handshake);
+
+    far_freeze_ack[0] = 1'b0;
+    waited = 0;
+    while (afq_tb_scoreboard::outstanding() != 0 || far_block_unacked[0] != 0) begin
+      wait_cycles(1);
+      if (++waited > 200) fail($sformatf("%s: link 0 not acknowledged once the far end's ack moved on", where));
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic test_review_timeout_below_count();
+    string where;
+    int limits[5];
+    int counts[5];
+    where = "review_timeout_below_count";
+    limits = '{34, 13, 60, 13, 60};
+    counts = '{133, 67, 199, 199, 67};
+    bring_up();
+    foreach (limits[n]) faults_timeout_round(where, n, limits[n], counts[n]);
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 256);
+    drain(where);
+  endtask
+
+  // EVERY QUEUE HEAD RELEASED WHILE OTHERS RUN
+  // Fifteen queues each hold atomics behind one write, and 20 atomics per queue come in at the full
+  // intake rate, in runs to one peer. The acknowledgments are let go once a given number of atomics
+  // is in, so that deep queues release one atomic per cycle while the queue being filled takes its
+  // first atomics. A head is ready once its writes are acknowledged and the atomic ahead of it has
+  // left, and must leave within FAULTS_HEAD_BOUND cycles.
+  task automatic faults_head_round(string where, int run, int let_go_after, int skipped, int peer_base,
+                                   output longint worst);
+    int unsigned ids[16][$];
+    int next[16];
+    longint head_ready[16];
+    bit reported[16];
+    int total;
+    int accepted;
+    int released;
+    int unsigned id;
+    longint start;
+    longint ready;
+    longint ack_cycle;
+    string worst_text;
+    flit_t flit;
+
+    for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b1;
+    for (int q = 0; q < 16; q++) if (q != skipped) send_directed(q % 4, lane_flit(WRITE, peer_base + q), cycle + 1);
+    total = 0;
+    for (int round = 0; round < 20 / run; round++) begin
+      for (int q = 0; q < 16; q++) begin
+        if (q == skipped) continue;
+        for (int n = 0; n < run; n++) begin
+          flit = lane_flit(ATOMIC, peer_base + q);
+          ids[q].push_back(id_of(flit));
+          send_directed(-1, flit, cycle + 1);
+          total++;
+        end
+      end
+    end
+
+    start = cycle;
+    ack_cycle = -1;
+    worst = 0;
+    worst_text = "";
+    for (int q = 0; q < 16; q++) begin
+      next[q] = 0;
+      head_ready[q] = -1;
+      reported[q] = 1'b0;
+    end
+    released = 0;
+    while (released < total) begin
+      wait_cycles(1);
+      if (cycle > start + 3000)
+        fail($sformatf("%s: %0d of %0d atomics released after %0d cycles", where, released, total, cycle - start));
+
+      accepted = 0;
+      for (int q = 0; q < 16; q++) begin
+        for (int n = 0; n < ids[q].size(); n++) if (afq_ref_model::accepted_edge.exists(ids[q][n])) accepted++;
+      end
+      if (ack_cycle < 0 && accepted >= let_go_after) begin
+        for (int i = 0; i < 4; i++) far_hold_acks[i] = 1'b0;
+        ack_cycle = cycle;
+      end
+
+      // the credit of VC1 is never what holds a head here
+      for (int i = 0; i < 4; i++) begin
+        if (far_occupancy[i][ATOMIC] > far_size[i][ATOMIC] / 2)
+          fail($sformatf("%s: far end %0d holds %0d VC1 flits of %0d", where, i, far_occupancy[i][ATOMIC],
+                         far_size[i][ATOMIC]));
+      end
+
+      for (int q = 0; q < 16; q++) begin
+        while (next[q] < ids[q].size() && afq_ref_model::released_edge.exists(ids[q][next[q]])) begin
+          id = ids[q][next[q]];
+          if (head_ready[q] >= 0 && afq_ref_model::released_edge[id] - head_ready[q] > worst) begin
+            worst = afq_ref_model::released_edge[id] - head_ready[q];
+            worst_text = $sformatf("atomic %0d of queue %0d, accepted at edge %0d, ready at %0d, released at %0d",
+                                   next[q], q, afq_ref_model::accepted_edge[id], head_ready[q],
+                                   afq_ref_model::released_edge[id]);
+          end
+          head_ready[q] = -1;
+          reported[q] = 1'b0;
+          next[q]++;
+          released++;
+        end
+        if (next[q] >= ids[q].size()) continue;
+        id = ids[q][next[q]];
+        if (!afq_ref_model::atomics.exists(id) || afq_ref_model::earliest_release(id) < 0) continue;
+        ready = afq_ref_model::earliest_release(id);
+        if (next[q] > 0 && afq_ref_model::released_edge[ids[q][next[q] - 1]] + 1 > ready)
+          ready = afq_ref_model::released_edge[ids[q][next[q] - 1]] + 1;
+        head_ready[q] = ready;
+        if (cycle - ready > FAULTS_HEAD_BOUND && !reported[q]) begin
+          reported[q] = 1'b1;
+          fault($sformatf("%s: atomic %0d of queue %0d (peer %0d, accepted at edge %0d) not released by edge %0d, %0d cycles after it was ready at edge %0d; runs of %0d, acknowledgments let go at cycle %0d with %0d atomics in",
+                          where, next[q], q, peer_base + q, afq_ref_model::accepted_edge[id], cycle, cycle - ready,
+                          ready, run, ack_cycle, let_go_after));
+        end
+      end
+    end
+    $display("%s: runs of %0d, acknowledgments let go with %0d atomics in, all %0d released by edge %0d, longest wait of a ready head %0d cycles (%s)",
+             where, run, let_go_after, total, cycle, worst, worst_text);
+    wait_cycles(40);
+  endtask
+
+  task automatic test_review_head_read_starved();
+    string where;
+    int runs[5];
+    int let_go[5];
+    longint worst;
+    longint longest;
+    where = "review_head_read_starved";
+    runs = '{20, 10, 20, 10, 20};
+    let_go = '{90, 90, 170, 130, 250};
+    bring_up();
+    longest = 0;
+    foreach (runs[n]) begin
+      faults_head_round(where, runs[n], let_go[n], (5 + 7 * n) % 16, 16 * (4 + n), worst);
+      if (worst > longest) longest = worst;
+    end
+    $display("FIGURE head_ready_to_release_max_cycles %0d", longest);
+    drain(where);
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("review_init_header")) begin
+      order = plan_index("review_init_header");
+      wait (turn == order);
+      test_review_init_header();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("review_crc_after_reset")) begin
+      order = plan_index("review_crc_after_reset");
+      wait (turn == order);
+      test_review_crc_after_reset();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("review_timeout_below_count")) begin
+      order = plan_index("review_timeout_below_count");
+      wait (turn == order);
+      test_review_timeout_below_count();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("review_head_read_starved")) begin
+      order = plan_index("review_head_read_starved");
+      wait (turn == order);
+      test_review_head_read_starved();
+      next_test();
+    end
+  end
