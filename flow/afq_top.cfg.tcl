@@ -38,6 +38,9 @@ set macro_pairs {*u_hq_bank0* *u_hq_bank1* *u_hq_bank2* *u_hq_bank3*}
 set pair_channel 10.8
 set macro_halo 1.08
 set hold_strip_density 50
+# Beside the upper corners of each pair the wires from the lane pins above the memories turn down.
+# Logic packed there left 22 gcell edges over at the east corner of bank 1.
+set corner_strip {width 6.48 depth 21.6}
 
 # Link pins below their partition, lanes above it, AXI, clocks and test in the middle
 set pin_layer M5

@@ -216,6 +216,20 @@ if {$level_kind eq "partition"} {
     set strip_right [expr {$core_left + floor(($x_right - $macro_halo - $core_left) / $site_width) * $site_width - $endcap_width}]
     create_blockage -region [list $strip_left $y $strip_right [expr {$y + $height}]] \
       -max_density $hold_strip_density
+    # The lane pins above a pair are reached from beside it, round its upper corners. As in the
+    # channels, the blockage is soft because its rows hold taps and endcaps.
+    if {[info exists corner_strip]} {
+      set strip_bottom [expr {$core_top - [dict get $corner_strip depth]}]
+      set strip_width [dict get $corner_strip width]
+      set pair_right [expr {$x_right + $width + $macro_halo}]
+      set pair_left [expr {$x_left - $macro_halo}]
+      foreach {from to} [list [expr {$pair_left - $strip_width}] $pair_left \
+                              $pair_right [expr {$pair_right + $strip_width}]] {
+        create_blockage -region [list $from $strip_bottom $to $core_top] -soft
+      }
+      # and cross the rows above it
+      create_blockage -region [list $pair_left [expr {$y + $height}] $pair_right $core_top] -soft
+    }
     incr pair
   }
   dict set pin_ranges centre [list [expr {$die_width / 2 - $centre_pin_span / 2}] \
