@@ -158,6 +158,18 @@ $(eval $(call views_rules,afq_link,$(LINK_STAGE_COMMON),$(LINK_PNR_ENV)))
 $(eval $(call views_rules,afq_top,$(TOP_STAGE_COMMON),$(TOP_PNR_ENV)))
 TOP_VIEWS := $(addprefix build/afq_top/views/,afq_top.lef afq_top.spef afq_top_ss.lib afq_top_tt.lib afq_top_ff.lib)
 
+# SKEW BETWEEN THE CLOCK PORTS
+# The least setup or hold slack between the two domains at each corner of the routed top.
+.PHONY: crossing-slack
+crossing-slack: build/afq_top/6_final.odb build/afq_top/6_final.spef
+	@rm -f build/afq_top/crossing_slack.txt
+	@for corner in ss tt ff; do \
+	  $(call run_pnr,afq_top,flow/crossing_slack.tcl,crossing_$$corner,$(TOP_PNR_ENV) CORNER=$$corner); \
+	  grep "^crossing " build/afq_top/crossing_$$corner.log >> build/afq_top/crossing_slack.txt; \
+	done
+	@[ $$(grep -c "^crossing " build/afq_top/crossing_slack.txt) -eq 12 ] || { echo "crossing-slack: 12 figures expected"; exit 1; }
+	@cat build/afq_top/crossing_slack.txt
+
 route-link: build/afq_link/6_final.gds build/afq_link/6_final.v build/afq_link/6_final.png
 views-link: $(addprefix $(LINK_VIEWS)/,afq_link.lef afq_link.spef afq_link_ss.lib afq_link_tt.lib afq_link_ff.lib)
 route-top: build/afq_top/6_final.gds build/afq_top/6_final.v build/afq_top/6_final.png
