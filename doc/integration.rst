@@ -124,8 +124,12 @@ Clocks
 - ``cfg_clk`` must be ``core_clk`` divided by two (1818 ps) with its rising edges aligned to those
   of ``core_clk``. The constraints declare it as a generated clock at its own port, so paths between
   the two domains are timed as synchronous.
-- The constraints take the two edges as aligned at the ports. Skew between them there is not timed,
-  so it must be kept well inside the clock uncertainty of 27 ps (setup) and 8 ps (hold).
+- The constraints take the two edges as aligned at the ports, and skew between them there is not
+  timed. Registers of the two domains are joined directly inside the block, so the hand-off
+  Liberty views do not carry these paths. The block tolerates ``cfg_clk`` arriving up to 33 ps
+  after ``core_clk`` at the ports or up to 41 ps before it. These are the least hold slacks of the
+  two directions, at FF, in the flow's timing of the routed top of run signoff-6 (``make
+  crossing-slack``). The least setup slack between the domains is 96.6 ps.
 - Inside the block, ``cfg_clk`` is delayed to the insertion of ``core_clk``, and the partitions'
   trees are balanced against the top's registers. The Liberty views' arcs count from the clock
   ports, so they carry the insertion.
@@ -133,11 +137,12 @@ Clocks
 Resets
 ------
 
-Each reset is synchronised by two flip-flops in its own domain and then distributed as a pipelined
-synchronous reset, so its effect starts and ends a few cycles after the port changes. Both clocks
-must run during every reset. At power-on both resets must be low together. The registers that
-carry the holds after a core reset across a reset of both domains have no reset of their own, so
-after power-on the holds may stand until software writes ``ACK_LIFETIME``.
+Each reset is sampled on the rising edges of its own clock, synchronised there by two flip-flops and
+then distributed as a pipelined synchronous reset, so its effect starts and ends a few cycles after
+the port changes. A pulse that no rising edge samples has no effect. Both clocks must run during
+every reset. At power-on both resets must be low together. The registers that carry the holds after
+a core reset across a reset of both domains have no reset of their own, so after power-on the holds
+may stand until software writes ``ACK_LIFETIME``.
 
 =======================  ===================================================  ==========================================
 Reset                    What the chip sees                                   Rule
@@ -154,7 +159,7 @@ both together            as both alone, with ``EPOCH`` cleared; a running     at
                          core's reset counts as close, so both holds          0 and then its value before traffic, which
                          apply; a link that would repeat its session takes    ends any hold
                          the next count
-``cfg_rst_n`` alone      the AXI4-Lite slave stops and abandons the           none beyond the clocks running
+``cfg_rst_n`` alone      the AXI4-Lite slave stops and abandons the           low for at least two ``cfg_clk`` cycles
                          transaction in progress; ``SCRATCH`` and the loss
                          counters clear; ``EPOCH``, ``CORE_RESETS``,
                          ``RX_SIZE_VC<v>`` and ``ACK_LIFETIME`` keep their

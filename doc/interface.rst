@@ -23,18 +23,18 @@ Top ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  =====  ======  ==========================================================
+=================  =====  ======  ================================================================
 Port               Dir    Width   Description
-=================  =====  ======  ==========================================================
+=================  =====  ======  ================================================================
 ``core_clk``       in     1       core clock, 909 ps
 ``cfg_clk``        in     1       register clock, 1818 ps, divided from ``core_clk``
-``core_rst_n``     in     1       core reset, active low, asynchronous assertion
-``cfg_rst_n``      in     1       register reset, active low, asynchronous assertion
+``core_rst_n``     in     1       core reset, active low, sampled on rising edges of ``core_clk``
+``cfg_rst_n``      in     1       register reset, active low, sampled on rising edges of ``cfg_clk``
 ``scan_en``        in     1       scan shift enable, low in functional mode
 ``scan_in``        in     20      chain inputs; ``[4i+3:4i]`` feed partition *i*, ``[18:16]``
                                   the top's ``core_clk`` chains, ``[19]`` its ``cfg_clk`` chain
 ``scan_out``       out    20      chain outputs, numbered as ``scan_in``
-=================  =====  ======  ==========================================================
+=================  =====  ======  ================================================================
 
 Scan chains are stitched after synthesis. In the RTL ``scan_in`` is unread and ``scan_out`` is
 driven low.
@@ -195,15 +195,20 @@ UP        ACK, or NAK once   on any header whose session is not ``seen``: the fa
 
 An end enters INIT when its core reset ends and when it finds in UP that the far end has
 restarted. On entering INIT it clears its sequence number, acknowledgment, credit limits, credits
-spent and retransmit buffer, and takes the receive buffer sizes. No flit is sent outside UP, and a
-flit is accepted only in UP and not in the header that brings an end UP (it is recovered by the
-far end's replay, on a NAK for the next flit or on its timer). INIT and READY headers carry the
-advertised credit limits. From the twelfth cycle after ``core_rst_n`` falls until its core reset
-ends, a link of this block sends INIT headers of the session it will take, with a valid CRC. In the
-cycles before, it may still send headers of its old state, INIT headers of another session, or
-cycles whose CRC does not match. The far end discards the last. A far end that is UP restarts on
-the first INIT of a session other than the one it holds, and one in INIT or READY takes each new
-session as ``seen``, so the far end restarts at most once for each core reset.
+spent and retransmit buffer, and takes the receive buffer sizes. A link that restarts from UP also
+drops the flits given to it and not yet sent, in a lane register, the link slice, the partition's
+input register or its queue of four, a released atomic among them. One restart drops at most five
+such flits, and no register counts them. No flit is sent outside UP, and a flit is accepted only in
+UP and not in the header that brings an end UP (it is recovered by the far end's replay, on a NAK
+for the next flit or on its timer). INIT and READY headers carry the advertised credit limits.
+From the twelfth cycle after ``core_rst_n`` falls until its core reset ends, a link of this block
+sends INIT headers of the session it will take, with a valid CRC. In the cycles before, it may
+still send headers of its old state, INIT headers of another session, or cycles whose CRC does not
+match. The far end discards the last. A register reset that begins during the core reset changes
+the session to take (Reset behaviour), and the headers carry the new one at the latest from the
+tenth cycle after the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low. A far end that is UP
+restarts on the first INIT of a session other than the one it holds, and one in INIT or READY takes
+each new session as ``seen``, so the far end restarts at most once for each core reset.
 
 The rules were model-checked (``doc/models.rst``). Because the channel keeps order, the header
 that brings an end UP was sent after the far end had taken the end's current session, so no older
@@ -224,9 +229,15 @@ Transmitter
 - A NAK rewinds the read pointer to its ``ack`` field, and the transmitter replays every buffered
   flit from there in order. A replay timeout does the same from the oldest unacknowledged flit.
   Replays spend no credit. New flits wait until the replay has sent its last flit.
-- The replay timer counts cycles while unacknowledged flits exist and the oldest of them has not
-  been acknowledged. It restarts on every advance of the acknowledgment and at every replay. Its
-  limit is the register ``REPLAY_TIMEOUT``; 0 turns it off.
+- The replay timer counts cycles while unacknowledged flits exist. It restarts on every advance of
+  the acknowledgment, and is held at zero from the start of a replay until the replay has sent its
+  last flit. It fires once its count reaches or passes ``REPLAY_TIMEOUT``, and 0 turns it off. A
+  value written below the running count therefore fires it at once, and the first replayed flit
+  appears at ``link<i>_tx`` 7 cycles after the register changes. Otherwise the first flit of a
+  timeout replay appears at ``link<i>_tx`` ``REPLAY_TIMEOUT`` + 8 cycles after the acknowledgment
+  that last advanced arrived at ``link<i>_rx``, or ``REPLAY_TIMEOUT`` + 3 cycles after the last
+  flit of the previous replay, or the flit sent into an empty buffer, left at ``link<i>_tx``,
+  whichever is later.
 - The credit available on VC *v* is ``limit_v - spent_v`` modulo 4096, where ``limit_v`` is the
   last limit received in a good header in UP, including the header that brings the end UP. A value of 2048 or more counts as zero.
 
@@ -256,19 +267,38 @@ Request lanes
   (Reset behaviour). A lane may present a flit of kind *v* (``valid`` high)
   only in a cycle in which ``ready[v]`` is high; the block accepts every flit so presented. A flit
   presented without its ready is a protocol error of the fabric; the block ignores it.
-- A flit accepted by a lane never waits inside the block. Writes, data and acknowledgments are
-  given a link and a credit of their VC one cycle before the lane may present them. Any link may
-  carry them.
-- Writes are looked up in the fence tracker in the cycle they are accepted, tagged and counted.
-  ``ready[0]`` is low on every lane while the tracker has fewer than four free entries, while an
-  entry's count together with the writes still in its pipeline could reach 4095 within one cycle of
-  issues, while a queue head has waited too long for its writes (Hold queue), while an entry is in
-  quarantine (Fence tracker), and while writes are held after a core reset (Reset behaviour).
+- A flit accepted by a lane waits inside the block only in the queue of four of its link's
+  partition, and only while that partition's ``tx_replay_busy`` is high (Partition ``afq_link``).
+  Writes, data and acknowledgments are given a link and a credit of their VC one cycle before the
+  lane may present them. Any link may carry them.
+- Writes are looked up in the fence tracker in the cycle they are accepted, tagged and counted. The
+  tracker gives room for a cycle of writes only if, after the new entries of the writes being
+  looked up, it keeps four free entries for them and four for each of the two previous cycles in
+  which it gave room, whose writes are not yet looked up. With writes only to peers that already
+  hold entries and no other reason to hold writes, ``ready[0]`` is therefore high in these cycles,
+  for *u* entries in use (``STATUS[14:8]``) and *N* = ``FENCE_ENTRIES``:
+
+  ==============================  ===================  =================================
+  Entries in use *u*              ``ready[0]`` high    Writes per cycle on four lanes
+  ==============================  ===================  =================================
+  up to *N* - 12 (36 of 48)       every cycle          4
+  *N* - 11 to *N* - 8 (37 to 40)  two cycles of three  2.67
+  *N* - 7 to *N* - 4 (41 to 44)   one cycle of three   1.33
+  *N* - 3 or more (45 to 48)      never                0
+  ==============================  ===================  =================================
+
+  ``ready[0]`` is low on every lane only while the tracker gives no room, while an entry's count
+  together with the writes still in its pipeline could reach 4095 within one cycle of issues,
+  while a queue head has waited too long for its writes (Hold queue), while an entry is in
+  quarantine (Fence tracker), and while the core is in reset or writes are held after a core reset
+  (Reset behaviour). On a single lane it is low otherwise only when no link with a VC0 credit is
+  left for that lane.
 - Atomics go into the hold queue. At most one lane has ``ready[1]`` high in a cycle, in rotating
-  order, and only while every one of the 16 queues has room for the atomics already accepted and
-  one more, while the six registers in which atomics wait for an SRAM bank (Hold queue) have room
-  for the atomics already accepted and one more, and while atomics are not held after a core reset
-  (Reset behaviour).
+  order. The turn passes to the next lane in every cycle, whether or not ``ready[1]`` is shown or
+  a flit is taken. ``ready[1]`` is shown only while every one of the 16 queues has room for the
+  atomics already accepted and one more, while the six registers in which atomics wait for an SRAM
+  bank (Hold queue) have room for the atomics already accepted and one more, and while atomics are
+  not held after a core reset (Reset behaviour).
 - An atomic to peer *p* leaves on link ``p mod 4``, so atomics to one peer leave in the order in
   which they were accepted.
 
@@ -317,10 +347,11 @@ naming it are dropped and counted in ``DROPPED_ACKS``. While any entry is in qua
 ``ready[0]`` is low on every lane, so no write is accepted and no entry is taken. The same hold
 starts eight cycles before a boundary at which an entry can expire, so that no write in the pipeline
 meets the entry as it expires. An acknowledgment taken by the tracker up to the boundary cycle
-saves its entry, and the hold ends two cycles after the tracker takes the acknowledgment that saves
-the last entry at risk, so it can end before the boundary. At the ports ``ready[0]`` rises again 7
-cycles after that acknowledgment arrives at ``link<j>_rx``. The quarantine ends at the second
-period boundary after the expiry.
+saves its entry. At the ports, an acknowledgment that arrives at ``link<j>_rx`` no later than two
+cycles after ``ready[0]`` falls for the hold saves its entry. The hold ends two cycles after the
+tracker takes the acknowledgment that saves the last entry at risk, so it can end before the
+boundary. At the ports ``ready[0]`` rises again 7 cycles after that acknowledgment arrives at
+``link<j>_rx``. The quarantine ends at the second period boundary after the expiry.
 
 At most 16 cycles after its quarantine ends, when the tracker's sweep (one queue per cycle, in turn)
 reaches its queue (``peer[3:0]``), the entry is written off. Its lost writes then hold nothing more.
@@ -362,15 +393,20 @@ late acknowledgment from arriving after the quarantine.
 Hold queue
 ~~~~~~~~~~
 
-The queue holds 1,024 atomics in 16 in-order queues of 64, selected by ``peer[3:0]``. A head is
-eligible once it is fenced on no entry or has seen the count of its entry at zero (Fence tracker).
-The head of a queue is released once it is eligible and link ``peer mod 4`` has a VC1 credit. When
-several heads are eligible in one cycle, they are released one per cycle in rotating order. A run
-of eligible atomics in one queue is released at one per cycle, also while further atomics are
-accepted into that queue or into others. A releasing queue reads its next head and the peers ahead
-of it from the SRAM banks, and these reads take a bank before any accepted atomic is written there.
-An atomic waits for its bank in one of six registers, and ``ready[1]`` falls while they could fill
-(Request lanes).
+The queue holds atomics in 16 in-order queues of 64, selected by ``peer[3:0]``. Because ``ready[1]``
+names no peer (Request lanes), it takes at most 1,009 atomics in all (16 x 63 + 1), and 64 in one
+queue. A head is eligible once it is fenced on no entry or has seen the count of its entry at zero
+(Fence tracker). The head of a queue is released once it is eligible and link ``peer mod 4`` has a
+VC1 credit. When several heads are eligible in one cycle, they are released one per cycle in
+rotating order. A run of eligible atomics in one queue is released at one per cycle, also while
+further atomics are accepted into that queue or into others. A releasing queue reads its next head
+and the peers ahead of it from the SRAM banks, and these reads take a bank before any accepted
+atomic is written there. An atomic waits for its bank in one of six registers, and ``ready[1]``
+falls while they could fill (Request lanes). An atomic that has found its bank taken in three
+cycles in a row is written in the next, ahead of every read. A head that could leave but for its
+read goes ahead of the releasing queue's next read, and other reads that lose the bank port go
+first in the next cycle. With fifteen queues releasing one atomic per cycle, an eligible head left
+within 33 cycles in the testbench's heaviest case (``review_head_read_starved``, whose limit is 64).
 
 A fenced atomic may wait for writes accepted after it (Ordering), so a steady stream of writes to
 its peer could hold it for ever. Each queue counts the cycles for which its head has waited for its
@@ -428,6 +464,7 @@ cleared by a core reset and are reached through the ``cfg_clk`` domain. An acces
 register while the core is in reset completes with SLVERR (``2'b10``). An address with no register
 completes with DECERR (``2'b11``); a write there changes nothing and a read returns 0. Writes to
 read-only registers complete with OKAY and change nothing. ``wstrb`` selects the bytes written.
+Bits outside a register's fields read as 0, and writes to them are ignored.
 
 =========  ======================  ======  ========  ===========  ===============================================
 Address    Name                    Domain  Access    Reset        Fields
@@ -518,8 +555,9 @@ AXI4-Lite behaviour
 Reset behaviour
 ---------------
 
-Each reset is synchronised in its own domain by two flip-flops and then distributed as a pipelined
-synchronous reset. Its effect therefore begins a few cycles after the port asserts and ends a few
+Each reset is sampled on the rising edges of its own clock, synchronised there by two flip-flops
+and then distributed as a pipelined synchronous reset. A pulse that no rising edge samples has no
+effect. The effect of a reset therefore begins a few cycles after the port asserts and ends a few
 cycles after it deasserts; the clocks must run throughout.
 
 Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
@@ -558,6 +596,9 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
   - After the reset ends every link starts with the INIT exchange. The core takes the epoch from
     ``EPOCH`` when its reset ends and keeps it until the next core reset, so acknowledgments of
     writes tagged before the reset are dropped.
+  - Counted from the first ``core_clk`` edge that samples ``core_rst_n`` high, the links take the
+    cycles that the input registers at ``link<i>_rx`` capture from edge 4 on when ``cfg_clk`` rises
+    at that first edge, and from edge 5 on otherwise. Cycles captured earlier are ignored.
   - An acknowledgment of a write accepted before the reset can still arrive until ``ACK_LIFETIME``
     ``cfg_clk`` cycles after the reset began. Until then, once the reset has ended, the block
     holds these ready outputs low on every lane:
@@ -571,7 +612,10 @@ Core reset alone (``core_rst_n`` low, ``cfg_rst_n`` high)
 
     A core reset that begins during a hold keeps it and extends it to ``ACK_LIFETIME`` after its
     own start. The time is counted in the ``cfg_clk`` domain, which the core reset does not clear.
-    With ``ACK_LIFETIME`` at 0 neither hold is set.
+    Both holds, and the closeness of the next core reset, end once that time reaches the value of
+    ``ACK_LIFETIME`` in force, also a value written after the reset began, and a larger value
+    written later brings none of them back. With ``ACK_LIFETIME`` at 0 neither hold is set, and a
+    core reset that begins then makes no later core reset close.
   - The far end of each link sees INIT and restarts too. Flits in flight on the link are lost.
   - Integration rules: ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles, and the
     fabric must have drained its receive buffers before ``core_rst_n`` is released. The fabric may
@@ -589,6 +633,7 @@ Register reset alone (``cfg_rst_n`` low, ``core_rst_n`` high)
     register that it was writing when the reset came.
   - The count of ``ACK_LIFETIME`` since the last core reset runs on, so a hold after a core reset
     ends at its time.
+  - Integration rule: ``cfg_rst_n`` must stay low for at least two ``cfg_clk`` cycles.
   - ``SCRATCH`` and the loss counters return to their reset values. ``EPOCH``, ``CORE_RESETS``,
     ``RX_SIZE_VC<v>``, ``ACK_LIFETIME`` and the holds after a core reset keep their values, because
     the running core depends on them: the epoch and the session count must keep advancing from the
@@ -610,11 +655,9 @@ Register reset and core reset together (both low at once, in either order, as at
   - The block cannot tell a power-on from a reset of both domains that stopped a running core,
     because the registers that record a core reset have no defined value at power-on. After
     power-on, ``ready[0]`` and ``ready[1]`` may therefore be held for up to ``ACK_LIFETIME`` cycles,
-    a core reset within that time may count as close, and a link may take the next count. A hold
-    ends at once when ``ACK_LIFETIME`` is written with a value no greater than the time since the
-    core reset began, 0 included, and the next core reset then does not count as close. Software
+    a core reset within that time may count as close, and a link may take the next count. Software
     that knows that no acknowledgment is on its way, as after a power-on of the whole system, can
-    end the holds by writing 0 and then the value it needs.
+    end the holds by writing 0 to ``ACK_LIFETIME`` and then the value it needs (Core reset alone).
 
 First cycle after a reset
   - ``fab_req<i>_ready`` rises no earlier than the first cycle in which the core accepts flits. A
@@ -640,7 +683,7 @@ Entry freed and taken by another peer             Allowed once its count and pip
                                                   acknowledgment naming it for the old peer cannot exist.
 Acknowledgment naming a free entry, the other     Dropped and counted in ``DROPPED_ACKS``.
 epoch or an entry of 48 or more
-Tracker full (fewer than four free entries)       ``ready[0]`` low on every lane. Acknowledgments still
+Tracker without room (Request lanes)              ``ready[0]`` low on every lane. Acknowledgments still
                                                   flow on VC3 and still free entries.
 Count near 4095                                   ``ready[0]`` low on every lane until acknowledgments
                                                   bring it down. A count never wraps.
@@ -648,10 +691,16 @@ One hold queue full                               ``ready[1]`` low on every lane
                                                   acknowledgments still flow.
 Enqueue and release want one SRAM bank            The reads of the releasing queue win. The enqueue
                                                   waits in one of six registers inside the queue and
-                                                  is never lost or reordered.
+                                                  is never lost or reordered. After three cycles
+                                                  without its bank the enqueue takes it, and the
+                                                  reads wait one cycle.
+Releases of other queues and a head to be read    The read of a head that can leave goes first, and
+                                                  other reads take turns (Hold queue).
 Release and lanes want one link                   The release takes the link first; lanes get the others.
 Replay in progress and new flits                  New flits wait in the partition until the replay ends.
 NAK and timeout in one cycle                      One replay, counted as a NAK replay.
+NAK in the cycles after a timeout replay starts   The replay restarts from the NAK's ``ack``.
+                                                  ``LINK<i>_TIMEOUTS`` and ``LINK<i>_REPLAYS`` both count.
 A steady stream of writes to a held atomic's      Once its head has waited ``HEAD_WAIT`` cycles for its
 peer                                              writes, ``ready[0]`` is low on every lane until the
                                                   head is eligible or has left.
@@ -725,9 +774,11 @@ Port                        Dir    Width  Description
 
 ``tx_in_valid`` and ``tx_in_flit`` are registered at the north edge. The distributor sends a flit
 only while ``tx_credit`` for its VC, less its own grants in flight, is above zero and
-``tx_replay_busy`` is low. The partition raises ``tx_replay_busy`` from the NAK's header at its
-input, before the NAK is qualified, and two cycles before its replay timer fires. Flits already in
-flight when it rises (the lane register, the link slice and the partition's input) are held in a
-queue of four inside the partition, whose flits count as spent in ``tx_credit``. The free
-retransmit places, less the flits held, bound ``tx_credit`` too, so no more than 512 flits are ever
-unacknowledged, however large the far end's credit limits. ``rx_out_*``, ``rx_ack_*`` and the ``stat_*`` outputs are registered.
+``tx_replay_busy`` is low. The partition raises ``tx_replay_busy`` while a replay is pending or in
+progress and while its queue holds flits, for two cycles from a NAK header at its input before the
+CRC is checked, also when the CRC then fails, and from two cycles before its replay timer fires,
+also when an acknowledgment then restarts the timer. Flits already in flight when it rises (the lane
+register, the link slice and the partition's input) are held in a queue of four inside the
+partition, whose flits count as spent in ``tx_credit``. The free retransmit places, less the flits
+held, bound ``tx_credit`` too, so no more than 512 flits are ever unacknowledged, however large the
+far end's credit limits. ``rx_out_*``, ``rx_ack_*`` and the ``stat_*`` outputs are registered.

@@ -283,7 +283,8 @@ release, that no write is staged into a full buffer, and that the oldest write w
 cycles. ``pipeline_read_gives_way`` puts back the earlier rule, under which the lookahead read gave
 way to two waiting writes, with four registers, and misses a release with only two writes staged.
 Reads of other queues and each queue's room are left out, so the bound on the wait holds for one
-releasing queue.
+releasing queue. Where several queues release, the design writes an atomic ahead of every read once
+it has found its bank taken three times, which one releasing queue alone never brings about.
 
 The pipeline in the model:
 

@@ -32,7 +32,7 @@ Module                 Contents
 ``afq_link``           one link: transmit, retransmit buffer, receive, link state
 ``afq_distributor``    lane registers, lane-to-link allocator, link slices, receive slices
 ``afq_fence_tracker``  ``FENCE_ENTRIES`` entries of peer and 12-bit count
-``afq_hold_queue``     1,024 atomics in 16 queues, four SRAM banks, head registers
+``afq_hold_queue``     16 queues of 64 atomics, four SRAM banks, head registers
 ``afq_cfg_regs``       AXI4-Lite slave and the ``cfg_clk`` registers
 ``afq_core_regs``      ``core_clk`` registers and event counters
 ``afq_sram_bank``      256 words of 128 bits as two ``fakeram_256x64``

@@ -31,7 +31,7 @@ reason = "scan flip-flops are swapped in and stitched by location after global p
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion at the ports; each is synchronised by two flip-flops in its own domain"
+reason = "each reset is sampled at its port and synchronised by two flip-flops in its own domain"
 
 [[allow]]
 what = "unread_input"
