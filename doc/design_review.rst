@@ -507,3 +507,40 @@ assertion or the flow check that covers the row.
      - Open, a gap in the tests.
      - reading of ``rtl/afq_distributor.sv`` (``unsent_flits``); ``review_reset_late_request`` prints
        ``LOST_ENTRIES`` without checking it
+   * - R58
+     - A far end that restarts while its link is UP, with data flits streaming. The first INIT
+       header the link sends carries the old ``seq``, and, when the restart meets a NAK replay,
+       ``valid`` with the next replayed flit. Header stage 1 took the transmitter's UP state, which
+       is cleared one edge after ``link_up`` falls.
+     - medium
+     - Fixed. Header stage 1 takes ``valid``, the flit and ``seq`` only in UP, so every INIT and
+       READY header carries ``seq`` 0 and no flit.
+     - ``review_init_header`` (failed before, ``INIT seq 102`` and ``INIT seq 34`` with a flit;
+       passes), and the far-end model's check of every INIT and READY header in every test
+   * - R59
+     - A good flit captured at the last edge of a core reset of the partition. ``pin_valid`` was
+       cleared by the reset while the header, flit and CRC took the pins, so the cycle was checked
+       with ``valid`` 0 and ``LINK<i>_CRC`` counted an error that never happened.
+     - low
+     - Fixed. ``pin_valid`` has no reset. The link state keeps the flit from being accepted.
+     - ``review_crc_after_reset`` (failed before at two values of *k* for each phase of
+       ``cfg_clk``; passes)
+   * - R60
+     - ``REPLAY_TIMEOUT`` written below the replay timer's running count. The timer fired only on
+       equality, so the replay waited for the 12-bit count to wrap, about 4,000 cycles, while
+       ``tx_replay_busy`` held new flits back.
+     - medium
+     - Fixed. The timer fires once its count reaches or passes the limit, 12 cycles after the write.
+     - ``review_timeout_below_count`` (failed before, no replay 41 cycles after the write; passes)
+   * - R61
+     - Fifteen queues releasing one atomic per cycle in turn. A head whose word read was not
+       carried with its grant lost the bank port to every grant, and a staged enqueue write lost its
+       bank to the reads for a whole rotation each time, so an eligible head waited without bound
+       in the first case and up to 84 cycles in the second.
+     - high
+     - Fixed. A read whose head could leave goes ahead of the grant's read, a read that loses the
+       port once goes first in the next cycle, reads take turns, and a staged write takes its bank
+       after three cycles without it.
+     - ``review_head_read_starved`` (failed before, waits of 90 to 248 cycles, and 84 with the
+       first part of the fix alone; passes, longest wait 33 cycles against a limit of 64);
+       ``hold_walk``, whose exact release schedule still holds

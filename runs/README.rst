@@ -51,6 +51,13 @@ link-route-10              622d899   afq_link   sign-off    +42.4    0         +
 top-route-8                622d899   afq_top    sign-off    +37.9    0         +9.4    2 edges     0      55,585
 release-2                  622d899   afq_link   release     +42.4    0         +14.5   0           0      10,190
 release-3                  622d899   afq_top    release     +37.9    0         +9.4    2 edges     0      55,585
+link-route-11              d217493   afq_link   sign-off    +89.3    0         +10.0   0           0      10,159
+top-route-9                d217493   afq_top    route       n/a      n/a       n/a     n/a         44     n/a
+top-route-10               d217493   afq_top    slack only  +29.0    0         +9.0    2 edges     0      n/a
+top-gr-5                   84f6730   afq_top    global rt.  n/a      n/a       n/a     22 edges    n/a    56,341
+top-gr-6                   84f6730   afq_top    global rt.  n/a      n/a       n/a     21 edges    n/a    56,341
+top-gr-7                   84f6730   afq_top    route       +29.1    0         +12.4   21 edges    0      56,341
+top-route-11               84f6730   afq_top    sign-off    +43.9    0         +12.1   8 edges     0      56,341
 =========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
@@ -78,7 +85,12 @@ R55 change alone and stopped at global route; ``top-route-8`` is the release can
 the clean clone of signoff-5 rebuilt it to the same DEF. ``link-route-10`` is the partition of
 signoff-5, the same layout as ``link-route-9``. ``release-2`` is ``signoff run --release`` of the
 partition on the 1.1 candidate ``81791bb``, and ``release-3`` that of the top, in the same clone
-after it (release 1.1, tag ``release-1.1``; ``release_1_1.rst``).
+after it (release 1.1, tag ``release-1.1``; ``release_1_1.rst``). ``link-route-11`` to ``top-route-11`` are the layouts of the four
+RTL mends (``fault_mends.rst``): ``top-route-9`` left 44 M6 spacing markers beside the wider
+partition, ``top-route-10`` is its layout with the partitions' side halo, judged by ``--only
+slack,electrical``, the ``top-gr`` runs are the flow's own figures on the RTL of the second
+hold-queue mend, and ``link-route-11`` and ``top-route-11`` were signed off in signoff-6 with
+``--record``.
 
 Records
 -------
@@ -95,3 +107,5 @@ Records
 - ``make_signoff.rst``: whole sign-off of both levels from a clean clone
 - ``release_1_1.rst``: release 1.1: trial layouts, the kept partition, comparison with 1.0, the
   top's worst path, equivalence of the routed netlists and the DRC windows of further draws
+- ``fault_mends.rst``: mends of four RTL faults (R58 to R61), their tests, the layouts and the whole
+  sign-off signoff-6
