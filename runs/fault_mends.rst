@@ -165,11 +165,15 @@ A ``cfg_clk`` late by *d* takes *d* from the first hold column and the second se
 early one from the others, so the block tolerates 33 ps late and 41 ps early (integration notes,
 Clocks).
 
+After the sign-off, on the same tree: ``make bench`` passed 56, failed 0; ``make bench-four-state``
+passed 53, failed 0; ``make handoff`` and ``make handoff-check`` passed (functional setup slack
++79.6 ps with ideal clocks in the plain timing session). The CI command on a clean clone of
+``875ea5a`` with an empty ``HOME`` passed 18 steps in 17 minutes.
+
 Not run
 -------
 
 - ``signoff run --release`` of either level, and further DRC draws by ``--seed``: the whole runs
   above draw 36 of the partition's 108 windows and 203 of the top's 1,012.
-- ``make handoff`` and ``make handoff-check`` on the new layouts.
 - The pipeline model was not changed. Its ``BANKS`` run covers one releasing queue, which never
   meets the forced write.
