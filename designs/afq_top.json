@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload,hold_walk,large_far_limits",
-      "+test=release_burst,release_gaps,written_off_every_entry,review_release_rate,review_late_write",
+      "+test=release_burst,release_gaps,written_off_every_entry,review_release_rate,review_late_write,review_queues_release_rate",
       "+test=latency,reset_fill,bad_headers_after_up,review_reset_inflight,review_crc_after_reset",
       "+test=link_errors,replay_single,old_handshake_in_up,review_replay_release",
       "+test=credit_one,init_echo,nak_nothing_unacked,review_nak_edges,review_init_header",
