@@ -77,7 +77,7 @@ module afq_hold_queue #(
   logic [2:0] stage_write_q;
   logic [2:0] stage_count_q;
   logic [1:0] stage_wait_q;         // cycles the oldest write has found its bank taken
-  logic stage_force_q;              // it takes its bank ahead of every read in this cycle
+  logic stage_urgent_q;             // the peer read keeps off its bank in this cycle
 
   // READS IN FLIGHT
   logic word_land_q;
@@ -192,9 +192,7 @@ module afq_hold_queue #(
       landing[q] = word_land_q && word_land_queue_q == 4'(q);
     end
     word_grant_first = grant_word_q && !word_wait_q && !word_ready_q;
-    if (stage_force_q) begin
-      word_issue = '0;
-    end else if (word_grant_first) begin
+    if (word_grant_first) begin
       word_issue = grant_onehot_q;
     end else begin
       word_issue = word_candidate_q & word_request_q;
@@ -251,9 +249,7 @@ module afq_hold_queue #(
 
   always_comb begin
     meta_grant_first = grant_meta_q && !meta_wait_q;
-    if (stage_force_q) begin
-      meta_choice = '0;
-    end else if (meta_grant_first) begin
+    if (meta_grant_first) begin
       meta_choice = grant_onehot_q;
     end else begin
       meta_choice = meta_candidate_q & meta_request_q;
@@ -267,8 +263,10 @@ module afq_hold_queue #(
     end
     meta_bank = meta_slot[1:0];
     // Staged writes wait for both reads, so a run keeps one release a cycle. A run leaves each bank
-    // free two cycles in four, and ready[1] keeps the staging from filling.
-    meta_read = (|meta_choice) && !(word_read && meta_bank == word_bank);
+    // free two cycles in four. A write kept out longer is an urgent one, and the peer read then keeps
+    // off its bank. Word reads never give way, since every release needs one.
+    meta_read = (|meta_choice) && !(word_read && meta_bank == word_bank)
+                && !(stage_urgent_q && meta_bank == stage_bank);
   end
 
   // BANK PORTS
@@ -553,12 +551,9 @@ module afq_hold_queue #(
     end
 
     // With no other request, queue 0 stands as candidate.
-    // A cycle given to a staged write keeps a waiting candidate where it stands.
-    word_lost = stage_force_q ? word_wait_q
-                : word_grant_first && (|(word_candidate_q & word_request_q & ~grant_onehot_q));
-    meta_lost = stage_force_q ? meta_wait_q
-                : (meta_grant_first && (|(meta_candidate_q & meta_request_q & ~grant_onehot_q)))
-                  || (meta_wait_q && (|(meta_candidate_q & meta_request_q)) && !meta_read);
+    word_lost = word_grant_first && (|(word_candidate_q & word_request_q & ~grant_onehot_q));
+    meta_lost = (meta_grant_first && (|(meta_candidate_q & meta_request_q & ~grant_onehot_q)))
+                || (meta_wait_q && (|(meta_candidate_q & meta_request_q)) && !meta_read);
     if (word_lost) begin
       word_candidate_next = word_candidate_q;
     end else begin
@@ -576,7 +571,7 @@ module afq_hold_queue #(
     if (meta_candidate_next == '0) begin
       meta_candidate_next = Q'(1);
     end
-    word_turn_next = (!stage_force_q && !word_grant_first && (|(word_candidate_q & word_request_q)))
+    word_turn_next = (!word_grant_first && (|(word_candidate_q & word_request_q)))
                      ? encode(word_candidate_q) + 4'd1 : word_turn_q;
     meta_turn_next = (!meta_grant_first && meta_read) ? encode(meta_candidate_q) + 4'd1 : meta_turn_q;
   end
@@ -616,7 +611,7 @@ module afq_hold_queue #(
       stage_write_q <= '0;
       stage_count_q <= '0;
       stage_wait_q <= '0;
-      stage_force_q <= 1'b0;
+      stage_urgent_q <= 1'b0;
       word_land_q <= 1'b0;
       meta_land_q <= 1'b0;
       grant_q <= 1'b0;
@@ -741,15 +736,15 @@ module afq_hold_queue #(
       end
       stage_count_q <= stage_count_next;
 
-      // Releases of many queues can keep the oldest write's bank busy for a whole rotation. After
-      // three cycles without its bank the write takes it, and the reads wait one cycle. One run
-      // alone never keeps a write out of its bank that long.
+      // While the oldest write waits, no bank changes, so every queue reads its head words from
+      // successive banks and word reads hold one bank for at most 16 cycles in a row. One run alone
+      // never keeps a write out for three cycles.
       if (stage_count_q != '0 && !stage_write) begin
         stage_wait_q <= (stage_wait_q == 2'd3) ? 2'd3 : stage_wait_q + 2'd1;
       end else begin
         stage_wait_q <= '0;
       end
-      stage_force_q <= stage_count_q != '0 && !stage_write && stage_wait_q >= 2'd2;
+      stage_urgent_q <= stage_count_q != '0 && !stage_write && stage_wait_q >= 2'd2;
 
       // A head read in the cycle of its own grant goes straight to the release register.
       word_land_q <= word_read && !(|(pick & word_issue));
@@ -912,6 +907,20 @@ module afq_hold_queue #(
 
   queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(enq_valid && count_q[enq_queue] == 7'd64));
+
+  // three cycles behind any read, then at most 16 behind word reads
+  logic [4:0] stage_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stage_count_q == '0 || stage_write) begin
+      stage_blocked <= '0;
+    end else if (stage_blocked != '1) begin
+      stage_blocked <= stage_blocked + 5'd1;
+    end
+  end
+
+  staged_write_waits_at_most_19: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    stage_blocked <= 5'd19);
 
   staged_slot_never_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(word_read && {4'b0, unwritten_q[word_queue]} >= count_q[word_queue]));
