@@ -539,8 +539,39 @@ assertion or the flow check that covers the row.
        in the first case and up to 84 cycles in the second.
      - high
      - Fixed. A read whose head could leave goes ahead of the grant's read, a read that loses the
-       port once goes first in the next cycle, reads take turns, and a staged write takes its bank
-       after three cycles without it.
+       port once goes first in the next cycle, and reads take turns. Staged writes are bounded as
+       in R62.
      - ``review_head_read_starved`` (failed before, waits of 90 to 248 cycles, and 84 with the
-       first part of the fix alone; passes, longest wait 33 cycles against a limit of 64);
+       first part of the fix alone; passes, longest wait 42 cycles against a limit of 64);
        ``hold_walk``, whose exact release schedule still holds
+   * - R62
+     - Sixteen queues releasing in turn while atomics are accepted into them. A staged write that
+       had found its bank taken three times took the bank port from every read in the next cycle,
+       so a head word was not read. Each such cycle left one queue fewer with a word to release,
+       and after some tens of cycles no queue had one: 1 to 11 cycles in 240 without a release.
+     - high
+     - Fixed. Word reads never give way. After three cycles without its bank, reads of peers keep
+       off the write's bank. No bank changes while the write waits, so each queue reads its heads
+       from successive banks, and the write is taken within 20 cycles. ``ready[1]`` gives way
+       while the staging registers could fill.
+     - ``review_queues_release_rate`` (failed before, no release at offsets 188, 191 and 212;
+       passes, none missed in 240 cycles); assertion ``staged_write_waits_at_most_19`` in every
+       run, which fails in ``review_head_read_starved`` on the hold queue of ``bd1ecc4``
+   * - R63
+     - A link restart from UP during a run of released atomics. The interface document gave five
+       as the most flits one restart drops, but the release arbiter still picks for the link in the
+       two cycles after it leaves UP, and the release path holds one register more than a lane's,
+       so six are dropped.
+     - low
+     - The interface document (Link protocol) gives six, five without released atomics, and names
+       every place.
+     - Short simulations outside the bench: six at every restart 2 to 20 cycles into a release run,
+       five with data on every lane, three or four during a replay
+   * - R64
+     - ``REPLAY_TIMEOUT`` written below the timer's running count while atomics are released one
+       per cycle to the link. The timer then fires one edge after its early warning, not two, so a
+       fifth flit reaches the partition behind the replay and is pushed into a full queue of four.
+     - high
+     - Open.
+     - Seen in a short simulation outside the bench (assertion ``input_flit_never_dropped`` in
+       ``afq_link_tx``); no test in the bench

@@ -196,9 +196,12 @@ UP        ACK, or NAK once   on any header whose session is not ``seen``: the fa
 An end enters INIT when its core reset ends and when it finds in UP that the far end has
 restarted. On entering INIT it clears its sequence number, acknowledgment, credit limits, credits
 spent and retransmit buffer, and takes the receive buffer sizes. A link that restarts from UP also
-drops the flits given to it and not yet sent, in a lane register, the link slice, the partition's
-input register or its queue of four, a released atomic among them. One restart drops at most five
-such flits, and no register counts them. No flit is sent outside UP, and a flit is accepted only in
+drops the flits given to it and not yet sent. These are the flits in a lane register, the release
+grant, the release register, the link slice, the partition's input register or its queue of four,
+and those that the lanes and the hold queue still give the link in the two cycles after it leaves
+UP. One restart drops at most six such flits, five when no atomic is released to the link, and no
+register counts them. Flits already in the header and CRC stages are sent and go with the
+retransmit buffer. No flit is sent outside UP, and a flit is accepted only in
 UP and not in the header that brings an end UP (it is recovered by the far end's replay, on a NAK
 for the next flit or on its timer). INIT and READY headers carry the advertised credit limits.
 From the twelfth cycle after ``core_rst_n`` falls until its core reset ends, a link of this block
@@ -400,13 +403,15 @@ queue. A head is eligible once it is fenced on no entry or has seen the count of
 VC1 credit. When several heads are eligible in one cycle, they are released one per cycle in
 rotating order. A run of eligible atomics in one queue is released at one per cycle, also while
 further atomics are accepted into that queue or into others. A releasing queue reads its next head
-and the peers ahead of it from the SRAM banks, and these reads take a bank before any accepted
-atomic is written there. An atomic waits for its bank in one of six registers, and ``ready[1]``
-falls while they could fill (Request lanes). An atomic that has found its bank taken in three
-cycles in a row is written in the next, ahead of every read. A head that could leave but for its
-read goes ahead of the releasing queue's next read, and other reads that lose the bank port go
-first in the next cycle. With fifteen queues releasing one atomic per cycle, an eligible head left
-within 33 cycles in the testbench's heaviest case (``review_head_read_starved``, whose limit is 64).
+and the peers ahead of it from the SRAM banks. Every release needs the word of a head, so a head's
+word read always takes its bank before an accepted atomic is written there. An atomic waits for its
+bank in one of six registers, written in the order accepted, and ``ready[1]`` falls while they
+could fill (Request lanes). Once the oldest of them has found its bank taken in three cycles in a
+row, reads of peers keep off that bank until it is written. No bank is written while it waits, so
+each queue reads its heads from successive banks and word reads take one bank for at most 16
+cycles in a row. The oldest atomic is therefore written within 20 cycles. A head that could leave
+but for its read goes ahead of the releasing queue's next read, and other reads that lose the bank
+port go first in the next cycle.
 
 A fenced atomic may wait for writes accepted after it (Ordering), so a steady stream of writes to
 its peer could hold it for ever. Each queue counts the cycles for which its head has waited for its
@@ -689,11 +694,12 @@ Count near 4095                                   ``ready[0]`` low on every lane
                                                   bring it down. A count never wraps.
 One hold queue full                               ``ready[1]`` low on every lane. Writes, data and
                                                   acknowledgments still flow.
-Enqueue and release want one SRAM bank            The reads of the releasing queue win. The enqueue
-                                                  waits in one of six registers inside the queue and
-                                                  is never lost or reordered. After three cycles
-                                                  without its bank the enqueue takes it, and the
-                                                  reads wait one cycle.
+Enqueue and release want one SRAM bank            The reads win. The enqueue waits in one of six
+                                                  registers inside the queue and is never lost or
+                                                  reordered. After three cycles without its bank only
+                                                  word reads keep it out, and it is written within 20
+                                                  cycles. ``ready[1]`` falls while the registers
+                                                  could fill, and releases go on.
 Releases of other queues and a head to be read    The read of a head that can leave goes first, and
                                                   other reads take turns (Hold queue).
 Release and lanes want one link                   The release takes the link first; lanes get the others.

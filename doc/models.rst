@@ -283,8 +283,10 @@ release, that no write is staged into a full buffer, and that the oldest write w
 cycles. ``pipeline_read_gives_way`` puts back the earlier rule, under which the lookahead read gave
 way to two waiting writes, with four registers, and misses a release with only two writes staged.
 Reads of other queues and each queue's room are left out, so the bound on the wait holds for one
-releasing queue. Where several queues release, the design writes an atomic ahead of every read once
-it has found its bank taken three times, which one releasing queue alone never brings about.
+releasing queue. Where several queues release, reads of peers keep off the bank of a write that has
+found it taken three times, which one releasing queue alone never brings about, and the bound of 20
+cycles (interface document, Hold queue) rests on the assertion ``staged_write_waits_at_most_19`` in
+every run of the testbench.
 
 The pipeline in the model:
 
