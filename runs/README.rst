@@ -58,6 +58,7 @@ top-gr-5                   84f6730   afq_top    global rt.  n/a      n/a       n
 top-gr-6                   84f6730   afq_top    global rt.  n/a      n/a       n/a     21 edges    n/a    56,341
 top-gr-7                   84f6730   afq_top    route       +29.1    0         +12.4   21 edges    0      56,341
 top-route-11               84f6730   afq_top    sign-off    +43.9    0         +12.1   8 edges     0      56,341
+top-route-12               4d29806   afq_top    sign-off    +31.0    0         +12.0   2 edges     0      56,610
 =========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
@@ -90,7 +91,8 @@ RTL mends (``fault_mends.rst``): ``top-route-9`` left 44 M6 spacing markers besi
 partition, ``top-route-10`` is its layout with the partitions' side halo, judged by ``--only
 slack,electrical``, the ``top-gr`` runs are the flow's own figures on the RTL of the second
 hold-queue mend, and ``link-route-11`` and ``top-route-11`` were signed off in signoff-6 with
-``--record``.
+``--record``. ``top-route-12`` is the layout of the R62 mend (``release_rate.rst``); it and
+``link-route-11`` were signed off in signoff-7 with ``--record``, which wrote ``signoff.csv``.
 
 Records
 -------
@@ -109,3 +111,5 @@ Records
   top's worst path, equivalence of the routed netlists and the DRC windows of further draws
 - ``fault_mends.rst``: mends of four RTL faults (R58 to R61), their tests, the layouts and the whole
   sign-off signoff-6
+- ``release_rate.rst``: the release rate with sixteen queues releasing (R62), the drop count of a
+  link restart (R63), the layout ``top-route-12`` and the whole sign-off signoff-7

@@ -50,7 +50,8 @@ That alone broke ``hold_walk``, whose release schedule is exact (``atomic 000011
 to the write cost queue 13 its grant read, and its read then lost the next cycle to queue 5's grant.
 A candidate whose head could leave now goes ahead of the grant's read, since the granted queue is
 last in the rotation, and a new candidate is chosen after a forced cycle. With both, the whole bench
-passes (56 passed, 0 failed) and the longest wait is 33 cycles (``84f6730``).
+passes (56 passed, 0 failed) and the longest wait is 33 cycles (``84f6730``). The forced write was
+later found to cost releases, and ``4d29806`` replaced it (``runs/release_rate.rst``).
 
 Layouts
 -------

@@ -42,7 +42,7 @@ afq_top,bench_expiry_after_last_ack_cycles,1826
 afq_top,bench_far_credit_after_return,64
 afq_top,bench_far_end_peak_unacked_flits,501
 afq_top,bench_far_held_peak_occupancy,64
-afq_top,bench_head_ready_to_release_max_cycles,33
+afq_top,bench_head_ready_to_release_max_cycles,42
 afq_top,bench_head_wait_to_write_hold_cycles,516
 afq_top,bench_link_flits_per_cycle,1
 afq_top,bench_nak_to_replay_cycles,7
@@ -50,6 +50,9 @@ afq_top,bench_naks_with_lanes_streaming,64
 afq_top,bench_neighbour_release_after_expiry_cycles,16
 afq_top,bench_new_ack_to_release_cycles,12
 afq_top,bench_peak_unacked_flits,501
+afq_top,bench_queues_release_gap_cycles,0
+afq_top,bench_queues_release_intake_per_cycle,0.6
+afq_top,bench_queues_release_ready1_low_run_max_cycles,16
 afq_top,bench_release_per_cycle,1
 afq_top,bench_release_wait_cycles,745
 afq_top,bench_restart_credit_vc0,96
@@ -61,16 +64,16 @@ afq_top,bench_timeout_lowered_to_replay_cycles,12
 afq_top,bench_workload_from_ns,352
 afq_top,bench_workload_to_ns,1715
 afq_top,bench_write_hold_cycles,4104
-afq_top,cell_area_um2,10042.5
+afq_top,cell_area_um2,9974.95
 afq_top,core_area_um2,91445.8
 afq_top,die_area_um2,97081.8
 afq_top,excepted_endpoints,20
 afq_top,exceptions,5
-afq_top,hold_slack_ns,0.012144
+afq_top,hold_slack_ns,0.011987
 afq_top,max_delays_ns,2.727
 afq_top,period_ns,0.909
-afq_top,power_mw,137.767
-afq_top,setup_slack_ns,0.043894
-afq_top,synth_cells,56341
+afq_top,power_mw,137.551
+afq_top,setup_slack_ns,0.030958
+afq_top,synth_cells,56610
 afq_top,timed_endpoints,44892
-afq_top,wire_length_um,887033
+afq_top,wire_length_um,889499
