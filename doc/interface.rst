@@ -201,9 +201,9 @@ grant, the release register, the link slice, the partition's input register or i
 and those that the lanes and the hold queue still give the link in the two cycles after it leaves
 UP. One restart drops at most six such flits, five when no atomic is released to the link, and no
 register counts them. Flits already in the header and CRC stages are sent and go with the
-retransmit buffer. No flit is sent outside UP, and a flit is accepted only in
-UP and not in the header that brings an end UP (it is recovered by the far end's replay, on a NAK
-for the next flit or on its timer). INIT and READY headers carry the advertised credit limits.
+retransmit buffer. No flit is sent outside UP, and a flit is accepted only in UP and not in the
+header that brings an end UP (it is recovered by the far end's replay, on a NAK for the next flit
+or on its timer). INIT and READY headers carry the advertised credit limits.
 From the twelfth cycle after ``core_rst_n`` falls until its core reset ends, a link of this block
 sends INIT headers of the session it will take, with a valid CRC. In the cycles before, it may
 still send headers of its old state, INIT headers of another session, or cycles whose CRC does not
@@ -409,9 +409,9 @@ bank in one of six registers, written in the order accepted, and ``ready[1]`` fa
 could fill (Request lanes). Once the oldest of them has found its bank taken in three cycles in a
 row, reads of peers keep off that bank until it is written. No bank is written while it waits, so
 each queue reads its heads from successive banks and word reads take one bank for at most 16
-cycles in a row. The oldest atomic is therefore written within 20 cycles. A head that could leave
-but for its read goes ahead of the releasing queue's next read, and other reads that lose the bank
-port go first in the next cycle.
+cycles in a row. The oldest atomic is therefore written within 20 cycles of becoming the oldest.
+A head that could leave but for its read goes ahead of the releasing queue's next read, and other
+reads that lose the bank port go first in the next cycle.
 
 A fenced atomic may wait for writes accepted after it (Ordering), so a steady stream of writes to
 its peer could hold it for ever. Each queue counts the cycles for which its head has waited for its
@@ -697,9 +697,9 @@ One hold queue full                               ``ready[1]`` low on every lane
 Enqueue and release want one SRAM bank            The reads win. The enqueue waits in one of six
                                                   registers inside the queue and is never lost or
                                                   reordered. After three cycles without its bank only
-                                                  word reads keep it out, and it is written within 20
-                                                  cycles. ``ready[1]`` falls while the registers
-                                                  could fill, and releases go on.
+                                                  word reads keep it out, and the oldest is written
+                                                  within 20 cycles. ``ready[1]`` falls while the
+                                                  registers could fill, and releases go on.
 Releases of other queues and a head to be read    The read of a head that can leave goes first, and
                                                   other reads take turns (Hold queue).
 Release and lanes want one link                   The release takes the link first; lanes get the others.
