@@ -67,7 +67,7 @@
       "+test=link_errors,replay_single,old_handshake_in_up,review_replay_release",
       "+test=credit_one,init_echo,nak_nothing_unacked,review_nak_edges,review_init_header",
       "+test=full,tracker_refill,expiry_off,count_every_entry",
-      "+test=saturate,held_flits,short_replay_timeout,review_timeout_change,review_timeout_below_count",
+      "+test=saturate,held_flits,short_replay_timeout,review_timeout_change,review_timeout_below_count,review_timeout_release_run",
       "+test=same_peer,double_reset,review_ack_pool,review_expire_many,review_head_read_starved",
       "+test=both_resets_next_count,core_reset,review_reset_late_request,review_reset_fence",
       "+test=cfg_reset,cfg_reset_epoch,review_both_resets,review_both_epoch",

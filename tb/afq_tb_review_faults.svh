@@ -265,6 +265,225 @@
     drain(where);
   endtask
 
+  // TIMEOUT REPLAY IN A RELEASE RUN
+  // Sixty atomics to peer 40 wait behind one write, and far end 0 stops moving its ack field once
+  // the write is in. The write's acknowledgment then lets the run go at one atomic per cycle, and
+  // REPLAY_TIMEOUT goes from 2000 to 13, below the running count, while the run streams. Link 0 must
+  // send every atomic of the run as a new flit once, in acceptance order and with consecutive seq.
+  // With assertions compiled in, input_flit_never_dropped in the partition stops a losing run before
+  // this check does, which still covers netlists and runs without them.
+  localparam int RUN_PEER = 40;
+  localparam int RUN_LENGTH = 60;
+  localparam longint RUN_SEND_BOUND = 1500;      // REPLAY_TIMEOUT write to the last new atomic
+
+  bit run_watching;
+  int unsigned run_ids[$];                       // the run in acceptance order
+  int run_index[int unsigned];
+  logic [9:0] run_sent_seq[int unsigned];
+  int unsigned run_seq_id[int];                  // flit first sent under each seq of link 0
+  bit run_seq_known;
+  logic [9:0] run_top_seq;
+  int run_next;
+  longint run_first_edge;
+  longint run_replays[$];                        // edges of replayed flits
+
+  function automatic string run_text(int index);
+    int unsigned id;
+    id = run_ids[index];
+    return $sformatf("atomic %0d of %0d (%08h, accepted at edge %0d)", index + 1, RUN_LENGTH, id,
+                     afq_ref_model::accepted_edge[id]);
+  endfunction
+
+  function automatic void run_watch(string where);
+    logic [1:0] code;
+    logic [9:0] seq;
+    int unsigned id;
+    int index;
+    code = link_tx_hdr[0][21:20];
+    if (!run_watching || core_rst_n !== 1'b1 || link_tx_valid[0] !== 1'b1) return;
+    if (code != CODE_ACK && code != CODE_NAK) return;
+    seq = link_tx_hdr[0][9:0];
+    id = id_of(link_tx_flit[0]);
+
+    // replayed copy
+    if (run_seq_id.exists(int'(seq))) begin
+      if (run_seq_id[int'(seq)] != id)
+        fail($sformatf("%s: link 0 sent %08h as seq %0d at edge %0d, seq %0d first carried %08h", where, id, seq,
+                       cycle, seq, run_seq_id[int'(seq)]));
+      run_replays.push_back(cycle);
+      return;
+    end
+
+    // new flit
+    if (run_seq_known && seq != run_top_seq + 10'd1)
+      fail($sformatf("%s: link 0 sent %08h as seq %0d at edge %0d, the newest seq was %0d", where, id, seq, cycle,
+                     run_top_seq));
+    run_seq_known = 1'b1;
+    run_top_seq = seq;
+    run_seq_id[int'(seq)] = id;
+    if (!run_index.exists(id)) return;
+    index = run_index[id];
+    if (index < run_next)
+      fail($sformatf("%s: %s sent again as new seq %0d at edge %0d, first sent as seq %0d", where, run_text(index),
+                     seq, cycle, run_sent_seq[id]));
+    if (index > run_next)
+      fail($sformatf("%s: %s never sent, link 0 sent %s as seq %0d at edge %0d%s", where, run_text(run_next),
+                     run_text(index), seq, cycle,
+                     (run_next > 0) ? $sformatf(" after %s as seq %0d", run_text(run_next - 1),
+                                               run_sent_seq[run_ids[run_next - 1]]) : ""));
+    if (index > 0 && seq != run_sent_seq[run_ids[index - 1]] + 10'd1)
+      fail($sformatf("%s: %s sent as seq %0d at edge %0d, %s went as seq %0d", where, run_text(index), seq, cycle,
+                     run_text(index - 1), run_sent_seq[run_ids[index - 1]]));
+    if (index == 0) run_first_edge = cycle;
+    run_sent_seq[id] = seq;
+    run_next = index + 1;
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      run_watch("review_timeout_release_run");
+    end
+  end
+
+  task automatic test_review_timeout_release_run();
+    string where;
+    flit_t write;
+    flit_t flit;
+    int unsigned write_id;
+    int unsigned ids[$];
+    int unsigned id;
+    int naks;
+    int waited;
+    int streamed;
+    longint handshake;
+    longint replay_edge;
+    where = "review_timeout_release_run";
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      far_drain_min[i] = 0;
+      far_drain_max[i] = 0;
+      far_hold_acks[i] = 1'b1;
+    end
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 2000);
+    wait_cycles(4);
+
+    run_ids.delete();
+    run_index.delete();
+    run_sent_seq.delete();
+    run_seq_id.delete();
+    run_replays.delete();
+    run_seq_known = 1'b0;
+    run_next = 0;
+    run_first_edge = -1;
+    run_watching = 1'b1;
+    naks = far_naks_sent[0];
+
+    // write, then the run behind it
+    write = lane_flit(WRITE, RUN_PEER);
+    write_id = id_of(write);
+    send_directed(0, write, cycle + 1);
+    wait_until_accepted(write_id, where);
+    for (int n = 0; n < RUN_LENGTH; n++) begin
+      flit = lane_flit(ATOMIC, RUN_PEER);
+      ids.push_back(id_of(flit));
+      send_directed(-1, flit, cycle + 1);
+    end
+
+    // ack field frozen once the write is in
+    waited = 0;
+    while (afq_tb_scoreboard::pending.exists(write_id)) begin
+      wait_cycles(1);
+      if (++waited > 100) fail($sformatf("%s: write to peer %0d not delivered by far end 0", where, RUN_PEER));
+    end
+    if (faults_shown_link[write_id] != 0)
+      fail($sformatf("%s: write to peer %0d left on link %0d", where, RUN_PEER, faults_shown_link[write_id]));
+    far_freeze_ack[0] = 1'b1;
+
+    // acceptance order
+    foreach (ids[n]) wait_until_accepted(ids[n], where);
+    for (int n = 1; n < ids.size(); n++) begin
+      for (int k = n; k > 0 && afq_ref_model::accepted_edge[ids[k]] < afq_ref_model::accepted_edge[ids[k - 1]]; k--) begin
+        id = ids[k];
+        ids[k] = ids[k - 1];
+        ids[k - 1] = id;
+      end
+    end
+    foreach (ids[n]) begin
+      run_ids.push_back(ids[n]);
+      run_index[ids[n]] = n;
+    end
+    $display("%s: write %08h at edge %0d, atomics accepted at edges %0d to %0d", where, write_id,
+             afq_tb_scoreboard::sent_edge[write_id], afq_ref_model::accepted_edge[run_ids[0]],
+             afq_ref_model::accepted_edge[run_ids[RUN_LENGTH - 1]]);
+
+    // release run
+    wait_cycles(4);
+    far_ack_release[0] = 1;
+    waited = 0;
+    while (run_first_edge < 0) begin
+      wait_cycles(1);
+      if (++waited > 200)
+        fail($sformatf("%s: no atomic of the run sent on link 0 by edge %0d, write acknowledgment let go at %0d", where,
+                       cycle, cycle - longint'(waited)));
+    end
+
+    // the handshake comes some four cycles after the call
+    review_wait_until(run_first_edge + 15);
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 13);
+    handshake = faults_timeout_handshake;
+    if (handshake <= run_first_edge) fail($sformatf("%s: no AW handshake seen for REPLAY_TIMEOUT", where));
+    streamed = 0;
+    foreach (run_ids[n]) if (faults_shown_edge.exists(run_ids[n]) && faults_shown_edge[run_ids[n]] <= handshake) streamed++;
+    if (streamed < 4 || streamed > RUN_LENGTH - 16)
+      fail($sformatf("%s: %0d atomics of the run sent by the REPLAY_TIMEOUT handshake at edge %0d, the run must still stream",
+                     where, streamed, handshake));
+    $display("%s: REPLAY_TIMEOUT 2000 to 13 at edge %0d, timer at about %0d, %0d atomics of the run sent", where,
+             handshake, handshake - run_first_edge, streamed);
+
+    // every atomic sent new
+    while (run_next < RUN_LENGTH) begin
+      wait_cycles(1);
+      if (cycle > handshake + RUN_SEND_BOUND)
+        fail($sformatf("%s: %s not sent on link 0 by edge %0d, %0d cycles after REPLAY_TIMEOUT went to 13 at edge %0d",
+                       where, run_text(run_next), cycle, cycle - handshake, handshake));
+    end
+
+    // acknowledgments move again
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 256);
+    far_freeze_ack[0] = 1'b0;
+    waited = 0;
+    while (afq_tb_scoreboard::outstanding() != 0 || far_block_unacked[0] != 0) begin
+      wait_cycles(1);
+      if (++waited > 400) fail($sformatf("%s: link 0 not acknowledged once the far end's ack moved on", where));
+    end
+    wait_cycles(10);
+    run_watching = 1'b0;
+
+    // timeout replay
+    replay_edge = -1;
+    foreach (run_replays[n]) begin
+      if (run_replays[n] <= handshake)
+        fail($sformatf("%s: flit replayed on link 0 at edge %0d, before REPLAY_TIMEOUT was lowered at edge %0d", where,
+                       run_replays[n], handshake));
+      if (replay_edge < 0) replay_edge = run_replays[n];
+    end
+    if (replay_edge < 0)
+      fail($sformatf("%s: no replay on link 0 after REPLAY_TIMEOUT went from 2000 to 13 at edge %0d", where, handshake));
+    if (replay_edge > handshake + FAULTS_REPLAY_BOUND)
+      fail($sformatf("%s: first replay on link 0 at edge %0d, %0d cycles after REPLAY_TIMEOUT went to 13 at edge %0d",
+                     where, replay_edge, replay_edge - handshake, handshake));
+    if (far_naks_sent[0] != naks)
+      fail($sformatf("%s: far end 0 sent %0d NAKs, the replays must come from the timer", where,
+                     far_naks_sent[0] - naks));
+    $display("%s: first replay at edge %0d, %0d replayed flits, atomics of the run sent as seq %0d to %0d, the last at edge %0d",
+             where, replay_edge, run_replays.size(), run_sent_seq[run_ids[0]], run_sent_seq[run_ids[RUN_LENGTH - 1]],
+             faults_shown_edge[run_ids[RUN_LENGTH - 1]]);
+    $display("FIGURE timeout_release_run_to_replay_cycles %0d", replay_edge - handshake);
+    drain(where);
+  endtask
+
   // EVERY QUEUE HEAD RELEASED WHILE OTHERS RUN
   // Fifteen queues each hold atomics behind one write, and 20 atomics per queue come in at the full
   // intake rate, in runs to one peer. The acknowledgments are let go once a given number of atomics
@@ -416,6 +635,17 @@
       order = plan_index("review_timeout_below_count");
       wait (turn == order);
       test_review_timeout_below_count();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("review_timeout_release_run")) begin
+      order = plan_index("review_timeout_release_run");
+      wait (turn == order);
+      test_review_timeout_release_run();
       next_test();
     end
   end
