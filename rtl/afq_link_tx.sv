@@ -156,20 +156,25 @@ module afq_link_tx
   logic [TIMEOUT_W-1:0] timer;
   logic                 timer_clear;
   logic                 all_acked;
+  logic                 timer_near;
+  logic                 timer_warned;
 
   assign all_acked = ack_ok ? (remote_ack == next_seq) : (oldest == next_seq);
 
   assign timer_clear = !link_up || replay_start || ack_advance || replay_busy
                        || all_acked || timeout_q == '0;
 
+  // The hit waits until the warning has been out for a cycle, so tx_replay_busy leads it by one
+  // edge also when REPLAY_TIMEOUT steps down to or below the count.
   always_ff @(posedge clk) begin
     timeout_q <= cfg_timeout;
+    timer_warned <= rst_n && timer_near;
     if (!rst_n || timer_clear) begin
       timer <= '0;
       timeout_hit <= 1'b0;
     end else if (!timeout_hit) begin
       timer <= timer + 1'b1;
-      timeout_hit <= {1'b0, timer} + (TIMEOUT_W + 1)'(1) >= {1'b0, timeout_q};
+      timeout_hit <= timer_warned && {1'b0, timer} + (TIMEOUT_W + 1)'(1) >= {1'b0, timeout_q};
     end
   end
 
@@ -365,7 +370,6 @@ module afq_link_tx
   // STATUS
   // The unacknowledged count also holds the flits in the input register and the queue, so a flit
   // lost at a core reset before its buffer write is counted too.
-  logic timer_near;
   logic busy_next;
 
   // The timer is announced two cycles before it fires, for the same reason as the NAK hint.
