@@ -530,7 +530,8 @@ assertion or the flow check that covers the row.
        equality, so the replay waited for the 12-bit count to wrap, about 4,000 cycles, while
        ``tx_replay_busy`` held new flits back.
      - medium
-     - Fixed. The timer fires once its count reaches or passes the limit, 12 cycles after the write.
+     - Fixed. The timer fires once its count reaches or passes the limit, 13 cycles after the write
+       (with the warning of R64).
      - ``review_timeout_below_count`` (failed before, no replay 41 cycles after the write; passes)
    * - R61
      - Fifteen queues releasing one atomic per cycle in turn. A head whose word read was not
@@ -572,6 +573,9 @@ assertion or the flow check that covers the row.
        per cycle to the link. The timer then fires one edge after its early warning, not two, so a
        fifth flit reaches the partition behind the replay and is pushed into a full queue of four.
      - high
-     - Open.
-     - Seen in a short simulation outside the bench (assertion ``input_flit_never_dropped`` in
-       ``afq_link_tx``); no test in the bench
+     - Fixed. The timer fires only after its warning has been out for a cycle, so
+       ``tx_replay_busy`` rises an edge ahead of the hit whatever value is written, and at most
+       four flits follow it.
+     - ``review_timeout_release_run`` (failed before, the 33rd atomic of the run never sent;
+       passes, all 60 sent once and in order); assertion ``input_flit_never_dropped`` in every
+       run

@@ -235,12 +235,12 @@ Transmitter
 - The replay timer counts cycles while unacknowledged flits exist. It restarts on every advance of
   the acknowledgment, and is held at zero from the start of a replay until the replay has sent its
   last flit. It fires once its count reaches or passes ``REPLAY_TIMEOUT``, and 0 turns it off. A
-  value written below the running count therefore fires it at once, and the first replayed flit
-  appears at ``link<i>_tx`` 7 cycles after the register changes. Otherwise the first flit of a
-  timeout replay appears at ``link<i>_tx`` ``REPLAY_TIMEOUT`` + 8 cycles after the acknowledgment
-  that last advanced arrived at ``link<i>_rx``, or ``REPLAY_TIMEOUT`` + 3 cycles after the last
-  flit of the previous replay, or the flit sent into an empty buffer, left at ``link<i>_tx``,
-  whichever is later.
+  value written below the running count therefore fires it at once, once the partition has raised
+  its warning (Partition ``afq_link``), and the first replayed flit appears at ``link<i>_tx`` 8
+  cycles after the register changes. Otherwise the first flit of a timeout replay appears at
+  ``link<i>_tx`` ``REPLAY_TIMEOUT`` + 8 cycles after the acknowledgment that last advanced arrived
+  at ``link<i>_rx``, or ``REPLAY_TIMEOUT`` + 3 cycles after the last flit of the previous replay,
+  or the flit sent into an empty buffer, left at ``link<i>_tx``, whichever is later.
 - The credit available on VC *v* is ``limit_v - spent_v`` modulo 4096, where ``limit_v`` is the
   last limit received in a good header in UP, including the header that brings the end UP. A value of 2048 or more counts as zero.
 
@@ -783,8 +783,9 @@ only while ``tx_credit`` for its VC, less its own grants in flight, is above zer
 ``tx_replay_busy`` is low. The partition raises ``tx_replay_busy`` while a replay is pending or in
 progress and while its queue holds flits, for two cycles from a NAK header at its input before the
 CRC is checked, also when the CRC then fails, and from two cycles before its replay timer fires,
-also when an acknowledgment then restarts the timer. Flits already in flight when it rises (the lane
-register, the link slice and the partition's input) are held in a queue of four inside the
-partition, whose flits count as spent in ``tx_credit``. The free retransmit places, less the flits
-held, bound ``tx_credit`` too, so no more than 512 flits are ever unacknowledged, however large the
-far end's credit limits. ``rx_out_*``, ``rx_ack_*`` and the ``stat_*`` outputs are registered.
+also when an acknowledgment then restarts the timer. The timer never fires without that warning,
+also when ``REPLAY_TIMEOUT`` is written at or below its count. Flits already in flight when it
+rises (the lane register, the link slice and the partition's input) are held in a queue of four
+inside the partition, whose flits count as spent in ``tx_credit``. The free retransmit places,
+less the flits held, bound ``tx_credit`` too, so no more than 512 flits are ever unacknowledged,
+however large the far end's credit limits. ``rx_out_*``, ``rx_ack_*`` and the ``stat_*`` outputs are registered.
