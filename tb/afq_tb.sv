@@ -2975,7 +2975,7 @@ module afq_tb;
       "short_replay_timeout", "written_off_every_entry", "count_every_entry", "timeout_lowered_ports",
       "timeout_off_boundary_ports", "review_reset_late_request", "review_release_rate", "review_init_header",
       "review_crc_after_reset", "review_timeout_below_count", "review_timeout_release_run",
-      "review_head_read_starved", "review_queues_release_rate": return 1'b1;
+      "review_timeout_ack_at_hit", "review_head_read_starved", "review_queues_release_rate": return 1'b1;
 `ifdef AFQ_TB_WHITE_BOX
       "review_timeout_lowered", "review_timeout_off_boundary": return 1'b1;
 `endif

@@ -484,6 +484,293 @@
     drain(where);
   endtask
 
+  // ACKNOWLEDGMENT IN THE CYCLE OF A TIMER HIT
+  // Link 1 holds a few atomics while its far end keeps its ack field and takes no flit, so that with
+  // REPLAY_TIMEOUT at 1 to 3 the timer replays them over and over. The far end then takes the first
+  // one or two from the replays and lets its ack field move at chosen edges, swept over a whole
+  // replay period, so that some advancing acknowledgments meet a timer hit. Every timeout replay
+  // from then on must start at link1_tx at exactly the edge that the Transmitter rules of the
+  // interface document give.
+  localparam int HIT_LINK = 1;
+  localparam int HIT_PEER = 37;
+  localparam int HIT_TAKE = 0;
+  localparam int HIT_ACKS = 1;
+  localparam int HIT_WAIT = 2;
+  localparam int HIT_CLEAN = 3;
+
+  int hit_limit;                                 // REPLAY_TIMEOUT of the case
+  int hit_count;                                 // atomics of the case
+  int hit_spacing;                               // edges between the two openings, 0 for one
+  int hit_phase;
+  string hit_text;
+  logic [9:0] hit_base;                          // seq of the first atomic
+  logic [9:0] hit_far_next;                      // next flit the far end is to take
+  int hit_rx_before;
+  longint hit_empty_edge;                        // first atomic, sent into an empty buffer
+  longint hit_first_open;                        // falling edges with the ack field let go
+  longint hit_second_open;
+  logic [9:0] hit_ack;                           // ack field last captured at link1_rx
+  longint hit_ack_edge[int];                     // capture of each advancing ack field, by value
+  longint hit_acks[$];                           // advancing acks of the sweep
+  logic [9:0] hit_ack_values[$];
+  longint hit_replayed[$];                       // edges of replayed flits
+  bit hit_shown;
+  logic [9:0] hit_shown_seq;
+  longint hit_last_replayed;
+  logic [9:0] hit_last_seq;
+  bit hit_checking;
+  longint hit_checked_edge;                      // first replay from the final ack field
+  longint hit_expected_edge;
+  int hit_starts_checked;
+  int hit_misses;
+
+  function automatic longint hit_latest(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // what link 1 shows at this edge
+  function automatic void hit_observe(string where);
+    logic [9:0] ack;
+    logic [9:0] seq;
+    logic [1:0] code;
+    longint expected;
+    longint from_ack;
+    longint from_replay;
+    longint from_empty;
+
+    if (far_rx_flits[HIT_LINK] - hit_rx_before != int'(10'(hit_far_next - hit_base)))
+      fail($sformatf("%s: far end %0d took %0d flits of the case, %0d intended", where, HIT_LINK,
+                     far_rx_flits[HIT_LINK] - hit_rx_before, 10'(hit_far_next - hit_base)));
+
+    // acknowledgment
+    code = link_rx_hdr[HIT_LINK][21:20];
+    if (code == CODE_ACK || code == CODE_NAK) begin
+      ack = link_rx_hdr[HIT_LINK][19:10];
+      if (ack != hit_ack) begin
+        if (10'(ack - hit_ack) > 10'(hit_count))
+          fail($sformatf("%s: ack field %0d at link%0d_rx at edge %0d, last %0d", where, ack, HIT_LINK, cycle, hit_ack));
+        hit_ack = ack;
+        hit_ack_edge[int'(ack)] = cycle;
+        if (hit_phase == HIT_ACKS) begin
+          hit_acks.push_back(cycle);
+          hit_ack_values.push_back(ack);
+        end
+      end
+    end
+
+    // flits, all of them replays once the first sends are done
+    hit_shown = 1'b0;
+    code = link_tx_hdr[HIT_LINK][21:20];
+    if (link_tx_valid[HIT_LINK] !== 1'b1 || (code != CODE_ACK && code != CODE_NAK)) return;
+    seq = link_tx_hdr[HIT_LINK][9:0];
+    if (10'(seq - hit_base) >= 10'(hit_count))
+      fail($sformatf("%s: link %0d sent seq %0d at edge %0d, the case holds seq %0d to %0d", where, HIT_LINK, seq,
+                     cycle, hit_base, 10'(hit_base + 10'(hit_count - 1))));
+    hit_shown = 1'b1;
+    hit_shown_seq = seq;
+
+    // replay start, timed from the ports
+    if (hit_checking && !(hit_last_replayed == cycle - 1 && seq == hit_last_seq + 10'd1)) begin
+      from_replay = hit_last_replayed + longint'(hit_limit) + 3;
+      from_empty = hit_empty_edge + longint'(hit_limit) + 3;
+      from_ack = -1;
+      if (hit_ack_edge.exists(int'(seq))) from_ack = hit_ack_edge[int'(seq)] + longint'(hit_limit) + 8;
+      else if (seq != hit_base)
+        fail($sformatf("%s: replay from seq %0d at edge %0d, which no ack field at link%0d_rx made the oldest", where,
+                       seq, cycle, HIT_LINK));
+      expected = hit_latest(from_ack, hit_latest(from_replay, from_empty));
+      hit_starts_checked++;
+      if (cycle != expected) begin
+        hit_misses++;
+        fault($sformatf("%s: %s: timeout replay from seq %0d at link%0d_tx at edge %0d, expected at %0d (%s%0d after the previous replay's last flit at %0d, %0d after the first flit at %0d)",
+                        where, hit_text, seq, HIT_LINK, cycle, expected,
+                        (from_ack >= 0) ? $sformatf("%0d after the ack field %0d at link%0d_rx at %0d, ", from_ack,
+                                                   seq, HIT_LINK, hit_ack_edge[int'(seq)]) : "",
+                        from_replay, hit_last_replayed, from_empty, hit_empty_edge));
+      end
+      if (hit_phase == HIT_WAIT && seq == hit_ack && cycle > hit_ack_edge[int'(seq)]) begin
+        hit_checked_edge = cycle;
+        hit_expected_edge = expected;
+      end
+    end
+    hit_last_replayed = cycle;
+    hit_last_seq = seq;
+    hit_replayed.push_back(cycle);
+  endfunction
+
+  // the far end acts on these at the falling edge of this cycle
+  function automatic void hit_control();
+    bit take;
+    case (hit_phase)
+      HIT_TAKE: take = hit_far_next != hit_base + ((hit_spacing == 0) ? 10'd2 : 10'd1);
+      HIT_ACKS: take = hit_spacing > 0 && cycle > hit_first_open && cycle <= hit_second_open
+                       && hit_far_next == hit_base + 10'd1;
+      HIT_CLEAN: take = 1'b1;
+      default: take = 1'b0;
+    endcase
+    take = take && hit_shown && hit_shown_seq == hit_far_next && hit_far_next != hit_base + 10'(hit_count);
+    far_deaf[HIT_LINK] = !take;
+    if (take) hit_far_next = hit_far_next + 10'd1;
+    far_freeze_ack[HIT_LINK] = !(hit_phase == HIT_CLEAN ||
+                                 (hit_phase == HIT_ACKS && (cycle == hit_first_open || cycle == hit_second_open)));
+  endfunction
+
+  task automatic hit_step(string where);
+    @(posedge core_clk);
+    #0.1;
+    hit_observe(where);
+  endtask
+
+  // An ack field met the hit when the replay it cancelled was due at its capture + 7, which puts the
+  // ack's advance in the cycle of the hit.
+  function automatic bit hit_met(int index);
+    longint due;
+    longint last_flit;
+    last_flit = -1;
+    foreach (hit_replayed[n]) if (hit_replayed[n] <= hit_acks[index] + 6) last_flit = hit_replayed[n];
+    due = hit_latest(last_flit + longint'(hit_limit) + 3, hit_empty_edge + longint'(hit_limit) + 3);
+    if (index > 0) due = hit_latest(due, hit_acks[index - 1] + longint'(hit_limit) + 8);
+    return due == hit_acks[index] + 7;
+  endfunction
+
+  task automatic hit_case(string where, int limit, int count, int spacing, int offset, inout int met);
+    flit_t flit;
+    int unsigned ids[$];
+    int waited;
+    longint anchor;
+    string acks_text;
+    bit case_met;
+
+    // atomics sent with the timer off, far end taking nothing
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 0);
+    far_freeze_ack[HIT_LINK] = 1'b1;
+    far_deaf[HIT_LINK] = 1'b1;
+    wait_cycles(2);
+    for (int n = 0; n < count; n++) begin
+      flit = lane_flit(ATOMIC, HIT_PEER);
+      ids.push_back(id_of(flit));
+      send_directed(-1, flit, cycle + 1);
+    end
+    waited = 0;
+    foreach (ids[n]) begin
+      while (!faults_shown_edge.exists(ids[n])) begin
+        wait_cycles(1);
+        if (++waited > 200) fail($sformatf("%s: atomic %0d of %0d to peer %0d not sent", where, n + 1, count, HIT_PEER));
+      end
+    end
+    hit_base = faults_shown_seq[ids[0]];
+    foreach (ids[n]) begin
+      if (faults_shown_link[ids[n]] != HIT_LINK || faults_shown_seq[ids[n]] != hit_base + 10'(n))
+        fail($sformatf("%s: atomic %0d of %0d left on link %0d as seq %0d, link %0d seq %0d expected", where, n + 1,
+                       count, faults_shown_link[ids[n]], faults_shown_seq[ids[n]], HIT_LINK, hit_base + 10'(n)));
+    end
+    hit_empty_edge = faults_shown_edge[ids[0]];
+
+    // case state
+    hit_limit = limit;
+    hit_count = count;
+    hit_spacing = spacing;
+    hit_text = $sformatf("REPLAY_TIMEOUT %0d, %0d atomics from seq %0d, %s at offset %0d", limit, count, hit_base,
+                         (spacing == 0) ? "one ack" : $sformatf("two acks %0d apart", spacing), offset);
+    hit_phase = HIT_TAKE;
+    hit_far_next = hit_base;
+    hit_rx_before = far_rx_flits[HIT_LINK];
+    hit_ack = hit_base;
+    hit_ack_edge.delete();
+    hit_acks.delete();
+    hit_ack_values.delete();
+    hit_replayed.delete();
+    hit_last_replayed = -1;
+    hit_checking = 1'b0;
+    hit_checked_edge = -1;
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, limit);
+
+    // TAKES, THEN THE LAST FLIT OF A REPLAY AS ANCHOR
+    anchor = -1;
+    waited = 0;
+    while (hit_phase != HIT_CLEAN || hit_far_next != hit_base + 10'(count) || hit_ack != hit_far_next
+           || cycle < hit_ack_edge[int'(hit_ack)] + 12) begin
+      hit_step(where);
+      if (++waited > 400) fail($sformatf("%s: %s not done after %0d cycles", where, hit_text, waited));
+      case (hit_phase)
+        HIT_TAKE: begin
+          if (hit_far_next == hit_base + ((spacing == 0) ? 10'd2 : 10'd1) && hit_shown
+              && hit_shown_seq == hit_base + 10'(count - 1)) begin
+            anchor = cycle;
+            hit_checking = 1'b1;
+            hit_first_open = anchor + longint'(offset);
+            hit_second_open = hit_first_open + longint'(spacing);
+            hit_phase = HIT_ACKS;
+          end
+        end
+        HIT_ACKS: if (cycle > hit_second_open) hit_phase = HIT_WAIT;
+        HIT_WAIT: begin
+          if (hit_checked_edge >= 0) hit_phase = HIT_CLEAN;
+          else if (cycle > hit_ack_edge[int'(hit_ack)] + longint'(limit) + 48)
+            fail($sformatf("%s: %s: no timeout replay from seq %0d at link%0d_tx by edge %0d, ack field %0d arrived at %0d",
+                           where, hit_text, hit_ack, HIT_LINK, cycle, hit_ack, hit_ack_edge[int'(hit_ack)]));
+        end
+        default: ;
+      endcase
+      hit_control();
+    end
+    far_deaf[HIT_LINK] = 1'b0;
+    far_freeze_ack[HIT_LINK] = 1'b0;
+
+    // report
+    acks_text = "";
+    case_met = 1'b0;
+    foreach (hit_acks[n]) begin
+      acks_text = {acks_text, $sformatf(" %0d at %0d", hit_ack_values[n], hit_acks[n])};
+      if (hit_met(n)) begin
+        acks_text = {acks_text, " (met the hit)"};
+        case_met = 1'b1;
+      end
+    end
+    if (case_met) met++;
+    $display("%s: %s: anchor %0d, ack fields%s, replay from seq %0d at %0d, expected at %0d", where, hit_text,
+             anchor, acks_text, hit_ack_values[hit_ack_values.size() - 1], hit_checked_edge, hit_expected_edge);
+  endtask
+
+  task automatic test_review_timeout_ack_at_hit();
+    string where;
+    int limits[6];
+    int counts[6];
+    int spacings[6];
+    int cases;
+    int met;
+    int met_one;
+    int naks;
+    where = "review_timeout_ack_at_hit";
+    limits = '{1, 1, 1, 2, 2, 3};
+    counts = '{3, 5, 3, 3, 5, 3};
+    spacings = '{0, 2, 3, 0, 2, 0};
+    bring_up();
+    naks = far_naks_sent[HIT_LINK];
+    hit_starts_checked = 0;
+    hit_misses = 0;
+    cases = 0;
+    met = 0;
+    met_one = 0;
+    foreach (limits[s]) begin
+      for (int offset = 0; offset <= limits[s] + counts[s] + 2; offset++) begin
+        hit_case(where, limits[s], counts[s], spacings[s], offset, met);
+        cases++;
+        if (limits[s] == 1) met_one = met;
+      end
+    end
+    if (far_naks_sent[HIT_LINK] != naks)
+      fault($sformatf("%s: far end %0d sent %0d NAKs, the replays must come from the timer", where, HIT_LINK,
+                      far_naks_sent[HIT_LINK] - naks));
+    if (met_one == 0) fault($sformatf("%s: no ack field met a timer hit at REPLAY_TIMEOUT 1", where));
+    $display("%s: %0d cases, %0d timeout replays checked, %0d missed, %0d cases with an ack in the cycle of a hit (%0d at REPLAY_TIMEOUT 1)",
+             where, cases, hit_starts_checked, hit_misses, met, met_one);
+    $display("FIGURE timeout_ack_at_hit_cases %0d", cases);
+    $display("FIGURE timeout_ack_at_hit_met %0d", met);
+    reg_write(afq_ref_model::ADDR_REPLAY_TIMEOUT, 256);
+    drain(where);
+  endtask
+
   // EVERY QUEUE HEAD RELEASED WHILE OTHERS RUN
   // Fifteen queues each hold atomics behind one write, and 20 atomics per queue come in at the full
   // intake rate, in runs to one peer. The acknowledgments are let go once a given number of atomics
@@ -646,6 +933,17 @@
       order = plan_index("review_timeout_release_run");
       wait (turn == order);
       test_review_timeout_release_run();
+      next_test();
+    end
+  end
+
+  initial begin
+    int order;
+    wait (selected);
+    if (planned("review_timeout_ack_at_hit")) begin
+      order = plan_index("review_timeout_ack_at_hit");
+      wait (turn == order);
+      test_review_timeout_ack_at_hit();
       next_test();
     end
   end

@@ -30,7 +30,8 @@ for seed in ${SEEDS:-${SEED:-1}}; do
               written_off_every_entry count_every_entry timeout_lowered_ports timeout_off_boundary_ports \
               review_timeout_lowered review_timeout_off_boundary review_reset_late_request \
               review_release_rate review_init_header review_crc_after_reset review_timeout_below_count \
-              review_timeout_release_run review_head_read_starved review_queues_release_rate; do
+              review_timeout_release_run review_timeout_ack_at_hit review_head_read_starved \
+              review_queues_release_rate; do
     log=$build/$test.$seed.log
     timeout 300 "$build/obj/Vafq_tb" +test=$test +seed=$seed +period_ns=$period_ns > "$log" 2>&1
     status=$?
