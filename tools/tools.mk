@@ -109,7 +109,7 @@ BENCH_TESTS := workload release_burst latency link_errors credit_one full satura
   large_far_limits bad_headers_after_up short_replay_timeout written_off_every_entry count_every_entry \
   timeout_lowered_ports timeout_off_boundary_ports review_release_rate review_reset_late_request \
   review_init_header review_crc_after_reset review_timeout_below_count review_timeout_release_run \
-  review_head_read_starved review_queues_release_rate
+  review_timeout_ack_at_hit review_head_read_starved review_queues_release_rate
 
 .PHONY: bench-four-state
 bench-four-state:
