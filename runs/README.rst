@@ -59,6 +59,10 @@ top-gr-6                   84f6730   afq_top    global rt.  n/a      n/a       n
 top-gr-7                   84f6730   afq_top    route       +29.1    0         +12.4   21 edges    0      56,341
 top-route-11               84f6730   afq_top    sign-off    +43.9    0         +12.1   8 edges     0      56,341
 top-route-12               4d29806   afq_top    sign-off    +31.0    0         +12.0   2 edges     0      56,610
+link-route-12              c3031e8   afq_link   sign-off    +51.3    0         +12.4   0           0      10,153
+top-route-13               c3031e8   afq_top    sign-off    +28.1    0         +9.9    2 edges     0      56,784
+link-route-13              n/a       afq_link   route       +45.0    0         +11.2   0           n/a    10,215
+top-gr-8                   n/a       afq_top    global rt.  n/a      n/a       n/a     29 edges    n/a    56,752
 =========================  ========  =========  ==========  =======  ========  ======  ==========  =====  =============
 
 The RTL column names the commit whose RTL the run used. The first runs were made on the RTL of
@@ -92,7 +96,10 @@ partition, ``top-route-10`` is its layout with the partitions' side halo, judged
 slack,electrical``, the ``top-gr`` runs are the flow's own figures on the RTL of the second
 hold-queue mend, and ``link-route-11`` and ``top-route-11`` were signed off in signoff-6 with
 ``--record``. ``top-route-12`` is the layout of the R62 mend (``release_rate.rst``); it and
-``link-route-11`` were signed off in signoff-7 with ``--record``, which wrote ``signoff.csv``.
+``link-route-11`` were signed off in signoff-7 with ``--record``, which wrote ``signoff.csv``. ``link-route-12``
+and ``top-route-13`` are the layouts of the R64 mend, signed off in signoff-8 with ``--record``
+(``timeout_warning.rst``). ``link-route-13`` and ``top-gr-8`` are the flow's own figures on that
+RTL with the trial term for R65, which is not committed: the top stopped at global route.
 
 Records
 -------
@@ -113,3 +120,5 @@ Records
   sign-off signoff-6
 - ``release_rate.rst``: the release rate with sixteen queues releasing (R62), the drop count of a
   link restart (R63), the layout ``top-route-12`` and the whole sign-off signoff-7
+- ``timeout_warning.rst``: the replay timer's warning (R64), the layouts ``link-route-12`` and
+  ``top-route-13``, the whole sign-off signoff-8, and the timing fault R65 found from a survivor
