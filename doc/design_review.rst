@@ -579,3 +579,13 @@ assertion or the flow check that covers the row.
      - ``review_timeout_release_run`` (failed before, the 33rd atomic of the run never sent;
        passes, all 60 sent once and in order); assertion ``input_flit_never_dropped`` in every
        run
+   * - R65
+     - ``REPLAY_TIMEOUT`` at 1, and an advancing acknowledgment that arrives in the cycle of a timer
+       hit. The hit is dropped and the timer restarts, but the next hit must wait for the warning,
+       which is low while a hit is set, so the next timeout replay comes one cycle later than
+       ``REPLAY_TIMEOUT`` + 8 cycles after that acknowledgment.
+     - low
+     - Open. Letting the hit count as a warning, since it keeps ``tx_replay_busy`` high itself,
+       passes the test; that RTL is not yet laid out and signed off.
+     - ``review_timeout_ack_at_hit`` in the bench script (fails, replay at edge 279 where the rule
+       gives 278); not in the sign-off bench

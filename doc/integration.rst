@@ -126,10 +126,10 @@ Clocks
   the two domains are timed as synchronous.
 - The constraints take the two edges as aligned at the ports, and skew between them there is not
   timed. Registers of the two domains are joined directly inside the block, so the hand-off
-  Liberty views do not carry these paths. The block tolerates ``cfg_clk`` arriving up to 32 ps
-  after ``core_clk`` at the ports or up to 56 ps before it. These are the least hold slacks of the
-  two directions (32.8 and 56.2 ps), at FF, in the flow's timing of the routed top of run
-  signoff-7 (``make crossing-slack``). The least setup slack between the domains is 79.5 ps, at SS.
+  Liberty views do not carry these paths. The block tolerates ``cfg_clk`` arriving up to 31 ps
+  after ``core_clk`` at the ports or up to 31 ps before it. These are the least hold slacks of the
+  two directions (31.0 and 31.8 ps), at FF, in the flow's timing of the routed top of run
+  signoff-8 (``make crossing-slack``). The least setup slack between the domains is 75.1 ps, at SS.
 - Inside the block, ``cfg_clk`` is delayed to the insertion of ``core_clk``, and the partitions'
   trees are balanced against the top's registers. The Liberty views' arcs count from the clock
   ports, so they carry the insertion.

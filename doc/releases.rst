@@ -10,10 +10,11 @@ levels (signoff-5) and then ``signoff run --release`` of both levels on the same
 (release-2, release-3). The tag stands on the commit that records those runs, which changes no
 file that they read (``runs/release_1_1.rst``).
 
-The commits after ``release-1.1`` mend review rows R58 to R62 in ``afq_link_tx``, ``afq_link_rx`` and
-``afq_hold_queue``, with new layouts of both levels. Both levels passed the whole sign-off on them
-(signoff-6, ``runs/fault_mends.rst``; signoff-7 after the R62 mend, ``runs/release_rate.rst``), but
-no ``--release`` run, so they are not yet a release.
+The commits after ``release-1.1`` mend review rows R58 to R62 and R64 in ``afq_link_tx``,
+``afq_link_rx`` and ``afq_hold_queue``, with new layouts of both levels. Both levels passed the
+whole sign-off on them (signoff-6, ``runs/fault_mends.rst``; signoff-7 after the R62 mend,
+``runs/release_rate.rst``; signoff-8 after the R64 mend, ``runs/timeout_warning.rst``), but no
+``--release`` run, so they are not yet a release.
 
 ========================  ==============================================  ==============================================
                           1.0                                             1.1
